@@ -1,0 +1,661 @@
+Tahoma-TVP interface
+====================
+
+Tahoma-TVP takes source-block motion vectors on a 160-bit AXI4-Stream,
+projects them to the interpolated frame's position, fills the holes that
+the projection leaves and smooths the field, and sends one smoothed vector
+per block row and column on a 448-bit AXI4-Stream. This page gives what is
+seen at the ports and in the registers, and the exact arithmetic, so that a
+testbench and a reference model can be written from it alone. Bit-exact
+results are those of the reference model in ``model/``, which follows the
+formulas below.
+
+A *frame tile* is 256 block columns by 16 block rows. Rows are numbered 0 to
+15 and columns 0 to 255. Row ``r`` is held by lane ``r mod 2`` of fill tile
+``r div 2``.
+
+Top-level ports
+---------------
+
+All stream and control signals are active high unless the name ends in
+``_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.47 GHz (0.680 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AHB clock, 400 MHz
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - AHB-side reset, active low
+   * - ``jtag_tck``
+     - in
+     - 1
+     -
+     - test clock, 50 MHz
+   * - ``jtag_trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 160
+     - core
+     - four source-block records
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - AXI4-Stream slave
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - AXI4-Stream slave
+   * - ``m_axis_tdata``
+     - out
+     - 448
+     - core
+     - one smoothed vector per row
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - AXI4-Stream master
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - AXI4-Stream master
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - AHB-Lite slave
+   * - ``ahb_haddr``
+     - in
+     - 8
+     - fabric
+     - byte address inside the block
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fabric
+     -
+   * - ``ahb_hsize``, ``ahb_hburst``
+     - in
+     - 3
+     - fabric
+     - only word accesses are decoded
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - fabric
+     - not used by the block
+   * - ``ahb_hwdata``, ``ahb_hrdata``
+     - in, out
+     - 32
+     - fabric
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - always 1 and 0 (no wait states, no errors)
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - 1
+     - tck
+     - IEEE 1149.1
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - tck
+     - launched on the rising edge of ``jtag_tck``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS_TOP``
+     - shift
+     - scan chains; ``scan_out`` is tied low in the RTL
+
+The widths of the scan ports and the latencies used below are constants of
+the package ``tvp_pkg``.
+
+Input stream
+------------
+
+Each beat carries four records. Record ``j`` (``j`` = 0 to 3) is
+``s_axis_tdata[40*j+39 : 40*j]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [10:0]
+     - ``vx``, signed, quarter-pel
+   * - [21:11]
+     - ``vy``, signed, quarter-pel
+   * - [26:22]
+     - ``depth``, 0 is nearest
+   * - [34:27]
+     - ``luma``, unsigned
+   * - [39:35]
+     - reserved, ignored
+
+Beat ``b`` of a frame tile (``b`` = 0 to 1023) holds column ``c = b div 4``,
+and its record ``j`` is the block of row ``r = 4*(b mod 4) + j``. A frame
+tile is exactly 1024 beats, and ``s_axis_tlast`` is set on beat 1023 only.
+
+*Length check.* ``s_axis_tlast`` always ends an input tile and sets the beat
+count back to 0. A tile whose ``tlast`` comes on a beat other than 1023 is
+short. A tile whose beat 1023 has no ``tlast`` is long; its further beats are
+accepted and thrown away up to and including the next beat with ``tlast``.
+A short or long tile gives no output, its bank contents are cleared (128
+cycles), and ``ERROR_COUNT`` counts it. The next beat after its ``tlast`` is
+beat 0 of a new tile.
+
+*When beats are accepted.* ``s_axis_tready`` is low while the core is in
+reset, until the core has loaded its configuration after reset, until the
+core has been started (``CTRL.START``), during the bank clear after reset, a
+BIST run or a discarded tile, during a BIST run, and from the acceptance of a
+tile's last beat until that tile's right-to-left pass has read and cleared
+every word. It is also low while the projection issues a beat over more than
+one cycle (see below). ``s_axis_tready`` is forced low combinationally as
+soon as ``core_rst_n`` falls, so no beat is accepted on the edge at which a
+reset arrives.
+
+Projection
+----------
+
+With ``phase`` the 8-bit unsigned working copy of ``PHASE``, a record of
+row ``r`` and column ``c`` targets
+
+::
+
+    dx = (vx * phase + 4096) >>> 13        (arithmetic shift: floor)
+    dy = (vy * phase + 4096) >>> 13
+    tc = c + dx                            (range -32 .. 287)
+    tr = r + dy                            (range -20 .. 35)
+
+A record with ``tc`` outside 0 to 255 or ``tr`` outside 0 to 15 is dropped
+and counted in ``DROP_COUNT``. Among the surviving records of one beat,
+records with the same ``(tr, tc)`` are resolved first: the one with the
+smaller ``depth`` is kept, and on equal depth the one of the lower slot
+``j``. The others are discarded without being counted.
+
+The target block is held in macro ``2*tr + (tc mod 2)`` at word
+``tc div 2``. A kept record is written to the word's bits [35:0] if the
+word's ``hole`` bit is set or the record's depth is strictly smaller than the
+stored depth; otherwise the word is left as it is. On equal depth the record
+that came first in the stream therefore wins. Consecutive records on one
+word (in one beat after resolution, or in later beats) see each other's
+writes: the bank forwards the writes in flight, so the result is as if the
+records were applied one at a time in stream order.
+
+A beat is issued to the banks over ``n`` cycles, where ``n`` is the largest
+number of kept records that target one macro (``n`` = 1 when there are none
+or none share a macro). In cycle ``k`` every macro receives its ``k``-th kept
+record in slot order. The stream is held for the extra cycles.
+
+Bank word
+---------
+
+Each of the 32 macros holds 128 words of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by
+   * - [10:0]
+     - ``vx`` of the projected block
+     - projection
+   * - [21:11]
+     - ``vy``
+     - projection
+   * - [26:22]
+     - ``depth``
+     - projection
+   * - [27]
+     - ``hole``: 1 when no record has landed
+     - projection, clear
+   * - [35:28]
+     - ``luma``
+     - projection
+   * - [46:36]
+     - left-to-right ``vx``
+     - left-to-right pass
+   * - [57:47]
+     - left-to-right ``vy``
+     - left-to-right pass
+   * - [62:58]
+     - left-to-right ``depth``
+     - left-to-right pass
+   * - [63]
+     - left-to-right ``valid``
+     - left-to-right pass
+
+A cleared word is ``64'h0000_0000_0800_0000`` (only ``hole`` set). The
+banks are cleared after every core reset and after every BIST run (128
+cycles), after a discarded tile, and word by word during the right-to-left
+pass, which clears each word after reading it.
+
+Fill passes
+-----------
+
+Once every record of a tile has been written, each row runs a left-to-right
+pass over columns 0 to 255, then a right-to-left pass over columns 255 to 0.
+Both passes use the same step on the projected fields ``w`` (bits [35:0]) of
+the column's word, with a carry ``(cvx, cvy, cd, ck)`` that is all zero at
+the start of each pass. ``decay`` (4 bits) and ``threshold`` (5 bits) are the
+working copies of ``FILL``.
+
+::
+
+    dec = ck ? max(cd - decay, 0) : 0
+    if w.hole == 0:
+        if ck == 0 or w.depth >= dec:  carry = (w.vx, w.vy, w.depth, 1)
+        else:                           carry = (cvx, cvy, dec, 1)
+        result = (w.vx, w.vy, w.depth, 1)
+    else:
+        k = ck and dec >= threshold
+        carry  = k ? (cvx, cvy, dec, 1) : (0, 0, 0, 0)
+        result = carry
+
+The carry thus holds the deepest recent background vector, and its depth
+falls by ``decay`` for every column that it travels. A hole takes the carry
+while its decayed depth is at least ``threshold``.
+
+The left-to-right result of column ``c`` is written back to the word's bits
+[63:36] (fields ``vx``, ``vy``, ``depth``, ``valid``). The right-to-left
+result ``b`` is merged with the stored left-to-right result ``a``:
+
+::
+
+    if w.hole == 0:  m = (w.vx, w.vy, w.depth, valid 1, hole 0, w.luma)
+    else:
+        if a.valid and b.valid:  p = (b.depth > a.depth) ? b : a
+        elif a.valid:            p = a
+        elif b.valid:            p = b
+        else:                    p = (0, 0, 0, valid 0)
+        m = (p.vx, p.vy, p.depth, p.valid, hole 1, luma 0)
+
+A *merged entry* ``m`` has 37 bits: ``vx`` [10:0], ``vy`` [21:11],
+``depth`` [26:22], ``valid`` [27], ``hole`` [28], ``luma`` [36:29]. This is
+also the format of the tile's neighbor ports.
+
+Smoothing
+---------
+
+The output for row ``r`` and column ``c`` is taken from the 3x3 window of
+merged entries at rows ``r-1``, ``r``, ``r+1`` and columns ``c-1``, ``c``,
+``c+1``. Row -1 is row 0 and row 16 is row 15 (the edge row is repeated).
+Entries at columns -1 and 256 are invalid. With ``C`` the centre entry and
+``E`` any of the nine entries (the centre included):
+
+::
+
+    weight(E) = 0                                         if E.valid == 0
+              = luma_weight[|C.luma - E.luma| >> 4]        if C.hole == 0 and E.hole == 0
+              = depth_weight[|C.depth - E.depth| >> 1]     otherwise
+    sw = sum of weight(E)                  (0 .. 135)
+    sx = sum of weight(E) * E.vx           (signed)
+    sy = sum of weight(E) * E.vy
+
+Table entry ``i`` (0 to 15, 4 bits unsigned) of ``luma_weight`` is bits
+[4i+3:4i] of the 64-bit working copy of ``LUMA_WEIGHT_HI:LUMA_WEIGHT_LO``,
+and likewise for ``depth_weight``.
+
+::
+
+    if C.valid == 0:   out = (0, 0), valid 0
+    elif sw == 0:      out = (8 * C.vx, 8 * C.vy), valid 1
+    else:
+        recip = (65536 + (sw >> 1)) div sw        (17 bits)
+        ox = sat14((sx * recip + 4096) >>> 13)
+        oy = sat14((sy * recip + 4096) >>> 13)
+        out = (ox, oy), valid 1
+
+``sat14`` limits to -8192 .. 8191. The result is in 1/32 pel, eight times
+the input's resolution.
+
+Output stream and vertical fallback
+-----------------------------------
+
+One beat is sent per column, in descending column order (255 first), with
+``m_axis_tlast`` on column 0. Lane ``k`` of the beat,
+``m_axis_tdata[28*k+27 : 28*k]``, is row ``k``: bits [13:0] are ``ox`` and
+[27:14] are ``oy``, both two's complement.
+
+A row whose smoothing result is invalid takes the result of the nearest
+valid row of the same column (smallest ``|j - k|``, and of two at equal
+distance the lower row). A column with no valid row sends zero in every
+lane.
+
+``m_axis_tvalid`` is forced low combinationally while ``core_rst_n`` is low.
+The output accepts any pattern of ``m_axis_tready``; the core stalls its
+right-to-left pass when its output storage is nearly full, and no beat is
+lost or repeated.
+
+Frame-tile sequence and timing
+------------------------------
+
+A tile goes through projection (the 1024 beats), a drain of the projection
+pipeline, the left-to-right pass (256 reads), a wait for the last write-back,
+the right-to-left pass (256 reads) and the output drain. The next tile's
+beat 0 is accepted once the right-to-left reads and clears are done, so the
+output drain overlaps the next projection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant (``tvp_pkg``)
+     - meaning
+   * - ``PROJECT_DRAIN``
+     - core cycles from the edge at which beat 1023 is accepted to the
+       first left-to-right read, for a beat issued in one cycle
+   * - ``FILL_OUTPUT_CYCLES``
+     - core cycles from the first left-to-right read to the edge at which
+       the last output beat (column 0) is offered, with
+       ``m_axis_tready`` high throughout; at most 560
+
+The testbench's ``FIGURE fill_cycles`` is measured from the edge at which
+beat 1023 is accepted, less ``PROJECT_DRAIN``, to the edge at which the
+column-0 beat is accepted.
+
+Control registers (AHB-Lite)
+----------------------------
+
+The slave has no wait states (``ahb_hreadyout`` = 1) and always answers OKAY.
+Only word accesses to the addresses below are decoded. A write to any other
+address is ignored and a read returns 0. Programming registers keep their
+values through a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - W
+     - 0
+     - bit 0 ``COMMIT``, bit 1 ``START``; reads 0
+   * - 0x04
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ``RUNNING``, bit 1 ``CFG_PENDING``, bit 2 ``START_PENDING``,
+       bit 3 ``CORE_IN_RESET``, [31:16] ``TILE_COUNT``
+   * - 0x08
+     - ``DROP_COUNT``
+     - R
+     - 0
+     - [31:0] records dropped since the core's reset, saturating
+   * - 0x0C
+     - ``ERROR_COUNT``
+     - R
+     - 0
+     - [15:0] tiles discarded for their length, saturating
+   * - 0x10
+     - ``PHASE``
+     - RW
+     - 0x80
+     - [7:0] frame phase, a fraction of 256
+   * - 0x14
+     - ``FILL``
+     - RW
+     - 0x104
+     - [4:0] ``threshold``, [11:8] ``decay``
+   * - 0x18
+     - ``LUMA_WEIGHT_LO``
+     - RW
+     - 0x7999ABCF
+     - entries 0 to 7, 4 bits each, entry 0 in [3:0]
+   * - 0x1C
+     - ``LUMA_WEIGHT_HI``
+     - RW
+     - 0x00111234
+     - entries 8 to 15
+   * - 0x20
+     - ``DEPTH_WEIGHT_LO``
+     - RW
+     - 0x3456789F
+     - entries 0 to 7
+   * - 0x24
+     - ``DEPTH_WEIGHT_HI``
+     - RW
+     - 0x00001112
+     - entries 8 to 15
+
+Writes to ``PHASE`` to ``DEPTH_WEIGHT_HI`` change the programming registers
+only. A write of ``COMMIT`` takes a snapshot of all of them and sends it to
+the core; the core loads it into its working copies at the next frame-tile
+boundary, before it accepts the next beat 0 (at once if no tile is in
+progress). The first tile that uses a commit is the first whose beat 0 is
+accepted after the core has taken it. ``CFG_PENDING`` is 1 from the
+``COMMIT`` write until the core has taken it. A ``COMMIT`` written while
+another is pending is remembered and sent next, with the programming
+registers as they are when it is sent, and AHB is never stalled.
+
+``START`` lets the core accept frame tiles; it then runs until its next
+reset. A ``START`` written while the core is in reset, or before the core
+has answered, is held in ``START_PENDING`` and takes effect once the core is
+out of reset. ``RUNNING`` is the core's state as last reported.
+
+``TILE_COUNT``, ``DROP_COUNT`` and ``ERROR_COUNT`` are copies that the core
+sends at the end of every tile; they lag the core by a few fabric cycles.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, loaded with
+``IDCODE`` in Test-Logic-Reset. Its state machine, instruction register and
+the ``TEST_MODE`` and ``MBIST_CTRL`` registers are reset straight from
+``jtag_trst_n`` (assertion and release) and are outside the scan chains, so
+the TAP follows TMS from the first rising edge of ``jtag_tck`` after
+``jtag_trst_n`` rises. Test-Logic-Reset also clears ``TEST_MODE`` and
+``MBIST_CTRL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, ``32'h1074_A0C7``
+   * - ``TEST_MODE``
+     - 0010
+     - 1 bit, test mode
+   * - ``MBIST_CTRL``
+     - 0011
+     - 1 bit; each Update-DR with 1 requests a BIST run
+   * - ``MBIST_STATUS``
+     - 0100
+     - 34 bits, captured: [0] ``done``, [1] ``pass``, [33:2] fail bit of
+       macros 0 to 31
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+Memory BIST
+-----------
+
+A BIST request stops the core at once: a frame tile in progress is abandoned
+and gives no more output, ``s_axis_tready`` and ``m_axis_tvalid`` stay low,
+and all 32 macros run March C- in parallel at the core clock
+(w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0), with all-zero and
+all-one words. Each bank compares its own read data and keeps a sticky fail
+bit. When the run ends, ``done`` is set, the banks are cleared, and the core
+returns to where it was before a tile (running if it had been started).
+``done`` and the fail bits stay until the next BIST request or core reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it resets
+   * - ``core_rst_n``
+     - 64 ns
+     - the core domain, the core end of both handshakes to it, and (through
+       the other domains' synchronizers) their ends of those handshakes
+   * - ``fabric_rst_n``
+     - 16 ns
+     - the AHB registers, the fabric end of the configuration handshake, and
+       the core's end of it
+   * - ``jtag_trst_n``
+     - 64 ns
+     - the TAP, the tck end of the BIST handshakes and the core's end of them
+
+Every reset is asserted asynchronously and released through a two-flop
+synchronizer in each domain that uses it; the TAP's own state uses
+``jtag_trst_n`` directly. The minimum times cover three cycles of the
+slowest clock that the reset must reach. After ``core_rst_n`` rises the core
+clears the banks, asks for and loads the configuration (an ordinary
+handshake that completes before ``s_axis_tready`` can rise), and waits for
+``START``.
+
+A reset of one domain alone: a core reset abandons the tile in progress and
+clears the counts, while the AHB registers keep their contents and a pending
+``COMMIT`` or ``START`` is sent after it. A fabric reset returns the
+programming registers to their reset values and drops any pending command;
+the core keeps its working copies and continues. A TAP reset clears test
+mode and any BIST request; a BIST run in progress finishes.
+
+Fill tile ports
+---------------
+
+The fill tile ``tvp_fill_tile`` is hardened once and placed eight times.
+``L`` is ``tvp_pkg::LANES_PER_TILE``; lane ``i`` of tile ``t`` is row
+``L*t + i``. Every input is registered inside the tile on arrival, every
+output leaves from a register, and ``core_clk`` is the only clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst``
+     - in
+     - 1
+     - synchronous reset, active high, registered at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS_TILE``
+     - scan chains
+   * - ``cfg_decay``
+     - in
+     - 4
+     - working copy of ``FILL.decay``, static during a pass
+   * - ``cfg_threshold``
+     - in
+     - 5
+     - working copy of ``FILL.threshold``
+   * - ``cfg_luma_weight``, ``cfg_depth_weight``
+     - in
+     - 64
+     - weight tables
+   * - ``seq_valid``
+     - in
+     - 1
+     - a pass step is presented this cycle
+   * - ``seq_pass``
+     - in
+     - 1
+     - 0 left-to-right, 1 right-to-left
+   * - ``seq_first``
+     - in
+     - 1
+     - first step of a pass (carry starts from zero)
+   * - ``seq_column``
+     - in
+     - 8
+     - column of the step
+   * - ``seq_flush``
+     - in
+     - 1
+     - the flush step that ends a right-to-left pass
+   * - ``bank_rdata``
+     - in
+     - 64 L
+     - lane ``i`` in [64i+63:64i], the word of ``seq_column``
+   * - ``bank_wdata``
+     - out
+     - 28 L
+     - left-to-right result of lane ``i`` (bits [63:36] of the word)
+   * - ``nbr_lo_in``, ``nbr_hi_in``
+     - in
+     - 37
+     - merged entry of the row below lane 0 and above lane ``L-1``
+   * - ``nbr_lo_out``, ``nbr_hi_out``
+     - out
+     - 37
+     - merged entry of lane 0 and of lane ``L-1``
+   * - ``out_vec``
+     - out
+     - 29 L
+     - lane ``i`` in [29i+28:29i]: ``ox`` [13:0], ``oy`` [27:14], valid [28]
+
+The tile samples ``seq_*`` and ``bank_rdata`` together at an edge ``E``.
+``bank_wdata`` of a left-to-right step is driven from a register loaded at
+edge ``E + TILE_WB_LATENCY``. Right-to-left steps produce merged entries;
+``nbr_*_out`` of a step is driven from a register loaded at edge
+``E + TILE_NBR_LATENCY``. The top passes each neighbor output through
+exactly one register to the neighboring tile's input (and loops tile 0's
+``nbr_lo_out`` back to its own ``nbr_lo_in``, and tile 7's ``nbr_hi_out``
+to its ``nbr_hi_in``, through one register each). The smoothing result for
+column ``c`` is driven on ``out_vec`` from a register loaded at edge
+``E_c + TILE_OUT_LATENCY``, where ``E_c`` is the edge at which column
+``c - 1``'s right-to-left step was sampled; for column 0 it is the edge of
+the flush step, a step with ``seq_valid``, ``seq_pass`` and ``seq_flush``
+set, whose ``bank_rdata`` and ``seq_column`` are ignored and whose entries
+are invalid (column -1). The right-to-left pass is thus 257 steps. Steps of one pass may
+have gaps (``seq_valid`` low) when the output stalls; the tile's results do
+not depend on the gaps.
