@@ -202,7 +202,7 @@ row ``r`` and column ``c`` targets
     dx = (vx * phase + 4096) >>> 13        (arithmetic shift: floor)
     dy = (vy * phase + 4096) >>> 13
     tc = c + dx                            (range -32 .. 287)
-    tr = r + dy                            (range -20 .. 35)
+    tr = r + dy                            (range -32 .. 47)
 
 A record with ``tc`` outside 0 to 255 or ``tr`` outside 0 to 15 is dropped
 and counted in ``DROP_COUNT``. Among the surviving records of one beat,
@@ -345,7 +345,9 @@ and likewise for ``depth_weight``.
         out = (ox, oy), valid 1
 
 ``sat14`` limits to -8192 .. 8191. The result is in 1/32 pel, eight times
-the input's resolution.
+the input's resolution. Only the lower limit can be reached (every ``vx`` at
+-1024 with ``sw`` = 54 gives -8194 before ``sat14``), while the rounding
+stays at or below 8191 for every ``sw``.
 
 Output stream and vertical fallback
 -----------------------------------
@@ -357,8 +359,9 @@ One beat is sent per column, in descending column order (255 first), with
 
 A row whose smoothing result is invalid takes the result of the nearest
 valid row of the same column (smallest ``|j - k|``, and of two at equal
-distance the lower row). A column with no valid row sends zero in every
-lane.
+distance the lower row). The lower row is the one with the smaller number,
+so row 4 between valid rows 3 and 5 takes row 3. A column with no valid row
+sends zero in every lane.
 
 ``m_axis_tvalid`` is forced low combinationally while ``core_rst_n`` is low.
 The output accepts any pattern of ``m_axis_tready``; the core stalls its
