@@ -383,16 +383,27 @@ output drain overlaps the next projection.
    * - constant (``tvp_pkg``)
      - meaning
    * - ``PROJECT_DRAIN``
-     - core cycles from the edge at which beat 1023 is accepted to the
-       first left-to-right read, for a beat issued in one cycle
+     - core cycles from the edge at which beat 1023 is accepted to the edge
+       at which the banks sample the first left-to-right read, for a beat
+       issued in one cycle
    * - ``FILL_OUTPUT_CYCLES``
-     - core cycles from the first left-to-right read to the edge at which
-       the last output beat (column 0) is offered, with
-       ``m_axis_tready`` high throughout; at most 560
+     - core cycles from the edge at which the banks sample the first
+       left-to-right read to the edge at which the last output beat
+       (column 0) is accepted, with ``m_axis_tready`` high throughout; at
+       most 560
 
 The testbench's ``FIGURE fill_cycles`` is measured from the edge at which
 beat 1023 is accepted, less ``PROJECT_DRAIN``, to the edge at which the
-column-0 beat is accepted.
+column-0 beat is accepted. With ``m_axis_tready`` high and beat 1023 issued
+in one cycle it equals ``FILL_OUTPUT_CYCLES`` exactly. Extra issue cycles
+of beat 1023, and of the beats still queued ahead of it when it is accepted,
+add to the figure. While ``m_axis_tready`` is low the right-to-left pass
+pauses, so the figure also grows by the stall time.
+
+A ``COMMIT`` that the core takes at the edge that accepts a tile's beat 0
+already applies to that tile. A BIST run also restarts the input's beat
+count, so the beats of an abandoned tile that arrive after the run form a
+short tile, which is discarded and counted in ``ERROR_COUNT``.
 
 Control registers (AHB-Lite)
 ----------------------------
@@ -472,13 +483,21 @@ accepted after the core has taken it. ``CFG_PENDING`` is 1 from the
 another is pending is remembered and sent next, with the programming
 registers as they are when it is sent, and AHB is never stalled.
 
+The core asks for a configuration after each of its resets, and the
+programming registers are then sent as they are, as an ordinary commit.
+``CFG_PENDING`` is therefore also 1 while the core is in reset and until it
+has taken that configuration.
+
 ``START`` lets the core accept frame tiles; it then runs until its next
 reset. A ``START`` written while the core is in reset, or before the core
 has answered, is held in ``START_PENDING`` and takes effect once the core is
-out of reset. ``RUNNING`` is the core's state as last reported.
+out of reset. ``START_PENDING`` falls when the core has answered, and a
+core reset after that stops the core until ``START`` is written again.
+``RUNNING`` is the core's state as last reported.
 
 ``TILE_COUNT``, ``DROP_COUNT`` and ``ERROR_COUNT`` are copies that the core
 sends at the end of every tile; they lag the core by a few fabric cycles.
+While the core is in reset they and ``RUNNING`` read 0.
 
 Test access port
 ----------------
@@ -513,6 +532,12 @@ the TAP follows TMS from the first rising edge of ``jtag_tck`` after
    * - ``BYPASS``
      - 1111 and every other code
      - 1 bit
+
+``MBIST_CTRL`` captures 1 while a request waits for the core to take it. A
+request made while another waits is merged with it, a request that waits
+through a core reset is sent once the core is out of reset, and
+Test-Logic-Reset drops it. ``MBIST_STATUS`` captures the fail bits only
+while ``done`` is 1, and zeros otherwise.
 
 Memory BIST
 -----------
@@ -662,3 +687,10 @@ set, whose ``bank_rdata`` and ``seq_column`` are ignored and whose entries
 are invalid (column -1). The right-to-left pass is thus 257 steps. Steps of one pass may
 have gaps (``seq_valid`` low) when the output stalls; the tile's results do
 not depend on the gaps.
+
+Every tile must sample the same step at the same edge, because the neighbor
+exchange has a fixed latency and each tile shifts its window on its own
+``seq_valid``. The top therefore gives the ``seq_*`` ports of all tiles the
+same number of registers. Outside the edges named above, ``bank_wdata``,
+``nbr_*_out`` and ``out_vec`` carry no result and may change in any cycle.
+The tile does not use ``seq_column``.

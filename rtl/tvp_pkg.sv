@@ -27,10 +27,28 @@ package tvp_pkg;
   // tile latencies, in core cycles from the edge that samples a step
   localparam int TILE_WB_LATENCY = 2;
   localparam int TILE_NBR_LATENCY = 2;
-  localparam int TILE_OUT_LATENCY = 12;
+  localparam int TILE_OUT_LATENCY = 13;
+
+  // bank and scatter latencies, in core cycles counted from the cycle in
+  // which a request is at the bank's input (or an issue at the scatter
+  // bus's input). fill_read in cycle t gives fill_rdata in cycle
+  // t + BANK_READ_LATENCY. A record at the bank's input in cycle t is on
+  // the macro's write pins in cycle t + BANK_RMW_LATENCY, so a fill_read in
+  // that cycle or later sees it.
+  localparam int BANK_READ_LATENCY = 3;
+  localparam int BANK_RMW_LATENCY = 4;
+  localparam int SCATTER_STAGES = 4;
 
   // top latencies
-  localparam int PROJECT_DRAIN = 16;
-  localparam int FILL_OUTPUT_CYCLES = 547;
+  // The drain counts the input skid and the projection up to its issue
+  // register (5), the scatter stages, and the sequencer's wait until the last
+  // record is on the macro's pins. The fill counts 512 reads and the gap of
+  // TILE_WB_LATENCY + 6 up to the flush step, then the read latency, the
+  // tile's output latency, three transport stages, the lane select register,
+  // the output register and the accepting edge.
+  localparam int PROJECT_DRAIN = 5 + SCATTER_STAGES + 4
+                               + ((BANK_RMW_LATENCY > 4) ? BANK_RMW_LATENCY - 3 : 1);
+  localparam int FILL_OUTPUT_CYCLES = 2 * COLUMNS + (TILE_WB_LATENCY + 6)
+                                    + BANK_READ_LATENCY + TILE_OUT_LATENCY + 6;
 
 endpackage
