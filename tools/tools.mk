@@ -1,0 +1,26 @@
+# Tools of the flow and the commands that run them, included by the Makefile
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# threads of one run, so that two runs side by side fit the machine
+THREADS ?= 4
+
+# synthesis of a level: the script reads its settings from SYNTH_* in the
+# environment (see tools/synth.tcl)
+RUN_SYNTH = $(SYNTH_EXE) tools/synth.tcl
+
+# the stock flow with the router in place of OpenROAD
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+
+# a Tcl script in the router, with OpenROAD's command line
+RUN_PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# simulation and equivalence
+RUN_SIM = $(SIM_EXE) sim
+RUN_EQUIV = $(EQUIV_EXE) --config
+
+# tool versions, for the run records
+TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
