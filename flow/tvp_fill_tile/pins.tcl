@@ -1,0 +1,63 @@
+# Fill tile pins: every port on the east edge, which faces the spine
+#
+# From south to north: the lower neighbor exchange, lane 0, the shared
+# sequencer, configuration, clock and reset, lane 1, the upper neighbor
+# exchange. Each bus keeps its bit order northwards. Scan ports sit beside
+# the band of flops that their chain covers (see flow/scripts/scan_stitch.tcl).
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set edge_low [expr {[$die yMin] / double($dbu)}]
+set edge_high [expr {[$die yMax] / double($dbu)}]
+set lanes 2
+
+# port names by bus, bits in ascending order; the flow sources this file
+# inside a procedure, so the table is global for the procedure below
+set ::tile_buses {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![regexp {^([a-z_]+)\[([0-9]+)\]$} $name -> bus bit]} { set bus $name; set bit 0 }
+    dict lappend ::tile_buses $bus [list $bit $name]
+}
+proc bits {bus {first 0} {count -1}} {
+    set sorted [lsort -integer -index 0 [dict get $::tile_buses $bus]]
+    if {$count < 0} { set count [llength $sorted] }
+    lmap entry [lrange $sorted $first [expr {$first + $count - 1}]] { lindex $entry 1 }
+}
+
+# groups along the edge, south first
+set groups {}
+lappend groups [bits nbr_lo_in] [bits nbr_lo_out]
+set middle [concat [bits core_clk] [bits core_rst] [bits scan_en] [bits seq_valid] [bits seq_pass] \
+    [bits seq_first] [bits seq_flush] [bits seq_column] [bits cfg_decay] [bits cfg_threshold] \
+    [bits cfg_luma_weight] [bits cfg_depth_weight]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {$lane == $lanes / 2} { lappend groups $middle }
+    lappend groups [bits bank_rdata [expr {64 * $lane}] 64] [bits bank_wdata [expr {28 * $lane}] 28] \
+        [bits out_vec [expr {29 * $lane}] 29]
+}
+lappend groups [bits nbr_hi_out] [bits nbr_hi_in]
+
+# Each group gets a stretch of the edge in proportion to its size, less a
+# micron at each corner.
+set total 0
+foreach group $groups { incr total [llength $group] }
+set low [expr {$edge_low + 1.0}]
+set span [expr {$edge_high - $edge_low - 2.0}]
+foreach group $groups {
+    set high [expr {$low + $span * [llength $group] / $total}]
+    set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $low $high]
+    set_io_pin_constraint -group -order -pin_names $group
+    set low $high
+}
+
+# scan chain k beside the k-th band of flops from the south
+set chains [llength [bits scan_in]]
+set band [expr {$span / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set low [expr {$edge_low + 1.0 + $band * $chain}]
+    set ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    set_io_pin_constraint -pin_names $ports -region [format "right:%.3f-%.3f" $low [expr {$low + $band}]]
+}
