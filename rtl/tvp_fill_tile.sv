@@ -1,9 +1,11 @@
 // Fill tile: LANES_PER_TILE row lanes with registered ports
 //
 // Every input is registered here on arrival and every output comes straight
-// from a lane register. Lane i takes its lower row from lane i - 1 and its
-// upper row from lane i + 1, and the boundary lanes exchange merged entries
-// with the neighboring tiles through nbr_lo_* and nbr_hi_*.
+// from a register. Lane i takes its lower row from lane i - 1 and its upper
+// row from lane i + 1, and the boundary lanes exchange merged entries with
+// the neighboring tiles through nbr_lo_* and nbr_hi_*. An output stall
+// freezes the whole pipeline behind one clock gate for as long as the stall
+// register is set, and out_valid marks the cycles with a new result.
 module tvp_fill_tile
   import tvp_pkg::*;
 (
@@ -21,16 +23,19 @@ module tvp_fill_tile
   input  logic                                     seq_first,
   input  logic [7:0]                               seq_column,
   input  logic                                     seq_flush,
+  input  logic                                     seq_stall,
   input  logic [WORD_BITS*LANES_PER_TILE-1:0]      bank_rdata,
   output logic [LR_BITS*LANES_PER_TILE-1:0]        bank_wdata,
   input  logic [ENTRY_BITS-1:0]                    nbr_lo_in,
   input  logic [ENTRY_BITS-1:0]                    nbr_hi_in,
   output logic [ENTRY_BITS-1:0]                    nbr_lo_out,
   output logic [ENTRY_BITS-1:0]                    nbr_hi_out,
-  output logic [OUT_VEC_BITS*LANES_PER_TILE-1:0]   out_vec
+  output logic [OUT_VEC_BITS*LANES_PER_TILE-1:0]   out_vec,
+  output logic                                     out_valid
 );
 
   localparam int L = LANES_PER_TILE;
+  localparam int RESULT_STAGES = TILE_OUT_LATENCY - 1;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -50,11 +55,34 @@ module tvp_fill_tile
   logic [ENTRY_BITS-1:0]         upper_row;
 
   // The reset itself is only retimed here, so its register has no reset.
+  // It stays on the free clock with the stall register, so that a reset in
+  // a freeze clears the stall first and reaches the pipeline an edge later.
   always_ff @(posedge core_clk) begin
     reset <= core_rst;
   end
 
+  // stall register and freeze gate
+  logic stall;
+  logic pipeline_clock;
+
   always_ff @(posedge core_clk) begin
+    if (reset) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= seq_stall;
+    end
+  end
+
+  tvp_clock_gate u_freeze_gate (
+    .clock       (core_clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clock (pipeline_clock)
+  );
+
+  // The configuration registers are frozen with the rest, although their
+  // inputs are static during a right-to-left pass.
+  always_ff @(posedge pipeline_clock) begin
     if (reset) begin
       decay <= '0;
       threshold <= '0;
@@ -103,7 +131,7 @@ module tvp_fill_tile
     end
 
     tvp_lane u_lane (
-      .clock         (core_clk),
+      .clock         (pipeline_clock),
       .reset         (reset),
       .scan_enable   (scan_en),
       .decay         (decay),
@@ -126,5 +154,28 @@ module tvp_fill_tile
 
   assign nbr_lo_out = merged[0];
   assign nbr_hi_out = merged[L - 1];
+
+  // result strobe
+  // The right-to-left step of column c completes the window of column c + 1
+  // and the flush step that of column 0, so the first step (column 255)
+  // gives no result.
+  logic [RESULT_STAGES-1:0] result_delay;
+
+  always_ff @(posedge pipeline_clock) begin
+    if (reset) begin
+      result_delay <= '0;
+    end else begin
+      result_delay <= {result_delay[RESULT_STAGES-2:0], step_valid & step_pass & ~step_first};
+    end
+  end
+
+  // out_valid runs on the free clock, so that it drops in a frozen cycle
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= ~stall & result_delay[RESULT_STAGES-1];
+    end
+  end
 
 endmodule

@@ -28,7 +28,7 @@ if {$scan_enable ne ""} {
 set outside [at_mean_arrival $clock_name]
 set port_budget [expr {0.35 * $clock_period}]
 set data_inputs [get_ports {core_rst cfg_* seq_* bank_rdata* nbr_lo_in* nbr_hi_in*}]
-set data_outputs [get_ports {bank_wdata* nbr_lo_out* nbr_hi_out* out_vec*}]
+set data_outputs [get_ports {bank_wdata* nbr_lo_out* nbr_hi_out* out_vec* out_valid}]
 set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget $data_outputs

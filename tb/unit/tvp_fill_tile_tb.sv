@@ -3,10 +3,12 @@
 // The bench plays the banks and the sequencer for one tile: a left-to-right
 // pass whose results are written back, then a right-to-left pass with its
 // flush step, with random gaps between steps and junk on every input during
-// the gaps. Each neighbor input is either looped back through one register,
-// as the top does at both ends of the chain, or driven with the merged
-// entries of the model's neighbor row at the exchange latency. Vector files
-// come from +vectors=DIR (count, headers, words, lr, merged, out, nbr).
+// the gaps. Output stalls freeze the tile at random from the last write-back
+// until the pass has drained, and latencies are counted in the edges that
+// are not frozen. Each neighbor input is either looped back through one
+// register, frozen with the tile as the top's spine is, or driven with the
+// merged entries of the model's neighbor row at the exchange latency. Vector
+// files come from +vectors=DIR (count, headers, words, lr, merged, out, nbr).
 module tb;
 
   timeunit 1ns;
@@ -34,6 +36,7 @@ module tb;
   logic                             seq_first;
   logic [7:0]                       seq_column;
   logic                             seq_flush;
+  logic                             seq_stall;
   logic [WORD_BITS*L-1:0]           bank_rdata;
   logic [LR_BITS*L-1:0]             bank_wdata;
   logic [ENTRY_BITS-1:0]            nbr_lo_in;
@@ -41,6 +44,7 @@ module tb;
   logic [ENTRY_BITS-1:0]            nbr_lo_out;
   logic [ENTRY_BITS-1:0]            nbr_hi_out;
   logic [OUT_VEC_BITS*L-1:0]        out_vec;
+  logic                             out_valid;
 
   always #0.5 core_clk = ~core_clk;
 
@@ -59,13 +63,15 @@ module tb;
     .seq_first        (seq_first),
     .seq_column       (seq_column),
     .seq_flush        (seq_flush),
+    .seq_stall        (seq_stall),
     .bank_rdata       (bank_rdata),
     .bank_wdata       (bank_wdata),
     .nbr_lo_in        (nbr_lo_in),
     .nbr_hi_in        (nbr_hi_in),
     .nbr_lo_out       (nbr_lo_out),
     .nbr_hi_out       (nbr_hi_out),
-    .out_vec          (out_vec)
+    .out_vec          (out_vec),
+    .out_valid        (out_valid)
   );
 
   // vectors
@@ -85,15 +91,33 @@ module tb;
   logic [ENTRY_BITS-1:0] lower_drive;
   logic [ENTRY_BITS-1:0] upper_drive;
 
+  // Edges are counted twice: cycle counts them all, tick only those at which
+  // the tile is not frozen. frozen tells at a negedge that the coming edge
+  // is frozen (seq_stall was 1 at the edge before it), edge_frozen that the
+  // edge just passed was.
+  int cycle = 0;
+  int tick = 0;
+  bit frozen = 1'b0;
+  bit edge_frozen = 1'b0;
+  int frozen_cycles = 0;
+
   always @(posedge core_clk) begin
-    lower_loop <= nbr_lo_out;
-    upper_loop <= nbr_hi_out;
+    cycle++;
+    edge_frozen = frozen;
+    if (frozen) begin
+      frozen_cycles++;
+    end else begin
+      tick++;
+      lower_loop <= nbr_lo_out;
+      upper_loop <= nbr_hi_out;
+    end
+    frozen = seq_stall;
   end
 
   assign nbr_lo_in = lower_driven ? lower_drive : lower_loop;
   assign nbr_hi_in = upper_driven ? upper_drive : upper_loop;
 
-  // steps by the edge that samples them
+  // steps by the tick of the edge that samples them
   typedef struct {
     int  test_case;
     bit  right_to_left;
@@ -107,16 +131,16 @@ module tb;
   logic [ENTRY_BITS-1:0] upper_schedule [int];
   logic [63:0]           bank [L][256];
 
-  int cycle = 0;
   int passed = 0;
   int failed = 0;
   int lr_checks = 0;
   int merged_checks = 0;
   int out_checks = 0;
+  int frozen_checks = 0;
 
-  always @(posedge core_clk) begin
-    cycle++;
-  end
+  // results of the current pass, by column
+  int result_count [256];
+  bit result_expected [256];
 
   // the filter clock must stop between right-to-left passes
   int gated_cycles = 0;
@@ -144,11 +168,59 @@ module tb;
     end
   endtask
 
-  // outputs loaded at the edge just passed
+  task automatic expect_bit(string name, int test_case, int column, logic got, logic expected);
+    expect_value(name, test_case, 0, column, 64'(got), 64'(expected));
+  endtask
+
+  task automatic expect_cycle(string name, logic [63:0] got, logic [63:0] expected);
+    if (got === expected) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= REPORT_LIMIT) begin
+        $display("FAIL %s in cycle %0d: got %h, expected %h", name, cycle, got, expected);
+      end
+    end
+  endtask
+
+  // outputs held over a frozen edge
+  logic [LR_BITS*L-1:0]      last_wdata;
+  logic [ENTRY_BITS-1:0]     last_lo_out;
+  logic [ENTRY_BITS-1:0]     last_hi_out;
+  logic [OUT_VEC_BITS*L-1:0] last_out_vec;
+
+  task automatic check_frozen();
+    expect_cycle("stall register", 64'(dut.stall), 64'(frozen));
+    if (edge_frozen) begin
+      expect_cycle("out_valid while frozen", 64'(out_valid), 64'(0));
+      expect_cycle("bank_wdata held", 64'(bank_wdata), 64'(last_wdata));
+      expect_cycle("nbr_lo_out held", 64'(nbr_lo_out), 64'(last_lo_out));
+      expect_cycle("nbr_hi_out held", 64'(nbr_hi_out), 64'(last_hi_out));
+      expect_cycle("out_vec held", 64'(out_vec), 64'(last_out_vec));
+      frozen_checks++;
+    end
+    last_wdata = bank_wdata;
+    last_lo_out = nbr_lo_out;
+    last_hi_out = nbr_hi_out;
+    last_out_vec = out_vec;
+  endtask
+
+  // outputs loaded at the edge just passed, if it was not frozen
   task automatic check_outputs();
     step_t step;
-    if (steps.exists(cycle - TILE_WB_LATENCY)) begin
-      step = steps[cycle - TILE_WB_LATENCY];
+    bit    result_due;
+    int    column;
+    // the outputs are unknown until the tile's reset register has acted
+    if (cycle < 2) begin
+      return;
+    end
+    check_frozen();
+    if (edge_frozen) begin
+      return;
+    end
+
+    if (steps.exists(tick - TILE_WB_LATENCY)) begin
+      step = steps[tick - TILE_WB_LATENCY];
       if (!step.right_to_left && step.check) begin
         for (int lane = 0; lane < L; lane++) begin
           logic [27:0] result;
@@ -161,8 +233,8 @@ module tb;
       end
     end
 
-    if (steps.exists(cycle - TILE_NBR_LATENCY)) begin
-      step = steps[cycle - TILE_NBR_LATENCY];
+    if (steps.exists(tick - TILE_NBR_LATENCY)) begin
+      step = steps[tick - TILE_NBR_LATENCY];
       if (step.right_to_left && !step.flush && step.check) begin
         expect_value("nbr_lo_out", step.test_case, 0, step.column, 64'(nbr_lo_out),
                      64'(merged_mem[index_of(step.test_case, 0, step.column)]));
@@ -172,11 +244,18 @@ module tb;
       end
     end
 
-    if (steps.exists(cycle - TILE_OUT_LATENCY)) begin
-      step = steps[cycle - TILE_OUT_LATENCY];
-      if (step.right_to_left && step.check && (step.flush || step.column < 255)) begin
-        int column;
-        column = step.flush ? 0 : step.column + 1;
+    // Every right-to-left step but the first completes one column.
+    result_due = 1'b0;
+    column = -1;
+    if (steps.exists(tick - TILE_OUT_LATENCY)) begin
+      step = steps[tick - TILE_OUT_LATENCY];
+      result_due = step.right_to_left && (step.flush || step.column < 255);
+      column = step.flush ? 0 : step.column + 1;
+    end
+    expect_bit("out_valid", step.test_case, column, out_valid, result_due);
+    if (out_valid === 1'b1 && result_due) begin
+      result_count[column]++;
+      if (step.check) begin
         for (int lane = 0; lane < L; lane++) begin
           expect_value("out_vec", step.test_case, lane, column,
                        64'(out_vec[OUT_VEC_BITS * lane +: OUT_VEC_BITS]),
@@ -199,13 +278,37 @@ module tb;
     end
   endtask
 
+  // Stalls start with stall_rate percent and run for up to stall_run edges.
+  // The bench only ever presents a step at an edge that is not frozen, so
+  // every frozen edge sees a paused slot, as the top's rule requires.
+  bit stall_enable = 1'b0;
+  int stall_rate = 0;
+  int stall_run = 1;
+  int stall_left = 0;
+
+  task automatic drive_stall();
+    if (!stall_enable) begin
+      stall_left = 0;
+    end else if (stall_left == 0 && $urandom_range(99) < stall_rate) begin
+      stall_left = $urandom_range(stall_run, 1);
+    end
+    seq_stall = stall_left != 0;
+    if (stall_left != 0) begin
+      stall_left--;
+    end
+  endtask
+
   // one negedge: check, then drive the inputs of the next edge
   task automatic next_cycle();
+    bit schedule_due;
     @(negedge core_clk);
     check_outputs();
-    lower_drive = lower_schedule.exists(cycle) ? lower_schedule[cycle] : ENTRY_BITS'({$urandom, $urandom});
-    upper_drive = upper_schedule.exists(cycle) ? upper_schedule[cycle] : ENTRY_BITS'({$urandom, $urandom});
+    schedule_due = !frozen && lower_schedule.exists(tick + 1);
+    lower_drive = schedule_due ? lower_schedule[tick + 1] : ENTRY_BITS'({$urandom, $urandom});
+    schedule_due = !frozen && upper_schedule.exists(tick + 1);
+    upper_drive = schedule_due ? upper_schedule[tick + 1] : ENTRY_BITS'({$urandom, $urandom});
     drive_idle();
+    drive_stall();
   endtask
 
   task automatic idle(int cycles);
@@ -214,6 +317,8 @@ module tb;
     end
   endtask
 
+  int last_step_tick = 0;
+
   task automatic present(int test_case, bit right_to_left, bit flush, int column,
                          bit check, int gap);
     step_t step;
@@ -221,6 +326,9 @@ module tb;
       next_cycle();
     end
     next_cycle();
+    while (frozen) begin
+      next_cycle();
+    end
     seq_valid = 1'b1;
     seq_pass = right_to_left;
     seq_first = right_to_left ? (column == 255 && !flush) : (column == 0);
@@ -234,10 +342,38 @@ module tb;
     step.flush = flush;
     step.column = column;
     step.check = check;
-    steps[cycle + 1] = step;
+    steps[tick + 1] = step;
+    last_step_tick = tick + 1;
     if (right_to_left) begin
-      lower_schedule[cycle + 4] = flush ? '0 : nbr_mem[(test_case * 2) * 256 + column];
-      upper_schedule[cycle + 4] = flush ? '0 : nbr_mem[(test_case * 2 + 1) * 256 + column];
+      lower_schedule[tick + 5] = flush ? '0 : nbr_mem[(test_case * 2) * 256 + column];
+      upper_schedule[tick + 5] = flush ? '0 : nbr_mem[(test_case * 2 + 1) * 256 + column];
+      if (flush || column < 255) begin
+        result_expected[flush ? 0 : column + 1] = 1'b1;
+      end
+    end
+  endtask
+
+  // idle until the last step is the given number of ticks behind
+  task automatic drain(int ticks);
+    while (tick < last_step_tick + ticks) begin
+      next_cycle();
+    end
+  endtask
+
+  // every column of the pass came out exactly once, and no other
+  task automatic check_results(int test_case);
+    for (int column = 0; column < 256; column++) begin
+      if (result_count[column] != int'(result_expected[column])) begin
+        failed++;
+        if (failed <= REPORT_LIMIT) begin
+          $display("FAIL out_valid case %0d column %0d: %0d results, expected %0d",
+                   test_case, column, result_count[column], result_expected[column]);
+        end
+      end else begin
+        passed++;
+      end
+      result_count[column] = 0;
+      result_expected[column] = 1'b0;
     end
   endtask
 
@@ -252,6 +388,8 @@ module tb;
     reset_after = flags[2];
     gap = int'(flags[15:8]);
     abort_column = int'(flags[23:16]);
+    stall_rate = int'(flags[31:24]);
+    stall_run = int'(flags[39:32]);
     cfg_decay = header_mem[test_case * HEADER_WORDS + 1][3:0];
     cfg_threshold = header_mem[test_case * HEADER_WORDS + 2][4:0];
     cfg_luma_weight = header_mem[test_case * HEADER_WORDS + 3];
@@ -266,7 +404,11 @@ module tb;
     for (int column = 0; column < 256; column++) begin
       present(test_case, 1'b0, 1'b0, column, 1'b1, gap);
     end
-    idle(TILE_WB_LATENCY + 4);
+
+    // The first freeze can come at the edge after the last write-back.
+    idle(TILE_WB_LATENCY - 1);
+    stall_enable = 1'b1;
+    idle(5);
 
     for (int column = 255; column >= 0; column--) begin
       if (abort_column != 0 && column == abort_column) begin
@@ -277,7 +419,10 @@ module tb;
     if (abort_column == 0) begin
       present(test_case, 1'b1, 1'b1, 0, 1'b1, gap);
     end
-    idle(TILE_OUT_LATENCY + 4);
+    drain(TILE_OUT_LATENCY + 4);
+    stall_enable = 1'b0;
+    idle(2);
+    check_results(test_case);
 
     if (reset_after) begin
       next_cycle();
@@ -319,6 +464,11 @@ module tb;
     cfg_threshold = '0;
     cfg_luma_weight = '0;
     cfg_depth_weight = '0;
+    seq_stall = 1'b0;
+    for (int column = 0; column < 256; column++) begin
+      result_count[column] = 0;
+      result_expected[column] = 1'b0;
+    end
     drive_idle();
     idle(4);
     core_rst = 1'b0;
@@ -331,8 +481,9 @@ module tb;
 
     $display("checked steps: %0d left-to-right, %0d merged, %0d output columns over %0d cases",
              lr_checks, merged_checks, out_checks, cases);
-    $display("filter clock stopped in %0d of %0d cycles", gated_cycles, cycle);
-    if (lr_checks == 0 || merged_checks == 0 || out_checks == 0) begin
+    $display("filter clock stopped in %0d of %0d cycles, tile frozen in %0d", gated_cycles, cycle,
+             frozen_cycles);
+    if (lr_checks == 0 || merged_checks == 0 || out_checks == 0 || frozen_checks == 0) begin
       failed++;
       $display("FAIL a group of checks did not run");
     end

@@ -102,6 +102,8 @@ def main():
         if case % 7 == 5:
             abort_column = rng.randint(1, 250)
         reset_after = 1 if (abort_column and case % 2) else 0
+        # output stalls in the right-to-left pass: start chance in percent, longest run
+        stall_rate, stall_run = [(0, 1), (5, 1), (20, 8), (50, 3), (8, 40)][case % 5]
         profile = profiles[case % len(profiles)]
         if abort_column:
             profile = profiles[0]
@@ -119,7 +121,8 @@ def main():
         else:
             base = rng.randint(1, ROWS - lanes - 1)
 
-        flags = (sources | reset_after << 2 | gap << 8 | abort_column << 16)
+        flags = (sources | reset_after << 2 | gap << 8 | abort_column << 16
+                 | stall_rate << 24 | stall_run << 32)
         headers += [flags, cfg["decay"], cfg["threshold"], cfg["luma_weight"],
                     cfg["depth_weight"], base, 0, 0]
 
