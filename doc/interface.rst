@@ -268,6 +268,42 @@ banks are cleared after every core reset and after every BIST run (128
 cycles), after a discarded tile, and word by word during the right-to-left
 pass, which clears each word after reading it.
 
+Each bank writes a projected record by read-modify-write. The record reads
+its word, meets the registered read data three cycles after it reached the
+bank, and is written in the next cycle if it wins the depth compare. The
+stored depth that it is compared with is taken from the newest write to the
+same word that its read could not see (the record one stage ahead, the write
+register, and the write made at the edge of the read), or from the read data
+when there is none, so records on one word in consecutive cycles behave as
+if applied one at a time.
+
+The sequencer's write port takes its mask as two halves, bits [63:36] and
+bits [35:0], each set by the lowest bit of its half, because the sequencer
+writes either the left-to-right result or the whole word. A read and a write
+of one word in the same cycle return the old word. The sequencer owns both
+ports while no projection record is in flight, and BIST owns them while it
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant (``tvp_pkg``)
+     - meaning
+   * - ``SCATTER_STAGES``
+     - register stages from the projection's issue registers to the input
+       of every bank
+   * - ``BANK_READ_LATENCY``
+     - ``fill_read`` at the bank's input in cycle ``t`` gives ``fill_rdata``
+       in cycle ``t + BANK_READ_LATENCY``, from a register in the bank
+   * - ``BANK_RMW_LATENCY``
+     - a record at the bank's input in cycle ``t`` is written by the edge
+       that ends cycle ``t + BANK_RMW_LATENCY``, so a ``fill_read`` in that
+       cycle or later returns it
+
+A beat accepted in cycle ``t`` leaves the projection's issue registers in
+cycles ``t + 5`` to ``t + 4 + n``, and reaches the banks ``SCATTER_STAGES``
+cycles later.
+
 Fill passes
 -----------
 
@@ -399,6 +435,12 @@ in one cycle it equals ``FILL_OUTPUT_CYCLES`` exactly. Extra issue cycles
 of beat 1023, and of the beats still queued ahead of it when it is accepted,
 add to the figure. While ``m_axis_tready`` is low the right-to-left pass
 pauses, so the figure also grows by the stall time.
+
+A stall holds the tiles together with the right-to-left pass, and also
+after the flush step, until the tiles have given their result for column 0.
+Beats of the next tile are accepted meanwhile, but its left-to-right pass
+and the configuration that the tiles use for it wait for that result, so
+its drain can then take longer than ``PROJECT_DRAIN``.
 
 A ``COMMIT`` that the core takes at the edge that accepts a tile's beat 0
 already applies to that tile. A BIST run also restarts the input's beat
@@ -650,6 +692,10 @@ output leaves from a register, and ``core_clk`` is the only clock.
      - in
      - 1
      - the flush step that ends a right-to-left pass
+   * - ``seq_stall``
+     - in
+     - 1
+     - freeze the tile's pipeline at the next edge (output stall)
    * - ``bank_rdata``
      - in
      - 64 L
@@ -670,6 +716,10 @@ output leaves from a register, and ``core_clk`` is the only clock.
      - out
      - 29 L
      - lane ``i`` in [29i+28:29i]: ``ox`` [13:0], ``oy`` [27:14], valid [28]
+   * - ``out_valid``
+     - out
+     - 1
+     - ``out_vec`` holds a new smoothing result this cycle
 
 The tile samples ``seq_*`` and ``bank_rdata`` together at an edge ``E``.
 ``bank_wdata`` of a left-to-right step is driven from a register loaded at
@@ -685,8 +735,28 @@ column ``c`` is driven on ``out_vec`` from a register loaded at edge
 the flush step, a step with ``seq_valid``, ``seq_pass`` and ``seq_flush``
 set, whose ``bank_rdata`` and ``seq_column`` are ignored and whose entries
 are invalid (column -1). The right-to-left pass is thus 257 steps. Steps of one pass may
-have gaps (``seq_valid`` low) when the output stalls; the tile's results do
-not depend on the gaps.
+have gaps (``seq_valid`` low); the tile's results do not depend on them.
+
+*Output stall.* When the output storage at the top fills, the sequencer
+pauses the right-to-left pass, and the tile's whole pipeline is frozen for
+the paused slots instead of running dry. If the tile samples ``seq_stall``
+= 1 at edge ``E``, then at edge ``E + 1`` no register of the tile changes,
+its input registers included, except the register of ``seq_stall`` itself
+and ``out_valid``, which is cleared. The top sets ``seq_stall`` at ``E`` only
+when the step that it presents at ``E + 1`` is a paused slot (``seq_valid``
+= 0), so no step is lost, and it freezes its spine registers of the neighbor
+exchange at the same edges, so the exchange between tiles stays aligned.
+Every latency above is counted in edges at which the tile is not frozen.
+``out_valid`` is 1 for exactly one cycle for each result on ``out_vec``; the
+top takes ``out_vec`` in the cycles where ``out_valid`` is 1. Every
+right-to-left step but the first (column 255) completes a result, so a whole
+pass gives 256 of them and a pass abandoned before its flush step gives one
+for each later step. The tile's reset register keeps sampling in a freeze and
+the reset clears the stall register, so a core reset that arrives in a freeze
+reaches the pipeline one edge later. A freeze never occurs during a
+left-to-right pass or before its last write-back has left the tile. Because
+the tile stops together with the sequencer, the output storage only has to
+hold the results that are already past the tile when the stall reaches it.
 
 Every tile must sample the same step at the same edge, because the neighbor
 exchange has a fixed latency and each tile shifts its window on its own
