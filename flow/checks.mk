@@ -1,0 +1,154 @@
+# The project's own sign-off scripts, for the root Makefile to include
+#
+# They read the sign-off's output folders of both levels. Point CHECKS_TOP_OUT
+# and CHECKS_BLOCK_OUT elsewhere to run them on another build.
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_TOP ?= tahoma_tvp
+CHECKS_BLOCK ?= tvp_fill_tile
+CHECKS_TOP_OUT ?= build/signoff/$(CHECKS_TOP)
+CHECKS_BLOCK_OUT ?= build/signoff/$(CHECKS_BLOCK)
+CHECKS_MODES ?= func shift capture bist
+CHECKS_CORNERS ?= slow fast
+CHECKS_SDC_DIR ?= flow/constraints
+CHECKS_TOP_SDC ?= $(CHECKS_SDC_DIR)/$(CHECKS_TOP)_$(1).sdc
+CHECKS_BLOCK_SDC ?= $(CHECKS_SDC_DIR)/$(CHECKS_BLOCK)_$(1).sdc
+CHECKS_WORK ?= build/checks/run
+CHECKS_STA ?= sta -no_init -exit
+CHECKS_PYTHON ?= python3
+
+# corners: Liberty of the three Vt, the macro's typical-only view, and the
+# name of the sign-off's parasitics
+CHECKS_LIB_DIR := $(CHECKS_PLATFORM)/lib/NLDM
+CHECKS_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+    $(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))
+CHECKS_MACRO_LIBS ?= $(CHECKS_LIB_DIR)/fakeregfile_128x64.lib
+CHECKS_LIBS_slow = $(call CHECKS_CELL_LIBS,SS) $(CHECKS_MACRO_LIBS)
+CHECKS_LIBS_fast = $(call CHECKS_CELL_LIBS,FF) $(CHECKS_MACRO_LIBS)
+CHECKS_SPEF_slow = SS
+CHECKS_SPEF_fast = FF
+
+# LEF views for cell areas and classes
+CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECKS_LEFS ?= $(CHECKS_CELL_LEFS) $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef \
+    build/$(CHECKS_BLOCK)/views/$(CHECKS_BLOCK).lef
+
+# chain files that the scan stitch writes at each level
+CHECKS_TOP_CHAINS ?= build/$(CHECKS_TOP)/orfs/results/asap7/$(CHECKS_TOP)/base/scan_chains.txt
+CHECKS_BLOCK_CHAINS ?= build/$(CHECKS_BLOCK)/orfs/results/asap7/$(CHECKS_BLOCK)/base/scan_chains.txt
+CHECKS_MACRO_MODEL ?= tb/models/fakeregfile_128x64.sv
+
+# limits of the specification
+CHECKS_SKEW_BLOCK_PS ?= 60
+CHECKS_SKEW_FLAT_PS ?= 120
+CHECKS_MAX_HOLD_PCT ?= 7
+CHECKS_MAX_SLVT_PCT ?= 35
+
+.PHONY: checks checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist \
+    checks-selftest checks-selftest-timing
+
+checks: checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist
+
+# one timing session: $(call checks_session,script,levels,mode,corner,sdc,name)
+checks_session = FLAT_LEVELS="$(2)" FLAT_SPEF=$(CHECKS_SPEF_$(4)) FLAT_MODE=$(3) FLAT_CORNER=$(4) \
+    FLAT_ROLE=$(4) FLAT_SDC=$(5) FLAT_OUT=$(CHECKS_WORK)/timing/$(6) FLAT_LIBS="$(CHECKS_LIBS_$(4))" \
+    CLOCK_SKEW_BLOCK_PS=$(CHECKS_SKEW_BLOCK_PS) CLOCK_SKEW_FLAT_PS=$(CHECKS_SKEW_FLAT_PS) \
+    CLOCK_SKIP_CELLS="fakeregfile*" $(CHECKS_STA) flow/scripts/$(1)
+
+# the same with its log kept and its figures shown
+define checks_timing
+	@mkdir -p $(CHECKS_WORK)/timing
+	$(call checks_session,$(1),$(2),$(3),$(4),$(5),$(6)) > $(CHECKS_WORK)/timing/$(6).log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|NOTE|MISS|ERROR|CHECK) ' $(CHECKS_WORK)/timing/$(6).log; \
+	test $$status -eq 0 || { echo "$(6): exit $$status, see $(CHECKS_WORK)/timing/$(6).log"; exit 1; }
+endef
+
+CHECKS_FLAT_LEVELS = $(CHECKS_TOP) $(CHECKS_TOP_OUT) $(CHECKS_BLOCK) $(CHECKS_BLOCK_OUT)
+
+# one target a mode and corner, so that make -j2 runs two sessions
+define checks_mode_corner
+.PHONY: checks-flat-$(1)-$(2) checks-clock-$(1)-$(2) checks-clock-block-$(1)-$(2)
+checks-flat-$(1)-$(2):
+	$$(call checks_timing,flat_timing.tcl,$$(CHECKS_FLAT_LEVELS),$(1),$(2),$$(call CHECKS_TOP_SDC,$(1)),flat_$(1)_$(2))
+checks-clock-$(1)-$(2):
+	$$(call checks_timing,clock_report.tcl,$$(CHECKS_FLAT_LEVELS),$(1),$(2),$$(call CHECKS_TOP_SDC,$(1)),clock_$(1)_$(2))
+checks-clock-block-$(1)-$(2):
+	$$(call checks_timing,clock_report.tcl,$$(CHECKS_BLOCK) $$(CHECKS_BLOCK_OUT),$(1),$(2),$$(call CHECKS_BLOCK_SDC,$(1)),clock_block_$(1)_$(2))
+checks-flat: checks-flat-$(1)-$(2)
+checks-clock: checks-clock-$(1)-$(2) checks-clock-block-$(1)-$(2)
+endef
+$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_mode_corner,$(mode),$(corner)))))
+
+# hold buffers and Vt mix of each level's final netlist
+CHECKS_CELL_MIX = $(CHECKS_PYTHON) flow/scripts/cell_mix.py \
+    --max-hold-pct $(CHECKS_MAX_HOLD_PCT) --max-slvt-pct $(CHECKS_MAX_SLVT_PCT)
+
+checks-cell-mix:
+	$(CHECKS_CELL_MIX) $(addprefix --lef ,$(CHECKS_LEFS)) --top $(CHECKS_BLOCK) $(CHECKS_BLOCK_OUT)/layout/final.v
+	$(CHECKS_CELL_MIX) $(addprefix --lef ,$(CHECKS_LEFS)) --top $(CHECKS_TOP) $(CHECKS_TOP_OUT)/layout/final.v
+
+# scan shift through every chain, in the tile alone and from the top's ports
+checks-scan:
+	$(CHECKS_PYTHON) tests/scan/scan_shift.py $(CHECKS_BLOCK_OUT)/layout/final.v --top $(CHECKS_BLOCK) \
+	    --chains $(CHECKS_BLOCK_CHAINS) --work $(CHECKS_WORK)/scan_$(CHECKS_BLOCK)
+	$(CHECKS_PYTHON) tests/scan/scan_shift.py $(CHECKS_TOP_OUT)/layout/final.v --top $(CHECKS_TOP) \
+	    --chains $(CHECKS_TOP_CHAINS) --block $(CHECKS_BLOCK)=$(CHECKS_BLOCK_CHAINS) \
+	    --source $(CHECKS_BLOCK_OUT)/layout/final.v --source $(CHECKS_MACRO_MODEL) \
+	    --work $(CHECKS_WORK)/scan_$(CHECKS_TOP)
+
+# no control output unknown after the resets, on the RTL and the netlists
+checks-xcheck:
+	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --work $(CHECKS_WORK)/xcheck_rtl
+	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --netlist $(CHECKS_TOP_OUT)/layout/final.v \
+	    --netlist $(CHECKS_BLOCK_OUT)/layout/final.v --work $(CHECKS_WORK)/xcheck_netlist
+
+# the top testbench's BIST run on the final netlists
+checks-bist:
+	$(CHECKS_PYTHON) tests/bist/bist_netlist.py $(CHECKS_TOP_OUT)/layout/final.v \
+	    $(CHECKS_BLOCK_OUT)/layout/final.v --macro-model $(CHECKS_MACRO_MODEL) --work $(CHECKS_WORK)/bist
+
+# Each script must fail on its bad case in tests/cases/: exit 1 for a miss,
+# 2 for an input that it can't read. $(call checks_expect,status,name,command)
+define checks_expect
+	@mkdir -p $(CHECKS_WORK)/selftest
+	@$(3) > $(CHECKS_WORK)/selftest/$(2).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|MISS|ERROR|CHECK) ' $(CHECKS_WORK)/selftest/$(2).log | head -12; \
+	if [ $$status -eq $(1) ]; then echo "SELFTEST $(2): exit $$status as expected"; \
+	else echo "SELFTEST $(2): exit $$status, expected $(1)"; exit 1; fi
+endef
+
+CHECKS_CELL_MIX_CASE = $(CHECKS_CELL_MIX) $(addprefix --lef ,$(CHECKS_CELL_LEFS))
+CHECKS_SCAN_CASE = $(CHECKS_PYTHON) tests/scan/scan_shift.py tests/cases/scan_case.v --top scan_case \
+    --source rtl/tvp_pkg.sv --source rtl/tvp_sync.sv --source rtl/tvp_tap.sv \
+    --test-mode u_tap.test_mode
+CHECKS_XCHECK_CASE = $(CHECKS_PYTHON) tests/xcheck/xcheck.py --rtl tests/cases/xcheck_case.sv --test-mode test_mode
+
+# the cases that need no build
+checks-selftest:
+	$(call checks_expect,0,cell_mix_light,$(CHECKS_CELL_MIX_CASE) tests/cases/cell_mix_light.v)
+	$(call checks_expect,1,cell_mix_hold_heavy,$(CHECKS_CELL_MIX_CASE) tests/cases/cell_mix_hold_heavy.v)
+	$(call checks_expect,2,cell_mix_unparsed,$(CHECKS_CELL_MIX_CASE) tests/cases/cell_mix_unparsed.v)
+	$(call checks_expect,0,scan_case,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case.chains \
+	    --work $(CHECKS_WORK)/selftest/scan_case)
+	$(call checks_expect,1,scan_case_short,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case_short.chains \
+	    --work $(CHECKS_WORK)/selftest/scan_case_short)
+	$(call checks_expect,0,xcheck_case_good,$(CHECKS_XCHECK_CASE) --top xcheck_case_good \
+	    --work $(CHECKS_WORK)/selftest/xcheck_good)
+	$(call checks_expect,1,xcheck_case_bad,$(CHECKS_XCHECK_CASE) --top xcheck_case_bad \
+	    --work $(CHECKS_WORK)/selftest/xcheck_bad)
+	@echo "SELFTEST all cases behaved as expected"
+
+# The timing scripts and the BIST run need built levels: the func mode's
+# constraints made impossible, and a macro model with a stuck bit.
+CHECKS_SELFTEST_MODE ?= func
+checks-selftest-timing:
+	$(call checks_expect,1,flat_timing_overclock,CHECKS_BASE_SDC=$(call CHECKS_TOP_SDC,$(CHECKS_SELFTEST_MODE)) \
+	    $(call checks_session,flat_timing.tcl,$(CHECKS_FLAT_LEVELS),$(CHECKS_SELFTEST_MODE),slow,tests/cases/flat_timing_overclock.sdc,selftest_flat))
+	$(call checks_expect,1,clock_report_tight_slew,CHECKS_BASE_SDC=$(call CHECKS_TOP_SDC,$(CHECKS_SELFTEST_MODE)) \
+	    $(call checks_session,clock_report.tcl,$(CHECKS_FLAT_LEVELS),$(CHECKS_SELFTEST_MODE),slow,tests/cases/clock_report_tight_slew.sdc,selftest_clock))
+	$(call checks_expect,1,bist_stuck_regfile,$(CHECKS_PYTHON) tests/bist/bist_netlist.py \
+	    $(CHECKS_TOP_OUT)/layout/final.v $(CHECKS_BLOCK_OUT)/layout/final.v \
+	    --macro-model tests/cases/bist_stuck_regfile.sv --work $(CHECKS_WORK)/selftest/bist)
+	@echo "SELFTEST all timing and BIST cases behaved as expected"
