@@ -545,11 +545,12 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, loaded with
-``IDCODE`` in Test-Logic-Reset. Its state machine, instruction register and
-the ``TEST_MODE`` and ``MBIST_CTRL`` registers are reset straight from
-``jtag_trst_n`` (assertion and release) and are outside the scan chains, so
-the TAP follows TMS from the first rising edge of ``jtag_tck`` after
-``jtag_trst_n`` rises. Test-Logic-Reset also clears ``TEST_MODE`` and
+``IDCODE`` in Test-Logic-Reset. Its state machine, instruction register, the
+``TEST_MODE`` and ``MBIST_CTRL`` registers and the ``jtag_tdo`` register are
+reset straight from ``jtag_trst_n`` (assertion and release) and are outside
+the scan chains, so the TAP follows TMS from the first rising edge of
+``jtag_tck`` after ``jtag_trst_n`` rises, and ``jtag_tdo`` is 0 after TRST
+even with TCK idle. Test-Logic-Reset also clears ``TEST_MODE`` and
 ``MBIST_CTRL``.
 
 .. list-table::

@@ -41,11 +41,12 @@ package tvp_pkg;
 
   // top latencies
   // The drain counts the input skid and the projection up to its issue
-  // register (5), the scatter stages, and the sequencer's wait until the last
-  // record is on the macro's pins. The fill counts 512 reads and the gap of
-  // TILE_WB_LATENCY + 6 up to the flush step, then the read latency, the
-  // tile's output latency, three transport stages, the lane select register,
-  // the output register and the accepting edge.
+  // register (5), the scatter stages, four edges from the scatter tap
+  // through the sequencer to the banks, and the sequencer's wait until the
+  // last record is on the macro's pins. The fill counts 512 reads and the
+  // gap of TILE_WB_LATENCY + 6 up to the flush step, then the read latency,
+  // the tile's output latency, three transport stages, the lane select
+  // register, the output register and the accepting edge.
   localparam int PROJECT_DRAIN = 5 + SCATTER_STAGES + 4
                                + ((BANK_RMW_LATENCY > 4) ? BANK_RMW_LATENCY - 3 : 1);
   localparam int FILL_OUTPUT_CYCLES = 2 * COLUMNS + (TILE_WB_LATENCY + 6)

@@ -1,18 +1,19 @@
 // IEEE 1149.1 test access port with the test mode and memory BIST
 // registers. The state machine, the instruction and the TEST_MODE and
 // MBIST_CTRL bits are reset straight from jtag_trst_n, so the TAP follows
-// TMS from the first edge after TRST rises. TDO is launched on the rising
-// edge with the bit that a standard TAP shows after the next falling edge.
+// TMS from the first edge after TRST rises. The other tck flip-flops take
+// the top's synchronized TRST (tck_rst). TDO is launched on the rising edge
+// with the bit that a standard TAP shows after the next falling edge.
 module tvp_tap
   import tvp_pkg::*;
 (
   input  logic              jtag_tck,
   input  logic              jtag_trst_n,
+  input  logic              tck_rst,
   input  logic              jtag_tms,
   input  logic              jtag_tdi,
   output logic              jtag_tdo,
   output logic              test_mode,
-  output logic              tck_reset,
 
   // BIST handshake and status
   input  logic              core_in_reset_tck,
@@ -50,18 +51,6 @@ module tvp_tap
 
   tap_state_t state;
   tap_state_t state_next;
-
-  // reset of the scanned tck flip-flops, also taken to the core
-  logic tck_rst;
-
-  assign tck_reset = tck_rst;
-
-  tvp_reset_sync u_reset_sync (
-    .clock      (jtag_tck),
-    .reset_n_in (jtag_trst_n),
-    .test_mode  (test_mode),
-    .reset      (tck_rst)
-  );
 
   // state machine
   always_comb begin
@@ -199,8 +188,10 @@ module tvp_tap
   end
 
   // test data out
-  always_ff @(posedge jtag_tck) begin
-    if (tck_rst)
+  // TDO resets from TRST itself, like the state machine, so that it is
+  // known after TRST with TCK idle.
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n)
       jtag_tdo <= 1'b0;
     else if (state_next == SHIFT_DR)
       jtag_tdo <= dr_next[0];

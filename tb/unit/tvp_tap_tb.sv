@@ -12,12 +12,20 @@ module tb;
   logic jtag_tdi = 1'b0;
   logic jtag_tdo;
   logic test_mode;
-  logic tck_reset;
+  logic tck_rst;
   logic core_in_reset_tck = 1'b0;
   logic bist_req;
   logic bist_ack;
   logic bist_done_core;
   logic [MACROS-1:0] bist_fail_core;
+
+  // the synchronized TRST comes from the top's reset synchronizer
+  tvp_reset_sync u_tck_reset_sync (
+    .clock      (jtag_tck),
+    .reset_n_in (jtag_trst_n),
+    .test_mode  (test_mode),
+    .reset      (tck_rst)
+  );
 
   tvp_tap dut (.*);
 
@@ -152,12 +160,12 @@ module tb;
     #1 jtag_trst_n = 1'b0;
     #1000;
     check(test_mode === 1'b0, "test mode is 0 in reset with TCK idle");
-    check(tck_reset === 1'b1, "tck reset asserted with TCK idle");
+    check(tck_rst === 1'b1, "tck reset asserted with TCK idle");
     #50000 jtag_trst_n = 1'b1;
     #5000;
 
     // IDCODE from the first edge after TRST rises
-    check(tck_reset === 1'b1, "tck reset held until TCK runs");
+    check(tck_rst === 1'b1, "tck reset held until TCK runs");
     step(1'b0);
     scan_dr(32, 64'h0, data_out);
     check(data_out[31:0] == IDCODE_VALUE,
