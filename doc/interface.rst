@@ -301,8 +301,9 @@ runs.
        cycle or later returns it
 
 A beat accepted in cycle ``t`` leaves the projection's issue registers in
-cycles ``t + 5`` to ``t + 4 + n``, and reaches the banks ``SCATTER_STAGES``
-cycles later.
+cycles ``t + 5`` to ``t + 4 + n``, later by the extra issue cycles of any
+beat still ahead of it in the pipeline, and reaches the banks
+``SCATTER_STAGES`` cycles after that.
 
 Fill passes
 -----------

@@ -67,12 +67,12 @@ module tvp_bank
   logic [ADDR_BITS-1:0] fill_read_addr_reg;
   logic [ADDR_BITS-1:0] fill_write_addr_reg;
   logic [WORD_BITS-1:0] fill_wdata_reg;
+
   // The sequencer writes either bits [63:36] or the whole word, so the macro's
   // mask is registered as two halves, each from the lowest bit of its half,
   // already resolved for BIST, sequencer and projection.
   logic                 write_mask_high;
   logic                 write_mask_low;
-  logic                 write_from_bist;
   logic                 write_from_fill;
   logic                 write_from_update;
 
@@ -96,7 +96,6 @@ module tvp_bank
       fill_wdata_reg <= '0;
       write_mask_high <= 1'b0;
       write_mask_low <= 1'b0;
-      write_from_bist <= 1'b0;
       write_from_fill <= 1'b0;
       write_from_update <= 1'b0;
       bist_active_reg <= 1'b0;
@@ -117,7 +116,6 @@ module tvp_bank
       fill_wdata_reg <= fill_wdata;
       write_mask_high <= bist_active || (fill_write && fill_wmask[DATA_BITS]);
       write_mask_low <= bist_active || !fill_write || fill_wmask[0];
-      write_from_bist <= bist_active;
       write_from_fill <= !bist_active && fill_write;
       write_from_update <= !bist_active && !fill_write;
       bist_active_reg <= bist_active;
@@ -160,11 +158,11 @@ module tvp_bank
   logic [DATA_BITS-1:0] update_data;
 
   always_comb begin
-    macro_write = (write_from_bist && bist_write_reg) || write_from_fill || (write_from_update && update_write);
-    macro_write_addr = ({ADDR_BITS{write_from_bist}} & bist_write_addr_reg)
+    macro_write = (bist_active_reg && bist_write_reg) || write_from_fill || (write_from_update && update_write);
+    macro_write_addr = ({ADDR_BITS{bist_active_reg}} & bist_write_addr_reg)
                      | ({ADDR_BITS{write_from_fill}} & fill_write_addr_reg)
                      | ({ADDR_BITS{write_from_update}} & update_addr);
-    macro_write_data = ({WORD_BITS{write_from_bist && bist_data_reg}})
+    macro_write_data = ({WORD_BITS{bist_active_reg && bist_data_reg}})
                      | ({WORD_BITS{write_from_fill}} & fill_wdata_reg)
                      | ({WORD_BITS{write_from_update}} & {{(WORD_BITS-DATA_BITS){1'b0}}, update_data});
     macro_write_mask = {{(WORD_BITS-DATA_BITS){write_mask_high}}, {DATA_BITS{write_mask_low}}};

@@ -154,6 +154,8 @@ module tb;
   int          checks = 0;
   int          cycle = 0;
   int          dump_file = 0;
+  string       dump_prefix = "";
+  int          dump_count = 0;
 
   function automatic int field_signed(logic [10:0] value);
     return int'($signed(value));
@@ -231,6 +233,40 @@ module tb;
         field[r][c] = CLEAR_WORD[35:0];
   endfunction
 
+  // tags that the slave must give each accepted beat
+  typedef struct {
+    logic [159:0] data;
+    int           index;
+    bit           last;
+    bit           error;
+    bit           discard;
+  } sent_beat_t;
+
+  sent_beat_t sent_beats [$];
+  int      source_count = 0;
+  bit      source_long = 1'b0;
+
+  function automatic void tag_beat(logic [159:0] data, bit last);
+    sent_beat_t item;
+    item = '{data, source_count, 1'b0, 1'b0, 1'b0};
+    if (source_long) begin
+      item.index = 0;
+      item.error = last;
+      item.discard = !last;
+    end else if (last) begin
+      item.last = source_count == BEATS - 1;
+      item.error = source_count != BEATS - 1;
+    end
+    if (last) begin
+      source_count = 0;
+      source_long = 1'b0;
+    end else if (!source_long) begin
+      source_long = source_count == BEATS - 1;
+      source_count = (source_count + 1) % BEATS;
+    end
+    sent_beats.push_back(item);
+  endfunction
+
   // beats taken by the projection and issues leaving it
   int  hold_cycles = 0;
   int  accept_cycle_last = -1;
@@ -241,6 +277,22 @@ module tb;
     if (!rst) begin
       if (!beat_ready)
         hold_cycles++;
+      if (beat_valid && beat_ready) begin
+        sent_beat_t item;
+        checks++;
+        if (sent_beats.size() == 0) begin
+          errors++;
+          $display("ERROR cycle %0d: beat %0d was never sent", cycle, beat_index);
+        end else begin
+          item = sent_beats.pop_front();
+          if (beat_data !== item.data || (!item.discard && int'(beat_index) != item.index) || beat_last !== item.last
+              || beat_error !== item.error || beat_discard !== item.discard) begin
+            errors++;
+            $display("ERROR cycle %0d: beat %0d last %b error %b discard %b, expected %0d %b %b %b", cycle,
+                     beat_index, beat_last, beat_error, beat_discard, item.index, item.last, item.error, item.discard);
+          end
+        end
+      end
       if (beat_valid && beat_ready && !beat_discard) begin
         reference_beat(beat_data, int'(beat_index), beat_last, beat_error);
         if (beat_last)
@@ -312,6 +364,8 @@ module tb;
       s_axis_tdata = beats[sent];
       s_axis_tlast = lasts[sent];
       fire = s_axis_tvalid && s_axis_tready;
+      if (fire)
+        tag_beat(s_axis_tdata, s_axis_tlast);
       @(negedge clk);
       if (fire)
         sent++;
@@ -374,6 +428,12 @@ module tb;
     holds_before = hold_cycles;
     expected_holds = 0;
     expected_drops = 0;
+    // with +dump=PREFIX each good tile is written out for the reference model
+    if (good && dump_prefix != "") begin
+      dump_count++;
+      dump_file = $fopen($sformatf("%s%0d.dump", dump_prefix, dump_count), "w");
+      $fwrite(dump_file, "phase %0d\n", phase);
+    end
     accept_enable = 1'b1;
     send_tile();
     // the slave stays closed after tlast while accept_enable is still high
@@ -399,7 +459,12 @@ module tb;
     if (good)
       repeat (BANK_RMW_LATENCY) @(negedge clk);
     read_and_clear();
-    checks += 3;
+    checks += 4;
+    if (sent_beats.size() != 0) begin
+      errors++;
+      $display("ERROR %s: %0d accepted beats never reached the projection", name, sent_beats.size());
+      sent_beats.delete();
+    end
     if (expected.size() != 0) begin
       errors++;
       $display("ERROR %s: %0d issues missing", name, expected.size());
@@ -415,6 +480,14 @@ module tb;
     if (hold_cycles - holds_before != expected_holds) begin
       errors++;
       $display("ERROR %s: beat_ready low %0d cycles, expected %0d", name, hold_cycles - holds_before, expected_holds);
+    end
+    if (dump_file != 0) begin
+      if (longint'(dropped_count) == 64'hFFFF_FFFF)
+        $fwrite(dump_file, "dropped saturated\n");
+      else
+        $fwrite(dump_file, "dropped %0d\n", longint'(dropped_count) - drops_before);
+      $fclose(dump_file);
+      dump_file = 0;
     end
     $display("%s: %0d beats, %0d hold cycles, %0d drops, drop count %h", name, beats.size(), expected_holds, expected_drops, dropped_count);
     beats.delete();
@@ -445,7 +518,6 @@ module tb;
   endfunction
 
   initial begin
-    string dump_name;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;
@@ -456,8 +528,7 @@ module tb;
     fill_write = 1'b0;
     fill_write_addr = '0;
     void'($urandom(11));
-    if ($value$plusargs("dump=%s", dump_name))
-      dump_file = $fopen(dump_name, "w");
+    void'($value$plusargs("dump=%s", dump_prefix));
     clear_field();
     repeat (4) @(negedge clk);
     rst_n_raw = 1'b1;
@@ -475,8 +546,6 @@ module tb;
     repeat (4) @(negedge clk);
 
     // tile 1, phase 128: directed beats among random ones
-    if (dump_file != 0)
-      $fwrite(dump_file, "phase %0d\n", phase);
     // converging motion, rows 4 to 7 all land in row 7 at columns c, c+2, c+4, c+6
     directed[4*20+1] = {record(384, 0, 3, 10), record(256, 64, 3, 11), record(128, 128, 3, 12), record(0, 192, 3, 13)};
     // two records in one macro, then three (each with a same-block loser)
@@ -502,11 +571,6 @@ module tb;
     build_tile(300);
     gap_percent = 20;
     run_tile("tile 1", 1'b1);
-    if (dump_file != 0) begin
-      $fwrite(dump_file, "dropped %0d\n", dropped_count);
-      $fclose(dump_file);
-      dump_file = 0;
-    end
 
     // a short tile and a long tile, each must end in a tile error and drop no beat
     for (int i = 0; i < 100; i++)
