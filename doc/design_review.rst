@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it, and again later on a second reading. Each
+row below is a case that broke the plan as it then stood, the fix that the
+plan and the specification now carry, and the testbench run or flow run that
+must show it. The runs are those of the testbench (``+test=NAME``) and of
+the flow as named in ``runs/``. Nothing in the review itself was simulated.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Test mode was a scanned TAP data-register bit with a synchronous
+       reset, so the first shift edge loaded pattern data into it, and at
+       power-up with TCK idle it could come up set and bypass the reset
+       synchronizers.
+     - serious
+     - The TAP state machine, instruction register, ``TEST_MODE`` and
+       ``MBIST_CTRL`` are outside scan and reset straight from
+       ``jtag_trst_n``.
+     - ``tap``; the scan shift simulation checks test mode every shift
+       cycle; the four-state reset simulation with TCK idle
+   * - R2
+     - TRST was released through a synchronizer, so the block's TAP missed
+       the first two TCK edges while the chip's TAP followed TMS into
+       Shift-IR.
+     - serious
+     - The TAP's reset asserts and releases straight from ``jtag_trst_n``;
+       the release is timed as recovery and removal against ``tck``.
+     - ``tap`` (IDCODE from the first TCK edge after TRST rises)
+   * - R3
+     - Toggle crossings with separate domain resets replayed an old start,
+       flipped a toggle on a fabric reset, made a spurious BIST request
+       after TRST, or hung an AHB write during a long core reset.
+     - serious
+     - Four-phase handshakes, idle at reset on both ends; a reset of either
+       domain resets both ends; requests count only after both sides are
+       out of reset; AHB writes complete during a core reset.
+     - ``reset_core``, ``reset_fabric``, ``reset_tap`` (reset swept over
+       every cycle of each crossing transfer)
+   * - R4
+     - ``core_rst_n`` falling just before an edge with ``s_axis_tvalid``
+       high left the registered ``s_axis_tready`` at 1, so a beat was
+       retired by the source and lost; ``m_axis_tvalid`` likewise.
+     - serious
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the raw reset
+       at the port, timed as a reset path.
+     - ``reset_core``
+   * - R5
+     - Converging motion put all four records of a beat into one bank at
+       four different words, and a one-cycle hold lost two of them.
+     - serious
+     - A beat is issued over as many cycles as its most-loaded macro needs
+       (one to four), in slot order, with the stream held.
+     - ``collide``
+   * - R6
+     - The 35% tile-port split failed where the top had no register: the
+       derated macro read alone exceeded the top's share on
+       ``bank_rdata``, exchange paths used more than a period, and
+       ``bank_wdata`` had too little time for the mux and wire.
+     - serious
+     - Read data is registered in the bank strip, write data in front of
+       the macro, and the neighbor exchange crosses one spine register
+       (four cycles, within five).
+     - flat timing across the hierarchy, slow and fast corners, every
+       mode
+   * - R7
+     - The first outline could not hold the stack of band and tiles, the
+       top's 62% did not follow from the geometry, and the band could not
+       hold a skid buffer for the stall round trip.
+     - serious
+     - The die is derived from its contents at 1:1.6, the skid is sized
+       from the round trip and kept per lane along the spine, and the tile
+       is shaped to its column.
+     - the first floorplan; the utilization and channel check on the
+       placed design
+   * - R8
+     - IR drop was checked at the workload's average power, while the tiles
+       are busy only about a third of a frame tile.
+     - serious
+     - Power and drop are taken over the fill phase alone, between the
+       bench's ``fill_start_ns`` and ``fill_end_ns`` figures.
+     - sign-off power and drop at both levels
+   * - R9
+     - The scan swap after the floorplan added about 555 um2 to a tile that
+       had been sized without it, taking it to about 77%.
+     - serious
+     - Cores are sized from the area after the scan swap.
+     - the utilization check on the placed design after the swap
+   * - R10
+     - A coherent vertical pan of one row left row 0 all holes with no
+       candidate in either pass, and its window read cleared words.
+     - serious
+     - Valid flags travel with the exchange and the output; invalid
+       entries weigh zero; a lane without a valid result takes the
+       vertical fallback.
+     - ``motion`` (pans of +1, -1, +2 and -2 rows)
+   * - R11
+     - A filled hole has no luma of its own, so its weight came from the
+       cleared luma field and the result depended on the luma order.
+     - serious
+     - Hole flags travel into the window, and pairs with a filled hole are
+       weighted from the depth table.
+     - ``disocclusion`` (both luma orders)
+   * - R12
+     - A phase written during beat 600 took effect four cycles later, so
+       one frame tile used two phases; a weight-table write during the
+       right-to-left pass split a tile between two tables.
+     - serious
+     - Working copies load only at a frame-tile boundary, the tables once
+       more at the start of the fill; ``STATUS`` shows a pending commit.
+     - ``config``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every record moves down one row (vy 64, phase 128), so row 0 gets
+       nothing, yet its window still holds valid entries from row 1. The
+       centre is an unfilled hole, the depth table can give a zero weight
+       sum, and a meaningless result would leave marked valid.
+     - serious
+     - A result is invalid whenever the window's centre has no valid
+       vector, so the fallback supplies it; with a valid centre and a zero
+       weight sum the centre vector is sent.
+     - ``motion``, ``disocclusion`` (a row with no projected block)
+   * - S2
+     - After a core reset in mid-tile the source carries on with beat 501,
+       which a cleared counter takes as beat 0, so every later tile is
+       misaligned.
+     - serious
+     - ``s_axis_tlast`` always ends an input tile; a tile of the wrong
+       length gives no output, its banks are cleared and ``ERROR_COUNT``
+       counts it.
+     - ``length``, ``reset_core``
+   * - S3
+     - Around a core reset the core loads configuration that an AHB write
+       is changing, or that a fabric reset is clearing, with no handshake
+       to protect it.
+     - serious
+     - The payload register has no reset and is written only while the
+       handshake is idle; the load after a core reset is an ordinary
+       handshake that completes before ``s_axis_tready`` can rise.
+     - ``reset_core``, ``reset_fabric``; the sign-off crossing check holds
+       the payload to the qualified scheme
+   * - S4
+     - A configuration of several registers had no commit, so a tile
+       boundary between two writes used half of it.
+     - serious
+     - Writes change programming registers only; ``COMMIT`` snapshots the
+       whole set, and a commit made while another is pending is sent next
+       without stalling AHB.
+     - ``config``
+   * - S5
+     - A ``START`` written during or just after a core reset was
+       acknowledged on AHB and then lost.
+     - serious
+     - ``START`` is a pending bit in the fabric domain that a core reset
+       does not clear, sent once both sides are out of reset.
+     - ``reset_core``
+
+Cases worked through without a fault: coherent motion at full rate,
+collisions of two records on one block in one beat and in consecutive beats,
+the passes' use of the 1R1W macros, the field widths (36 + 28 = 64 and
+16 x 28 = 448), the U-turn of the neighbor chain under R180, and the
+arithmetic of the IR split ((1.6 + 0.8) x 1.25 = 3.0).

@@ -1,0 +1,264 @@
+Tahoma-TVP design plan
+======================
+
+Tahoma-TVP builds the motion-vector field of each interpolated frame for a
+phone display processor. Source-block vectors arrive four at a time on a
+160-bit stream, are scaled by the frame phase and scattered into a frame tile
+of 256 x 16 blocks held in 32 register-file macros. Sixteen row lanes then
+fill the holes that the projection leaves, once left to right and once right
+to left, and smooth the field with a 3x3 edge-aware filter. The result leaves
+on a 448-bit stream, one 28-bit vector per row for each column. The kit is
+ASAP7 and the core clock runs at 1.47 GHz (0.680 ns).
+
+The exact behaviour at the ports, the register map and the arithmetic are in
+the Tahoma-TVP interface specification. This page explains how the design is
+built and why its sizes are what they are.
+
+Levels and units
+----------------
+
+The design has two levels. The top, ``tahoma_tvp``, holds the streams, the
+projection, the 32 banks with their read-modify-write logic, the fill
+sequencer, the output transport, the AHB registers, the TAP and the memory
+BIST. The fill tile, ``tvp_fill_tile``, holds two row lanes
+(``LANES_PER_TILE`` = 2, in the package ``tvp_pkg``) and is hardened once and
+placed eight times. Tile ``t`` holds rows ``2t`` and ``2t+1``; its four macros
+(``4t`` to ``4t+3``, macro ``2r + p`` for row ``r`` and column parity ``p``)
+sit in the spine beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``tvp_stream_in``
+     - top
+     - AXI4-Stream slave, skid buffer, beat counter, length check
+   * - ``tvp_project``
+     - top
+     - eight 11 x 8 multiplies, target and range check, same-block
+       resolution, issue over one to four cycles
+   * - ``tvp_scatter_bus``
+     - top
+     - registered broadcast of the issued records up the spine
+   * - ``tvp_bank``
+     - top
+     - one per macro: read-modify-write with forwarding, muxes for
+       projection, fill, clear and BIST, BIST compare
+   * - ``tvp_fill_seq``
+     - top
+     - frame-tile state machine, bank addresses of the passes, clears,
+       working copies of the configuration, stall handling
+   * - ``tvp_stream_out``
+     - top
+     - output transport, vertical fallback, skid storage, AXI4-Stream
+       master
+   * - ``tvp_ahb_regs``
+     - top
+     - AHB-Lite registers and the crossings to and from the core
+   * - ``tvp_tap``
+     - top
+     - IEEE 1149.1 TAP with test mode and BIST access
+   * - ``tvp_mbist``
+     - top
+     - March C- on all 32 macros at the core clock
+   * - ``tvp_lane``
+     - tile
+     - both propagation passes, merge, neighbor exchange, window,
+       weights, multiply-accumulate, normalization
+
+Wrappers hold every kit cell that the RTL names: ``tvp_bank_ram`` (the
+macro), ``tvp_clock_gate`` (the ICG cell with its test enable),
+``tvp_sync`` and ``tvp_reset_sync``.
+
+Frame-tile phases
+-----------------
+
+A frame tile passes through these phases. Only the projection and the
+right-to-left pass can wait on the outside world.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - core cycles
+     - notes
+   * - clear
+     - 128
+     - after a core reset, a BIST run or a discarded tile only, because the
+       right-to-left pass clears each word after reading it
+   * - projection
+     - 1024 or more
+     - one beat a cycle, more where records share a macro
+   * - projection drain
+     - ``PROJECT_DRAIN``
+     - the multiplies, the issue, the scatter stages and the bank's
+       read-modify-write
+   * - left-to-right
+     - 256
+     - one read a cycle in every lane; write-back follows at a fixed delay
+   * - write-back wait
+     - 8
+     - column 255's result must be in its word before it is read again
+   * - right-to-left
+     - 257
+     - 256 reads and a flush step that completes column 0's window
+   * - output drain
+     - 27
+     - overlaps the next tile's projection
+
+The requirement is that fill and smoothing of a tile finish within 560
+cycles, counted from the first left-to-right read to the acceptance of the
+last output beat with ``m_axis_tready`` high. The plan's budget is
+
+::
+
+    256 (left-to-right) + 8 (write-back) + 256 (right-to-left)
+      + 27 (read to output pin) = 547 cycles
+
+which leaves 13 cycles of margin. The flush step adds one cycle to the
+right-to-left pass, inside that margin. The testbench measures the figure
+on every tile of the workload.
+
+The read-to-output latency of 27 cycles is the sum of the macro read, the
+bank-strip register, the tile's input register, the propagation and merge,
+the alignment of the neighbor exchange (four cycles), the window, the filter
+pipeline, the tile's output register, the transport up the spine, the
+vertical fallback and the output register. The constants in ``tvp_pkg``
+give the parts as built.
+
+Neighbor exchange
+-----------------
+
+The 3x3 window of a row needs the merged entries of the rows above and below
+it. Inside a tile they come from the other lane; at a tile boundary they
+cross the spine. A boundary lane's merged entry takes four cycles to reach
+the neighboring tile's window: the tile's output register, one spine
+register, the neighbor tile's input register and the window register. The
+requirement allows five. Every lane delays its own entries and those of its
+in-tile neighbor to the same latency, so all sixteen lanes stay
+column-synchronous. Row 0's lower neighbor and row 15's upper neighbor are
+the rows themselves, looped back at the top through one register each.
+
+Because the eastern tiles are placed R180, the neighbor chain runs as a U:
+up the west side from row 0 to row 7, across the spine at the north end, and
+down the east side from row 8 to row 15.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.680 ns
+     - func, capture, bist
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.5 ns
+     - func, capture, bist
+   * - ``tck``
+     - ``jtag_tck``
+     - 20 ns
+     - func, capture, bist
+   * - ``shift_clk``
+     - all three clock ports
+     - 5.0 ns
+     - shift
+
+The three functional clocks are asynchronous to each other. In shift mode
+the chip drives all three clock ports from its 200 MHz shift clock, so every
+domain shifts on one clock and no clock mux is needed. Setup uncertainty is
+20 ps and hold uncertainty 8 ps in every mode, and every corner carries 5%
+on-chip variation on cells and nets. The macros have a typical view only, so
+their delays carry 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - purpose
+   * - ``func``
+     - ``scan_en`` = 0, test mode off
+     - mission operation
+   * - ``shift``
+     - ``scan_en`` = 1, test mode on
+     - scan load and unload at 200 MHz
+   * - ``capture``
+     - ``scan_en`` = 0, test mode on
+     - at-speed capture with the functional clocks
+   * - ``bist``
+     - BIST active
+     - March C- on all macros at 1.47 GHz
+
+Crossings
+---------
+
+Configuration crosses from ``fabric_clk`` to ``core_clk`` as a payload
+register held stable through a four-phase request and acknowledge
+handshake. The BIST request crosses the same way from ``tck`` to
+``core_clk``, and the BIST result returns as a done level, synchronized in
+the ``tck`` domain, that qualifies the capture of the fail bits. Status
+returns from the core to the fabric by a second handshake. Every request
+and acknowledge passes a two-flop synchronizer, and each payload is timed
+with a bounded delay shorter than the synchronizer's two cycles.
+
+Each domain has its own reset, asserted asynchronously and released through
+``tvp_reset_sync``. A reset of either end of a handshake resets both ends,
+each side taking the other's reset through its own synchronizer, and the
+core acts only on a request that rises after both sides are out of reset.
+All flip-flops other than the reset synchronizers and the TAP use a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. In test mode the reset synchronizers pass the port reset straight
+through, so that scan controls it.
+
+Floorplan
+---------
+
+The die is a portrait rectangle of 1:1.6 with the short edge to the south,
+where the frame warper and the fabric sit. A band about 15 um tall along the
+south edge holds the stream registers, the projection, the output registers
+with the vertical fallback, the AHB registers and the TAP. A vertical spine
+rises from the middle of the band to the north edge. Four tiles stack on each
+side of it with their port edge facing it: the western tiles ``t0`` (south)
+to ``t3`` (north) are placed R0 with their ports on the east edge, and the
+eastern tiles ``t7`` (south) to ``t4`` (north) are placed R180, so their
+ports face west. Channels between tiles are at most 12 um.
+
+Each tile's four macros sit in the spine beside it, in two columns of two,
+with their pin edge facing the tile. The bank logic (read-modify-write,
+muxes, BIST compare and hold buffers) lies in a strip between the macros and
+the tile's edge. The spine's middle carries the scatter broadcast north and
+the output lanes south, with a register stage at least every 100 um.
+
+Pins all sit on the south edge. From west to east: ``m_axis_tdata`` lanes 0
+to 7, the fabric group (``s_axis_*`` and ``ahb_*``), ``jtag_*``, the clocks,
+resets and ``scan_*`` under the spine, then lanes 8 to 15 with
+``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``. Each bus keeps its
+bit order from west to east.
+
+Tiles route on M1 to M6 and bring their supply pins out on M6. The top
+routes signals up to M7; M8 and M9 carry only power.
+
+Power
+-----
+
+Bumps sit on a 50 um array over the whole die, VDD and VSS alternating. The
+top's grid runs M9 and M8 straps under the bumps, M7 straps that land on the
+tiles' M6 straps, and M5 and M6 straps with M1 and M2 rails for its own
+cells; the macros get M5 straps across their M4 supply pins.
+
+The static drop limit of 3% at 1.25 times the power of the fill phase is
+shared between the levels, whose drops add: 1.6% at the top and 0.8% in a
+tile, both at 1.0 times that power, since the drop scales with the current
+((1.6 + 0.8) x 1.25 = 3.0). The power is taken over the fill phase alone,
+between the workload's ``fill_start_ns`` and ``fill_end_ns`` figures, because
+the projection phase leaves the tiles idle and would dilute their current.
+Each macro counts 1.6 mW.
