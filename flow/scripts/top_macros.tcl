@@ -1,0 +1,100 @@
+# Tiles and macros, placed from the data flow
+#
+# West tiles t0 (south) to t3 (north) sit R0 against the west core edge
+# with their ports east. East tiles t4 (north) to t7 (south) sit R180
+# against the east edge with their ports west. The four macros of tile t
+# (4t to 4t+3) stand in the spine beside it in two columns of two, with
+# their pin edge towards the tile and the bank strip between. Macro 2r + p
+# holds row r and parity p, so a tile's first row takes the pair on the
+# side of its lane 0 ports: south for the west tiles, north for the east
+# tiles, which R180 turns over.
+
+set block [ord::get_db_block]
+set row_um 0.27
+
+proc um {value} {
+    expr {$value / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}
+}
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set band [[odb::dbDoubleProperty_find $block top_band] getValue]
+set channel [[odb::dbDoubleProperty_find $block top_channel] getValue]
+
+# instances by name; the database escapes the brackets of generate blocks
+set tiles {}
+set macros {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^g_tile\\?\[([0-9]+)\\?\]\.u_tile$} $name -> index]} { dict set tiles $index $inst }
+    if {[regexp {^g_bank\\?\[([0-9]+)\\?\]\.u_bank\.u_ram\.u_macro$} $name -> index]} { dict set macros $index $inst }
+}
+if {[dict size $tiles] != 8 || [dict size $macros] != 32} {
+    error "top macros: found [dict size $tiles] tiles and [dict size $macros] macros"
+}
+
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set macro_master [[dict get $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set strip $::env(TOP_BANK_STRIP)
+set gap $::env(TOP_MACRO_GAP)
+set stack_gap 0.54
+
+proc place {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# the placement site is 0.054 um wide
+proc on_site {x} {
+    expr {round($x / 0.054) * 0.054}
+}
+
+for {set level 0} {$level < 4} {incr level} {
+    set tile_y [expr {$core_bottom + $band + $channel + $level * ($tile_height + $channel)}]
+    set low_y [expr {$tile_y + round(($tile_height - 2 * $macro_height - $stack_gap) / 2 / $row_um) * $row_um}]
+    set high_y [expr {$low_y + $macro_height + $stack_gap}]
+
+    # west tile and its macros, pins facing west
+    set west [expr {$level}]
+    set tile_edge [expr {$core_left + $tile_width}]
+    set near_x [on_site [expr {$tile_edge + $strip}]]
+    set far_x [on_site [expr {$near_x + $macro_width + $gap}]]
+    place [dict get $tiles $west] $core_left $tile_y R0
+    place [dict get $macros [expr {4 * $west}]] $near_x $low_y R0
+    place [dict get $macros [expr {4 * $west + 1}]] $far_x $low_y R0
+    place [dict get $macros [expr {4 * $west + 2}]] $near_x $high_y R0
+    place [dict get $macros [expr {4 * $west + 3}]] $far_x $high_y R0
+
+    # east tile and its macros, mirrored so that the pins face east
+    set east [expr {7 - $level}]
+    set tile_x [expr {$core_right - $tile_width}]
+    set near_x [on_site [expr {$tile_x - $strip - $macro_width}]]
+    set far_x [on_site [expr {$near_x - $gap - $macro_width}]]
+    place [dict get $tiles $east] $tile_x $tile_y R180
+    place [dict get $macros [expr {4 * $east}]] $near_x $high_y MY
+    place [dict get $macros [expr {4 * $east + 1}]] $far_x $high_y MY
+    place [dict get $macros [expr {4 * $east + 2}]] $near_x $low_y MY
+    place [dict get $macros [expr {4 * $east + 3}]] $far_x $low_y MY
+}
+
+# The gap between the two macro columns is for the far column's pins, so
+# no cells go there.
+foreach index [dict keys $macros] {
+    if {$index % 2 == 0} continue
+    set far [[dict get $macros $index] getBBox]
+    set near [[dict get $macros [expr {$index - 1}]] getBBox]
+    if {[$far xMin] > [$near xMin]} {
+        set x1 [$near xMax]
+        set x2 [$far xMin]
+    } else {
+        set x1 [$far xMax]
+        set x2 [$near xMin]
+    }
+    odb::dbBlockage_create $block $x1 [$far yMin] $x2 [$far yMax]
+}

@@ -1,0 +1,80 @@
+# Top power grid
+#
+# Bumps stand on a 50 um array over the whole die, in columns that
+# alternate between VDD and VSS. M9 straps run under each bump column and
+# M8 straps tie the columns together. M7 straps take the supply down to
+# the tiles' M6 pins and to the top's own M5/M6 straps and M1/M2 rails.
+# The macros get M5 straps across their M4 supply pins.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set bump_pitch $::env(TOP_BUMP_PITCH)
+set bump_first [expr {$bump_pitch / 2.0}]
+
+# rails and straps of the top's own cells
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 down to the tiles and the M6 straps; the pair takes 10% of M7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M8 and M9 under the bumps, the M9 pair centred on the bump columns
+set m9_width 1.6
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_first - $m9_width / 2 - $core_left}]
+
+# Vias above M5 need wider cut pitches than pdngen's default arrays, or the
+# cuts break the kit's spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# macros: M5 straps across the M4 supply pins
+set macro_cells {}
+set tile_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] eq "tvp_fill_tile"} {
+        lappend tile_cells [$master getName]
+    } else {
+        lappend macro_cells [$master getName]
+    }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_cells] -voltage_domains CORE \
+    -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+# tiles: the M7 straps land on their M6 supply pins
+define_pdn_grid -name tiles -macro -cells [lsort -unique $tile_cells] -voltage_domains CORE \
+    -orient {R0 R180} -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# bump sites, for sign-off's power sources
+for {set column 0} {$bump_first + $column * $bump_pitch < $die_width} {incr column} {
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    for {set row 0} {$bump_first + $row * $bump_pitch < $die_height} {incr row} {
+        puts [format "top pdn: bump %s M9 %.2f %.2f" $net [expr {$bump_first + $column * $bump_pitch}] \
+            [expr {$bump_first + $row * $bump_pitch}]]
+    }
+}
