@@ -20,8 +20,8 @@ package tvp_pkg;
   localparam logic [63:0] CLEAR_WORD = 64'h0000_0000_0800_0000;
 
   // scan chains
-  localparam int SCAN_CHAINS_TILE = 8;
-  localparam int SCAN_CHAINS_TOP_OWN = 32;
+  localparam int SCAN_CHAINS_TILE = 7;
+  localparam int SCAN_CHAINS_TOP_OWN = 48;
   localparam int SCAN_CHAINS_TOP = SCAN_CHAINS_TOP_OWN + TILES * SCAN_CHAINS_TILE;
 
   // tile latencies, in core cycles from the edge that samples a step
