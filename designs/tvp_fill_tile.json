@@ -47,9 +47,13 @@
       "tests/cases"
     ],
     "instance": "dut.g_tile[0].u_tile",
-    "seconds": 2,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=motion",
+      "+test=disocclusion",
+      "+test=backpressure",
+      "+test=tap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,8 +29,10 @@ First review
      - The TAP state machine, instruction register, ``TEST_MODE`` and
        ``MBIST_CTRL`` are outside scan and reset straight from
        ``jtag_trst_n``.
-     - ``tap``; the scan shift simulation checks test mode every shift
-       cycle; the four-state reset simulation with TCK idle
+     - ``tap`` (Test-Logic-Reset clears test mode), ``reset_tap`` (TRST
+       clears it with TCK stopped); the scan shift simulation checks test
+       mode every shift cycle; the four-state reset simulation with TCK
+       idle
    * - R2
      - TRST was released through a synchronizer, so the block's TAP missed
        the first two TCK edges while the chip's TAP followed TMS into
@@ -48,7 +50,8 @@ First review
        domain resets both ends; requests count only after both sides are
        out of reset; AHB writes complete during a core reset.
      - ``reset_core``, ``reset_fabric``, ``reset_tap`` (reset swept over
-       every cycle of each crossing transfer)
+       each crossing transfer in steps of 1.7 to 2.3 ns, which meets every
+       fabric cycle of a transfer but not every core cycle)
    * - R4
      - ``core_rst_n`` falling just before an edge with ``s_axis_tvalid``
        high left the registered ``s_axis_tready`` at 1, so a beat was

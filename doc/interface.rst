@@ -542,6 +542,15 @@ core reset after that stops the core until ``START`` is written again.
 sends at the end of every tile; they lag the core by a few fabric cycles.
 While the core is in reset they and ``RUNNING`` read 0.
 
+``TILE_COUNT`` counts a tile once its right-to-left pass has read and
+cleared column 0, which can be before its last output beats are accepted.
+A tile discarded for its length is never counted, and neither is one that a
+BIST run abandons before that point. ``DROP_COUNT`` counts the dropped
+records of every beat that the projection takes, whether or not its tile is
+later discarded or abandoned. The beat whose ``tlast`` ends a short or long
+tile, and the beats that a long tile throws away, are not projected and add
+nothing.
+
 Test access port
 ----------------
 
@@ -565,7 +574,7 @@ even with TCK idle. Test-Logic-Reset also clears ``TEST_MODE`` and
      - 32 bits, ``32'h1074_A0C7``
    * - ``TEST_MODE``
      - 0010
-     - 1 bit, test mode
+     - 1 bit, test mode; Capture-DR loads its current value
    * - ``MBIST_CTRL``
      - 0011
      - 1 bit; each Update-DR with 1 requests a BIST run
@@ -582,6 +591,13 @@ request made while another waits is merged with it, a request that waits
 through a core reset is sent once the core is out of reset, and
 Test-Logic-Reset drops it. ``MBIST_STATUS`` captures the fail bits only
 while ``done`` is 1, and zeros otherwise.
+
+A request waits from the edge that leaves Update-DR until the core's
+acknowledge has passed the TAP's two-flop synchronizer, which is two TCK
+edges after the core has started the run. A core reset that arrives before
+then abandons any run already begun, and the request runs exactly once after
+the reset. A core reset that arrives later abandons the run for good, and
+``done`` stays 0 until the next request.
 
 Memory BIST
 -----------
@@ -618,7 +634,12 @@ Resets
 
 Every reset is asserted asynchronously and released through a two-flop
 synchronizer in each domain that uses it; the TAP's own state uses
-``jtag_trst_n`` directly. The minimum times cover three cycles of the
+``jtag_trst_n`` directly. The first access after a reset is therefore the
+AHB address phase sampled at the third rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises, and the TMS value sampled at the first rising edge
+of ``jtag_tck`` after ``jtag_trst_n`` rises. Neither port waits for a core
+reset, and an AHB access in the first fabric cycle after ``core_rst_n``
+rises completes like any other. The minimum times cover three cycles of the
 slowest clock that the reset must reach. After ``core_rst_n`` rises the core
 clears the banks, asks for and loads the configuration (an ordinary
 handshake that completes before ``s_axis_tready`` can rise), and waits for

@@ -63,3 +63,14 @@ input_pct = [0, 35]
 output_pct = [0, 35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "tvp_lane"
+text = ["recip <= (weight_sum < 8'(RECIP_ENTRIES))"]
+reason = "nine 4-bit weights sum to at most 135, which the 136-entry table always holds"
+
+[[coverage.exclude]]
+module = "tvp_lane"
+text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
+reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"

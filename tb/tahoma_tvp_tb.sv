@@ -33,7 +33,7 @@ module tahoma_tvp_tb;
   localparam real TAP_RESET_NS = 64.0;
   localparam int FILL_LIMIT = 560;
 
-  localparam int IN_DEPTH = 8192;
+  localparam int IN_DEPTH = 12288;
   localparam int OUT_DEPTH = 6144;
   localparam int CFG_DEPTH = 1024;
   localparam int TAGS = 512;
@@ -62,10 +62,13 @@ module tahoma_tvp_tb;
       #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
+  // TCK can be stopped low, and restarts on its own grid
+  bit tck_running = 1'b1;
+
   initial begin
     #(TCK_START_NS);
     forever
-      #(TCK_PERIOD_NS / 2.0) jtag_tck = ~jtag_tck;
+      #(TCK_PERIOD_NS / 2.0) jtag_tck = tck_running ? ~jtag_tck : 1'b0;
   end
 
   // design
@@ -91,6 +94,7 @@ module tahoma_tvp_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
+  logic ahb_hready;
   logic jtag_tms;
   logic jtag_tdi;
   logic jtag_tdo;
@@ -121,7 +125,7 @@ module tahoma_tvp_tb;
     .ahb_hburst    (ahb_hburst),
     .ahb_hprot     (ahb_hprot),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -145,7 +149,8 @@ module tahoma_tvp_tb;
     .hwdata    (ahb_hwdata),
     .hrdata    (ahb_hrdata),
     .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp)
+    .hresp     (ahb_hresp),
+    .hready    (ahb_hready)
   );
 
   tvp_tb_jtag_driver jtag (
@@ -199,6 +204,7 @@ module tahoma_tvp_tb;
   int case_tiles = 0;
   int case_configs = 0;
   int case_entries = 0;
+  int case_discards = 0;
 
   task automatic load_case(input string name);
     $readmemh({"tests/cases/", name, "_in.hex"}, in_mem);
@@ -207,6 +213,7 @@ module tahoma_tvp_tb;
     case_tiles = cfg_mem[0];
     case_configs = cfg_mem[1];
     case_entries = cfg_mem[2];
+    case_discards = cfg_mem[3 + 2 * case_tiles + 6 * case_configs + 4 * case_entries];
     if (case_tiles == 0 || case_configs == 0)
       fail($sformatf("case %s has no tiles or no settings", name));
   endtask
@@ -227,6 +234,19 @@ module tahoma_tvp_tb;
     return cfg_mem[3 + 2 * case_tiles + 6 * case_configs + 4 * entry + word];
   endfunction
 
+  function automatic int discard_word(input int discard, input int word);
+    return cfg_mem[4 + 2 * case_tiles + 6 * case_configs + 4 * case_entries + 3 * discard + word];
+  endfunction
+
+  // records that the projected beats of a bad tile drop
+  function automatic int discarded_drops(input int tile, input int config_index);
+    for (int discard = 0; discard < case_discards; discard++)
+      if (discard_word(discard, 0) == tile && discard_word(discard, 1) == config_index)
+        return discard_word(discard, 2);
+    fail($sformatf("no expected drops for bad tile %0d under setting %0d", tile, config_index));
+    return 0;
+  endfunction
+
   function automatic int find_entry(input int tile, input int config_index);
     for (int entry = 0; entry < case_entries; entry++)
       if (entry_word(entry, 0) == tile && entry_word(entry, 1) == config_index)
@@ -245,6 +265,7 @@ module tahoma_tvp_tb;
   int tile_case_index [TAGS];
   int tile_entry [TAGS];
   int tile_alternative [TAGS];
+  int tile_drops [TAGS];
   int tile_sent [TAGS];
   int tile_accepted [TAGS];
   int tile_first_cycle [TAGS];
@@ -272,12 +293,13 @@ module tahoma_tvp_tb;
   int source_gap_percent = 0;
   bit source_hold = 1'b0;
 
-  function automatic int send(input int tile, input int entry, input int alternative = -1);
+  function automatic int send(input int tile, input int entry, input int alternative = -1, input int drops = 0);
     int tag;
     tag = tags_used++;
     tile_case_index[tag] = tile;
     tile_entry[tag] = entry;
     tile_alternative[tag] = alternative;
+    tile_drops[tag] = drops;
     tile_sent[tag] = tile_length(tile);
     tile_accepted[tag] = 0;
     tile_timed[tag] = source_gap_percent == 0;
@@ -303,8 +325,8 @@ module tahoma_tvp_tb;
     return send(tile, find_entry(tile, config_index), find_entry(tile, other_config));
   endfunction
 
-  function automatic int send_discarded(input int tile);
-    return send(tile, -1);
+  function automatic int send_discarded(input int tile, input int config_index);
+    return send(tile, -1, -1, discarded_drops(tile, config_index));
   endfunction
 
   always @(posedge core_clk) begin : source
@@ -323,7 +345,7 @@ module tahoma_tvp_tb;
         if (tile_lost[tag]) begin
         end else if (tile_entry[tag] < 0) begin
           expect_errors++;
-          tiles_known = 1'b0;
+          expect_drops += tile_drops[tag];
         end else if (tile_timed[tag]) begin
           check_projection_time(tag);
         end
@@ -369,14 +391,17 @@ module tahoma_tvp_tb;
   int sink_percent = 50;
   int tready_low_cycle = 0;
   bit offered_before = 1'b0;
+  bit output_may_vanish = 1'b0;
   logic [448:0] offered_beat = '0;
 
   always @(posedge core_clk) begin : sink
     if (m_axis_tvalid && m_axis_tready)
       take_output({m_axis_tlast, m_axis_tdata});
 
-    // a beat offered and not taken must stay as it is, unless a core reset has come between
-    if (offered_before && core_rst_n && !(m_axis_tvalid && {m_axis_tlast, m_axis_tdata} == offered_beat))
+    // a beat offered and not taken must stay as it is, unless a core reset or a BIST run has
+    // come between
+    if (offered_before && core_rst_n && !output_may_vanish
+        && !(m_axis_tvalid && {m_axis_tlast, m_axis_tdata} == offered_beat))
       fail("m_axis_tvalid fell or the beat changed before it was accepted");
     offered_before <= m_axis_tvalid && !m_axis_tready && core_rst_n;
     offered_beat <= {m_axis_tlast, m_axis_tdata};
@@ -405,6 +430,12 @@ module tahoma_tvp_tb;
         fail($sformatf("m_axis_tvalid is %b %0.2f ns after core_rst_n fell", m_axis_tvalid, $realtime - core_reset_fell_ns));
     end
   end
+
+  // cycles out of reset with s_axis_tready low, which tell a BIST run from outside
+  int ready_low_cycles = 0;
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1 && s_axis_tready !== 1'b1)
+      ready_low_cycles <= ready_low_cycles + 1;
 
   // scoreboard
   function automatic void take_output(input logic [448:0] beat);
@@ -481,19 +512,23 @@ module tahoma_tvp_tb;
   endfunction
 
   // Tiles whose first beat has gone in and whose output is not complete are lost to a core
-  // reset or a BIST run. The rest of a tile cut off in its input is a short tile.
+  // reset or a BIST run. The rest of a tile cut off in its input is a short tile. A tile lost
+  // to a BIST run is counted in TILE_COUNT only if its right-to-left pass had ended, which
+  // cannot be before its first output beat, and its drops are counted up to a beat that
+  // the bench cannot place.
   function automatic void abandon_tiles(input bit counts_cleared);
     int kept [$];
     int front;
     foreach (sb_tag[k])
-      if (tile_accepted[sb_tag[k]] > 0)
+      if (tile_accepted[sb_tag[k]] > 0) begin
         tile_lost[sb_tag[k]] = 1'b1;
-      else
+        if (tile_outputs[sb_tag[k]] > 0 && !counts_cleared)
+          tiles_known = 1'b0;
+      end else begin
         kept.push_back(sb_tag[k]);
-    if (kept.size() != sb_tag.size() && !counts_cleared) begin
-      tiles_known = 1'b0;
+      end
+    if (kept.size() != sb_tag.size() && !counts_cleared)
       drops_known = 1'b0;
-    end
     sb_tag = kept;
     sb_position = 0;
     if (counts_cleared) begin
@@ -509,7 +544,6 @@ module tahoma_tvp_tb;
         tile_lost[front] = 1'b1;
         tile_cut_at[front] = tile_accepted[front];
         expect_errors++;
-        tiles_known = 1'b0;
         drops_known = 1'b0;
       end
     end
@@ -760,6 +794,7 @@ module tahoma_tvp_tb;
   // The TAP follows TMS from the first rising edge after TRST rises: TMS is already low for
   // it, and TRST is released just after a falling edge.
   task automatic release_tap_before_edge();
+    tck_running = 1'b1;
     @(negedge jtag_tck);
     #1.0;
     jtag_trst_n = 1'b1;

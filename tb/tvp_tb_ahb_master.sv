@@ -13,7 +13,8 @@ module tvp_tb_ahb_master (
   output logic [31:0] hwdata,
   input  logic [31:0] hrdata,
   input  logic        hreadyout,
-  input  logic        hresp
+  input  logic        hresp,
+  output logic        hready
 );
 
   localparam logic [1:0] IDLE = 2'b00;
@@ -25,6 +26,11 @@ module tvp_tb_ahb_master (
   int errors = 0;
   bit busy = 1'b0;
 
+  // HREADY of the bus: the slave's own, or low while another slave adds wait states
+  logic other_waits = 1'b0;
+
+  assign hready = hreadyout && !other_waits;
+
   // transfers of one pipelined sequence
   int count = 0;
   bit          op_write [MOST];
@@ -33,6 +39,7 @@ module tvp_tb_ahb_master (
   logic [2:0]  op_size [MOST];
   logic        op_sel [MOST];
   logic [1:0]  op_trans [MOST];
+  int          op_waits [MOST];
   logic [31:0] op_read [MOST];
 
   initial begin
@@ -53,14 +60,17 @@ module tvp_tb_ahb_master (
     count = 0;
   endtask
 
+  // waits gives the wait states of an unselected transfer, which another slave adds
   task automatic add(input bit write, input logic [7:0] addr, input logic [31:0] data = '0,
-                     input logic [2:0] size = WORD, input logic sel = 1'b1, input logic [1:0] trans = NONSEQ);
+                     input logic [2:0] size = WORD, input logic sel = 1'b1, input logic [1:0] trans = NONSEQ,
+                     input int waits = 0);
     op_write[count] = write;
     op_addr[count] = addr;
     op_data[count] = data;
     op_size[count] = size;
     op_sel[count] = sel;
     op_trans[count] = trans;
+    op_waits[count] = sel ? 0 : waits;
     count++;
   endtask
 
@@ -86,6 +96,14 @@ module tvp_tb_ahb_master (
       end
       if (k > 0) begin
         hwdata = op_write[k - 1] ? op_data[k - 1] : 32'h0;
+        if (op_waits[k - 1] > 0) begin
+          other_waits = 1'b1;
+          repeat (op_waits[k - 1]) begin
+            @(posedge hclk);
+            #(DRIVE_DELAY_NS);
+          end
+          other_waits = 1'b0;
+        end
         @(negedge hclk);
         if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
           errors++;

@@ -64,6 +64,60 @@ module tvp_tb_jtag_driver #(
     busy = 1'b0;
   endtask
 
+  // An IR scan by the long way: Capture-IR straight to Exit1-IR, a stay in Pause-IR, Exit2-IR
+  // back to Shift-IR, then after the shift Pause-IR once more and Exit2-IR to Update-IR.
+  // Returns what the instruction register captured.
+  task automatic scan_ir_through_pause(input logic [3:0] code, output logic [3:0] captured);
+    logic bit_out;
+    acquire();
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    for (int k = 0; k < 4; k++) begin
+      clock(k == 3, code[k], bit_out);
+      captured[k] = bit_out;
+    end
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    busy = 1'b0;
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, so the register is updated with what it
+  // captured
+  task automatic capture_update_dr();
+    logic unused;
+    acquire();
+    clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+    busy = 1'b0;
+  endtask
+
+  // Loads an instruction, goes to Shift-DR and keeps the driver until let_go(), so that the
+  // caller can stop TCK there
+  task automatic stop_in_shift_dr(input logic [3:0] code);
+    logic unused;
+    scan_ir(code);
+    acquire();
+    clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+    @(posedge tck);
+  endtask
+
+  task automatic let_go();
+    busy = 1'b0;
+  endtask
+
   // From Run-Test/Idle into Shift-DR, shift length bits (LSB first), and stop in Pause-DR
   task automatic scan_dr_to_pause(input logic [63:0] value, input int length, output logic [63:0] captured);
     logic bit_out;

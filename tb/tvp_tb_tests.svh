@@ -29,7 +29,8 @@ task automatic test_workload();
   check_counts("after the workload");
 endtask
 
-// coherent motion, pans of +1, -1, +2 and -2 rows, then phase 0xFF from a tile boundary
+// coherent motion, pans of +1, -1, +2 and -2 rows, then phase 0xFF from a tile boundary, and
+// the most negative vector everywhere, which saturates
 task automatic test_motion();
   int last;
   load_case("motion");
@@ -40,7 +41,10 @@ task automatic test_motion();
   write_register(PHASE, config_register(1, 0));
   write_register(CTRL, COMMIT);
   void'(send_tile(5, 1));
-  void'(send_tile(1, 1));
+  last = send_tile(1, 1);
+  wait_accepted(last, 600);
+  program_and_commit(2);
+  void'(send_tile(6, 2));
   check_counts("after the motion tiles");
 endtask
 
@@ -59,7 +63,8 @@ task automatic test_collide();
   check_counts("after the collisions");
 endtask
 
-// a foreground object over background in both luma orders, and rows and columns left empty
+// a foreground object over background in both luma orders, rows and columns left empty, one
+// row in each column, and weight tables of zeros
 task automatic test_disocclusion();
   int last;
   load_case("disocclusion");
@@ -70,7 +75,11 @@ task automatic test_disocclusion();
   write_register(FILL, config_register(1, 1));
   write_register(CTRL, COMMIT);
   void'(send_tile(2, 1));
-  void'(send_tile(0, 1));
+  void'(send_tile(3, 1));
+  last = send_tile(0, 1);
+  wait_accepted(last, 600);
+  program_and_commit(2);
+  void'(send_tile(2, 2));
   check_counts("after the disocclusions");
 endtask
 
@@ -105,6 +114,15 @@ task automatic test_backpressure();
   wait_done(tags[3]);
   sink_mode = SINK_READY;
   source_gap_percent = 0;
+
+  // m_axis_tready falls just after the flush step of a tile while the next one comes in, so
+  // the next tile's projection ends with the last results still held in the tiles
+  tags[0] = send_tile(0, RUN);
+  tags[1] = send_tile(1, RUN);
+  wait_outputs(tags[0], COLUMNS - 18);
+  sink_mode = SINK_HELD;
+  wait_cycles(1500);
+  sink_mode = SINK_READY;
   check_counts("after back-pressure");
 endtask
 
@@ -165,6 +183,20 @@ task automatic test_config();
     fail($sformatf("unmapped addresses read 0x%0h and 0x%0h", ahb.op_read[5], ahb.op_read[6]));
   if (ahb.op_read[7] != 32'h5A)
     fail($sformatf("PHASE reads 0x%0h after a byte write, an unselected write and an idle transfer", ahb.op_read[7]));
+
+  // transfers to another slave that adds wait states, between ours, whose address phases
+  // wait on the bus meanwhile
+  ahb.acquire();
+  ahb.add(1'b1, FILL, 32'h0000_0C13);
+  ahb.add(1'b1, PHASE, 32'h0000_0077, 3'd2, 1'b0, 2'b10, 3);
+  ahb.add(1'b1, PHASE, 32'h0000_0066);
+  ahb.add(1'b0, FILL, '0, 3'd2, 1'b0, 2'b10, 2);
+  ahb.add(1'b0, FILL);
+  ahb.add(1'b0, PHASE);
+  ahb.run();
+  if (ahb.op_read[3] != 0 || ahb.op_read[4] != 32'hC13 || ahb.op_read[5] != 32'h66)
+    fail($sformatf("around another slave's wait states the reads gave 0x%0h, FILL 0x%0h and PHASE 0x%0h",
+                   ahb.op_read[3], ahb.op_read[4], ahb.op_read[5]));
   wait_accepted(tags[0], 300);
   program_config(RUN);
 
@@ -226,6 +258,17 @@ task automatic test_config();
   expect_register(PHASE, 32'hFF, " at the end");
 endtask
 
+// Core resets in the BIST sweep, in ns after the TCK edge that leaves Update-DR, one or two in
+// every TCK cycle of the handshake. The request leaves the TAP at the next edge (20 ns), the
+// core acknowledges about 2 ns later, and the acknowledge leaves the TAP's synchronizer at
+// 60 ns, where the request stops waiting.
+localparam real BIST_RESET_OFFSET_NS [12] = '{-10.0, 5.0, 15.0, 20.5, 25.0, 35.0, 45.0, 59.5, 60.5, 70.0, 85.0, 200.0};
+
+// A run takes at least 768 cycles (six March elements over 128 words), and the window after
+// the reset holds two runs with their clears.
+localparam int BIST_LEAST_CYCLES = 6 * 128;
+localparam int BIST_WINDOW_CYCLES = 2400;
+
 // core reset alone: in mid-tile, long with AHB traffic, just before an edge, and swept over
 // the configuration, START and BIST transfers
 task automatic test_reset_core();
@@ -234,6 +277,7 @@ task automatic test_reset_core();
   logic [31:0] status;
   logic [33:0] bist_status;
   bit running [$];
+  int bist_outcome [$];
   int steps;
   load_case("common");
   bring_up(RUN);
@@ -327,10 +371,16 @@ task automatic test_reset_core();
       fail($sformatf("START outcome not ordered by the reset's time: step %0d runs, step %0d did not", step, step - 1));
   $display("START through a core reset, by step: %p", running);
 
-  // over the BIST request: a request cut by a core reset never runs afterwards
-  steps = 10;
+  // over the BIST request, from before its Update-DR to well into its run: a request that
+  // still waits when the reset comes runs exactly once afterwards, and a run whose request the
+  // TAP has seen acknowledged is abandoned and leaves done at 0
+  steps = 12;
   for (int step = 0; step < steps; step++) begin
     logic [63:0] captured;
+    int released;
+    int low_before;
+    int low_cycles;
+    int runs;
     wait_all_done();
     jtag.scan_ir(IR_MBIST_CTRL);
     jtag.scan_dr_to_pause(64'h1, 1, captured);
@@ -339,17 +389,50 @@ task automatic test_reset_core();
       begin
         @(negedge jtag_tck);
         @(negedge jtag_tck);
-        wait_ns(TCK_PERIOD_NS + 0.1 + 4.0 * step);
+        wait_ns(1.5 * TCK_PERIOD_NS + BIST_RESET_OFFSET_NS[step]);
         pulse_core_reset();
+        released = cycle;
+        low_before = ready_low_cycles;
       end
     join
     write_register(CTRL, START);
-    void'(send_tile(step % 4, RUN));
-    wait_all_done();
+    while (cycle - released < BIST_WINDOW_CYCLES)
+      @(posedge core_clk);
+    low_cycles = ready_low_cycles - low_before;
+    runs = low_cycles < BIST_LEAST_CYCLES ? 0 : low_cycles < 2 * BIST_LEAST_CYCLES ? 1 : 2;
     tap_read_status(bist_status);
-    if (bist_status[0] !== 1'b0)
-      fail($sformatf("step %0d: MBIST_STATUS is 0x%09h after a core reset cut the request", step, bist_status));
+    jtag.scan_ir(IR_MBIST_CTRL);
+    jtag.scan_dr(64'h0, 1, captured);
+    bist_outcome.push_back(runs);
+    $display("step %0d: reset %0.1f ns after Update-DR, s_axis_tready low %0d cycles, %0d BIST runs",
+             step, BIST_RESET_OFFSET_NS[step], low_cycles, runs);
+    if (runs > 1)
+      fail($sformatf("step %0d: s_axis_tready was low for %0d of %0d cycles after the reset, more than one BIST run",
+                     step, low_cycles, BIST_WINDOW_CYCLES));
+    if (runs == 1 && bist_status !== 34'h3)
+      fail($sformatf("step %0d: MBIST_STATUS is 0x%09h after the run that followed the reset", step, bist_status));
+    if (runs == 0 && bist_status !== 34'h0)
+      fail($sformatf("step %0d: MBIST_STATUS is 0x%09h with no run after the reset", step, bist_status));
+    if (captured[0] !== 1'b0)
+      fail($sformatf("step %0d: MBIST_CTRL still captures 1 after the reset and the run", step));
+    void'(send_tile(step % 4, RUN));
   end
+  $display("BIST runs after a core reset, by step: %p", bist_outcome);
+  if (bist_outcome[0] != 1)
+    fail("a BIST request made during a core reset did not run once after it");
+  if (bist_outcome[steps - 1] != 0)
+    fail("a BIST run acknowledged long before a core reset ran again after it");
+  for (int step = 1; step < steps; step++)
+    if (bist_outcome[step] == 1 && bist_outcome[step - 1] == 0)
+      fail($sformatf("BIST outcome not ordered by the reset's time: step %0d runs, step %0d did not", step, step - 1));
+
+  // done stays 0 after the abandoned run until the next request, which runs as usual
+  wait_all_done();
+  tap_read_status(bist_status);
+  if (bist_status !== 34'h0)
+    fail($sformatf("MBIST_STATUS is 0x%09h after an abandoned run and a frame tile", bist_status));
+  tap_request_bist();
+  tap_wait_bist("BIST after an abandoned run");
   check_counts("after the core reset sweeps");
 endtask
 
@@ -502,6 +585,20 @@ task automatic test_reset_tap();
   if (bist_status[1:0] !== 2'b11)
     fail($sformatf("MBIST_STATUS is 0x%09h after TAP resets, the earlier pass expected", bist_status));
 
+  // TDO falls with TRST while TCK is stopped
+  jtag.stop_in_shift_dr(IR_IDCODE);
+  tck_running = 1'b0;
+  wait_ns(2.0 * TCK_PERIOD_NS);
+  if (jtag_tdo !== 1'b1)
+    fail("TDO does not show bit 0 of IDCODE in Shift-DR");
+  jtag_trst_n = 1'b0;
+  wait_ns(TAP_RESET_NS);
+  if (jtag_tdo !== 1'b0)
+    fail("TDO is not 0 after TRST with TCK stopped");
+  release_tap_before_edge();
+  jtag.let_go();
+  tap_idcode_check("after a TAP reset with TCK stopped");
+
   // test mode is cleared by a TAP reset
   jtag.scan_ir(IR_TEST_MODE);
   jtag.scan_dr(64'h1, 1, captured);
@@ -556,6 +653,7 @@ task automatic test_tap();
   logic [63:0] captured;
   logic [33:0] bist_status;
   logic [3:0] other_codes [7] = '{4'b0000, 4'b0101, 4'b0110, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
+  logic [3:0] ir_captured;
   load_case("common");
 
   fork
@@ -611,6 +709,21 @@ task automatic test_tap();
   if (captured[31:0] !== IDCODE)
     fail($sformatf("IDCODE after Test-Logic-Reset reads 0x%08h", captured[31:0]));
 
+  // TEST_MODE loaded through both IR pauses, then Update-DR straight after Capture-DR, which
+  // writes back what was captured
+  jtag.scan_ir_through_pause(IR_TEST_MODE, ir_captured);
+  if (ir_captured[1:0] !== 2'b01)
+    fail($sformatf("Capture-IR loads %b, expected 01 in the low bits", ir_captured));
+  jtag.scan_dr(64'h1, 1, captured);
+  jtag.capture_update_dr();
+  jtag.scan_dr(64'h0, 1, captured);
+  if (captured[0] !== 1'b1)
+    fail("TEST_MODE was cleared by an Update-DR with no shift");
+  jtag.capture_update_dr();
+  jtag.scan_dr(64'h0, 1, captured);
+  if (captured[0] !== 1'b0)
+    fail("TEST_MODE was set by an Update-DR with no shift");
+
   // BIST between tiles, then a normal tile
   tap_read_status(bist_status);
   if (bist_status[0] !== 1'b0)
@@ -640,21 +753,33 @@ task automatic test_tap();
   jtag.update_from_pause();
   abandon_tiles(1'b0);
   tap_wait_bist("BIST in the fill passes");
+
+  // BIST in a right-to-left pass held by the output: the offered beat is withdrawn, and the
+  // next tile's column 255 must not see the columns of the abandoned pass
+  tags[0] = send_tile(0, RUN);
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr_to_pause(64'h1, 1, captured);
+  wait_outputs(tags[0], 100);
+  sink_mode = SINK_HELD;
+  wait_cycles(20);
+  output_may_vanish = 1'b1;
+  jtag.update_from_pause();
+  tap_wait_bist("BIST in the right-to-left pass");
+  abandon_tiles(1'b0);
+  output_may_vanish = 1'b0;
+  sink_mode = SINK_READY;
   void'(send_tile(3, RUN));
   check_counts("after BIST");
 endtask
 
-// short and long tiles, each followed by a normal one
+// short and long tiles, each followed by a normal one; the last two drop records
 task automatic test_length();
-  logic [31:0] value;
   load_case("length");
   bring_up(0);
   void'(send_tile(0, 0));
-  for (int bad = 0; bad < 5; bad++) begin
-    void'(send_discarded(3 + bad));
+  for (int bad = 0; bad < 7; bad++) begin
+    void'(send_discarded(3 + bad, 0));
     void'(send_tile((bad + 1) % 3, 0));
   end
   check_counts("after the short and long tiles");
-  read_register(STATUS, value);
-  $display("TILE_COUNT after six good and five discarded tiles: %0d", value[31:16]);
 endtask

@@ -17,13 +17,15 @@ DEFAULT_REGISTERS = (0x80, 0x104, 0x7999ABCF, 0x00111234, 0x3456789F, 0x00001112
 
 
 class Case:
-    """Tiles of input beats, register settings, and the (tile, setting) pairs whose output is expected."""
+    """Tiles of input beats, register settings, the (tile, setting) pairs whose output is expected,
+    and the pairs of discarded tiles whose dropped records are expected."""
 
     def __init__(self, name):
         self.name = name
         self.tiles = []
         self.configs = []
         self.pairs = []
+        self.discards = []
 
     def tile(self, beats, lengths_ok=True):
         self.tiles.append((beats, lengths_ok))
@@ -35,6 +37,9 @@ class Case:
 
     def expect(self, tile, config):
         self.pairs.append((tile, config))
+
+    def expect_discarded(self, tile, config):
+        self.discards.append((tile, config))
 
     def write(self, folder):
         in_lines, out_lines, words = [HEADER], [HEADER], []
@@ -50,8 +55,14 @@ class Case:
             out, dropped = model.run_tile([beat for beat, _ in beats], model.config_from_registers(*registers))
             out_lines += [f"{int(column == len(out) - 1):01x}{beat:0112x}" for column, beat in enumerate(out)]
             entry_words += [tile, config, dropped, issue_extra(beats, registers)]
+        discard_words = []
+        for tile, config in self.discards:
+            beats, lengths_ok = self.tiles[tile]
+            assert not lengths_ok
+            discard_words += [tile, config, discarded_drops(beats, self.configs[config])]
         words = [len(self.tiles), len(self.configs), len(self.pairs), *tile_words]
         words += [register for registers in self.configs for register in registers] + entry_words
+        words += [len(self.discards), *discard_words]
         cfg_lines = [HEADER] + [f"{word:08x}" for word in words]
         for suffix, lines in (("in", in_lines), ("out", out_lines), ("cfg", cfg_lines)):
             (folder / f"{self.name}_{suffix}.hex").write_text("\n".join(lines) + "\n")
@@ -61,6 +72,14 @@ def issue_extra(beats, registers):
     """Cycles beyond one a beat for which the projection holds the stream."""
     cfg = model.config_from_registers(*registers)
     return sum(model.issue_cycles(model.project_beat(index, beat, cfg)[0]) - 1 for index, (beat, _) in enumerate(beats))
+
+
+def discarded_drops(beats, registers):
+    """Records dropped by the beats of a bad tile that the projection takes: every beat up to
+    beat 1023 except the one whose tlast ends the tile."""
+    cfg = model.config_from_registers(*registers)
+    projected = [beat for index, (beat, last) in enumerate(beats) if index < model.BEATS and not last]
+    return sum(model.project_beat(index, beat, cfg)[1] for index, beat in enumerate(projected))
 
 
 def full_tile(record_of):
@@ -79,12 +98,13 @@ def dense_random(seed, vx_span=384, vy_span=160, depths=32):
                                                            rng.randrange(depths), rng.randrange(256)))
 
 
-def beats_of_length(seed, count):
-    """count beats of in-range sub-block motion (never dropped at phase 0x80), with tlast on the last."""
+def beats_of_length(seed, count, span=32):
+    """count beats with tlast on the last; the default span is sub-block motion, never dropped at phase 0x80."""
     rng = random.Random(seed)
     beats = []
     for index in range(count):
-        records = [model.pack_record(rng.randrange(-31, 32), rng.randrange(-31, 32), rng.randrange(32), rng.randrange(256))
+        records = [model.pack_record(rng.randrange(1 - span, span), rng.randrange(1 - span, span), rng.randrange(32),
+                                     rng.randrange(256))
                    for _ in range(4)]
         beats.append((model.pack_beat(records), index == count - 1))
     return beats
@@ -138,6 +158,10 @@ def motion():
                                                                          depth[row][column], luma[row][column])))
     case.expect(diagonal, full)
     case.expect(1, full)
+
+    # the most negative vector everywhere at phase 0, with sw = 54 inside, which rounds to -8194
+    limit = case.config(with_registers(DEFAULT_REGISTERS, phase=0x00, luma=(0x7999ABC6, 0x00111234)))
+    case.expect(case.tile(full_tile(lambda row, column: model.pack_record(-1024, -1024, 12, 100))), limit)
     return case
 
 
@@ -200,6 +224,18 @@ def disocclusion():
         case.expect(tile, plain)
     case.expect(empty, no_fill)
     case.expect(dark_object, no_fill)
+
+    # all weights zero, so every valid centre is sent as it is
+    zero_weights = case.config(with_registers(DEFAULT_REGISTERS, luma=(0, 0), depth=(0, 0)))
+    case.expect(empty, zero_weights)
+
+    # one row lands in each column (column mod 16), so every lane falls back to every row
+    def one_row(row, column):
+        if row == column % 16:
+            return model.pack_record(rng.randrange(-16, 17), 0, rng.randrange(32), rng.randrange(256))
+        return model.pack_record(1023, 0, 0, 0)
+
+    case.expect(case.tile(full_tile(one_row)), no_fill)
     return case
 
 
@@ -210,7 +246,9 @@ def length():
     for number in range(3):
         case.expect(case.tile(dense_random(5000 + number)), plain)
     for number, count in enumerate((500, 1100, 1, 1025, 1023)):
-        case.tile(beats_of_length(5100 + number, count), lengths_ok=False)
+        case.expect_discarded(case.tile(beats_of_length(5100 + number, count), lengths_ok=False), plain)
+    for number, count in enumerate((700, 1030)):
+        case.expect_discarded(case.tile(beats_of_length(5200 + number, count, span=1024), lengths_ok=False), plain)
     return case
 
 
