@@ -538,8 +538,10 @@ out of reset. ``START_PENDING`` falls when the core has answered, and a
 core reset after that stops the core until ``START`` is written again.
 ``RUNNING`` is the core's state as last reported.
 
-``TILE_COUNT``, ``DROP_COUNT`` and ``ERROR_COUNT`` are copies that the core
-sends at the end of every tile; they lag the core by a few fabric cycles.
+``TILE_COUNT``, ``DROP_COUNT`` and ``ERROR_COUNT`` are copies of the core's
+counters, renewed by a status handshake that runs all the time (about every
+eight fabric cycles), so they can change during a tile and lag the core by
+up to about ten fabric cycles.
 While the core is in reset they and ``RUNNING`` read 0.
 
 ``TILE_COUNT`` counts a tile once its right-to-left pass has read and
