@@ -642,7 +642,18 @@ AHB address phase sampled at the third rising edge of ``fabric_clk`` after
 of ``jtag_tck`` after ``jtag_trst_n`` rises. Neither port waits for a core
 reset, and an AHB access in the first fabric cycle after ``core_rst_n``
 rises completes like any other. The minimum times cover three cycles of the
-slowest clock that the reset must reach. After ``core_rst_n`` rises the core
+slowest clock that the reset must reach.
+
+Inside the core the synchronized reset is distributed through three register
+stages (a root, one branch per tile group and per band, and one leaf per unit
+or group of registers), so that every core register enters and leaves reset
+in the same cycle. The core registers therefore run from the sixth rising
+edge of ``core_clk`` after ``core_rst_n`` rises, and they stay reset until
+three edges after it falls. ``s_axis_tready`` and ``m_axis_tvalid`` follow
+the raw level of ``core_rst_n`` and are not delayed. The three cycles (about
+2 ns) are small against the minimum low time, which is about 94 core cycles.
+
+After ``core_rst_n`` rises the core
 clears the banks, asks for and loads the configuration (an ordinary
 handshake that completes before ``s_axis_tready`` can rise), and waits for
 ``START``.

@@ -74,9 +74,32 @@ module tahoma_tvp
     .reset      (core_reset_released)
   );
 
-  // Retimed once more, so the wide fan-out starts from a plain register
+  // Core reset tree. The synchronized reset is retimed into a root register,
+  // one branch for each tile group and one for the south band, and then one
+  // leaf for each unit or group of registers, so that no reset register
+  // drives both a wire across the die and a large load. Every register is
+  // reset from a leaf (the output stream and the scatter bus make their own
+  // leaves from the band's branch), so the whole core leaves reset in the
+  // same cycle, two cycles after the root.
+  logic              band_rst;
+  logic [TILES-1:0]  group_rst;
+  logic              project_rst;
+  logic              sequencer_rst;
+  logic              control_rst;
+
   always_ff @(posedge core_clk) begin
     core_rst <= core_reset_released;
+  end
+
+  always_ff @(posedge core_clk) begin
+    band_rst <= core_rst;
+    group_rst <= {TILES{core_rst}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    project_rst <= band_rst;
+    sequencer_rst <= band_rst;
+    control_rst <= band_rst;
   end
 
   tvp_reset_sync u_fabric_reset_sync (
@@ -137,7 +160,7 @@ module tahoma_tvp
   logic                    beat_discard;
   logic                    beat_ready;
 
-  assign stream_rst = core_rst | bist_busy;
+  assign stream_rst = control_rst | bist_busy;
   assign s_axis_tready = stream_ready & ~bist_busy;
 
   tvp_stream_in u_stream_in (
@@ -170,7 +193,7 @@ module tahoma_tvp
 
   tvp_project u_project (
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
+    .core_rst         (project_rst),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_index       (beat_index),
@@ -198,7 +221,7 @@ module tahoma_tvp
 
   tvp_scatter_bus u_scatter_bus (
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
+    .core_rst         (band_rst),
     .issue_valid      (issue_valid),
     .issue_macro      (issue_macro),
     .issue_addr       (issue_addr),
@@ -250,7 +273,7 @@ module tahoma_tvp
 
   tvp_fill_seq u_fill_seq (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (sequencer_rst),
     .cfg_offer         (cfg_offer),
     .cfg_start         (cfg_start),
     .cfg_phase         (cfg_phase),
@@ -305,7 +328,7 @@ module tahoma_tvp
 
   tvp_mbist u_mbist (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (control_rst),
     .tap_in_reset_core (tap_in_reset_core),
     .bist_req          (bist_req),
     .bist_ack          (bist_ack),
@@ -356,7 +379,7 @@ module tahoma_tvp
     .ahb_hreadyout        (ahb_hreadyout),
     .ahb_hresp            (ahb_hresp),
     .core_clk             (core_clk),
-    .core_rst             (core_rst),
+    .core_rst             (control_rst),
     .cfg_offer            (cfg_offer),
     .cfg_start            (cfg_start),
     .cfg_phase            (cfg_phase),
@@ -384,9 +407,12 @@ module tahoma_tvp
   logic [WORD_ADDR_BITS-1:0] group_write_addr [TILES];
   logic                      group_clear [TILES];
 
+  logic [TILES-1:0]          spine_rst;
+  logic [MACROS-1:0]         bank_rst;
+
   for (genvar t = 0; t < TILES; t++) begin : g_bank_control
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (spine_rst[t]) begin
         group_read[t] <= '0;
         group_read_addr[t] <= '0;
         group_write[t] <= '0;
@@ -411,12 +437,16 @@ module tahoma_tvp
     logic [WORD_BITS-1:0] fill_wdata;
     logic [WORD_BITS-1:0] fill_wmask;
 
+    always_ff @(posedge core_clk) begin
+      bank_rst[m] <= group_rst[T];
+    end
+
     assign fill_wdata = group_clear[T] ? CLEAR_WORD : {tile_wdata[ROW], 36'd0};
     assign fill_wmask = group_clear[T] ? {WORD_BITS{1'b1}} : {{LR_BITS{1'b1}}, 36'd0};
 
     tvp_bank #(.INDEX(m)) u_bank (
       .core_clk        (core_clk),
-      .core_rst        (core_rst),
+      .core_rst        (bank_rst[m]),
       .scatter_valid   (tap_valid[T*SLOTS +: SLOTS]),
       .scatter_macro   (tap_macro[T*SLOTS*5 +: SLOTS*5]),
       .scatter_addr    (tap_addr[T*SLOTS*WORD_ADDR_BITS +: SLOTS*WORD_ADDR_BITS]),
@@ -463,15 +493,18 @@ module tahoma_tvp
     logic                       spine_clock;
     logic [ENTRY_BITS-1:0]      nbr_lo_in;
     logic [ENTRY_BITS-1:0]      nbr_hi_in;
+    logic [L-1:0]               read_parity;
     logic [WORD_BITS*L-1:0]     bank_rdata;
     logic [LR_BITS*L-1:0]       bank_wdata;
 
+    // reset leaves of the tile group
     always_ff @(posedge core_clk) begin
-      tile_rst <= core_rst;
+      tile_rst <= group_rst[t];
+      spine_rst[t] <= group_rst[t];
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (spine_rst[t]) begin
         decay <= '0;
         threshold <= '0;
         luma_weight <= '0;
@@ -496,11 +529,21 @@ module tahoma_tvp
       end
     end
 
-    // Read data of the step's column parity
+    // Read data of the step's column parity. Each lane has its own copy of
+    // step_column[0] for the 64 selects, so the copy at the tile port keeps
+    // a small load.
     for (genvar i = 0; i < L; i++) begin : g_lane
       localparam int ROW = L * t + i;
 
-      assign bank_rdata[WORD_BITS*i +: WORD_BITS] = step_column[0] ? fill_rdata[2*ROW+1]
+      always_ff @(posedge core_clk) begin
+        if (spine_rst[t]) begin
+          read_parity[i] <= 1'b0;
+        end else begin
+          read_parity[i] <= seq_column[0];
+        end
+      end
+
+      assign bank_rdata[WORD_BITS*i +: WORD_BITS] = read_parity[i] ? fill_rdata[2*ROW+1]
                                                                    : fill_rdata[2*ROW];
       assign tile_wdata[ROW] = bank_wdata[LR_BITS*i +: LR_BITS];
     end
@@ -509,7 +552,7 @@ module tahoma_tvp
     // frozen at the same edges as the tile, from our own copy of the
     // seq_stall that the tile samples, so the exchange stays aligned.
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (spine_rst[t]) begin
         spine_hold <= 1'b0;
       end else begin
         spine_hold <= step_stall;
@@ -518,13 +561,13 @@ module tahoma_tvp
 
     tvp_clock_gate u_spine_clock_gate (
       .clock       (core_clk),
-      .enable      (core_rst | ~spine_hold),
+      .enable      (spine_rst[t] | ~spine_hold),
       .test_enable (scan_en),
       .gated_clock (spine_clock)
     );
 
     always_ff @(posedge spine_clock) begin
-      if (core_rst) begin
+      if (spine_rst[t]) begin
         nbr_lo_in <= '0;
         nbr_hi_in <= '0;
       end else begin
@@ -567,7 +610,7 @@ module tahoma_tvp
   // Output stream
   tvp_stream_out u_stream_out (
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (band_rst),
     .core_rst_n_raw (core_rst_n),
     .scan_en        (scan_en),
     .out_vec        (out_vec),

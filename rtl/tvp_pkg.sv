@@ -45,11 +45,12 @@ package tvp_pkg;
   // through the sequencer to the banks, and the sequencer's wait until the
   // last record is on the macro's pins. The fill counts 512 reads and the
   // gap of TILE_WB_LATENCY + 6 up to the flush step, then the read latency,
-  // the tile's output latency, three transport stages, the lane select
-  // register, the output register and the accepting edge.
+  // the tile's output latency, three transport stages, the nearest-lane
+  // register, the lane select register, the output entry and the accepting
+  // edge.
   localparam int PROJECT_DRAIN = 5 + SCATTER_STAGES + 4
                                + ((BANK_RMW_LATENCY > 4) ? BANK_RMW_LATENCY - 3 : 1);
   localparam int FILL_OUTPUT_CYCLES = 2 * COLUMNS + (TILE_WB_LATENCY + 6)
-                                    + BANK_READ_LATENCY + TILE_OUT_LATENCY + 6;
+                                    + BANK_READ_LATENCY + TILE_OUT_LATENCY + 7;
 
 endpackage

@@ -3,6 +3,8 @@
 // the middle stages are copied once for the southern and once for the
 // northern half of the spine, and the last stage is copied once per spine
 // level, shared by the two tiles that face each other across the spine.
+// core_rst comes from a branch of the top's reset tree, one stage ahead of the
+// other units' resets, and each copy of the stages retimes its own leaf.
 module tvp_scatter_bus
   import tvp_pkg::*;
 (
@@ -42,23 +44,45 @@ module tvp_scatter_bus
   logic [BUNDLE_BITS-1:0] branch [2][MIDDLE_STAGES];
   logic [BUNDLE_BITS-1:0] level [LEVELS];
 
+  // reset leaves
+  logic              root_rst;
+  logic [1:0]        branch_rst;
+  logic [LEVELS-1:0] level_rst;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    root_rst <= core_rst;
+    branch_rst <= {2{core_rst}};
+    level_rst <= {LEVELS{core_rst}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (root_rst) begin
       root <= '0;
-      for (int half = 0; half < 2; half++)
-        for (int stage = 0; stage < MIDDLE_STAGES; stage++)
-          branch[half][stage] <= '0;
-      for (int index = 0; index < LEVELS; index++)
-        level[index] <= '0;
     end else begin
       root <= issue_bundle;
-      for (int half = 0; half < 2; half++) begin
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_branch
+    always_ff @(posedge core_clk) begin
+      if (branch_rst[half]) begin
+        for (int stage = 0; stage < MIDDLE_STAGES; stage++)
+          branch[half][stage] <= '0;
+      end else begin
         branch[half][0] <= root;
         for (int stage = 1; stage < MIDDLE_STAGES; stage++)
           branch[half][stage] <= branch[half][stage-1];
       end
-      for (int index = 0; index < LEVELS; index++)
+    end
+  end
+
+  for (genvar index = 0; index < LEVELS; index++) begin : g_level
+    always_ff @(posedge core_clk) begin
+      if (level_rst[index]) begin
+        level[index] <= '0;
+      end else begin
         level[index] <= branch[index >= LEVELS / 2 ? 1 : 0][MIDDLE_STAGES-1];
+      end
     end
   end
 

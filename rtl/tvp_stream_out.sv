@@ -2,11 +2,15 @@
 //
 // Every lane's smoothing result travels from its tile to the south band
 // through the same number of registers, together with its tile's out_valid.
-// At the band a lane without a valid result takes the nearest valid lane of
-// its column, and the column enters the skid storage behind the output
-// register. The stall freezes the tiles, so the skid only covers the results
-// that are already past them when the stall arrives, and a beat is never
-// dropped whatever the pattern of tready.
+// At the band a first stage registers, for every lane, the nearest valid lane
+// of its column, and a second stage selects it, so that no single cycle
+// carries a result across all 16 lanes. The column then enters the skid
+// storage or one of the two output entries. The output entries alternate
+// (ping-pong) and are refilled one cycle after they empty, from registered
+// state only, so m_axis_tready loads just the few registers that track them.
+// The stall freezes the tiles, so the skid only covers the results that are
+// already past them when the stall arrives, and a beat is never dropped
+// whatever the pattern of tready.
 module tvp_stream_out
   import tvp_pkg::*;
 (
@@ -29,21 +33,38 @@ module tvp_stream_out
 );
 
   localparam int TRANSPORT_STAGES = 3;
+  localparam int LANE_GROUPS = TILES;
+  localparam int GROUP_LANES = ROWS / LANE_GROUPS;
+  localparam int INDEX_BITS = $clog2(ROWS);
 
-  // Skid sizing. The stall register is loaded at edge X once STALL_LEVEL
-  // beats are held. The sequencer pauses the slot of that cycle and sends
-  // seq_stall through BANK_READ_LATENCY - 1 registers and our tile input
-  // stage, so the tiles sample it at X + BANK_READ_LATENCY + 2 and freeze
-  // from the next edge on. A result that a tile loads up to that sampling
-  // edge still comes through the transport, the select register and the
-  // store, the last one at X + ROUND_TRIP. So at most STALL_LEVEL +
-  // ROUND_TRIP beats are held, one of them in the output register, and we
-  // add one entry of margin (a round trip of 10 and 12 entries today).
-  localparam int ROUND_TRIP = BANK_READ_LATENCY + 2 + TRANSPORT_STAGES + 2;
-  localparam int STALL_LEVEL = 2;
+  // Skid sizing. The stall register is loaded at edge X once the beats held
+  // and arriving reach STALL_LEVEL, counted from registered state alone, so
+  // at most STALL_LEVEL beats are held after X. The sequencer pauses the slot
+  // of that cycle and sends seq_stall through BANK_READ_LATENCY - 1 registers
+  // and our tile input stage, so the tiles sample it at X + BANK_READ_LATENCY
+  // + 2 and freeze from the next edge on. A result that a tile loads up to
+  // that sampling edge still comes through the transport, the lane register,
+  // the select register and the store, the last one at X + ROUND_TRIP. So at
+  // most STALL_LEVEL + ROUND_TRIP beats are held, two of them in the output
+  // entries, and we add one entry of margin (a round trip of 11 and 13
+  // entries today). With tready high the count stays at two (the beat being
+  // sent and the one arriving), so STALL_LEVEL is three.
+  localparam int ROUND_TRIP = BANK_READ_LATENCY + 2 + TRANSPORT_STAGES + 3;
+  localparam int STALL_LEVEL = 3;
   localparam int SKID_MARGIN = 1;
-  localparam int SKID_DEPTH = STALL_LEVEL + ROUND_TRIP + SKID_MARGIN - 1;
-  localparam int HELD_BITS = $clog2(SKID_DEPTH + 2);
+  localparam int SKID_DEPTH = STALL_LEVEL + ROUND_TRIP + SKID_MARGIN - 2;
+  localparam int HELD_BITS = $clog2(SKID_DEPTH + 4);
+
+  // Reset leaves. core_rst comes from a branch of the top's reset tree, one
+  // stage ahead of the other units' resets, and we retime one leaf for each
+  // group of lanes and one for the control.
+  logic                   control_rst;
+  logic [LANE_GROUPS-1:0] lane_rst;
+
+  always_ff @(posedge core_clk) begin
+    control_rst <= core_rst;
+    lane_rst <= {LANE_GROUPS{core_rst}};
+  end
 
   // Transport
   logic [OUT_VEC_BITS-1:0] transport [ROWS][TRANSPORT_STAGES];
@@ -51,7 +72,7 @@ module tvp_stream_out
 
   for (genvar k = 0; k < ROWS; k++) begin : g_transport
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (lane_rst[k / GROUP_LANES]) begin
         for (int i = 0; i < TRANSPORT_STAGES; i++) begin
           transport[k][i] <= '0;
         end
@@ -65,7 +86,7 @@ module tvp_stream_out
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || cancel) begin
+    if (control_rst || cancel) begin
       for (int i = 0; i < TRANSPORT_STAGES; i++) begin
         transport_valid[i] <= '0;
       end
@@ -85,7 +106,7 @@ module tvp_stream_out
   assign column_valid = &transport_valid[TRANSPORT_STAGES-1];
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || cancel) begin
+    if (control_rst || cancel) begin
       column_count <= '0;
     end else if (column_valid) begin
       column_count <= column_count + 1'b1;
@@ -93,8 +114,9 @@ module tvp_stream_out
   end
 
   // Nearest valid lane, the lower one on a tie
-  logic [ROWS-1:0] lane_valid;
-  logic [ROWS-1:0] select_next [ROWS];
+  logic [ROWS-1:0]       lane_valid;
+  logic [INDEX_BITS-1:0] nearest_next [ROWS];
+  logic [ROWS-1:0]       found_next;
 
   always_comb begin
     for (int k = 0; k < ROWS; k++) begin
@@ -104,70 +126,104 @@ module tvp_stream_out
 
   always_comb begin
     for (int k = 0; k < ROWS; k++) begin
-      logic found;
+      logic                  found;
+      logic [INDEX_BITS-1:0] nearest_lane;
       found = 1'b0;
-      select_next[k] = '0;
+      nearest_lane = '0;
       for (int distance = 0; distance < ROWS; distance++) begin
-        if (k - distance >= 0) begin
-          select_next[k][k-distance] = lane_valid[k-distance] & ~found;
-          found = found | lane_valid[k-distance];
+        if ((k - distance >= 0) && lane_valid[k-distance] && !found) begin
+          found = 1'b1;
+          nearest_lane = INDEX_BITS'(k - distance);
         end
-        if ((distance > 0) && (k + distance < ROWS)) begin
-          select_next[k][k+distance] = lane_valid[k+distance] & ~found;
-          found = found | lane_valid[k+distance];
+        if ((distance > 0) && (k + distance < ROWS) && lane_valid[k+distance] && !found) begin
+          found = 1'b1;
+          nearest_lane = INDEX_BITS'(k + distance);
         end
       end
+      found_next[k] = found;
+      nearest_next[k] = nearest_lane;
     end
   end
 
-  // Select register
-  logic [ROWS-1:0] select [ROWS];
+  // Lane register: nearest lane, none flag and the lane's own result
+  logic [INDEX_BITS-1:0]    nearest [ROWS];
+  logic                     none [ROWS];
   logic [OUT_LANE_BITS-1:0] candidate [ROWS];
-  logic select_beat;
-  logic select_last;
+  logic                     lane_beat;
+  logic                     lane_last;
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      for (int k = 0; k < ROWS; k++) begin
-        select[k] <= '0;
+  for (genvar k = 0; k < ROWS; k++) begin : g_lane
+    always_ff @(posedge core_clk) begin
+      if (lane_rst[k / GROUP_LANES]) begin
+        nearest[k] <= '0;
+        none[k] <= 1'b1;
         candidate[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < ROWS; k++) begin
-        select[k] <= select_next[k];
+      end else begin
+        nearest[k] <= nearest_next[k];
+        none[k] <= ~found_next[k];
         candidate[k] <= transport[k][TRANSPORT_STAGES-1][OUT_LANE_BITS-1:0];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || cancel) begin
-      select_beat <= 1'b0;
-      select_last <= 1'b0;
+    if (control_rst || cancel) begin
+      lane_beat <= 1'b0;
+      lane_last <= 1'b0;
     end else begin
-      select_beat <= column_valid;
-      select_last <= column_valid & (column_count == 8'(COLUMNS - 1));
+      lane_beat <= column_valid;
+      lane_last <= column_valid & (column_count == 8'(COLUMNS - 1));
     end
   end
 
-  // Fallback mux, zero when the column has no valid lane
-  logic [ROWS*OUT_LANE_BITS-1:0] column_data;
+  // Select register, zero when the column has no valid lane
+  logic [OUT_LANE_BITS-1:0] column_data [ROWS];
+  logic                     column_beat;
+  logic                     column_last;
 
-  always_comb begin
-    for (int k = 0; k < ROWS; k++) begin
-      logic [OUT_LANE_BITS-1:0] lane;
-      lane = '0;
-      for (int j = 0; j < ROWS; j++) begin
-        lane = lane | (candidate[j] & {OUT_LANE_BITS{select[k][j]}});
+  for (genvar k = 0; k < ROWS; k++) begin : g_select
+    always_ff @(posedge core_clk) begin
+      if (lane_rst[k / GROUP_LANES]) begin
+        column_data[k] <= '0;
+      end else if (none[k]) begin
+        column_data[k] <= '0;
+      end else begin
+        column_data[k] <= candidate[nearest[k]];
       end
-      column_data[k*OUT_LANE_BITS +: OUT_LANE_BITS] = lane;
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (control_rst || cancel) begin
+      column_beat <= 1'b0;
+      column_last <= 1'b0;
+    end else begin
+      column_beat <= lane_beat;
+      column_last <= lane_last;
+    end
+  end
+
+  // Output entries. The entry at send_side is offered, and the entry at
+  // fill_side takes the next beat once it is empty. A beat that is sent
+  // empties its entry at that edge, and the entry is refilled at the next
+  // edge at the earliest, because the refill looks at the registered full
+  // flags only. offered is entry_full[send_side] kept in a register of its
+  // own, and every half lane has its own copy of send_side for its data
+  // select, so the port's tvalid and tdata leave registers through at most
+  // a 2:1 select, and tready reaches only these few registers. A copy drives
+  // 14 selects, because a larger load misses the output delay.
+  logic [1:0]             entry_full;
+  logic                   send_side;
+  logic                   fill_side;
+  logic                   offered;
+  logic [2*ROWS-1:0]      data_side;
+  logic                   send;
+  logic [1:0]             full_next;
+  logic                   side_next;
 
   // Skid control
-  logic out_full;
-  logic out_free;
   logic skid_empty;
+  logic refill;
   logic push;
   logic pop;
   logic bypass;
@@ -175,14 +231,14 @@ module tvp_stream_out
   logic [SKID_DEPTH-1:0] read_select;
   logic [HELD_BITS-1:0] skid_count;
   logic [HELD_BITS-1:0] skid_count_next;
-  logic out_full_next;
-  logic [HELD_BITS-1:0] held_next;
+  logic [HELD_BITS-1:0] held_bound;
 
-  assign out_free = ~out_full | (m_axis_tready & core_rst_n_raw);
+  assign send = offered & m_axis_tready & core_rst_n_raw;
   assign skid_empty = (skid_count == '0);
-  assign pop = out_free & ~skid_empty;
-  assign bypass = out_free & skid_empty & select_beat;
-  assign push = select_beat & ~bypass;
+  assign refill = ~entry_full[fill_side] & (~skid_empty | column_beat);
+  assign pop = refill & ~skid_empty;
+  assign bypass = refill & skid_empty;
+  assign push = column_beat & ~bypass;
 
   always_comb begin
     skid_count_next = skid_count;
@@ -192,18 +248,46 @@ module tvp_stream_out
     if (pop && !push) begin
       skid_count_next = skid_count - 1'b1;
     end
-    out_full_next = out_free ? (pop | bypass) : out_full;
-    held_next = skid_count_next + HELD_BITS'(out_full_next);
+    held_bound = skid_count + HELD_BITS'(entry_full[0]) + HELD_BITS'(entry_full[1])
+               + HELD_BITS'(column_beat);
+  end
+
+  always_comb begin
+    full_next = entry_full;
+    if (send) begin
+      full_next[send_side] = 1'b0;
+    end
+    if (refill) begin
+      full_next[fill_side] = 1'b1;
+    end
+    side_next = send_side ^ send;
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || cancel) begin
+    if (control_rst || cancel) begin
+      entry_full <= '0;
+      send_side <= 1'b0;
+      offered <= 1'b0;
+      data_side <= '0;
+    end else begin
+      entry_full <= full_next;
+      send_side <= side_next;
+      offered <= full_next[side_next];
+      data_side <= {(2*ROWS){side_next}};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (control_rst || cancel) begin
+      fill_side <= 1'b0;
       write_select <= SKID_DEPTH'(1);
       read_select <= SKID_DEPTH'(1);
       skid_count <= '0;
-      out_full <= 1'b0;
       stall <= 1'b0;
     end else begin
+      if (refill) begin
+        fill_side <= ~fill_side;
+      end
       if (push) begin
         write_select <= {write_select[SKID_DEPTH-2:0], write_select[SKID_DEPTH-1]};
       end
@@ -211,57 +295,61 @@ module tvp_stream_out
         read_select <= {read_select[SKID_DEPTH-2:0], read_select[SKID_DEPTH-1]};
       end
       skid_count <= skid_count_next;
-      out_full <= out_full_next;
-      stall <= (held_next >= HELD_BITS'(STALL_LEVEL));
+      stall <= (held_bound >= HELD_BITS'(STALL_LEVEL));
     end
   end
 
-  // Skid storage, one slice a lane. Each entry and the output register sit
-  // behind a clock gate instead of a load mux, which saves a mux on every
-  // one of the storage bits, and the reset is applied once at the shared
-  // data input.
+  // Skid storage and output entries, one slice a lane. Each register sits
+  // behind a clock gate instead of a load mux, which saves a mux on every one
+  // of the storage bits, and the reset is applied once at the shared data
+  // inputs.
   logic [SKID_DEPTH-1:0] skid_last;
   logic [SKID_DEPTH-1:0] entry_load;
-  logic out_load;
+  logic [1:0]            out_load;
+  logic [1:0]            out_last;
 
   always_comb begin
     for (int e = 0; e < SKID_DEPTH; e++) begin
-      entry_load[e] = core_rst | (push & write_select[e]);
+      entry_load[e] = push & write_select[e];
+    end
+    for (int side = 0; side < 2; side++) begin
+      out_load[side] = refill & (fill_side == side[0]);
     end
   end
-
-  assign out_load = core_rst | pop | bypass;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (control_rst) begin
       skid_last <= '0;
-      m_axis_tlast <= 1'b0;
+      out_last <= '0;
     end else begin
       for (int e = 0; e < SKID_DEPTH; e++) begin
-        if (push && write_select[e]) begin
-          skid_last[e] <= select_last;
+        if (entry_load[e]) begin
+          skid_last[e] <= column_last;
         end
       end
-      if (pop) begin
-        m_axis_tlast <= |(skid_last & read_select);
-      end else if (bypass) begin
-        m_axis_tlast <= select_last;
+      for (int side = 0; side < 2; side++) begin
+        if (out_load[side]) begin
+          out_last[side] <= skid_empty ? column_last : |(skid_last & read_select);
+        end
       end
     end
   end
+
+  assign m_axis_tlast = out_last[send_side];
 
   for (genvar k = 0; k < ROWS; k++) begin : g_skid
     logic [OUT_LANE_BITS-1:0] entry [SKID_DEPTH];
     logic [OUT_LANE_BITS-1:0] head;
     logic [OUT_LANE_BITS-1:0] entry_in;
     logic [OUT_LANE_BITS-1:0] lane_in;
-    logic [OUT_LANE_BITS-1:0] lane_out;
-    logic                     out_clock;
+    logic [OUT_LANE_BITS-1:0] lane_out [2];
+    logic                     rst;
 
-    assign entry_in = core_rst ? '0 : column_data[k*OUT_LANE_BITS +: OUT_LANE_BITS];
-    assign lane_in = core_rst ? '0
-                   : pop ? head
-                   : column_data[k*OUT_LANE_BITS +: OUT_LANE_BITS];
+    assign rst = lane_rst[k / GROUP_LANES];
+    assign entry_in = rst ? '0 : column_data[k];
+    assign lane_in = rst ? '0
+                   : skid_empty ? column_data[k]
+                   : head;
 
     // oldest entry, by the one-hot read select
     always_comb begin
@@ -277,7 +365,7 @@ module tvp_stream_out
 
       tvp_clock_gate u_clock_gate (
         .clock       (core_clk),
-        .enable      (entry_load[e]),
+        .enable      (rst | entry_load[e]),
         .test_enable (scan_en),
         .gated_clock (entry_clock)
       );
@@ -289,29 +377,43 @@ module tvp_stream_out
       assign entry[e] = word;
     end
 
-    tvp_clock_gate u_out_clock_gate (
-      .clock       (core_clk),
-      .enable      (out_load),
-      .test_enable (scan_en),
-      .gated_clock (out_clock)
-    );
+    for (genvar side = 0; side < 2; side++) begin : g_out
+      logic out_clock;
+      logic [OUT_LANE_BITS-1:0] word;
 
-    always_ff @(posedge out_clock) begin
-      lane_out <= lane_in;
+      tvp_clock_gate u_out_clock_gate (
+        .clock       (core_clk),
+        .enable      (rst | out_load[side]),
+        .test_enable (scan_en),
+        .gated_clock (out_clock)
+      );
+
+      always_ff @(posedge out_clock) begin
+        word <= lane_in;
+      end
+
+      assign lane_out[side] = word;
     end
 
-    assign m_axis_tdata[k*OUT_LANE_BITS +: OUT_LANE_BITS] = lane_out;
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam int LOW = k * OUT_LANE_BITS + half * (OUT_LANE_BITS / 2);
+      localparam int WIDTH = (half == 0) ? OUT_LANE_BITS / 2 : OUT_LANE_BITS - OUT_LANE_BITS / 2;
+      localparam int FIRST = half * (OUT_LANE_BITS / 2);
+
+      assign m_axis_tdata[LOW +: WIDTH] = data_side[2*k+half] ? lane_out[1][FIRST +: WIDTH]
+                                                               : lane_out[0][FIRST +: WIDTH];
+    end
   end
 
   // The raw reset level gates valid, so no beat leaves on the reset edge
-  assign m_axis_tvalid = out_full & core_rst_n_raw;
+  assign m_axis_tvalid = offered & core_rst_n_raw;
 
   // The sizing above must hold
-  skid_overflow: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  skid_overflow: assert property (@(posedge core_clk) disable iff (control_rst !== 1'b0)
                                   !(push && !pop && (skid_count == HELD_BITS'(SKID_DEPTH))));
 
   // The tiles run in step, so their results arrive together
-  tiles_agree: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  tiles_agree: assert property (@(posedge core_clk) disable iff (control_rst !== 1'b0)
                                 (out_valid == '0) || (out_valid == '1));
 
 endmodule
