@@ -408,12 +408,13 @@ module tvp_stream_out
   // The raw reset level gates valid, so no beat leaves on the reset edge
   assign m_axis_tvalid = offered & core_rst_n_raw;
 
-  // The sizing above must hold
-  skid_overflow: assert property (@(posedge core_clk) disable iff (control_rst !== 1'b0)
+  // The sizing above must hold. Both checks wait for the raw reset, because
+  // from a random start the reset tree holds no reset for its first edges.
+  skid_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)
                                   !(push && !pop && (skid_count == HELD_BITS'(SKID_DEPTH))));
 
   // The tiles run in step, so their results arrive together
-  tiles_agree: assert property (@(posedge core_clk) disable iff (control_rst !== 1'b0)
+  tiles_agree: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)
                                 (out_valid == '0) || (out_valid == '1));
 
 endmodule
