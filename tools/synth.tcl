@@ -82,6 +82,8 @@ set flops [dict create]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set area [get_property $cell area]
+    # a black box has no area of its own
+    if {$area eq ""} { set area 0.0 }
     incr cell_count
     set total_area [expr {$total_area + $area}]
     set vt other

@@ -13,7 +13,12 @@ THREADS ?= 4
 RUN_SYNTH = $(SYNTH_EXE) tools/synth.tcl
 
 # the stock flow with the router in place of OpenROAD
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# The router's tree builder trades skew for slack unless it is bounded, so
+# a level's CTS_MAX_SKEW (ps) becomes its -max_skew; a level's CTS_ARGS
+# takes these options in.
+CTS_TOOL_ARGS = $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW))
 
 # a Tcl script in the router, with OpenROAD's command line
 RUN_PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
