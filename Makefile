@@ -1,6 +1,6 @@
 # Tahoma-TVP build: synthesis and the physical flow of one level at a time
 #
-#   make synth LEVEL=tvp_fill_tile      then floorplan, place, cts, route, final
+#   make synth LEVEL=tvp_fill_tile      then floorplan, place, cts, route, final, views
 #
 # Every stage builds under build/LEVEL/ and is redone only when the content
 # of its inputs changes (a sha1 of them in the stage's .sha1 file).
@@ -19,7 +19,7 @@ export FLOW_HOME PLATFORM_DIR
 -include $(CONFIG)
 
 .DEFAULT_GOAL := help
-.PHONY: help synth floorplan place cts route final views check-floorplan test-checks ci clean FORCE
+.PHONY: help synth floorplan place cts route final views eco check-floorplan check-top-floorplan test-checks test-top-checks ci clean FORCE
 FORCE:
 
 help:
@@ -28,9 +28,12 @@ help:
 	@echo "  floorplan        core sized from the synthesis, pins, grid, taps, scan swap"
 	@echo "  place            global placement, scan stitch, repair, detailed placement"
 	@echo "  cts route final  clock tree, routing and the final database"
-	@echo "  views            LEF and slow and fast timing views of the level, from its last stage"
+	@echo "  views            LEF, GDS and slow and fast timing views of the level, from its last stage"
+	@echo "  eco              repairs on the final layout what the sign-off run in SIGNOFF_OUT misses"
 	@echo "  check-floorplan  holds the placed level to its floorplan and scan targets"
+	@echo "  check-top-floorplan  holds the placed top to its floorplan (LEVEL=tahoma_tvp)"
 	@echo "  test-checks      shows that the floorplan check fails on its bad cases"
+	@echo "  test-top-checks  the same for the top's check (LEVEL=tahoma_tvp)"
 	@echo "  ci               the checks of every landing"
 	@echo "  clean            removes $(BUILD)/"
 	@echo "Variables: THREADS=$(THREADS), RTL_LIST=file (a list in place of designs/$(LEVEL).json)"
@@ -45,7 +48,7 @@ endef
 # ------------------------------------------------------------------------
 # synthesis
 
-DESIGN_JSON := designs/$(LEVEL).json
+DESIGN_JSON ?= designs/$(LEVEL).json
 RTL_LIST ?=
 ifeq ($(RTL_LIST),)
 ifneq ($(wildcard $(DESIGN_JSON)),)
@@ -71,9 +74,10 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # Flops without a scan twin, and the scan flops and clock gates that the
 # floorplan's swap and the RTL bring in; the first two are the platform's.
-SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* ICG*
+# A level's DONT_USE_ALLOWED takes patterns off both lists.
+SYNTH_DONT_USE_CELLS := $(filter-out $(DONT_USE_ALLOWED),*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* ICG*)
 # The same for the router, which may resize scan flops and clock gates
-FLOW_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+FLOW_DONT_USE_CELLS := $(filter-out $(DONT_USE_ALLOWED),*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*)
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
@@ -104,6 +108,7 @@ $(SYNTH_DIR)/done.stamp: $(SYNTH_DIR)/inputs.sha1
 
 ORFS_DIR := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_DIR)/results/asap7/$(LEVEL)/base
+REPORTS := $(ORFS_DIR)/reports/asap7/$(LEVEL)/base
 FLOW_SDC_FILE ?= flow/constraints/$(LEVEL)_flow.sdc
 
 # The core is sized from the synthesized area where the level asks for it
@@ -113,14 +118,27 @@ SIZE_MK := $(BUILD)/floorplan/size.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base \
     $(FLOW_TOOL_VARS) NUM_CORES=$(THREADS) \
-    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC_FILE)) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC_FILE)) FLOW_SDC=$(abspath $(FLOW_SDC_FILE)) \
     DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" FLOORPLAN_SIZE_FILE=$(abspath $(SIZE_MK))
+
+# timing, clock arrival and hold buffers of a saved stage: $(call REPORT,stage,folder)
+REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_stage.tcl) REPORT_STAGE=$(1) \
+    REPORT_FILE=$(abspath $(BUILD)/$(2)/timing.txt) > $(BUILD)/$(2)/report.log 2>&1 || { tail -30 $(BUILD)/$(2)/report.log; exit 1; }
+
+# setup and hold of a saved stage in each of the level's REPORT_MODES, each
+# with its own SDC: $(call MODE_REPORT,stage,folder)
+MODE_REPORT = for mode in $(REPORT_MODES); do \
+    $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/mode_timing.tcl) REPORT_STAGE=$(1) MODE_NAME=$$mode \
+        MODE_SDC=$(abspath flow/constraints/$(LEVEL)_$$mode.sdc) REPORT_FILE=$(abspath $(BUILD)/$(2)/timing_$$mode.txt) \
+        > $(BUILD)/$(2)/report_$$mode.log 2>&1 || { tail -30 $(BUILD)/$(2)/report_$$mode.log; exit 1; }; \
+    done
 
 # a stage's database as DEF, for OpenROAD and sign-off
 WRITE_DEF = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(RUN_PNR) flow/scripts/write_def.tcl \
     > $(BUILD)/$(1).def.log 2>&1 && ln -sf $(RESULTS)/$(1).odb $(BUILD)/$(1).odb && ln -sf $(RESULTS)/$(1).def $(BUILD)/$(1).def
 
-FLOW_COMMON_INPUTS := $(CONFIG) $(FLOW_SDC_FILE) $(wildcard flow/constraints/$(LEVEL)_*.sdc) tools/tools.mk
+FLOW_COMMON_INPUTS := $(CONFIG) $(FLOW_SDC_FILE) $(wildcard flow/constraints/$(LEVEL)_*.sdc) tools/tools.mk \
+    $(wildcard $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/summary.txt $(FLOW_COMMON_INPUTS) \
     flow/scripts/size_core.py $(wildcard $(FLOORPLAN_SCRIPTS))
 PLACE_INPUTS := $(wildcard $(PLACE_SCRIPTS))
@@ -150,10 +168,12 @@ $(BUILD)/place/inputs.sha1: $(BUILD)/floorplan/done.stamp FORCE
 
 $(BUILD)/place/done.stamp: $(BUILD)/place/inputs.sha1
 	rm -rf $(ORFS_DIR)/results/asap7/$(LEVEL)/base/[3-6]_*
-	$(ORFS) do-place > $(BUILD)/place/flow.log 2>&1 || { tail -30 $(BUILD)/place/flow.log; exit 1; }
+	$(ORFS) do-place $(if $(PLACE_REPAIR_TIMING),do-3_6_place_repair_timing) \
+	    > $(BUILD)/place/flow.log 2>&1 || { tail -30 $(BUILD)/place/flow.log; exit 1; }
+	$(if $(PLACE_REPAIR_TIMING),cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 	$(call WRITE_DEF,3_place)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_stage.tcl) REPORT_STAGE=3_place \
-	    REPORT_FILE=$(abspath $(BUILD)/place/timing.txt) > $(BUILD)/place/report.log 2>&1 || { tail -30 $(BUILD)/place/report.log; exit 1; }
+	$(call REPORT,3_place,place)
+	$(call MODE_REPORT,3_place,place)
 	cp $(BUILD)/place/inputs.sha1 $@
 
 $(BUILD)/cts/inputs.sha1: $(BUILD)/place/done.stamp FORCE
@@ -163,6 +183,7 @@ $(BUILD)/cts/done.stamp: $(BUILD)/cts/inputs.sha1
 	rm -rf $(ORFS_DIR)/results/asap7/$(LEVEL)/base/[4-6]_*
 	$(ORFS) do-cts > $(BUILD)/cts/flow.log 2>&1 || { tail -30 $(BUILD)/cts/flow.log; exit 1; }
 	$(call WRITE_DEF,4_cts)
+	$(call REPORT,4_cts,cts)
 	cp $(BUILD)/cts/inputs.sha1 $@
 
 $(BUILD)/route/inputs.sha1: $(BUILD)/cts/done.stamp FORCE
@@ -172,6 +193,11 @@ $(BUILD)/route/done.stamp: $(BUILD)/route/inputs.sha1
 	rm -rf $(ORFS_DIR)/results/asap7/$(LEVEL)/base/[5-6]_*
 	$(ORFS) do-route > $(BUILD)/route/flow.log 2>&1 || { tail -30 $(BUILD)/route/flow.log; exit 1; }
 	$(call WRITE_DEF,5_route)
+	$(call REPORT,5_1_grt,route)
+	grep -h '^Total \|GRT-0018' $(ORFS_DIR)/logs/asap7/$(LEVEL)/base/5_1_grt.log | tail -2 \
+	    | sed 's/^Total /global route overflow, H, V and total: /' >> $(BUILD)/route/timing.txt
+	test -f $(REPORTS)/5_route_drc.rpt && \
+	    echo "router violations: $$(grep -c violation $(REPORTS)/5_route_drc.rpt)" >> $(BUILD)/route/timing.txt
 	cp $(BUILD)/route/inputs.sha1 $@
 
 $(BUILD)/final/inputs.sha1: $(BUILD)/route/done.stamp FORCE
@@ -181,9 +207,13 @@ $(BUILD)/final/done.stamp: $(BUILD)/final/inputs.sha1
 	rm -rf $(ORFS_DIR)/results/asap7/$(LEVEL)/base/6_*
 	$(ORFS) do-final > $(BUILD)/final/flow.log 2>&1 || { tail -30 $(BUILD)/final/flow.log; exit 1; }
 	$(call WRITE_DEF,6_final)
+	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
+	ln -sf $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
+	$(call REPORT,6_final,final)
 	cp $(BUILD)/final/inputs.sha1 $@
 
-# Views for the level above, from the latest stage that is built. Each
+# Views for the level above, from the latest stage that is built, with its
+# extracted parasitics once routed, and the GDS of the final stage. Each
 # corner's timing view is written in a session of its own, and from the
 # SDC without its port drivers, which the top's own cells replace.
 VIEW_STAGE = $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
@@ -192,6 +222,8 @@ views: $(BUILD)/place/done.stamp
 	@test -n "$(VIEW_STAGE)" || { echo "views: no stage built"; exit 1; }
 	mkdir -p $(BUILD)/views
 	cp $(RESULTS)/$(VIEW_STAGE).odb $(RESULTS)/$(firstword $(subst _, ,$(VIEW_STAGE)))_views.odb
+	if [ -f $(RESULTS)/$(VIEW_STAGE).spef ]; then \
+	    cp $(RESULTS)/$(VIEW_STAGE).spef $(RESULTS)/$(firstword $(subst _, ,$(VIEW_STAGE)))_views.spef; fi
 	grep -v set_driving_cell $(RESULTS)/$(VIEW_STAGE).sdc > $(RESULTS)/$(firstword $(subst _, ,$(VIEW_STAGE)))_views.sdc
 	for corner in slow fast; do \
 	    $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(firstword $(subst _, ,$(VIEW_STAGE)))_views CORNERS=$$corner \
@@ -199,7 +231,38 @@ views: $(BUILD)/place/done.stamp
 	    cp $(RESULTS)/$(LEVEL)_$$corner.lib $(BUILD)/views/$(LEVEL)_$$corner.lib; \
 	done
 	cp $(RESULTS)/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
+	if [ -f $(RESULTS)/6_final.gds ]; then cp $(RESULTS)/6_final.gds $(BUILD)/views/$(LEVEL).gds; fi
 	echo "$(VIEW_STAGE)" > $(BUILD)/views/stage.txt
+
+# ------------------------------------------------------------------------
+# ECO on the final database, only where the sign-off run in SIGNOFF_OUT
+# reports setup, hold or limit misses: repair on its parasitics of the slow
+# and fast corners, route the touched nets again, then DEF, GDS and report
+
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+SIGNOFF_SLOW_CORNER ?= SS
+SIGNOFF_FAST_CORNER ?= FF
+ECO_INPUTS := $(BUILD)/final/done.stamp $(SIGNOFF_OUT)/report.json flow/scripts/eco.tcl flow/scripts/signoff_misses.py
+
+eco: $(BUILD)/eco/done.stamp
+
+$(BUILD)/eco/inputs.sha1: $(BUILD)/final/done.stamp FORCE
+	$(call stamp,$(ECO_INPUTS),$(THREADS) $(SIGNOFF_OUT))
+
+$(BUILD)/eco/done.stamp: $(BUILD)/eco/inputs.sha1
+	python3 flow/scripts/signoff_misses.py $(SIGNOFF_OUT)/report.json > $(BUILD)/eco/misses.txt; \
+	    test $$? -le 1 || { cat $(BUILD)/eco/misses.txt; exit 1; }
+	cat $(BUILD)/eco/misses.txt
+	if grep -q '^miss ' $(BUILD)/eco/misses.txt; then \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	        ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_SLOW_CORNER).spef) \
+	        ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_FAST_CORNER).spef) \
+	        > $(BUILD)/eco/flow.log 2>&1 || { tail -30 $(BUILD)/eco/flow.log; exit 1; }; \
+	    $(call WRITE_DEF,6_final) || exit 1; \
+	    $(ORFS) do-gds > $(BUILD)/eco/gds.log 2>&1 || { tail -30 $(BUILD)/eco/gds.log; exit 1; }; \
+	    $(call REPORT,6_final,eco); \
+	fi
+	cp $(BUILD)/eco/inputs.sha1 $@
 
 # ------------------------------------------------------------------------
 # checks
@@ -209,11 +272,20 @@ check-floorplan: $(BUILD)/place/done.stamp
 	    --limits signoff/$(LEVEL).limits.toml --placed $(BUILD)/3_place.def --scan $(RESULTS)/scan_chains.txt \
 	    $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
 
+check-top-floorplan: $(BUILD)/place/done.stamp
+	python3 flow/scripts/check_top_floorplan.py $(BUILD)/3_place.def --scan $(RESULTS)/scan_chains.txt \
+	    $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
+
 test-checks:
 	python3 flow/scripts/test_check_floorplan.py
 
+test-top-checks: $(BUILD)/place/done.stamp
+	python3 flow/scripts/test_check_top_floorplan.py $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
+
 ci:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=tvp_fill_tile
+	$(MAKE) --no-print-directory check-top-floorplan LEVEL=tahoma_tvp
+	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
 	$(MAKE) --no-print-directory test-checks
 
 clean:

@@ -22,3 +22,8 @@ set_input_delay {*}$shift_outside -max $scan_budget $scan_ports_in
 set_input_delay {*}$shift_outside -min 0 $scan_ports_in
 set_output_delay {*}$shift_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$shift_outside -min 0 [get_ports scan_out*]
+
+# The functional modes hold the scan outputs to the functional budget too,
+# and the lockup latch launches them on the falling edge, half a cycle late.
+set_output_delay {*}$outside -max $port_budget -add_delay [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]

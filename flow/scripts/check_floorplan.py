@@ -19,7 +19,7 @@ TARGETS = {
         "pin_order": [
             ["nbr_lo_*"],
             ["bank_rdata[0:63]", "bank_wdata[0:27]", "out_vec[0:28]"],
-            ["core_clk", "core_rst", "seq_*", "cfg_*"],
+            ["core_clk", "core_rst", "seq_*", "cfg_*", "out_valid"],
             ["bank_rdata[64:127]", "bank_wdata[28:55]", "out_vec[29:57]"],
             ["nbr_hi_*"],
         ],

@@ -35,12 +35,35 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/tvp_fill_tile/pins.tcl
 
-# placement: chains stitched after global placement, then repair
+# placement: chains stitched after global placement, the scan outputs
+# buffered behind their lockup latches, then repair
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/tvp_fill_tile/port_buffers.tcl
 export PLACE_DENSITY = 0.72
 
+# clock tree: clock gates moved to their registers and clock wires
+# estimated on M5 before the tree is built of BUFx12-class buffers, with
+# 40 ps of the 60 ps skew budget for the builder; the lockup latches then
+# move up the tree, and the constraints are read again before the repair
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/tvp_fill_tile/clock_tree.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/tvp_fill_tile/post_cts.tcl
+
+# repair: hold at the fast corner with a margin for extraction
+export HOLD_SLACK_MARGIN = 10
+
+# GDS merge: cells whose views have no layout, as the fake macros', pass
+export GDS_ALLOW_EMPTY = fake.*
+
 FLOORPLAN_SCRIPTS = $(POST_FLOORPLAN_TCL) $(PDN_TCL)
-PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL)
+PLACE_SCRIPTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL)
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 
 # die and core from the sizing step of the project's Makefile
 -include $(FLOORPLAN_SIZE_FILE)
+
+# the whole sign-off run whose parasitics and misses the ECO takes up
+SIGNOFF_OUT = build/signoff_tile_full

@@ -1,9 +1,10 @@
 # Fill tile pins: every port on the east edge, which faces the spine
 #
 # From south to north: the lower neighbor exchange, lane 0, the shared
-# sequencer, configuration, clock and reset, lane 1, the upper neighbor
-# exchange. Each bus keeps its bit order northwards. Scan ports sit beside
-# the band of flops that their chain covers (see flow/scripts/scan_stitch.tcl).
+# clock, reset, sequencer, configuration and result strobe, lane 1, the
+# upper neighbor exchange. Each bus keeps its bit order northwards. Scan
+# ports sit beside the band of flops that their chain covers (see
+# flow/scripts/scan_stitch.tcl).
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -31,8 +32,8 @@ proc bits {bus {first 0} {count -1}} {
 set groups {}
 lappend groups [bits nbr_lo_in] [bits nbr_lo_out]
 set middle [concat [bits core_clk] [bits core_rst] [bits scan_en] [bits seq_valid] [bits seq_pass] \
-    [bits seq_first] [bits seq_flush] [bits seq_column] [bits cfg_decay] [bits cfg_threshold] \
-    [bits cfg_luma_weight] [bits cfg_depth_weight]]
+    [bits seq_first] [bits seq_flush] [bits seq_stall] [bits seq_column] [bits cfg_decay] [bits cfg_threshold] \
+    [bits cfg_luma_weight] [bits cfg_depth_weight] [bits out_valid]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     if {$lane == $lanes / 2} { lappend groups $middle }
     lappend groups [bits bank_rdata [expr {64 * $lane}] 64] [bits bank_wdata [expr {28 * $lane}] 28] \
@@ -42,22 +43,47 @@ lappend groups [bits nbr_hi_out] [bits nbr_hi_in]
 
 # Each group gets a stretch of the edge in proportion to its size, less a
 # micron at each corner.
-set total 0
-foreach group $groups { incr total [llength $group] }
-set low [expr {$edge_low + 1.0}]
 set span [expr {$edge_high - $edge_low - 2.0}]
-foreach group $groups {
-    set high [expr {$low + $span * [llength $group] / $total}]
-    set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $low $high]
-    set_io_pin_constraint -group -order -pin_names $group
-    set low $high
+proc stretches {groups low span} {
+    set total 0
+    foreach group $groups { incr total [llength $group] }
+    set ends {}
+    foreach group $groups {
+        set high [expr {$low + $span * [llength $group] / $total}]
+        lappend ends [list $low $high]
+        set low $high
+    }
+    return $ends
 }
 
-# scan chain k beside the k-th band of flops from the south
+# Scan pair k goes beside the k-th band of flops from the south, where chain
+# k runs, at its place within the group that covers the band's middle. A
+# region of its own would split an ordered group, which the pin placer
+# can't always fit then.
 set chains [llength [bits scan_in]]
 set band [expr {$span / $chains}]
+set ends [stretches $groups [expr {$edge_low + 1.0}] $span]
+set inserts {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set low [expr {$edge_low + 1.0 + $band * $chain}]
-    set ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-    set_io_pin_constraint -pin_names $ports -region [format "right:%.3f-%.3f" $low [expr {$low + $band}]]
+    set middle_of_band [expr {$edge_low + 1.0 + $band * ($chain + 0.5)}]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $ends $index] low high
+        if {$middle_of_band < $high || $index == [llength $groups] - 1} break
+    }
+    set group [lindex $groups $index]
+    set place [expr {int(round(($middle_of_band - $low) / ($high - $low) * [llength $group]))}]
+    dict lappend inserts $index [list $place "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+dict for {index entries} $inserts {
+    set group [lindex $groups $index]
+    foreach entry [lsort -integer -decreasing -index 0 $entries] {
+        set group [linsert $group [lindex $entry 0] {*}[lrange $entry 1 end]]
+    }
+    lset groups $index $group
+}
+
+foreach group $groups range [stretches $groups [expr {$edge_low + 1.0}] $span] {
+    lassign $range low high
+    set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $low $high]
+    set_io_pin_constraint -group -order -pin_names $group
 }

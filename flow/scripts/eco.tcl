@@ -1,0 +1,89 @@
+# ECO on the final database, timed on sign-off's own parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_report {label} {
+    puts "eco $label:"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# the sign-off run's extraction of each corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+eco_report before
+
+# Each net's pins and their places, so that the nets that the repair
+# touches can be found afterwards.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    lsort $pins
+}
+set before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [net_pins $net]
+}
+
+# repair on sign-off's wires; new and resized cells go into the gaps that
+# the filler cells leave, and only they move
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+set setup_margin [env_var_or_empty SETUP_SLACK_MARGIN]
+set hold_margin [env_var_or_empty HOLD_SLACK_MARGIN]
+repair_timing -setup -setup_margin [expr {$setup_margin eq "" ? 0 : $setup_margin}] -verbose
+repair_timing -hold -hold_margin [expr {$hold_margin eq "" ? 0 : $hold_margin}] -verbose
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# wires of the nets whose pins changed or moved go, and those nets are routed again
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# filler cells and supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# extraction afresh, for the report and the views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+eco_report after
