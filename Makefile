@@ -28,7 +28,7 @@ help:
 	@echo "  floorplan        core sized from the synthesis, pins, grid, taps, scan swap"
 	@echo "  place            global placement, scan stitch, repair, detailed placement"
 	@echo "  cts route final  clock tree, routing and the final database"
-	@echo "  views            LEF, GDS and slow and fast timing views of the level, from its last stage"
+	@echo "  views            LEF, GDS and a timing view of each of VIEW_CORNERS ($(VIEW_CORNERS)), from the last stage"
 	@echo "  eco              repairs on the final layout what the sign-off run in SIGNOFF_OUT misses"
 	@echo "  check-floorplan  holds the placed level to its floorplan and scan targets"
 	@echo "  check-top-floorplan  holds the placed top to its floorplan (LEVEL=tahoma_tvp)"
@@ -215,7 +215,9 @@ $(BUILD)/final/done.stamp: $(BUILD)/final/inputs.sha1
 # Views for the level above, from the latest stage that is built, with its
 # extracted parasitics once routed, and the GDS of the final stage. Each
 # corner's timing view is written in a session of its own, and from the
-# SDC without its port drivers, which the top's own cells replace.
+# SDC without its port drivers, which the top's own cells replace. A level
+# that names a typical corner (typ, with TYP_LIB_FILES) gets its view too.
+VIEW_CORNERS ?= slow fast
 VIEW_STAGE = $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
 
 views: $(BUILD)/place/done.stamp
@@ -225,7 +227,7 @@ views: $(BUILD)/place/done.stamp
 	if [ -f $(RESULTS)/$(VIEW_STAGE).spef ]; then \
 	    cp $(RESULTS)/$(VIEW_STAGE).spef $(RESULTS)/$(firstword $(subst _, ,$(VIEW_STAGE)))_views.spef; fi
 	grep -v set_driving_cell $(RESULTS)/$(VIEW_STAGE).sdc > $(RESULTS)/$(firstword $(subst _, ,$(VIEW_STAGE)))_views.sdc
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	    $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(firstword $(subst _, ,$(VIEW_STAGE)))_views CORNERS=$$corner \
 	        > $(BUILD)/views/$$corner.log 2>&1 || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \
 	    cp $(RESULTS)/$(LEVEL)_$$corner.lib $(BUILD)/views/$(LEVEL)_$$corner.lib; \
@@ -282,11 +284,11 @@ test-checks:
 test-top-checks: $(BUILD)/place/done.stamp
 	python3 flow/scripts/test_check_top_floorplan.py $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
 
-ci:
-	$(MAKE) --no-print-directory check-floorplan LEVEL=tvp_fill_tile
-	$(MAKE) --no-print-directory check-top-floorplan LEVEL=tahoma_tvp
-	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
-	$(MAKE) --no-print-directory test-checks
 
 clean:
 	rm -rf $(BUILD)
+
+# equivalence, the project's own checks, CI and the whole sign-off
+include tools/equiv.mk
+include flow/checks.mk
+include flow/ci.mk

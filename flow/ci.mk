@@ -1,0 +1,62 @@
+# Checks of every landing (make ci) and the whole sign-off (make signoff)
+#
+# The benches and mutants run beside the flow; the tile is built through
+# routing and its views feed the top, which is built as far as it goes.
+
+CI_OUT := build/ci
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-model ci-bench ci-flow ci-tile ci-top ci-selftests signoff
+
+ci:
+	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory -j2 ci-bench ci-flow
+	$(MAKE) --no-print-directory ci-selftests
+	@echo "CI PASS"
+
+# reference model and the generated cases
+ci-model:
+	python3 model/tvp_model.py --selftest
+	python3 tests/cases/generate.py --check
+
+# testbench and mutants at both levels, on the RTL
+ci-bench:
+	signoff run signoff/tahoma_tvp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_bench
+	signoff run signoff/tvp_fill_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_bench
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-tile
+	$(MAKE) --no-print-directory ci-top
+
+# the tile at full size through detailed routing, its checks and its views
+ci-tile:
+	$(MAKE) --no-print-directory final views LEVEL=tvp_fill_tile
+	python3 flow/scripts/flow_gate.py build/tvp_fill_tile/final/timing.txt tvp_fill_tile final
+	$(MAKE) --no-print-directory check-floorplan LEVEL=tvp_fill_tile
+	signoff run signoff/tvp_fill_tile.toml --early build/tvp_fill_tile/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_early
+	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
+
+# the top through placement, which is as far as it goes now
+ci-top:
+	$(MAKE) --no-print-directory place LEVEL=tahoma_tvp
+	python3 flow/scripts/flow_gate.py build/tahoma_tvp/place/timing.txt tahoma_tvp place
+	$(MAKE) --no-print-directory check-top-floorplan LEVEL=tahoma_tvp
+	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_early
+	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp EQUIV_STAGE=
+
+# each own check fails on its bad input
+ci-selftests:
+	$(MAKE) --no-print-directory test-checks
+	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
+	$(MAKE) --no-print-directory checks-selftest
+	$(MAKE) --no-print-directory equiv-selftest
+	! python3 flow/scripts/flow_gate.py tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null
+
+# both levels from a clean build to GDS, the ECOs, the whole sign-off and
+# the project's own checks
+signoff:
+	$(MAKE) --no-print-directory final views eco LEVEL=tvp_fill_tile
+	signoff run signoff/tvp_fill_tile.toml -j 8
+	$(MAKE) --no-print-directory final LEVEL=tahoma_tvp
+	signoff run signoff/tahoma_tvp.toml -j 8
+	$(MAKE) --no-print-directory checks
