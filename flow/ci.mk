@@ -6,11 +6,11 @@
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-model ci-bench ci-flow ci-tile ci-top ci-selftests signoff
+.PHONY: ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
 
 ci:
 	$(MAKE) --no-print-directory ci-model
-	$(MAKE) --no-print-directory -j2 ci-bench ci-flow
+	$(MAKE) --no-print-directory -j3 ci-bench-top ci-bench-tile ci-flow
 	$(MAKE) --no-print-directory ci-selftests
 	@echo "CI PASS"
 
@@ -20,8 +20,10 @@ ci-model:
 	python3 tests/cases/generate.py --check
 
 # testbench and mutants at both levels, on the RTL
-ci-bench:
+ci-bench-top:
 	signoff run signoff/tahoma_tvp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_bench
+
+ci-bench-tile:
 	signoff run signoff/tvp_fill_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_bench
 
 ci-flow:
