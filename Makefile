@@ -210,6 +210,7 @@ $(BUILD)/final/done.stamp: $(BUILD)/final/inputs.sha1
 	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
 	ln -sf $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
 	$(call REPORT,6_final,final)
+	grep -h '^global route overflow\|^router violations' $(BUILD)/route/timing.txt >> $(BUILD)/final/timing.txt
 	cp $(BUILD)/final/inputs.sha1 $@
 
 # Views for the level above, from the latest stage that is built, with its

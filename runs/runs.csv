@@ -11,3 +11,15 @@ tile-signoff-4,2026-12-25,tvp_fill_tile,final,,,,,,,sign-off mutants alone on th
 tile-route-6,2026-12-25,tvp_fill_tile,final,0.0089,0.0,0.0098,0,0,3461.9,seven scan chains from the RTL; scan pins placed inside the ordered pin groups after PPL-0093; floorplan check 16 of 16
 tile-signoff-5,2026-12-25,tvp_fill_tile,final,0.0136,0.0,0.0097,0,0,3461.9,sign-off layout timing decks structure equiv on tile-route-6 with --record: 17 passed; latch port skew 26.3 of 34 ps; 12.2 mW; drop 0.36%
 tile-signoff-6,2026-12-25,tvp_fill_tile,final,,,,,,,sign-off gatesim crossings size on tile-route-6: gatesim fails seeds 2 and 3 of the final netlist on the stream assertion at 1 ns; same assertion fails the synthesized netlist on seeds 4 and 6
+top-place-1,2026-12-25,tahoma_tvp,place,-0.0212,,0.0005,601816,,19148.3,first top run through the Makefile on a 60.48 x 86.4 stand-in tile; func WNS without the scan crossings (-0.2175 with them); overflow over the far macro columns
+top-place-2,2026-12-25,tahoma_tvp,place,0.0173,0.0,0.0012,549068,,19564.0,reworked top RTL and 20.52 um bank strips; timing met in every mode; banks' gates still in the spine's middle
+top-place-3,2026-12-25,tahoma_tvp,place,-0.0889,-3.870,0.0001,8658,,18191.9,banks' gates join their strips: route demand -44% and overflow -98%; input stream registers drift up the spine
+top-place-4,2026-12-25,tahoma_tvp,place,-0.1574,-8.703,-0.0009,31933,,18379.7,no rows in the channels; input stream held in the band; s_axis_tvalid to the sequencer misses
+top-place-5,2026-12-25,tahoma_tvp,place,-0.0681,-0.822,-0.0010,62007,,18307.8,sequencer held in the band too; output selects and muxes 60 to 110 um from their pins miss
+top-place-6,2026-12-25,tahoma_tvp,place,-0.9105,-109.05,-0.0005,27789,,18103.0,output stage held in per-lane regions under the pins: band overfull and cells legalized up to 145 um away; regions dropped; scan crossings bounded from here on
+top-place-7,2026-12-25,tahoma_tvp,place,-0.0511,-0.354,-0.0022,62007,,18648.0,placement of top-place-5 with the scan crossings bounded and the SDC read again before repair; only the output selects miss
+top-place-8,2026-12-25,tahoma_tvp,place,0.0081,0.0,-0.0011,32257,,18311.0,49 top chains of 565 to 566 in the RTL; channels at 2.16 um and a 19.44 um band; output stage held under its side's tiles; timing met in every mode; overflow in the spine's middle
+tile-route-7,2026-12-25,tvp_fill_tile,final,0.0050,0.0,0.0090,0,0,3457.3,core 1.44 times as tall as wide (die 60.05 x 85.86 um); pins on M4 and M6 by turns placed by the pin script; grid pairs centred after tile-signoff-7; typical view; floorplan check 16 of 16
+tile-signoff-7,2026-12-25,tvp_fill_tile,final,0.0154,0.0,0.0092,0,0,3448.6,whole sign-off run on the first layout of tile-route-7 (grid from the corner): FAIL on gatesim (every run passes; pending row to remove) and record (five new figures); drop 0.54%; 12.17 mW; port skew 29.8 of 34 ps
+tile-signoff-8,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,sign-off of every check on the layout or netlist of tile-route-7 with --record (no coverage or mutants): 24 passed; drop 0.34%; 12.18 mW; port skew 23.6 of 34 ps; see tile-signoff-7.rst
+top-place-10,2026-12-25,tahoma_tvp,place,0.0081,0.0,-0.0011,32257,,18311.0,placement of top-place-8 with the scan crossings' bounds written into the stage's SDC; the flow's own summary now passes its gate (+8.1 ps setup and +1.6 ps hold); floorplan check passed

@@ -38,15 +38,21 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     text = placed.read_text()
 
-    # a signal pin on the west edge
+    # a signal pin on the west edge; the pin script fixes the pins
     west = CASES / "pin_west.def"
-    west.write_text(re.sub(r"(- cfg_decay\[0\] .*?\+ PLACED \( )(-?\d+)", r"\g<1>200", text, count=1, flags=re.S))
+    west_text, west_count = re.subn(r"(- cfg_decay\[0\] [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)", r"\g<1>200", text, count=1)
+    west.write_text(west_text)
 
     # the first flop of chain 0 loses its scan input
     first = next(line.strip() for line in (RESULTS / "scan_chains.txt").read_text().splitlines() if line.startswith("  "))
     escaped = re.escape(first)
     cut = CASES / "chain_cut.def"
-    cut.write_text(re.sub(r"\( " + escaped + r" SI \)", "", text, count=1))
+    cut_text, cut_count = re.subn(r"\( " + escaped + r" SI \)", "", text, count=1)
+    cut.write_text(cut_text)
+    if not west_count or not cut_count:
+        print(f"test-checks: a bad case could not be made from {placed} (pin moved {west_count}, chain cut {cut_count})")
+        print("0 passed, 1 failed")
+        return 1
 
     cases = [
         ("placed tile", config, placed, 0, None),

@@ -14,11 +14,17 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# views for the top: the two corners and the typical one of its sign-off
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+VIEW_CORNERS = slow fast typ
+
 # floorplan: the core is sized from the synthesized area with the scan
-# swap counted, and the growth that placement brings, at 70% utilization
+# swap counted, and the growth that placement brings, at 70% utilization.
+# The core is 1.44 times as tall as it is wide (a die of about 60 x 86 um),
+# the shape that fills a column of the top with the port edge on the spine.
 FLOORPLAN_UTILIZATION = 70
 FLOORPLAN_GROWTH = 4
-FLOORPLAN_ASPECT = 0.957
+FLOORPLAN_ASPECT = 1.44
 FLOORPLAN_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
@@ -30,8 +36,8 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/tvp_fill_tile/pdn.tcl
 export TILE_STRAP_PITCH = 5.4
 
-# pins on the east edge, on M4
-export IO_PLACER_H = M4
+# pins on the east edge, on M4 and M6 by turns
+export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/tvp_fill_tile/pins.tcl
 

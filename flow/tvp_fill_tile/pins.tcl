@@ -82,8 +82,22 @@ dict for {index entries} $inserts {
     lset groups $index $group
 }
 
+# Pins are spread evenly over their group's stretch, in order, and take the
+# layers of IO_PLACER_H by turns. With M4 and M6 the top can bring half of
+# the wires down to the edge from M7 with a single via, where M4 alone
+# needed a stack through M6 and M5 beside every pin. The pins are fixed
+# here, so the pin placer that follows leaves them where they are.
+set x [expr {[$die xMax] / double($dbu)}]
+set pin_layers $::env(IO_PLACER_H)
+set count 0
 foreach group $groups range [stretches $groups [expr {$edge_low + 1.0}] $span] {
     lassign $range low high
-    set_io_pin_constraint -pin_names $group -region [format "right:%.3f-%.3f" $low $high]
-    set_io_pin_constraint -group -order -pin_names $group
+    set step [expr {($high - $low) / [llength $group]}]
+    set y [expr {$low + $step / 2}]
+    foreach name $group {
+        set layer [lindex $pin_layers [expr {$count % [llength $pin_layers]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $step}]
+        incr count
+    }
 }
