@@ -6,7 +6,7 @@
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
+.PHONY: picture ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
 
 ci:
 	$(MAKE) --no-print-directory ci-model
@@ -62,3 +62,9 @@ signoff:
 	$(MAKE) --no-print-directory final LEVEL=tahoma_tvp
 	signoff run signoff/tahoma_tvp.toml -j 8
 	$(MAKE) --no-print-directory checks
+
+# the README's layout picture, from the level's last DEF
+picture:
+	mkdir -p doc/images
+	DEF=$(BUILD)/6_final.def PNG=doc/images/$(LEVEL).png RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }

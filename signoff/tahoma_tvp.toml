@@ -12,7 +12,153 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "tvp_fill_tile"
 lef = "build/tvp_fill_tile/views/tvp_fill_tile.lef"
 gds = "build/tvp_fill_tile/views/tvp_fill_tile.gds"
-lib = { slow = "build/tvp_fill_tile/views/tvp_fill_tile_slow.lib", fast = "build/tvp_fill_tile/views/tvp_fill_tile_fast.lib" }
+lib = { slow = "build/tvp_fill_tile/views/tvp_fill_tile_slow.lib", typical = "build/tvp_fill_tile/views/tvp_fill_tile_typ.lib", fast = "build/tvp_fill_tile/views/tvp_fill_tile_fast.lib" }
+
+# the synthesized netlist before scan, and the final layout; -D layout=...
+# points the runs before routing at the placed one
+[vars]
+layout = "build/tahoma_tvp/6_final"
+
+[files]
+synth = "build/tahoma_tvp/synth/tahoma_tvp.v"
+def = "$layout.def"
+gds = "build/tahoma_tvp/6_final.gds"
+
+# modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tahoma_tvp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tahoma_tvp_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/tahoma_tvp_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/tahoma_tvp_bist.sdc"]
+
+# scan chains of the top's own flops, stitched by placement; the tiles'
+# chains are wired port to port in the RTL
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the placed design's scan flops, lockup latches and scan_en tree join the top's own scan_in to scan_out pairs, which the RTL leaves open and tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 and DHLx1 lockup latches end each chain at its scan_out port and join its runs where the clock domain changes"
+
+# Crossings. In test mode the reset synchronizers pass the port resets
+# straight through, so that scan controls them; the tester holds them
+# still while the functional clocks capture.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n", "jtag_trst_n"]
+modes = ["capture"]
+reason = "in test mode the port resets bypass their synchronizers, and the tester holds them still while it captures"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_fill_seq.input_done", "u_fill_seq.state", "u_stream_out.data_side", "u_stream_out.entry_full", "u_stream_out.offered", "u_stream_out.send_side"]
+reason = "the reset forces s_axis_tready and m_axis_tvalid low at the pins at once; the registers behind those gates are held in their synchronous reset from a few cycles after it falls until five cycles after it rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_core_reset_to_fabric.stage1_n", "u_core_reset_to_fabric.stage2_n", "u_core_reset_to_tck.stage1_n", "u_core_reset_to_tck.stage2_n", "core_rst"]
+reason = "asserted at once and released through a synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage1_n", "u_fabric_reset_sync.stage2_n", "u_fabric_reset_to_core.stage1_n", "u_fabric_reset_to_core.stage2_n"]
+reason = "asserted at once and released through a synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_trst_to_core.stage1_n", "u_trst_to_core.stage2_n"]
+reason = "TRST resets the core's end of the BIST handshake through the core's own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.stat_req", "u_ahb_regs.u_core_end.cfg_ack", "u_ahb_regs.u_core_end.cfg_wanted", "u_ahb_regs.u_core_end.stat_ack", "u_mbist.bist_ack", "u_mbist.bist_done", "u_tap.bist_req"]
+reason = "requests and acknowledges of the four-phase handshakes between the fabric, TAP and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cfg_phase", "u_ahb_regs.cfg_threshold", "u_ahb_regs.cfg_luma_weight", "u_ahb_regs.cfg_depth_weight", "u_ahb_regs.cfg_decay", "u_ahb_regs.cfg_req_start", "u_ahb_regs.cfg_req_commit"]
+reason = "configuration payload, held from the request until its acknowledge returns; the core loads it once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_core_end.snap_tile_count", "u_ahb_regs.u_core_end.snap_running", "u_ahb_regs.u_core_end.snap_error_count", "u_ahb_regs.u_core_end.snap_drop_count"]
+reason = "status snapshot, held while the fabric's request is up; the fabric loads it once it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail"]
+reason = "fail bits, stable while done is high; the TAP captures them once it sees the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "the tester holds scan_in still while the functional clocks run; the tiles' timing views see their scan pins without the case analysis"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["scan_out"]
+reason = "the scan outputs are read only while shifting"
+
+# port budgets: scan outputs at 20% of the shift period, since every chain
+# ends in a latch that launches on the falling edge; other scan ports and,
+# in shift mode, every port at 40%
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "jtag_trst_n"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# bumps on the 50 um array whose pads lie inside the core, on the M9 straps
+[power]
+sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0]]
+sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0]]
 
 # coverage points that no input reaches
 [[coverage.exclude]]

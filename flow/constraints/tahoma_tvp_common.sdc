@@ -124,7 +124,13 @@ set scan_clock [expr {$mode in {shift flow} ? "shift_clk" : "core_clk"}]
 set scan_outside [at_mean_arrival $scan_clock]
 set_input_delay {*}$scan_outside -max $shift_budget $scan_inputs
 set_input_delay {*}$scan_outside -min 0 $scan_inputs
-set_output_delay {*}$scan_outside -max $shift_budget $scan_outputs
+
+# Every chain ends in a lockup latch that launches on the falling edge,
+# and the north tiles' chains then cross up to 300 um of the spine to the
+# pins. At 40% that leaves them 500 ps, so the scan outputs take 20%
+# (1 ns), and the tester strobes them 4 ns after the rising edge.
+set scan_out_budget [expr {0.20 * $shift_period}]
+set_output_delay {*}$scan_outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 if {$mode eq "shift"} {
     set other_inputs [concat $s_axis_inputs $m_axis_inputs $ahb_inputs $jtag_inputs]
@@ -197,6 +203,32 @@ if {$functional} {
     set trst_bound [expr {$tap_budget + $core_period}]
     set_max_delay $trst_bound -ignore_clock_latency -from [get_ports jtag_trst_n] -to [get_clocks core_clk]
     set_false_path -hold -from [get_ports jtag_trst_n] -to [get_clocks core_clk] ;# resynchronized in the core
+}
+
+# Where a chain changes clock domain, the scan flop after the lockup latch
+# takes its SI from another functional clock. The data there moves only
+# while shifting, which shift_clk times; in the other modes, and in the
+# flow, the crossing is bounded by a shift period like any other.
+if {$mode ne "shift"} {
+    set functional_clocks {core_clk fabric_clk tck}
+    set domain_of {}
+    foreach clock $functional_clocks {
+        foreach cell [all_registers -clock [get_clocks $clock]] {
+            dict set domain_of [get_full_name $cell] $clock
+        }
+    }
+    set scan_data_pins {}
+    foreach pin [get_pins -quiet */SI] {
+        set cell [file dirname [get_full_name $pin]]
+        if {[dict exists $domain_of $cell]} {
+            dict lappend scan_data_pins [dict get $domain_of $cell] $pin
+        }
+    }
+    dict for {clock pins} $scan_data_pins {
+        set others [get_clocks [lsearch -all -inline -not -exact $functional_clocks $clock]]
+        set_max_delay $shift_period -ignore_clock_latency -from $others -to $pins
+        set_false_path -hold -from $others -to $pins ;# shift data, still while the functional clocks run
+    }
 }
 
 # Test mode changes only through the TAP while the core is idle, and the

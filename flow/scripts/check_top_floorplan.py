@@ -5,9 +5,10 @@ Reads the placed DEF and the LEF files that give the masters' sizes, and
 checks the top's utilization (own cells and macros over the die less the
 tiles), the channels between the tiles, the outline's aspect, the sides and
 orientations of the tiles, the macros beside their tiles with their pin
-edge towards them, and that every pin is on the south edge in the planned
-order. Exits 1 on any miss, and also when a section it needs is missing
-from the DEF.
+edge towards them, that every pin is on the south edge in the planned
+order, and, given the scan stitch's chain file, the length and balance of
+the top's own chains. Exits 1 on any miss, and also when a section it needs
+is missing from the DEF or a line of the chain file can't be read.
 """
 import argparse
 import re
@@ -74,6 +75,22 @@ def read_def(path):
     return die_box, cells, pin_places
 
 
+def read_chains(path):
+    """Lengths of the chains in the scan stitch's file, by chain line."""
+    lengths = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line[:1].isspace() or not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 5 or words[0] != "chain" or not words[4].isdigit():
+                raise ValueError(f"{path}:{number}: unparsed chain line: {line.strip()}")
+            lengths.append(int(words[4]))
+    if not lengths:
+        raise ValueError(f"{path}: no chain")
+    return lengths
+
+
 def planned_order(names):
     """West to east: lanes 0 to 7, fabric group, TAP, clocks, resets, scan, lanes 8 to 15 and handshake."""
     buses = {}
@@ -113,6 +130,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed distance from the target, points")
     parser.add_argument("--channel-max", type=float, default=12.0, help="widest channel between tiles, um")
     parser.add_argument("--aspect", type=float, default=1.6, help="die height over width")
+    parser.add_argument("--scan", help="chain file of the scan stitch")
+    parser.add_argument("--chain-max", type=int, default=600, help="longest chain, flops")
+    parser.add_argument("--chain-spread", type=float, default=2.0, help="longest over shortest chain, percent")
     args = parser.parse_args()
 
     failures = []
@@ -210,6 +230,20 @@ def main():
         failures.append(f"pin {first} from the west is {placed[first]}, the plan has {expected[first]} there")
     else:
         print("pin order as planned")
+
+    # scan chains of the top's own flops
+    if args.scan:
+        try:
+            lengths = read_chains(args.scan)
+        except (OSError, ValueError) as error:
+            print(f"check_top_floorplan: {error}")
+            return 1
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        print(f"scan chains {len(lengths)}, {min(lengths)} to {max(lengths)} flops, spread {spread:.1f}%")
+        if max(lengths) > args.chain_max:
+            failures.append(f"a chain of {max(lengths)} flops is over {args.chain_max}")
+        if spread > args.chain_spread:
+            failures.append(f"chains differ by {spread:.1f}%, over {args.chain_spread:g}%")
 
     for failure in failures:
         print(f"FAIL {failure}")

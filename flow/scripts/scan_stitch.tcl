@@ -2,12 +2,13 @@
 #
 # Chains take the scan port pairs that nothing uses yet (the ports of a
 # hardened block's chains are wired in the RTL). The scan flops are cut into
-# one band per chain by height, with equal counts, so chains differ by one
-# flop at most. A chain runs west through the lower half of its band and back
-# east through the upper half, so it starts and ends near its ports on the
-# east edge. Inside a band the flops of each clock and edge form their own
-# run, with a lockup latch at each change, and the chain ends in a DLLx1
-# lockup latch that drives its scan_out port.
+# one band per chain along the edge that holds the scan ports (by height for
+# ports on the east or west edge, by x for the south or north), with equal
+# counts, so chains differ by one flop at most. A chain runs away from the
+# edge through one half of its band and back through the other half, so it
+# starts and ends near its ports. Inside a band the flops of each clock and
+# edge form their own run, with a lockup latch at each change, and the chain
+# ends in a DLLx1 lockup latch that drives its scan_out port.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -103,17 +104,38 @@ if {$longest > $max_chain_length} {
     error "scan stitch: [llength $flops] flops need chains of $longest on $chain_count port pairs, over $max_chain_length"
 }
 
-# chains in the order of their scan_in ports from south to north
-set ports_by_height [lmap index $pairs { list $index [lindex [stitch_center [dict get $scan_in $index]] 1] }]
-set chain_order [lmap entry [lsort -integer -index 1 $ports_by_height] { lindex $entry 0 }]
+# The edge nearest the scan ports sets the bands: across is the index of
+# the coordinate that cuts them (1 x, 2 y), along the other one, and away
+# the order along it that leaves the edge.
+set die [$block getDieArea]
+set port_x 0
+set port_y 0
+foreach index $pairs {
+    lassign [stitch_center [dict get $scan_in $index]] x y
+    incr port_x $x
+    incr port_y $y
+}
+set port_x [expr {$port_x / $chain_count}]
+set port_y [expr {$port_y / $chain_count}]
+set edges [list \
+    [list east [expr {[$die xMax] - $port_x}] 2 1 -decreasing] \
+    [list west [expr {$port_x - [$die xMin]}] 2 1 -increasing] \
+    [list north [expr {[$die yMax] - $port_y}] 1 2 -decreasing] \
+    [list south [expr {$port_y - [$die yMin]}] 1 2 -increasing]]
+lassign [lindex [lsort -integer -index 1 $edges] 0] port_edge distance across along away
+set back [expr {$away eq "-increasing" ? "-decreasing" : "-increasing"}]
 
-# flops by height, with their clock domain, then cut into bands
+# chains in the order of their scan_in ports along that edge
+set ports_along [lmap index $pairs { list $index [lindex [stitch_center [dict get $scan_in $index]] [expr {$across - 1}]] }]
+set chain_order [lmap entry [lsort -integer -index 1 $ports_along] { lindex $entry 0 }]
+
+# flops across the edge, with their clock domain, then cut into bands
 set placed {}
 foreach inst $flops {
     lassign [stitch_center $inst] x y
     lappend placed [list $inst $x $y [stitch_domain $inst]]
 }
-set placed [lsort -integer -index 2 $placed]
+set placed [lsort -integer -index $across $placed]
 set base [expr {[llength $placed] / $chain_count}]
 set extra [expr {[llength $placed] % $chain_count}]
 
@@ -130,8 +152,8 @@ foreach index $chain_order {
     incr start $length
     incr band
 
-    # one run a domain, the largest first; west along the lower half of the
-    # run's flops, east along the upper half
+    # one run a domain, the largest first; away from the ports along the
+    # first half of the run's flops, back along the second half
     set domains {}
     foreach entry $members { dict lappend domains [lindex $entry 3] $entry }
     set runs [lsort -integer -decreasing -index 1 [lmap {domain entries} $domains { list $domain [llength $entries] }]]
@@ -139,9 +161,9 @@ foreach index $chain_order {
     foreach run $runs {
         set entries [dict get $domains [lindex $run 0]]
         set half [expr {[llength $entries] / 2}]
-        set lower [lsort -integer -decreasing -index 1 [lrange $entries 0 [expr {$half - 1}]]]
-        set upper [lsort -integer -increasing -index 1 [lrange $entries $half end]]
-        lappend chain {*}[lmap entry [concat $lower $upper] { list [lindex $entry 0] [lindex $run 0] }]
+        set outward [lsort -integer $away -index $along [lrange $entries 0 [expr {$half - 1}]]]
+        set inward [lsort -integer $back -index $along [lrange $entries $half end]]
+        lappend chain {*}[lmap entry [concat $outward $inward] { list [lindex $entry 0] [lindex $run 0] }]
     }
 
     # scan_in to the first flop, then QN to SI along the chain
@@ -212,9 +234,12 @@ close $report
 # Tie cells and buffers that drove the scan_out ports before go with their
 # nets, once nothing else reads them
 set nets [lsort -unique $old_nets]
+set removed {}
 while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # a net that two buffers shared comes up twice
+    if {[dict exists $removed $net]} continue
     if {[llength [$net getBTerms]]} continue
     set loads 0
     set drivers {}
@@ -229,11 +254,98 @@ while {[llength $nets]} {
         }
         odb::dbInst_destroy $driver
     }
+    dict set removed $net 1
     odb::dbNet_destroy $net
 }
 
-puts [format "scan stitch: %d flops in %d chains of %d to %d, %d lockup latches inside chains, longest hop %.1f um" \
-    [llength $flops] $chain_count $base [expr {$base + ($extra ? 1 : 0)}] $latch_count $worst_hop]
+puts [format "scan stitch: %d flops in %d chains of %d to %d, %d lockup latches inside chains, longest hop %.1f um, bands from the %s edge" \
+    [llength $flops] $chain_count $base [expr {$base + ($extra ? 1 : 0)}] $latch_count $worst_hop $port_edge]
 if {$worst_hop > $max_hop_um} {
     puts [format "scan stitch: warning, a hop of %.1f um is over %.0f um" $worst_hop $max_hop_um]
+}
+
+# scan_en tree, where the level asks for one (SCAN_ENABLE_FANOUT). The
+# buffers that timed placement put on the enable go, and its loads are cut
+# in halves by place, across the longer side, until no part has more loads
+# than that; a buffer in the middle of each part drives it. The buffers are
+# grouped the same way, level by level, until the port's net drives no more
+# than that many.
+proc stitch_groups {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [stitch_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [stitch_groups [lrange $sorted $half end] $limit]
+}
+
+if {[info exists ::env(SCAN_ENABLE_FANOUT)] && $::env(SCAN_ENABLE_FANOUT) ne ""} {
+    set fanout $::env(SCAN_ENABLE_FANOUT)
+    set port_net [[$block findBTerm scan_en] getNet]
+
+    # the tree starts behind the port's own buffer, where the flow put one
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} { set port_net [$iterm getNet] }
+        }
+    }
+
+    # loads through the buffers below, which are taken out
+    set items {}
+    set old_buffers {}
+    set old_nets {}
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend old_buffers $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                        lappend old_nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend items [list $iterm {*}[stitch_center $inst]]
+            }
+        }
+    }
+    foreach item $items { [lindex $item 0] disconnect }
+    foreach buffer $old_buffers { odb::dbInst_destroy $buffer }
+    foreach net $old_nets { odb::dbNet_destroy $net }
+
+    set load_count [llength $items]
+    set buffer_count 0
+    set level 0
+    while {[llength $items] > $fanout} {
+        incr level
+        # leaves drive flops nearby, the levels above drive buffers far apart
+        set master [$db findMaster [expr {$level == 1 ? "BUFx4f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
+        set next {}
+        foreach group [stitch_groups $items $fanout] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            incr buffer_count
+            set buffer [odb::dbInst_create $block $master "scan_enable_tree_${level}_$buffer_count"]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "scan_enable_tree_${level}_${buffer_count}_y"]
+            [$buffer findITerm Y] connect $net
+            foreach item $group { [lindex $item 0] connect $net }
+            lappend next [list [$buffer findITerm A] $x $y]
+        }
+        set items $next
+    }
+    foreach item $items { [lindex $item 0] connect $port_net }
+    puts "scan stitch: scan_en drives $load_count loads through $buffer_count buffers in $level levels, [llength $old_buffers] buffers of placement taken out"
 }

@@ -52,3 +52,7 @@ if {[llength $left]} {
     error "scan swap: [llength $left] flops without a scan twin, such as [lindex $left 0]"
 }
 puts "scan swap: $swapped flops replaced by scan flops, $kept with an asynchronous reset left out"
+
+# The timer drops every exception that named a replaced flop, and the flow
+# writes its constraints from the timer next, so they are read again.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -5,9 +5,7 @@
 # width is the larger of what the spine needs and what puts the top's own
 # cells and macros at the target utilization over the die less the tiles.
 # The height is 1.6 times the width: the channels between the tiles take
-# the spare height up to their limit, and the band takes any rest. A band
-# much taller than planned packs the logic under the spine's south end,
-# which routes worse than cells spread along the channels.
+# the spare height up to their limit, and the band takes any rest.
 #
 #   width  = 2 margin + 2 tile width + spine
 #   spine  = 2 (bank strip + 2 macro widths + pin gap) + middle

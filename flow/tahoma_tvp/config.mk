@@ -27,7 +27,12 @@ export ADDITIONAL_LIBS = $(MACRO_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(TILE_FAST_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis: the top's RTL with the tile as a black box; the TAP and the
+# reset synchronizers keep their asynchronous-reset flops
+DESIGN_JSON = design.json
 SYNTH_BLACKBOXES = tvp_fill_tile
+DONT_USE_ALLOWED = DFFASRHQNx1*
 
 # floorplan
 # The die is derived in top_floorplan.tcl from the tile's size, the spine's
@@ -47,16 +52,21 @@ export TOP_GROWTH = 30
 export TOP_ASPECT = 1.6
 export TOP_MARGIN = 1.08
 export TOP_BAND_HEIGHT = 15.12
+# The channels hold no rows (top_tapcell.tcl), so they stay at their
+# least and the spare height goes to the band, which holds the output
+# stage under its pins, the input stream and the pins' buffers.
 export TOP_CHANNEL_MIN = 2.16
-export TOP_CHANNEL_MAX = 12
-export TOP_BANK_STRIP = 14.04
+export TOP_CHANNEL_MAX = 2.16
+export TOP_BANK_STRIP = 20.52
 export TOP_MACRO_GAP = 2.16
 export TOP_SPINE_MIDDLE = 4.32
 
-# macro halos: rows stop this far from the macros and tiles
+# macro halos: rows stop this far from the macros and tiles, and above
+# and below the tiles by half a channel, so that the channels hold no rows
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export PRE_TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/top_tapcell.tcl
 
 # top signals up to M7, M8 and M9 for supplies only
 export MIN_ROUTING_LAYER = M2
@@ -73,8 +83,19 @@ export TOP_BUMP_PITCH = 50
 # placement: the bank strips are regions beside their macros, the chains
 # are stitched after global placement, then repair
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_regions.tcl
+export TOP_REGION_GATES = 3
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 
-FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PDN_TCL)
-PLACE_SCRIPTS = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+# scan_en reaches about 27,700 flops, so the stitch gives it a tree of
+# buffers with 24 loads each
+export SCAN_ENABLE_FANOUT = 24
+
+# setup repair after detailed placement, the flow's own step, on the
+# constraints read again, then a report of each sign-off mode
+PLACE_REPAIR_TIMING = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_read_sdc.tcl
+REPORT_MODES = func shift capture bist
+
+FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PRE_TAPCELL_TCL) $(PDN_TCL)
+PLACE_SCRIPTS = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_POST_PLACE_TCL)
