@@ -247,6 +247,128 @@ bit order from west to east.
 Tiles route on M1 to M6 and bring their supply pins out on M6. The top
 routes signals up to M7; M8 and M9 carry only power.
 
+The die's size is derived by the floorplan script from the synthesized area
+and the sizes of the tile and the macro. The top's own cells are counted
+with the scan swap and 30% for what placement adds (taps, ties, repair and
+``scan_en`` buffers), and together with the 32 macros they must fill 62% of
+the die less the tiles::
+
+    width   = 2 margin + 2 tile width + spine
+    height  = 1.6 width = 2 margin + band + 4 (tile height + channel)
+    0.62    = (own cells + macros) / (width height - 8 tile area)
+
+The width is the larger of this and what the spine's contents need. The
+height left over after the margins, the planned band and the four tiles is
+shared by the four channels up to their limit, and any rest goes to the
+band. The channels carry wires only, so their limit is their least width
+(2.16 um) and the band takes the rest. For example, the current netlist has
+19,767 um2 of own cells with the scan swap and growth, and the macros take
+8,989 um2, so the free area must be 46,380 um2. With eight tiles of 5,225
+um2 the die holds 88,184 um2, which gives a width of 234.76 um at 1:1.6,
+rounded up to the site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - tile
+     - 60.48 x 86.40 um
+   * - die
+     - 234.79 x 375.84 um
+   * - spine
+     - 111.67 um
+   * - band
+     - 19.44 um
+   * - channels
+     - 2.16 um
+   * - bank strip
+     - 20.52 um
+   * - macro columns, each side
+     - 2 x 8.36 um with a 2.16 um gap
+   * - spine middle
+     - 32.87 um
+   * - utilization
+     - 61.9% of 46,440 um2
+
+The tile's shape is the one that fills its column: four tiles of 86.4 um
+stack in the height that the width sets, with the planned band and channels
+of 3.24 um. The first tile, 73.7 x 70.7 um, left a spine of only 82.5 um and
+channels at their 12 um limit, and the wires between the tiles and the spine
+overflowed over the macro columns.
+
+Each bank strip holds its tile's four banks, registers and gates alike. The
+floorplan puts a gate into a strip when its small nets reach that strip's
+registers and no unit of the band or the middle. Without that the placer
+pulled the banks' gates into the middle, and every bank signal crossed the
+far macro column on M6, the only horizontal layer over a macro. The input
+stream's registers and the fill sequencer, whose state takes
+``s_axis_tvalid`` from its pin, are held in the band under the spine,
+because the input budget leaves no time for a trip up the spine. Each
+lane's two output words and their selects are held in the band under the
+tiles on their lane's side, and the handshake's registers under the east
+tiles, for the same reason at the outputs. The channels between the tiles
+hold no rows: they carry wires only.
+
+Sizes
+-----
+
+The cell counts come from the first full synthesis at the slow corner with
+LVT, RVT and SLVT cells. Both levels came out far from the requirement's
+estimates, and nothing was added or removed to move them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - flip-flops
+   * - fill tile (two lanes)
+     - 38,000
+     - 21,094
+     - 3,924
+   * - top, own cells
+     - 28,000
+     - 78,580
+     - 27,750
+
+``LANES_PER_TILE`` stays at 2, the upper end of its range, which is the
+setting nearest 38,000 cells a tile. The tile is small because each lane's
+filter needs only nine 4 x 11 multiplies per component and one
+normalization multiply. The top is large because every flip-flop carries a
+synchronous reset (ASAP7 has no scan flip-flop with an asynchronous one),
+each of the 32 banks holds its read-modify-write pipeline with forwarding
+(about 1,200 cells a bank), and the output keeps 13 beats of 448 bits for
+the stall round trip. Both stay within the sign-off's bound of 1.5 times
+the specification's cell figure.
+
+Output stall
+------------
+
+When ``m_axis_tready`` stays low, the output storage at the top fills and
+the sequencer pauses the right-to-left pass. The tiles are frozen for the
+paused slots (``seq_stall``), so the storage only has to hold what is
+already past the tiles when the pause reaches them. The round trip is 11
+cycles: the stall register, the sequencer, the registers of ``seq_stall``
+to the tiles, the freeze, then the results in the tile's output register,
+the three transport stages and the fallback's two stages. With the two
+beats held when the stall rises and one entry of margin, the skid is 13
+entries a lane. Without the freeze it would have had to cover the tile's
+13-cycle pipeline as well (26 beats, about 29,000 cells).
+
+Scan
+----
+
+Chains are at most 600 flip-flops and the tester shifts one length at both
+levels. The tile's 3,924 flip-flops make 7 chains of about 560, and the
+top's 27,750 make 49 chains of about 566, so ``SCAN_CHAINS_TILE`` is 7 and
+``SCAN_CHAINS_TOP_OWN`` 49, and the top has 105 scan inputs and outputs.
+Each tile chain ends in a lockup latch at its scan-out port, and a top chain
+that changes clock domain has one at the change. The TAP's state machine,
+instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and ``jtag_tdo``
+registers and the reset synchronizers' flip-flops stay out of the chains.
+
 Power
 -----
 
