@@ -115,7 +115,9 @@ FLOW_SDC_FILE ?= flow/constraints/$(LEVEL)_flow.sdc
 # (FLOORPLAN_UTILIZATION in its config.mk), else its config.mk gives the die.
 SIZE_MK := $(BUILD)/floorplan/size.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stages depend on each other's files without make knowing,
+# so it always runs one job at a time, even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ORFS_DIR) FLOW_VARIANT=base \
     $(FLOW_TOOL_VARS) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC_FILE)) FLOW_SDC=$(abspath $(FLOW_SDC_FILE)) \
