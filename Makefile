@@ -15,8 +15,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
-# The level's flow settings, also read by the stock flow
+# The level's flow settings, also read by the stock flow. CI and the whole
+# sign-off run each level in a make of its own and read none themselves,
+# since the settings are exported and would reach the other level.
+CI_GOALS := ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
+ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 -include $(CONFIG)
+endif
 
 .DEFAULT_GOAL := help
 .PHONY: help synth floorplan place cts route final views eco check-floorplan check-top-floorplan test-checks test-top-checks ci clean FORCE
