@@ -24,3 +24,4 @@ tile-signoff-7,2026-12-25,tvp_fill_tile,final,0.0154,0.0,0.0092,0,0,3448.6,whole
 tile-signoff-8,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,sign-off of every check on the layout or netlist of tile-route-7 with --record (no coverage or mutants): 24 passed; drop 0.34%; 12.18 mW; port skew 23.6 of 34 ps; see tile-signoff-7.rst
 top-place-10,2026-12-25,tahoma_tvp,place,0.0081,0.0,-0.0011,32257,,18311.0,placement of top-place-8 with the scan crossings' bounds written into the stage's SDC; the flow's own summary now passes its gate (+8.1 ps setup and +1.6 ps hold); floorplan check passed
 top-place-11,2026-12-25,tahoma_tvp,place,-0.0270,-0.135,-0.0199,13609,,18419.9,bank strips narrowed to 17.28 um: overflow down by 58% but the macro write mask misses setup and its hold before the tree; not kept
+tile-signoff-9,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,whole sign-off run on tile-route-7: SIGNOFF PASS with nothing pending (27 passed)
