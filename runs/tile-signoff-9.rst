@@ -41,3 +41,15 @@ machine. Not applicable: the tile has no macro, ASAP7 has no antenna rules,
 and no fault, goal or frozen start is configured for the tile. The
 project's own checks (flat timing, skew across the hierarchy) need the top
 and were not part of this run.
+
+The project's scan shift simulation on the same final netlist (the one that
+sign-off wrote) passed through all seven chains::
+
+    FIGURE scan_chains 7
+    FIGURE scan_longest_chain 561
+    FIGURE scan_mismatches 0
+    CHECK scan_shift tvp_fill_tile PASS
+
+The four-state reset simulation of the top's RTL, with TCK idle during and
+after TRST, found no unknown control output and test mode at 0 in every
+sample (5,883 samples), now that the TDO register resets from TRST.
