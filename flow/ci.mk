@@ -5,6 +5,7 @@
 
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 4
+EARLY_JOBS ?= 8
 
 .PHONY: picture ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
 
@@ -35,7 +36,7 @@ ci-tile:
 	$(MAKE) --no-print-directory final views LEVEL=tvp_fill_tile
 	python3 flow/scripts/flow_gate.py build/tvp_fill_tile/final/timing.txt tvp_fill_tile final
 	$(MAKE) --no-print-directory check-floorplan LEVEL=tvp_fill_tile
-	signoff run signoff/tvp_fill_tile.toml --early build/tvp_fill_tile/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_early
+	signoff run signoff/tvp_fill_tile.toml --early build/tvp_fill_tile/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/tile_early
 	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
 
 # the top through placement, which is as far as it goes now
@@ -43,7 +44,7 @@ ci-top:
 	$(MAKE) --no-print-directory place LEVEL=tahoma_tvp
 	python3 flow/scripts/flow_gate.py build/tahoma_tvp/place/timing.txt tahoma_tvp place
 	$(MAKE) --no-print-directory check-top-floorplan LEVEL=tahoma_tvp
-	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_early
+	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/top_early
 	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp EQUIV_STAGE=
 
 # each own check fails on its bad input
