@@ -25,3 +25,4 @@ tile-signoff-8,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,sign-
 top-place-10,2026-12-25,tahoma_tvp,place,0.0081,0.0,-0.0011,32257,,18311.0,placement of top-place-8 with the scan crossings' bounds written into the stage's SDC; the flow's own summary now passes its gate (+8.1 ps setup and +1.6 ps hold); floorplan check passed
 top-place-11,2026-12-25,tahoma_tvp,place,-0.0270,-0.135,-0.0199,13609,,18419.9,bank strips narrowed to 17.28 um: overflow down by 58% but the macro write mask misses setup and its hold before the tree; not kept
 tile-signoff-9,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,whole sign-off run on tile-route-7: SIGNOFF PASS with nothing pending (27 passed)
+top-place-12,2026-12-25,tahoma_tvp,place,0.0052,0.0,-0.0048,,,18567.0,the CI flow from a clean checkout with the reshaped tile's own views (die 234.04 x 374.49 um): +5.2 ps setup in func capture bist; bist hold -4.8 ps before the tree; 59.4%; floorplan check and early run pass

@@ -27,17 +27,17 @@ The RTL is not frozen yet, because the top's first full pass has not run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold (sign-off); top placed +8.1 ps setup in every mode | tile-signoff-9, top-place-10 |
+| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold (sign-off); top placed +5.2 ps setup in every mode | tile-signoff-9, top-place-12 |
 | fill and smoothing of a frame tile | at most 560 cycles | 544 | bench workload |
 | clock skew in a tile | at most 60 ps | 29.3 ps (sign-off's figure), 9.2 ps at the registers (flow) | tile-signoff-8, tile-route-7 |
 | clock skew across the hierarchy | at most 120 ps | not measured: the top has no clock tree yet | |
 | hold buffers | under 7% of cell area | tile 2.0% | tile-signoff-8 |
 | SLVT share | at most 35% of cells | tile 7.9% placed, top 15.8% placed | tile-signoff-8, top-place-10 |
-| utilization | 70% tile, 62% top | tile 69% placed (71.9% after the tree and hold repair), top 59.4% placed | tile-route-7, top-place-10 |
-| channels between tiles | at most 12 um | 2.16 um | top-place-10 |
-| outline | 1.6:1, pins on the south edge | 234.79 x 375.84 um, tile 60.05 x 85.86 um | top-place-10, tile-route-7 |
+| utilization | 70% tile, 62% top | tile 69% placed (71.9% after the tree and hold repair), top 59.4% placed | tile-route-7, top-place-12 |
+| channels between tiles | at most 12 um | 2.16 um | top-place-12 |
+| outline | 1.6:1, pins on the south edge | 234.04 x 374.49 um (923 pins south, in the planned order), tile 60.05 x 85.86 um | top-place-12, tile-route-7 |
 | static IR drop at the fill phase's power | 0.8% tile, 1.6% top | tile 0.34% at 12.18 mW; top not run | tile-signoff-8, -9 |
-| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 566 | tile-route-7, top-place-10 |
+| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 566 | tile-route-7, top-place-12 |
 | BIST through the TAP on the final netlist | passes on 32 macros | passes on the RTL; final netlist not built | bench tap |
 | cells | about 38,000 a tile, 28,000 at the top | tile 21,094, top 78,580 (synthesis) | tile-route-7, top-place-10 |
 
