@@ -67,10 +67,12 @@ a working folder and is never committed.
 
 ## Documents
 
-- doc/plan.rst: the design plan, with its sizes, budgets, floorplan and clocking
-- doc/interface.rst: ports, registers and arithmetic, enough to verify from
-- doc/design_review.rst: the review cases and the tests that cover them
-- tb/README.rst: the testbench's runs
-- tests/README.rst: the project's own checks
-- flow/tvp_fill_tile/README.rst: the tile's floorplan, pins and grid
-- tools/README.rst: the tools and which step each runs
+The documents in doc/ are reStructuredText:
+
+- Tahoma-TVP design plan: the specification's sizes, budgets, floorplan and clocking
+- Tahoma-TVP interface: ports, registers and arithmetic, enough to verify from
+- Design review: the review cases and the tests that cover them
+
+The testbench's runs, the project's own checks, the tile's floorplan and the
+tools each have a short README beside them (tb/, tests/, flow/tvp_fill_tile/
+and tools/).
