@@ -20,12 +20,12 @@ ci-model:
 	python3 model/tvp_model.py --selftest
 	python3 tests/cases/generate.py --check
 
-# testbench and mutants at both levels, on the RTL
+# testbench, coverage and mutants at both levels, on the RTL
 ci-bench-top:
-	signoff run signoff/tahoma_tvp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_bench
+	signoff run signoff/tahoma_tvp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_bench
 
 ci-bench-tile:
-	signoff run signoff/tvp_fill_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_bench
+	signoff run signoff/tvp_fill_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_bench
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-tile
