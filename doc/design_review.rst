@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it, and again later on a second reading. Each
+The plan was reviewed against the requirements before design work began,
+and again later on a second reading. Each
 row below is a case that broke the plan as it then stood, the fix that the
 plan and the specification now carry, and the testbench run or flow run that
 must show it. The runs are those of the testbench (``+test=NAME``) and of
@@ -187,3 +187,10 @@ collisions of two records on one block in one beat and in consecutive beats,
 the passes' use of the 1R1W macros, the field widths (36 + 28 = 64 and
 16 x 28 = 448), the U-turn of the neighbor chain under R180, and the
 arithmetic of the IR split ((1.6 + 0.8) x 1.25 = 3.0).
+
+The first routing of the top changed the last but one: the tile's pins
+alternate between M4 and M6, and turned by R180 no position puts both on
+the top's tracks, so the eastern tiles are mirrored (MY) instead (plan,
+Floorplan). The chain still crosses at the north end, but between two
+eastern tiles it now runs about a tile's height along the spine, through
+the same spine register; its timing is read from the top's layout runs.

@@ -141,9 +141,12 @@ in-tile neighbor to the same latency, so all sixteen lanes stay
 column-synchronous. Row 0's lower neighbor and row 15's upper neighbor are
 the rows themselves, looped back at the top through one register each.
 
-Because the eastern tiles are placed R180, the neighbor chain runs as a U:
-up the west side from row 0 to row 7, across the spine at the north end, and
-down the east side from row 8 to row 15.
+The neighbor chain runs up the west side from row 0 to row 7, across the
+spine at the north end, and down the east side from row 8 to row 15. The
+eastern tiles are mirrored (MY), not turned (R180; see Floorplan), so each
+keeps its lower-row pins at its south end: between two eastern tiles the
+exchange runs about one tile height along the spine, from the upper tile's
+north end to the lower tile's south end, through its spine register.
 
 Clocks and modes
 ----------------
@@ -229,8 +232,14 @@ with the vertical fallback, the AHB registers and the TAP. A vertical spine
 rises from the middle of the band to the north edge. Four tiles stack on each
 side of it with their port edge facing it: the western tiles ``t0`` (south)
 to ``t3`` (north) are placed R0 with their ports on the east edge, and the
-eastern tiles ``t7`` (south) to ``t4`` (north) are placed R180, so their
-ports face west. Channels between tiles are at most 12 um.
+eastern tiles ``t7`` (south) to ``t4`` (north) are mirrored about the
+vertical axis (MY), so their ports face west. The plan first turned them
+(R180), which also reverses the pin order along the edge, but the tile's
+pins alternate between M4 and M6, and once the tile is flipped vertically
+no offset puts both layers' pins on the top's tracks (pitches 48 and 64 nm,
+offsets 12 and 16 nm): the router found no access to them. Mirrored, a tile
+keeps its pins on the tracks wherever its origin stands on a 0.192 um step
+in y, where the floorplan puts it. Channels between tiles are at most 12 um.
 
 Each tile's four macros sit in the spine beside it, in two columns of two,
 with their pin edge facing the tile. The bank logic (read-modify-write,

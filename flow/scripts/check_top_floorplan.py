@@ -190,14 +190,14 @@ def main():
     if abs(aspect - args.aspect) > 0.01:
         failures.append(f"aspect {aspect:.3f} is not {args.aspect:g}")
 
-    # tiles: t0 to t3 up the west side R0, t4 to t7 down the east side R180
+    # tiles: t0 to t3 up the west side R0, t4 to t7 down the east side MY
     middle = (die[0] + die[2]) / 2
     for index, (box, orient) in sorted(tiles.items()):
         west = index < 4
         if west and not (orient == "N" and box[2] < middle):
             failures.append(f"tile {index} should be on the west side in R0, is {orient} at x {box[0]:.2f}")
-        if not west and not (orient == "S" and box[0] > middle):
-            failures.append(f"tile {index} should be on the east side in R180, is {orient} at x {box[0]:.2f}")
+        if not west and not (orient == "FN" and box[0] > middle):
+            failures.append(f"tile {index} should be on the east side in MY, is {orient} at x {box[0]:.2f}")
     for column in ((0, 1, 2, 3), (7, 6, 5, 4)):
         for lower, upper in zip(column, column[1:]):
             gap = tiles[upper][0][1] - tiles[lower][0][3]

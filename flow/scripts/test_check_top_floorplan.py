@@ -47,7 +47,7 @@ def main():
 
     # the south-east tile turned to R0
     tile = CASES / "tile_r0.def"
-    tile.write_text(re.sub(r"(- g_tile\\\[7\\\]\.u_tile tvp_fill_tile .*?\) )S ", r"\g<1>N ", text, count=1, flags=re.S))
+    tile.write_text(re.sub(r"(- g_tile\\\[7\\\]\.u_tile tvp_fill_tile .*?\) )FN ", r"\g<1>N ", text, count=1, flags=re.S))
 
     # a west macro with its pins away from its tile
     macro = CASES / "macro_turned.def"

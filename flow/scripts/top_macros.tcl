@@ -1,13 +1,20 @@
 # Tiles and macros, placed from the data flow
 #
 # West tiles t0 (south) to t3 (north) sit R0 against the west core edge
-# with their ports east. East tiles t4 (north) to t7 (south) sit R180
-# against the east edge with their ports west. The four macros of tile t
-# (4t to 4t+3) stand in the spine beside it in two columns of two, with
-# their pin edge towards the tile and the bank strip between. Macro 2r + p
-# holds row r and parity p, so a tile's first row takes the pair on the
-# side of its lane 0 ports: south for the west tiles, north for the east
-# tiles, which R180 turns over.
+# with their ports east. East tiles t4 (north) to t7 (south) sit MY
+# (mirrored about the vertical axis) against the east edge with their
+# ports west. R180 would turn the pin order over as well, but the tile's
+# pins alternate between M4 and M6, and no offset puts both layers' pins
+# on the top's tracks once the tile is flipped vertically (the router
+# found no access to them). The four macros of tile t (4t to 4t+3) stand
+# in the spine beside it in two columns of two, with their pin edge
+# towards the tile and the bank strip between. Macro 2r + p holds row r
+# and parity p, so a tile's first row takes the pair on the side of its
+# lane 0 ports, the south one.
+#
+# place_macro moves each block to the nearest position that puts its pins
+# on the routing tracks (a tile on a 0.192 um step in y, the least common
+# multiple of the M4 and M6 pitches).
 
 set block [ord::get_db_block]
 set row_um 0.27
@@ -46,7 +53,7 @@ set gap $::env(TOP_MACRO_GAP)
 set stack_gap 0.54
 
 proc place {inst x y orient} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -76,11 +83,11 @@ for {set level 0} {$level < 4} {incr level} {
     set tile_x [expr {$core_right - $tile_width}]
     set near_x [on_site [expr {$tile_x - $strip - $macro_width}]]
     set far_x [on_site [expr {$near_x - $gap - $macro_width}]]
-    place [dict get $tiles $east] $tile_x $tile_y R180
-    place [dict get $macros [expr {4 * $east}]] $near_x $high_y MY
-    place [dict get $macros [expr {4 * $east + 1}]] $far_x $high_y MY
-    place [dict get $macros [expr {4 * $east + 2}]] $near_x $low_y MY
-    place [dict get $macros [expr {4 * $east + 3}]] $far_x $low_y MY
+    place [dict get $tiles $east] $tile_x $tile_y MY
+    place [dict get $macros [expr {4 * $east}]] $near_x $low_y MY
+    place [dict get $macros [expr {4 * $east + 1}]] $far_x $low_y MY
+    place [dict get $macros [expr {4 * $east + 2}]] $near_x $high_y MY
+    place [dict get $macros [expr {4 * $east + 3}]] $far_x $high_y MY
 }
 
 # The gap between the two macro columns is for the far column's pins, so

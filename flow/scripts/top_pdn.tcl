@@ -67,7 +67,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 # tiles: the M7 straps land on their M6 supply pins
 define_pdn_grid -name tiles -macro -cells [lsort -unique $tile_cells] -voltage_domains CORE \
-    -orient {R0 R180} -halo {0 0 0 0}
+    -orient {R0 MY} -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # bump sites, for sign-off's power sources
