@@ -208,7 +208,7 @@ $(BUILD)/route/done.stamp: $(BUILD)/route/inputs.sha1
 	cp $(BUILD)/route/inputs.sha1 $@
 
 $(BUILD)/final/inputs.sha1: $(BUILD)/route/done.stamp FORCE
-	$(call stamp,$(BUILD)/route/done.stamp,$(THREADS))
+	$(call stamp,$(BUILD)/route/done.stamp $(wildcard $(FINAL_SCRIPTS)),$(THREADS))
 
 $(BUILD)/final/done.stamp: $(BUILD)/final/inputs.sha1
 	rm -rf $(ORFS_DIR)/results/asap7/$(LEVEL)/base/6_*

@@ -57,7 +57,12 @@ export TOP_BAND_HEIGHT = 15.12
 # stage under its pins, the input stream and the pins' buffers.
 export TOP_CHANNEL_MIN = 2.16
 export TOP_CHANNEL_MAX = 2.16
-export TOP_BANK_STRIP = 20.52
+# The strip holds a tile's four banks and its port registers, and no other
+# cells: the placer keeps the rest of the top out of the strips' regions.
+# At 20.52 um the strips were 46% full and the spine's middle 87%, and
+# global routing overflowed there (top-place-12); at 14.04 um the strips
+# are about two thirds full and the middle 13 um wider (top-place-13).
+export TOP_BANK_STRIP = 14.04
 export TOP_MACRO_GAP = 2.16
 export TOP_SPINE_MIDDLE = 4.32
 
@@ -97,5 +102,43 @@ PLACE_REPAIR_TIMING = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_read_sdc.tcl
 REPORT_MODES = func shift capture bist
 
+# clock tree: clock gates moved to their loads and clock wires estimated
+# on M5, a tree of BUFx12-class buffers with 40 ps of the tile's 60 ps
+# skew budget for the builder; the tiles' insertion delays come from their
+# views. The macros' clock pins are held off the tree and tapped one
+# buffer above their bank's nearest register after it, then the constraints are
+# read again before the repair.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_clock_tree.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_post_cts.tcl
+export TOP_MACRO_CLOCK_LEVELS = 1
+
+# repair: hold at the fast corner with a margin for extraction
+export HOLD_SLACK_MARGIN = 10
+
+# routing: layer adjustments by layer in place of the stock 0.25 on all,
+# set ahead of global routing only, since the placer reads them too
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
+# The first pass routes the top however crowded it is: global routing
+# keeps going with overflow left, and detailed routing stops after a
+# bounded number of passes, so that the routed layout, its violations and
+# its sign-off can be read. Both are to go once the spine's south end routes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 15
+# With the overflow left, the repair at global routing took every detour
+# for a long wire and added 91,000 buffers, which no longer fitted the rows
+# (top-route-1): the first pass leaves timing repair to the tree's stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# the final report's drop analysis needs a resistance on M8 and M9, which
+# the platform leaves without one
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
+
 FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PRE_TAPCELL_TCL) $(PDN_TCL)
 PLACE_SCRIPTS = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_POST_PLACE_TCL)
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+ROUTE_SCRIPTS = $(PRE_GLOBAL_ROUTE_TCL)
+FINAL_SCRIPTS = $(PRE_FINAL_REPORT_TCL)

@@ -1,0 +1,70 @@
+# Top, after the clock tree: macro clock pins tapped ahead of the register
+# leaves, then repair
+#
+# Each macro's clock pins go on the tree TOP_MACRO_CLOCK_LEVELS buffers
+# above the leaf of the bank register nearest to it, so the macro is clocked
+# about that many buffer delays (some 20 ps each) before the registers
+# that write it, and that much of its 50 ps of hold on the write inputs
+# comes from skew (the plan's Clocks section); the repair pads the rest.
+# The read data then has that much more time to reach the bank-strip
+# register. A net two levels up spans tens of microns of the spine, and
+# its wire to the macro added up to 250 ps (a first trial of this stage).
+set block [ord::get_db_block]
+set levels $::env(TOP_MACRO_CLOCK_LEVELS)
+
+proc tvp_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# the register leaves of each bank: the clock nets of its registers that
+# the tree drives (a register behind a clock gate is skipped), with where
+# each register stands
+set leaves {}
+foreach other [$block getInsts] {
+    if {![regexp {^(g_bank\\?\[[0-9]+\\?\]\.u_bank\.)} [$other getName] -> prefix]} continue
+    set clock [$other findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver [tvp_driver [$clock getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$other getLocation] x y
+    dict lappend leaves $prefix [list $x $y [$clock getNet]]
+}
+
+set tapped 0
+foreach entry $::tvp_macro_clock_pins {
+    lassign $entry inst_name pin old_net
+    set inst [$block findInst $inst_name]
+    regsub {u_ram\.u_macro$} $inst_name {} bank_prefix
+    if {![dict exists $leaves $bank_prefix]} {
+        error "top post cts: no register leaf of the tree found for $inst_name"
+    }
+    # the leaf of the bank's register nearest the macro's clock pin
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach candidate [dict get $leaves $bank_prefix] {
+        lassign $candidate x y net
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set leaf $best
+    set net $leaf
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [tvp_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    [$inst findITerm $pin] connect $net
+    incr tapped
+    puts "macro clock: $inst_name/$pin on [$net getName], $level levels above [$leaf getName]"
+}
+puts "macro clock: $tapped macro clock pins tapped"
+
+source [file join [file dirname [info script]] post_cts.tcl]
