@@ -8,7 +8,9 @@
 # comes from skew (the plan's Clocks section); the repair pads the rest.
 # The read data then has that much more time to reach the bank-strip
 # register. A net two levels up spans tens of microns of the spine, and
-# its wire to the macro added up to 250 ps (a first trial of this stage).
+# its wire to the macro added up to 250 ps (a first trial of this stage);
+# one level up it still added 90 ps (top-route-1). With 0 levels the macro
+# joins the leaf itself and is clocked with its bank's registers.
 set block [ord::get_db_block]
 set levels $::env(TOP_MACRO_CLOCK_LEVELS)
 

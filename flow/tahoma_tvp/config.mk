@@ -23,6 +23,8 @@ TILE_LEF ?= $(firstword $(wildcard $(TILE_VIEWS)/tvp_fill_tile.lef) $(PROJECT_DI
 TILE_SLOW_LIB ?= $(wildcard $(TILE_VIEWS)/tvp_fill_tile_slow.lib)
 TILE_FAST_LIB ?= $(wildcard $(TILE_VIEWS)/tvp_fill_tile_fast.lib)
 export ADDITIONAL_LEFS = $(MACRO_LEF) $(TILE_LEF)
+# the tile's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(wildcard $(TILE_VIEWS)/tvp_fill_tile.gds)
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(TILE_FAST_LIB)
@@ -105,16 +107,19 @@ REPORT_MODES = func shift capture bist
 # clock tree: clock gates moved to their loads and clock wires estimated
 # on M5, a tree of BUFx12-class buffers with 40 ps of the tile's 60 ps
 # skew budget for the builder; the tiles' insertion delays come from their
-# views. The macros' clock pins are held off the tree and tapped one
-# buffer above their bank's nearest register after it, then the constraints are
-# read again before the repair.
+# views. The macros' clock pins are held off the tree and joined to the
+# leaf of their bank's nearest register after it, TOP_MACRO_CLOCK_LEVELS
+# buffers above it. One level up, the macro's 50 fF came at the end of a
+# net that spans the spine, and its clock was 90 ps late (top-route-1), so
+# the macros now take the leaf itself. The constraints are then read again
+# before the repair.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_clock_tree.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_post_cts.tcl
-export TOP_MACRO_CLOCK_LEVELS = 1
+export TOP_MACRO_CLOCK_LEVELS = 0
 
 # repair: hold at the fast corner with a margin for extraction
 export HOLD_SLACK_MARGIN = 10
@@ -127,18 +132,27 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
 # bounded number of passes, so that the routed layout, its violations and
 # its sign-off can be read. Both are to go once the spine's south end routes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 15
+export DETAILED_ROUTE_END_ITERATION = 11
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_droute.tcl
 # With the overflow left, the repair at global routing took every detour
-# for a long wire and added 91,000 buffers, which no longer fitted the rows
-# (top-route-1): the first pass leaves timing repair to the tree's stage.
+# for a long wire and added 91,000 buffers, which no longer fitted the rows,
+# and detailed routing went from 446,000 violations to 640,000 in its
+# second pass, at 15 minutes a pass (top-route-1): the first pass leaves
+# timing repair to the tree's stage. On the next tree (top-route-2) the
+# router went from 358,588 violations to 97,769 in four passes of about
+# three minutes, and then stopped on unrouted nets. Given more passes it
+# reached 53,687 after twelve, but its passes had grown from two minutes
+# to seven (top-route-2), so the first pass stops there and its layout
+# goes on with the nets it leaves open.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # the final report's drop analysis needs a resistance on M8 and M9, which
-# the platform leaves without one
+# the platform leaves without one, and its extraction refuses a layout
+# with shorts (top_layer_rc.tcl)
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
 
 FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PRE_TAPCELL_TCL) $(PDN_TCL)
 PLACE_SCRIPTS = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_POST_PLACE_TCL)
-CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-ROUTE_SCRIPTS = $(PRE_GLOBAL_ROUTE_TCL)
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/tvp_fill_tile/clock_tree.tcl
+ROUTE_SCRIPTS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 FINAL_SCRIPTS = $(PRE_FINAL_REPORT_TCL)
