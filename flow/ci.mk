@@ -39,10 +39,11 @@ ci-tile:
 	signoff run signoff/tvp_fill_tile.toml --early build/tvp_fill_tile/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/tile_early
 	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
 
-# the top through placement, which is as far as it goes now
+# the top through detailed routing; its placement is checked against the
+# floorplan and its early sign-off runs on the placed design
 ci-top:
-	$(MAKE) --no-print-directory place LEVEL=tahoma_tvp
-	python3 flow/scripts/flow_gate.py build/tahoma_tvp/place/timing.txt tahoma_tvp place
+	$(MAKE) --no-print-directory route LEVEL=tahoma_tvp
+	python3 flow/scripts/flow_gate.py build/tahoma_tvp/route/timing.txt tahoma_tvp route
 	$(MAKE) --no-print-directory check-top-floorplan LEVEL=tahoma_tvp
 	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/top_early
 	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp EQUIV_STAGE=
@@ -61,7 +62,7 @@ signoff:
 	$(MAKE) --no-print-directory final views eco LEVEL=tvp_fill_tile
 	signoff run signoff/tvp_fill_tile.toml -j 8
 	$(MAKE) --no-print-directory final LEVEL=tahoma_tvp
-	signoff run signoff/tahoma_tvp.toml -j 8
+	signoff run signoff/tahoma_tvp.toml -j 4
 	$(MAKE) --no-print-directory checks
 
 # the README's layout picture, from the level's last DEF

@@ -13,11 +13,14 @@ name = "tvp_fill_tile"
 lef = "build/tvp_fill_tile/views/tvp_fill_tile.lef"
 gds = "build/tvp_fill_tile/views/tvp_fill_tile.gds"
 lib = { slow = "build/tvp_fill_tile/views/tvp_fill_tile_slow.lib", typical = "build/tvp_fill_tile/views/tvp_fill_tile_typ.lib", fast = "build/tvp_fill_tile/views/tvp_fill_tile_fast.lib" }
+# the tile's whole sign-off run; -D tile_report=... reads one from another folder
+report = "$tile_report"
 
 # the synthesized netlist before scan, and the final layout; -D layout=...
 # points the runs before routing at the placed one
 [vars]
 layout = "build/tahoma_tvp/6_final"
+tile_report = "build/signoff/tvp_fill_tile/report.json"
 
 [files]
 synth = "build/tahoma_tvp/synth/tahoma_tvp.v"
