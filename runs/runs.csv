@@ -26,3 +26,5 @@ top-place-10,2026-12-25,tahoma_tvp,place,0.0081,0.0,-0.0011,32257,,18311.0,place
 top-place-11,2026-12-25,tahoma_tvp,place,-0.0270,-0.135,-0.0199,13609,,18419.9,bank strips narrowed to 17.28 um: overflow down by 58% but the macro write mask misses setup and its hold before the tree; not kept
 tile-signoff-9,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,whole sign-off run on tile-route-7: SIGNOFF PASS with nothing pending (27 passed)
 top-place-12,2026-12-25,tahoma_tvp,place,0.0052,0.0,-0.0048,,,18567.0,the CI flow from a clean checkout with the reshaped tile's own views (die 234.04 x 374.49 um): +5.2 ps setup in func capture bist; bist hold -4.8 ps before the tree; 59.4%; floorplan check and early run pass
+top-place-13,2026-12-25,tahoma_tvp,place,-0.1698,-12.125,0.0003,28845,,18912.0,trials on what crowds the spine's middle (87% full beside 46% strips); bank strips 14.04 um kept: overflow 83524 to 28845 at the stock adjustment (11421 by layer); see top-place-13.rst
+top-route-1,2026-12-25,tahoma_tvp,route,-0.0665,,0.0009,72657,640159,,first tree and routing: tiles MY for pin access; macros tapped one level up came 90 ps late; 8520 hold buffers; detailed routing diverging after two passes and stopped
