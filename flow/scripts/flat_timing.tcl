@@ -102,9 +102,14 @@ foreach line [split $annotation "\n"] {
     }
     if {!$listing || [string trim $line] eq ""} continue
     set pin [get_pins -quiet [string trim $line]]
-    if {$pin eq ""} { set pin [get_ports -quiet [string trim $line]] }
-    if {$pin eq ""} { flat_fail "unparsed line of the annotation report: $line" }
-    set net [get_nets -quiet -of_objects $pin]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        # a port: its net carries the port's name
+        set pin [get_ports -quiet [string trim $line]]
+        if {$pin eq ""} { flat_fail "unparsed line of the annotation report: $line" }
+        set net [get_nets -quiet [get_full_name $pin]]
+    }
     if {$net eq "" || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads]} { lappend missing [string trim $line] }

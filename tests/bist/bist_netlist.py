@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="+", help="final netlists, the top's first")
     parser.add_argument("--design", default=str(ROOT / "design.json"))
-    parser.add_argument("--test", default="bist", help="the bench's run (+test=NAME)")
+    parser.add_argument("--test", default="tap", help="the bench's run (+test=NAME); tap runs the BIST through the TAP")
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--macro-model", default=str(ROOT / "tb" / "models" / "fakeregfile_128x64.sv"))
