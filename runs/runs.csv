@@ -28,3 +28,4 @@ tile-signoff-9,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,whole
 top-place-12,2026-12-25,tahoma_tvp,place,0.0052,0.0,-0.0048,,,18567.0,the CI flow from a clean checkout with the reshaped tile's own views (die 234.04 x 374.49 um): +5.2 ps setup in func capture bist; bist hold -4.8 ps before the tree; 59.4%; floorplan check and early run pass
 top-place-13,2026-12-25,tahoma_tvp,place,-0.1698,-12.125,0.0003,28845,,18912.0,trials on what crowds the spine's middle (87% full beside 46% strips); bank strips 14.04 um kept: overflow 83524 to 28845 at the stock adjustment (11421 by layer); see top-place-13.rst
 top-route-1,2026-12-25,tahoma_tvp,route,-0.0665,,0.0009,72657,640159,,first tree and routing: tiles MY for pin access; macros tapped one level up came 90 ps late; 8520 hold buffers; detailed routing diverging after two passes and stopped
+top-signoff-1,2026-12-25,tahoma_tvp,final,,,,46554,53687,20215.4,whole sign-off run on top-route-2 (not ended when landed): lvs 668 shorts and 2 opens; crossings, structure, placement open; bench and coverage pass; own checks: scan shift and BIST pass, xcheck and flat timing fail

@@ -14,32 +14,57 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 
 *The fill tile after routing (run tile-route-7), with its ports on the east edge facing the spine. `make picture LEVEL=tvp_fill_tile` draws it.*
 
-**Status: not signed off.** The fill tile is signed off: its whole run gave
-SIGNOFF PASS with nothing pending (run tile-signoff-9). The top level is synthesized and placed with timing met at
-the slow corner, but it is not routed: global routing still overflows in the
-middle of the spine (run top-place-10). The top's open sign-off items and the
-project's own checks that wait for its final netlist stand in
-`signoff/pending`.
+![The top's first routed layout](doc/images/tahoma_tvp.png)
 
-The RTL is not frozen yet, because the top's first full pass has not run.
+*The top after its first full pass (run top-route-2): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge. It is not clean: see the status below. `make picture LEVEL=tahoma_tvp EXTRA_LEFS=build/tvp_fill_tile/views/tvp_fill_tile.lef` draws it.*
+
+**Status: not signed off.** The fill tile is signed off: its whole run gave
+SIGNOFF PASS with nothing pending (run tile-signoff-9). The top level has had
+its first full pass (run top-route-2): placed, clock tree, routed and merged
+to GDS by the Makefile, but far from clean. Global routing overflows by
+46,554 at the spine's south end and over the far macro columns, the router
+stopped with 53,687 violations after twelve passes, and setup misses by
+about 0.1 ns at the output ports after the tree. The whole sign-off run on
+that layout (run top-signoff-1) finds 668 shorts and 2 opens in LVS, a
+synchronizer's first stage ahead of a scan lockup latch, and cells outside
+their regions, among others. On its final netlists the project's own checks
+pass the scan shift through all 105 chains, BIST through the TAP, the hold
+buffer share (5.8%) and the SLVT share (10.3%); the four-state reset check
+finds m_axis_tvalid and m_axis_tlast unknown, and flat timing stops on the
+open nets. Every miss stands in `signoff/pending` with its figure and run.
+
+**RTL freeze** is declared at commit 917e98d (the last change under rtl/),
+with coverage at 99.9% of lines and 99.4% of branches at the top and 100% in
+the tile, held in CI. Later RTL changes need a reason from a report, a
+review or a failing test. The first full pass points at one place where
+such a change may be needed: the output stream's skid storage, which the
+placer puts 100 to 330 um up the spine, so that each output bit crosses to
+the band in one cycle (runs top-place-13 and top-route-2). The trials so far
+were physical; an RTL change there would come under the freeze rule, with
+those runs as its reason.
+
+The outline that 70% in the tiles and 62% at the top give at 1:1.6 is a die
+of 234.04 x 374.49 um (87,644 um2), with tiles of 60.05 x 85.86 um
+(5,155.7 um2), a spine of 111.78 um, a band of 20.25 um and channels of
+about 2.16 um (floorplan of top-route-2; top-place-12 gave the same).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold (sign-off); top placed +5.2 ps setup in every mode | tile-signoff-9, top-place-12 |
+| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold (sign-off); top -117 ps setup after the tree (flow, placement estimate), routed figures in signoff/pending | tile-signoff-9, top-route-2, top-signoff-1 |
 | fill and smoothing of a frame tile | at most 560 cycles | 544 | bench workload |
 | clock skew in a tile | at most 60 ps | 29.3 ps (sign-off's figure), 9.2 ps at the registers (flow) | tile-signoff-8, tile-route-7 |
-| clock skew across the hierarchy | at most 120 ps | not measured: the top has no clock tree yet | |
-| hold buffers | under 7% of cell area | tile 2.0% | tile-signoff-8 |
-| SLVT share | at most 35% of cells | tile 7.9% placed, top 15.8% placed | tile-signoff-8, top-place-10 |
-| utilization | 70% tile, 62% top | tile 69% placed (71.9% after the tree and hold repair), top 59.4% placed | tile-route-7, top-place-12 |
-| channels between tiles | at most 12 um | 2.16 um | top-place-12 |
-| outline | 1.6:1, pins on the south edge | 234.04 x 374.49 um (923 pins south, in the planned order), tile 60.05 x 85.86 um | top-place-12, tile-route-7 |
+| clock skew across the hierarchy | at most 120 ps | top's own registers of core_clk 117.9 ps apart by the flow's timer; flat figure in signoff/pending | top-route-2 |
+| hold buffers | under 7% of cell area | tile 2.0%, top 5.8% (14,105 buffers) | tile-signoff-8, top-route-2 (own check on the final netlist) |
+| SLVT share | at most 35% of cells | tile 7.9%, top 10.3% | tile-signoff-8, top-route-2 (own check) |
+| utilization | 70% tile, 62% top | tile 69% placed (71.9% after the tree and hold repair), top 60.1% placed | tile-route-7, top-route-2 |
+| channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-2 |
+| outline | 1.6:1, pins on the south edge | 234.04 x 374.49 um (923 pins south, in the planned order), tile 60.05 x 85.86 um | top-route-2, tile-route-7 |
 | static IR drop at the fill phase's power | 0.8% tile, 1.6% top | tile 0.34% at 12.18 mW; top not run | tile-signoff-8, -9 |
-| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 566 | tile-route-7, top-place-12 |
-| BIST through the TAP on the final netlist | passes on 32 macros | passes on the RTL; final netlist not built | bench tap |
-| cells | about 38,000 a tile, 28,000 at the top | tile 21,094, top 78,580 (synthesis) | tile-route-7, top-place-10 |
+| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 566; shift simulation through all 105 chains of the top's final netlist passes | tile-route-7, top-route-2 |
+| BIST through the TAP on the final netlist | passes on 32 macros | passes (bench run tap on both levels' final netlists) | top-route-2 (own check) |
+| cells | about 38,000 a tile, 28,000 at the top | tile 21,094, top 78,580 (synthesis) and 127,317 in the final netlist | tile-route-7, top-route-2 |
 
 Figures name the run that made them; runs/runs.csv has every run and
 runs/*.rst the records of the runs that decided something. doc/plan.rst
@@ -57,13 +82,19 @@ sign-off command `signoff`, which judges the design. Sign-off is only
 |---|---|
 | `make ci` | the checks of every landing (the test command of CI) |
 | `make synth floorplan place cts route final views LEVEL=tvp_fill_tile` | the tile, stage by stage, under build/tvp_fill_tile/ |
-| `make synth floorplan place LEVEL=tahoma_tvp` | the top, as far as it goes now |
+| `make synth floorplan place cts route final LEVEL=tahoma_tvp` | the top, stage by stage, under build/tahoma_tvp/ (the tile's views first) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `python3 model/tvp_model.py --selftest` | the reference model's hand-worked cases |
 | `signoff run signoff/tahoma_tvp.toml --only lock,design,bench --out build/bench` | the testbench's eleven runs on the RTL |
 
 Each stage is redone only when the content of its inputs changes. build/ is
-a working folder and is never committed.
+a working folder and is never committed. The scan stitch writes each
+level's chain definitions for the test team (chain, scan ports, length and
+the flops in order from scan_in) to
+build/LEVEL/orfs/results/asap7/LEVEL/base/scan_chains.txt. The project's own
+checks on the final netlists run with `make checks` once both levels' whole
+sign-off runs are in build/signoff/ (CHECKS_BLOCK_OUT names another folder
+for the tile's).
 
 ## Documents
 
