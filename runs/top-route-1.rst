@@ -47,7 +47,7 @@ Global routing with the route stage's layer adjustments overflowed by
 routing can fill), against 11,421 for the same settings on the placement
 alone: the tree and the 8,520 hold buffers add to the same places. The
 stock repair at global routing then found 37,002 long wires on the detours,
-added 90,969 buffers and could no longer legalize (DPL-0036). With that
+added 90,969 buffers and could no longer legalize the placement. With that
 repair skipped, detailed routing began at 446,057 violations and had
 640,159 before its second pass ended, after 15 minutes of it; the run was
 stopped there.
