@@ -61,7 +61,7 @@ about 2.16 um (floorplan of top-route-2; top-place-12 gave the same).
 | utilization | 70% tile, 62% top | tile 69% placed (71.9% after the tree and hold repair), top 60.1% placed | tile-route-7, top-route-2 |
 | channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-2 |
 | outline | 1.6:1, pins on the south edge | 234.04 x 374.49 um (923 pins south, in the planned order), tile 60.05 x 85.86 um | top-route-2, tile-route-7 |
-| static IR drop at the fill phase's power | 0.8% tile, 1.6% top | tile 0.34% at 12.18 mW; top not run | tile-signoff-8, -9 |
+| static IR drop at the fill phase's power | 0.8% tile, 1.6% top | tile 0.34% at 12.18 mW; top not measured: the analysis finds no M9 wire under the configured bump points (top-signoff-1) | tile-signoff-8, -9 |
 | scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 566; shift simulation through all 105 chains of the top's final netlist passes | tile-route-7, top-route-2 |
 | BIST through the TAP on the final netlist | passes on 32 macros | passes (bench run tap on both levels' final netlists) | top-route-2 (own check) |
 | cells | about 38,000 a tile, 28,000 at the top | tile 21,094, top 78,580 (synthesis) and 127,317 in the final netlist | tile-route-7, top-route-2 |
