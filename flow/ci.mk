@@ -6,6 +6,7 @@
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 4
 EARLY_JOBS ?= 8
+SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: picture ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
 
@@ -66,14 +67,14 @@ SIGNOFF_VERDICT = python3 -c "import json, sys; v = json.load(open('build/signof
 
 signoff:
 	$(MAKE) --no-print-directory final views LEVEL=tvp_fill_tile
-	signoff run signoff/tvp_fill_tile.toml -j 8 || true
+	signoff run signoff/tvp_fill_tile.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(MAKE) --no-print-directory eco views LEVEL=tvp_fill_tile SIGNOFF_OUT=build/signoff/tvp_fill_tile
-	! grep -q '^miss ' build/tvp_fill_tile/eco/misses.txt || signoff run signoff/tvp_fill_tile.toml -j 8 || true
+	! grep -q '^miss ' build/tvp_fill_tile/eco/misses.txt || signoff run signoff/tvp_fill_tile.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tvp_fill_tile)
 	$(MAKE) --no-print-directory final LEVEL=tahoma_tvp
-	signoff run signoff/tahoma_tvp.toml -j 8 || true
+	signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(MAKE) --no-print-directory eco LEVEL=tahoma_tvp SIGNOFF_OUT=build/signoff/tahoma_tvp
-	! grep -q '^miss ' build/tahoma_tvp/eco/misses.txt || signoff run signoff/tahoma_tvp.toml -j 8 || true
+	! grep -q '^miss ' build/tahoma_tvp/eco/misses.txt || signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tahoma_tvp)
 	$(MAKE) --no-print-directory checks
 
