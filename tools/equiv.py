@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Equivalence of a level's netlist to its RTL with eqcheck.
+"""Equivalence of a level's netlist to its RTL with eqcheck, or to an earlier
+netlist of the level (--golden-netlist) register by register.
 
     tools/equiv.py LEVEL NETLIST WORK --lib FILE... [--budget S] [--threads N]
 
@@ -78,6 +79,37 @@ def remove_ports(text, top, ports):
     return text[:start] + body + text[body_end:]
 
 
+def box_pin_width(boxes_text, box, pin):
+    match = re.search(r"module\s+%s\b.*?endmodule" % re.escape(box), boxes_text, re.S)
+    if not match:
+        return None
+    declared = re.search(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?%s\s*;" % re.escape(pin), match.group(0), re.M)
+    if not declared:
+        return None
+    return abs(int(declared.group(1)) - int(declared.group(2))) + 1 if declared.group(1) else 1
+
+
+def tie_box_pins(text, box, pins, widths):
+    """Connects the named input pins of every instance of a box to 0."""
+    count = 0
+    for start in [m.start() for m in re.finditer(r"^\s*\\?%s\s+\S+\s*\(" % re.escape(box), text, re.M)][::-1]:
+        end = text.index(");", start)
+        instance = text[start:end]
+        for pin in pins:
+            instance, found = re.subn(r"\.%s\s*\((?:[^()]|\([^()]*\))*\)" % re.escape(pin),
+                                      ".%s(%d'b0)" % (pin, widths[pin]), instance, count=1)
+            if found != 1:
+                raise Refused(f"an instance of {box} has no connection of {pin}")
+        text = text[:start] + instance + text[end:]
+        count += 1
+    return text, count
+
+
+def tie_cell_pins(text, pin):
+    """Connects the named input pin of every cell to 0."""
+    return re.subn(r"\.%s\s*\((?:[^()]|\([^()]*\))*\)" % re.escape(pin), ".%s(1'b0)" % pin, text)
+
+
 def quoted(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
 
@@ -96,6 +128,11 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="Liberty, cells first")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-out", action="append", default=None)
+    parser.add_argument("--box-tie", action="append", default=[],
+                        help="input pin of every black box tied to 0 in both designs")
+    parser.add_argument("--golden-netlist", help="earlier netlist of the level, in place of the RTL")
+    parser.add_argument("--tie-cell-pin", action="append", default=[],
+                        help="scan data pin of the cells, tied to 0 where scan_en is held at 0")
     parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free")
     parser.add_argument("--budget", type=int, default=1800, help="seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -108,7 +145,7 @@ def main():
     boxes = [macro["name"] for macro in design.get("macros", []) if "design" in macro]
     if not clocks:
         raise Refused(f"{design_path} lists no clock")
-    for path in [args.netlist] + rtl + args.lib:
+    for path in [args.netlist] + rtl + args.lib + ([args.golden_netlist] if args.golden_netlist else []):
         if not os.path.isfile(path):
             raise Refused(f"missing input: {path}")
     if not args.lib:
@@ -160,20 +197,74 @@ def main():
     if not os.path.isfile(boxes_file):
         raise Refused("the reference wrote no box list")
 
+    # An earlier netlist as the golden, with the reference kept only for
+    # its box list
+    golden = reference
+    if args.golden_netlist:
+        with open(args.golden_netlist) as handle:
+            text = handle.read()
+        text = remove_ports(text, args.level, scan_outputs)
+        golden = os.path.join(inputs, "golden.v")
+        with open(golden, "w") as handle:
+            handle.write(text)
+
+    # A box's scan inputs are tied in both designs: scan stitching joins
+    # them to lockup latches, while the RTL joins them to ports, and under
+    # scan_en = 0 only the box's scan multiplexers read them, which the
+    # box's own check proves with the same constant.
+    tied = []
+    if args.box_tie and boxes:
+        with open(boxes_file) as handle:
+            boxes_text = handle.read()
+        for box in boxes:
+            widths = {pin: box_pin_width(boxes_text, box, pin) for pin in args.box_tie}
+            missing = [pin for pin, width in widths.items() if width is None]
+            if missing:
+                raise Refused(f"the box {box} has no input {' '.join(missing)}")
+            counts = []
+            for path in (golden, os.path.join(inputs, "net.v")):
+                with open(path) as handle:
+                    text = handle.read()
+                text, count = tie_box_pins(text, box, args.box_tie, widths)
+                with open(path, "w") as handle:
+                    handle.write(text)
+                counts.append(count)
+            if counts[0] != counts[1] or counts[0] == 0:
+                raise Refused(f"{box}: {counts[0]} instances in the reference, {counts[1]} in the netlist")
+            tied.append(f"{' '.join(args.box_tie)} of {counts[0]} {box}")
+
     # job
     constants = {}
     if args.scan_enable in inputs_of_netlist:
         constants[args.scan_enable] = 0
+
+    # With scan_en held at 0 the scan flops' multiplexers never pass their
+    # scan data pin, so tying it cuts only the chains, whose lockup latches
+    # would otherwise stand unpaired.
+    cut = []
+    for pin in args.tie_cell_pin:
+        if args.scan_enable not in constants:
+            raise Refused(f"--tie-cell-pin {pin} needs {args.scan_enable} held at 0")
+        for path in (golden, os.path.join(inputs, "net.v")):
+            with open(path) as handle:
+                text = handle.read()
+            text, count = tie_cell_pins(text, pin)
+            with open(path, "w") as handle:
+                handle.write(text)
+            cut.append(f"{count} {pin} pins in {os.path.basename(path)}")
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['in/{os.path.basename(golden)}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.level}'",
         f"verilog_design2_top: '{args.level}'",
         "liberty_files: " + quoted(args.lib),
-        "mode: replace",
-        "golden_x: " + args.golden_x,
-        "coarse_cells: true",
+    ]
+    if args.golden_netlist:
+        lines.append("registers: paired")
+    else:
+        lines += ["mode: replace", "golden_x: " + args.golden_x, "coarse_cells: true"]
+    lines += [
         "clock: " + quoted(clocks),
     ]
     # With several clocks the pulse and crossing guard can't be met by
@@ -215,12 +306,15 @@ def main():
     summary = [
         f"level       {args.level} ({design_path})",
         f"netlist     {args.netlist}",
+        f"golden      " + (f"{args.golden_netlist} (registers paired)" if args.golden_netlist else "RTL"),
         f"clocks      {' '.join(clocks)}" + (" (control rule off)" if len(clocks) > 1 else ""),
         f"black boxes {' '.join(boxes) or 'none'}",
         f"held        {', '.join(f'{k}={v}' for k, v in constants.items()) or 'nothing'}",
         f"removed     {' '.join(scan_outputs)}",
+        f"tied to 0   {', '.join(tied + cut) or 'nothing'}",
         f"x of RTL    {'binding' if args.golden_x == 'free' else 'any value'}"
-        + (f" ({'; '.join(x_places)})" if x_places else ""),
+        + (f" ({'; '.join(x_places)})" if x_places else "")
+        + (" (not read: the golden is a netlist)" if args.golden_netlist else ""),
         f"points      {comparison.get('compare_points_compared', 0)} of "
         f"{comparison.get('compare_points_comparable', 0)} compared, {undecided} open, "
         f"{comparison.get('differences_found', 0)} different",
