@@ -41,14 +41,15 @@ ci-tile:
 	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
 
 # the top through detailed routing; its placement is checked against the
-# floorplan and its early sign-off runs on the placed design
+# floorplan, its early sign-off runs on the placed design, and its routed
+# netlist is proved equal to the RTL by way of synthesis
 ci-top:
 	$(MAKE) --no-print-directory route LEVEL=tahoma_tvp
 	python3 flow/scripts/flow_gate.py build/tahoma_tvp/route/timing.txt tahoma_tvp route
 	$(MAKE) --no-print-directory check-top-floorplan LEVEL=tahoma_tvp
 	$(MAKE) --no-print-directory check-bump-sources LEVEL=tahoma_tvp
 	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/top_early
-	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp EQUIV_STAGE=
+	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp
 
 # each own check fails on its bad input
 ci-selftests:
@@ -56,10 +57,11 @@ ci-selftests:
 	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
 	$(MAKE) --no-print-directory checks-selftest
 	$(MAKE) --no-print-directory equiv-selftest
+	$(MAKE) --no-print-directory equiv-selftest LEVEL=tahoma_tvp
 	! python3 flow/scripts/flow_gate.py tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null
 
-# both levels from a clean build to GDS, the whole sign-off, the ECOs and
-# the project's own checks. A level's first run judges its routed layout;
+# both levels from a clean build to GDS, the whole sign-off, the ECOs, the
+# project's own checks and the equivalence of each level's last netlist. A level's first run judges its routed layout;
 # where it finds setup, hold or limit misses the ECO repairs them on that
 # layout and the level is judged again. The last run's verdict counts.
 SIGNOFF_VERDICT = python3 -c "import json, sys; v = json.load(open('build/signoff/$(1)/report.json'))['verdict']; \
@@ -77,6 +79,8 @@ signoff:
 	! grep -q '^miss ' build/tahoma_tvp/eco/misses.txt || signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tahoma_tvp)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
+	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp
 
 # the README's layout picture, from the level's last DEF
 picture:
