@@ -61,9 +61,10 @@ ci-selftests:
 	! python3 flow/scripts/flow_gate.py tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null
 
 # both levels from a clean build to GDS, the whole sign-off, the ECOs, the
-# project's own checks and the equivalence of each level's last netlist. A level's first run judges its routed layout;
-# where it finds setup, hold or limit misses the ECO repairs them on that
-# layout and the level is judged again. The last run's verdict counts.
+# project's own checks and the equivalence of each level's last netlist.
+# A level's first run judges its routed layout; where it finds setup, hold
+# or limit misses the ECO repairs them on that layout and the level is
+# judged again. The last run's verdict counts.
 SIGNOFF_VERDICT = python3 -c "import json, sys; v = json.load(open('build/signoff/$(1)/report.json'))['verdict']; \
     print('$(1):', v); sys.exit(v not in ('PASS', 'OPEN'))"
 
