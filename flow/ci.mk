@@ -7,6 +7,7 @@ CI_OUT := build/ci
 SIGNOFF_JOBS ?= 4
 EARLY_JOBS ?= 8
 SIGNOFF_RUN_JOBS ?= 8
+CHECKS_JOBS ?= 4
 
 .PHONY: picture ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
 
@@ -79,7 +80,7 @@ signoff:
 	$(MAKE) --no-print-directory eco LEVEL=tahoma_tvp SIGNOFF_OUT=build/signoff/tahoma_tvp
 	! grep -q '^miss ' build/tahoma_tvp/eco/misses.txt || signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tahoma_tvp)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) checks
 	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
 	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp
 
