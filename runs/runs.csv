@@ -42,3 +42,6 @@ top-route-9,2026-12-26,tahoma_tvp,route,0.0030,0.0,0.0077,9,0,,"mesh and bumps w
 top-route-10,2026-12-26,tahoma_tvp,final,0.0016,0.0,0.0087,1,0,19710.8,"top-route-9 with the global router's M3 adjustment at 0.20: overflow 1 at the spine's middle, router clean; extracted setup +1.6 ps and hold +8.7 ps in the flow's final report; hold buffers 4.55%; see top-route-10.rst"
 top-signoff-4,2026-12-26,tahoma_tvp,final,-0.0001,-0.0001,0.0084,1,0,19760.7,"whole sign-off run on top-route-10: 27 passed, sdc 40/40 and clocks 38/38; slack fails by 0.1 ps at one input path (repaired by the ECO), ir open at 3.05/3.26% (from 14.8/24.9%); see top-signoff-4.rst"
 top-signoff-5,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,1,0,19762,"whole sign-off run on top-route-10 after its ECO: SIGNOFF OPEN, 28 passed (slack 96/96, setup +5.7 ps, hold +8.2 ps), ir open at 3.05/3.26%; see top-signoff-5.rst"
+tile-signoff-10,2026-12-26,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"make signoff from a clean checkout (commit 1c497bb): SIGNOFF PASS, 26 passed, figures the same as tile-signoff-9; see make-signoff-1.rst"
+top-signoff-6,2026-12-26,tahoma_tvp,final,-0.0001,-0.0001,,1,0,,"make signoff from a clean checkout, first top run: as top-signoff-4, slack 0.1 ps short at one input path (the ECO's miss list), ir open; its report was replaced by top-signoff-7's in the same folder, so its other figures were not kept; see make-signoff-1.rst"
+top-signoff-7,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,1,0,19762,"make signoff from a clean checkout, after the ECO: SIGNOFF OPEN, 28 passed, ir open at 3.05/3.26%, figures the same as top-signoff-5; see make-signoff-1.rst"

@@ -42,8 +42,13 @@ The project's flat timing across both levels passes in all four modes at
 both corners (worst setup +2.7 ps at the slow corner, worst hold +8.4 ps at
 the fast corner), and its clock script finds core_clk's register clock pins
 52.4 ps apart across the hierarchy at the slow corner (8.2 ps inside a
-tile, limits 120 and 60 ps). `make signoff` has not yet been run from a
-clean checkout; CI builds both levels through detailed routing from one.
+tile, limits 120 and 60 ps). `make signoff` was run from a clean checkout
+(run make-signoff-1): it rebuilt both levels to GDS with the same final
+layouts as the working build, and its runs gave SIGNOFF PASS for the tile
+and SIGNOFF OPEN for the top, with ir the one open item, as above. The
+equivalence checker proves both levels' routed netlists equal to the RTL,
+the top's by way of its synthesized netlist (tools/README.rst), in CI and
+in `make signoff`.
 
 **RTL freeze** is declared at commit 917e98d (the last change under rtl/),
 with coverage at 99.9% of lines and 99.4% of branches at the top and 100% in
@@ -99,7 +104,8 @@ sign-off command `signoff`, which judges the design. Sign-off is only
 | `make synth floorplan place cts route final LEVEL=tahoma_tvp` | the top, stage by stage, under build/tahoma_tvp/ (the tile's views first) |
 | `make eco LEVEL=tahoma_tvp SIGNOFF_OUT=build/signoff/tahoma_tvp` | repairs on the routed database the timing and limit misses of that sign-off run (top-signoff-4 to -5) |
 | `make bump-sources LEVEL=tahoma_tvp` | prints sign-off's power sources from the top's floorplan; CI compares them with signoff/tahoma_tvp.toml |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the ECO where that run finds timing or limit misses and a second run, then the project's own checks (not yet run from a clean checkout) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the ECO where that run finds timing or limit misses and a second run, then the project's own checks and the equivalence of both levels' last netlists (about four hours, run make-signoff-1) |
+| `make equiv LEVEL=tahoma_tvp` | the level's last netlist proved equal to its RTL by the equivalence checker |
 | `python3 model/tvp_model.py --selftest` | the reference model's hand-worked cases |
 | `signoff run signoff/tahoma_tvp.toml --only lock,design,bench --out build/bench` | the testbench's eleven runs on the RTL |
 
