@@ -74,3 +74,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_fill_cycles"
 max = 560
+
+# the outline that 62% utilization gives at 1.6:1 with the frozen RTL's
+# netlist and eight 60.05 x 85.86 um tiles: 234.04 x 374.49 um
+[[goal]]
+figure = "die_area_um2"
+max = 87650

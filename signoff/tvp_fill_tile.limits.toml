@@ -30,3 +30,9 @@ name = "shift_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# the outline that 70% utilization gives with the frozen RTL's netlist:
+# 60.05 x 85.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 5160
