@@ -23,6 +23,10 @@ CTS_TOOL_ARGS = $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW))
 # a Tcl script in the router, with OpenROAD's command line
 RUN_PNR = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
+# the static drop estimate of a top database, its inputs in the environment
+# (see tools/ir_estimate.tcl)
+RUN_IR_ESTIMATE = $(RUN_PNR) tools/ir_estimate.tcl
+
 # simulation and equivalence
 RUN_SIM = $(SIM_EXE) sim
 RUN_EQUIV = $(EQUIV_EXE) --config
