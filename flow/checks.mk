@@ -1,7 +1,8 @@
 # The project's own sign-off scripts, for the root Makefile to include
 #
-# They read the sign-off's output folders of both levels. Point CHECKS_TOP_OUT
-# and CHECKS_BLOCK_OUT elsewhere to run them on another build.
+# They read the sign-off's output folders of both levels and the levels'
+# builds. Point CHECKS_TOP_OUT, CHECKS_BLOCK_OUT, CHECKS_TOP_BUILD and
+# CHECKS_BLOCK_BUILD elsewhere to run them on another build.
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -9,6 +10,10 @@ CHECKS_TOP ?= tahoma_tvp
 CHECKS_BLOCK ?= tvp_fill_tile
 CHECKS_TOP_OUT ?= build/signoff/$(CHECKS_TOP)
 CHECKS_BLOCK_OUT ?= build/signoff/$(CHECKS_BLOCK)
+CHECKS_TOP_BUILD ?= build/$(CHECKS_TOP)
+CHECKS_BLOCK_BUILD ?= build/$(CHECKS_BLOCK)
+CHECKS_TOP_RESULTS = $(CHECKS_TOP_BUILD)/orfs/results/asap7/$(CHECKS_TOP)/base
+CHECKS_BLOCK_RESULTS = $(CHECKS_BLOCK_BUILD)/orfs/results/asap7/$(CHECKS_BLOCK)/base
 CHECKS_MODES ?= func shift capture bist
 CHECKS_CORNERS ?= slow fast
 CHECKS_SDC_DIR ?= flow/constraints
@@ -33,11 +38,11 @@ CHECKS_SPEF_fast = FF
 CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECKS_LEFS ?= $(CHECKS_CELL_LEFS) $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef \
-    build/$(CHECKS_BLOCK)/views/$(CHECKS_BLOCK).lef
+    $(CHECKS_BLOCK_BUILD)/views/$(CHECKS_BLOCK).lef
 
 # chain files that the scan stitch writes at each level
-CHECKS_TOP_CHAINS ?= build/$(CHECKS_TOP)/orfs/results/asap7/$(CHECKS_TOP)/base/scan_chains.txt
-CHECKS_BLOCK_CHAINS ?= build/$(CHECKS_BLOCK)/orfs/results/asap7/$(CHECKS_BLOCK)/base/scan_chains.txt
+CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
+CHECKS_BLOCK_CHAINS ?= $(CHECKS_BLOCK_RESULTS)/scan_chains.txt
 CHECKS_MACRO_MODEL ?= tb/models/fakeregfile_128x64.sv
 
 # limits of the specification
@@ -45,11 +50,16 @@ CHECKS_SKEW_BLOCK_PS ?= 60
 CHECKS_SKEW_FLAT_PS ?= 120
 CHECKS_MAX_HOLD_PCT ?= 7
 CHECKS_MAX_SLVT_PCT ?= 35
+CHECKS_MACRO_MW ?= 1.6
+CHECKS_IR_TOP_PCT ?= 1.6
+CHECKS_IR_BLOCK_PCT ?= 0.8
+CHECKS_IR_TOTAL_PCT ?= 3
+CHECKS_IR_SCALE ?= 1.25
 
-.PHONY: checks checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist \
-    checks-selftest checks-selftest-timing
+.PHONY: checks checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir \
+    checks-selftest checks-selftest-timing checks-selftest-ir
 
-checks: checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist
+checks: checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir
 
 # one timing session: $(call checks_session,script,levels,mode,corner,sdc,name)
 checks_session = FLAT_LEVELS="$(2)" FLAT_SPEF=$(CHECKS_SPEF_$(4)) FLAT_MODE=$(3) FLAT_CORNER=$(4) \
@@ -109,6 +119,29 @@ checks-bist:
 	$(CHECKS_PYTHON) tests/bist/bist_netlist.py $(CHECKS_TOP_OUT)/layout/final.v \
 	    $(CHECKS_BLOCK_OUT)/layout/final.v --macro-model $(CHECKS_MACRO_MODEL) --work $(CHECKS_WORK)/bist
 
+# Static drop of the top's final database at the specification's 1.6 mW a
+# macro, with sign-off's instance powers for the other cells and the tile's
+# own sign-off power for each tile. Sign-off's ir check can't stand in for
+# it, since it adds the macro power to the macro view's Liberty power.
+CHECKS_IR_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+CHECKS_IR_FLOOR_LOG ?= $(CHECKS_TOP_BUILD)/floorplan/flow.log
+CHECKS_IR_FLOOR_DEF ?= $(CHECKS_TOP_RESULTS)/2_floorplan.def
+CHECKS_IR = $(CHECKS_PYTHON) flow/scripts/ir_check.py --estimate "$(RUN_IR_ESTIMATE)" --odb $(CHECKS_IR_ODB) \
+    --powers $(CHECKS_TOP_OUT)/power/instances.tsv --tile-report $(CHECKS_BLOCK_OUT)/report.json \
+    --macro-mw $(CHECKS_MACRO_MW) --max-pct $(CHECKS_IR_TOP_PCT) --max-tile-pct $(CHECKS_IR_BLOCK_PCT) \
+    --scale $(CHECKS_IR_SCALE) --max-total-pct $(CHECKS_IR_TOTAL_PCT)
+
+checks-ir:
+	@mkdir -p $(CHECKS_WORK)/ir
+	for net in VDD VSS; do \
+	    $(CHECKS_PYTHON) flow/scripts/bump_sources.py $(CHECKS_IR_FLOOR_LOG) $(CHECKS_IR_FLOOR_DEF) --vsrc $$net \
+	        > $(CHECKS_WORK)/ir/$$net.vsrc || exit 1; \
+	done
+	$(CHECKS_IR) --sources VDD=$(CHECKS_WORK)/ir/VDD.vsrc --sources VSS=$(CHECKS_WORK)/ir/VSS.vsrc \
+	    --work $(CHECKS_WORK)/ir > $(CHECKS_WORK)/ir/ir_check.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|NOTE|MISS|ERROR|CHECK) ' $(CHECKS_WORK)/ir/ir_check.log; \
+	test $$status -eq 0 || { echo "ir_check: exit $$status, see $(CHECKS_WORK)/ir/ir_check.log"; exit 1; }
+
 # Each script must fail on its bad case in tests/cases/: exit 1 for a miss,
 # 2 for an input that it can't read. $(call checks_expect,status,name,command)
 define checks_expect
@@ -140,10 +173,11 @@ checks-selftest:
 	    --work $(CHECKS_WORK)/selftest/xcheck_bad)
 	@echo "SELFTEST all cases behaved as expected"
 
-# The timing scripts and the BIST run need built levels: the func mode's
-# constraints made impossible, and a macro model with a stuck bit.
+# The timing scripts, the BIST run and the drop estimate need built levels:
+# the func mode's constraints made impossible, a macro model with a stuck
+# bit, one VDD bump at the die's corner and a power table with a torn line.
 CHECKS_SELFTEST_MODE ?= func
-checks-selftest-timing:
+checks-selftest-timing: checks-selftest-ir
 	$(call checks_expect,1,flat_timing_overclock,CHECKS_BASE_SDC=$(call CHECKS_TOP_SDC,$(CHECKS_SELFTEST_MODE)) \
 	    $(call checks_session,flat_timing.tcl,$(CHECKS_FLAT_LEVELS),$(CHECKS_SELFTEST_MODE),slow,tests/cases/flat_timing_overclock.sdc,selftest_flat))
 	$(call checks_expect,1,clock_report_tight_slew,CHECKS_BASE_SDC=$(call CHECKS_TOP_SDC,$(CHECKS_SELFTEST_MODE)) \
@@ -152,3 +186,10 @@ checks-selftest-timing:
 	    $(CHECKS_TOP_OUT)/layout/final.v $(CHECKS_BLOCK_OUT)/layout/final.v \
 	    --macro-model tests/cases/bist_stuck_regfile.sv --work $(CHECKS_WORK)/selftest/bist)
 	@echo "SELFTEST all timing and BIST cases behaved as expected"
+
+checks-selftest-ir:
+	$(call checks_expect,1,ir_distant_bump,$(CHECKS_IR) --sources VDD=tests/cases/ir_distant_bump.vsrc \
+	    --work $(CHECKS_WORK)/selftest/ir_distant_bump)
+	$(call checks_expect,2,ir_unparsed_powers,$(CHECKS_IR) --powers tests/cases/ir_unparsed_powers.tsv \
+	    --sources VDD=tests/cases/ir_distant_bump.vsrc --work $(CHECKS_WORK)/selftest/ir_unparsed_powers)
+	@echo "SELFTEST all drop-estimate cases behaved as expected"

@@ -66,6 +66,8 @@ ci-selftests:
 # A level's first run judges its routed layout; where it finds setup, hold
 # or limit misses the ECO repairs them on that layout and the level is
 # judged again. The last run's verdict counts.
+# Every own check and both equivalence proofs run before a miss among them
+# fails the target, so that one miss hides none of the others.
 SIGNOFF_VERDICT = python3 -c "import json, sys; v = json.load(open('build/signoff/$(1)/report.json'))['verdict']; \
     print('$(1):', v); sys.exit(v not in ('PASS', 'OPEN'))"
 
@@ -80,9 +82,11 @@ signoff:
 	$(MAKE) --no-print-directory eco LEVEL=tahoma_tvp SIGNOFF_OUT=build/signoff/tahoma_tvp
 	! grep -q '^miss ' build/tahoma_tvp/eco/misses.txt || signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tahoma_tvp)
-	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) checks
-	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile
-	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(CHECKS_JOBS) checks || status=1; \
+	$(MAKE) --no-print-directory equiv LEVEL=tvp_fill_tile || status=1; \
+	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp || status=1; \
+	exit $$status
 
 # the README's layout picture, from the level's last DEF
 picture:
