@@ -28,12 +28,18 @@ checks pass, among them slack in every mode and corner (setup +5.7 ps, hold
 +8.2 ps), clocks, sdc, crossings, electrical, routing, DRC, LVS,
 equivalence, the RTL comparison, the gate-level bench, coverage and
 mutants.
-The static IR drop is the open item: 3.05% on VDD and 3.26% on VSS against
-1.6% (top-signoff-4 and -5), down from 14.8% and 24.9% with the new M8/M9 mesh and
-checkerboard bumps. Its worst points are at the macros' pins. Sign-off adds
-the specification's 1.6 mW a macro to the fake macro view's own Liberty
-power (about 7.95 mW), so a macro counts about 9.7 mW; the project's drop
-estimate at 1.6 mW a macro is 1.5% and 1.4%. Every open item stands in
+Sign-off's own static IR drop figure is the open item: 3.05% on VDD and
+3.26% on VSS against 1.6% (top-signoff-5 and -7). It is listed in
+`signoff/pending` as a fault of the command, because sign-off adds the
+specification's 1.6 mW a macro to the fake macro view's own Liberty power
+(about 7.95 mW) and has no key that replaces it. The project's check
+`make checks-ir` takes its place. The router's static analysis of the
+final layout at 1.6 mW a macro reads 1.88% on VDD and 1.92% on VSS
+(top-ir-1), still over the top's 1.6%, so `make signoff` now fails there
+and the miss is listed. That analysis read about a fifth above sign-off's
+at the same power. With the tile's 0.34%, the two levels at 1.25 times
+the power add up to 2.77% and 2.82% against the specification's 3%.
+Every open item stands in
 `signoff/pending` with its figure and run. The project's own checks on the
 ECO's netlists pass the scan shift through all 105 chains, BIST through the
 TAP, the four-state reset check, the hold-buffer share (4.54%) and the SLVT
@@ -80,7 +86,7 @@ a miss listed in `signoff/pending`.
 | utilization | 70% tile, 62% top | tile 69% placed (71.9% after the tree and hold repair), top 53.1% placed (a listed miss, see the outline above) | tile-route-7, top-route-10 |
 | channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-10 |
 | outline | 1.6:1, pins on the south edge | 240.57 x 385.02 um (923 pins south, in the planned order), tile 60.05 x 85.86 um | top-route-10, tile-route-7 |
-| static IR drop at the fill phase's power | 0.8% tile, 1.6% top | tile 0.34% at 12.18 mW; top 3.05% on VDD and 3.26% on VSS at 494 mW, with each macro at about 9.7 mW (see signoff/pending) | tile-signoff-8, -9, top-signoff-4 |
+| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times the power | tile 0.34% at 12.18 mW (sign-off); top 1.88% on VDD and 1.92% on VSS at 1.6 mW a macro (own check, a listed miss; sign-off reads 3.05% and 3.26% at about 9.7 mW a macro); both levels 2.77% and 2.82% | tile-signoff-10, top-ir-1, top-signoff-7 |
 | scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 570 (spread 0.9%); shift simulation through all 105 chains of the top's final netlist passes (60,583 bits) | tile-route-7, top-route-10 with its ECO |
 | BIST through the TAP on the final netlist | passes on 32 macros | passes (bench run tap on both levels' final netlists) | top-route-10 with its ECO (own check) |
 | four-state reset | no control output unknown | passes on the RTL and on both levels' final netlists (5,883 samples) | top-route-10 with its ECO (own check) |
@@ -114,9 +120,9 @@ a working folder and is never committed. The scan stitch writes each
 level's chain definitions for the test team (chain, scan ports, length and
 the flops in order from scan_in) to
 build/LEVEL/orfs/results/asap7/LEVEL/base/scan_chains.txt. The project's own
-checks on the final netlists run with `make checks` once both levels' whole
-sign-off runs are in build/signoff/ (CHECKS_BLOCK_OUT names another folder
-for the tile's).
+checks on the final netlists and the top's final database run with
+`make checks` once both levels' whole sign-off runs are in build/signoff/
+(tests/README.rst tells how to point them at another build).
 
 ## Documents
 
