@@ -1,0 +1,470 @@
+Tahoma-TVP integration notes
+============================
+
+Tahoma-TVP is the temporal vector projection unit of the display processor.
+It takes source-block vectors on a 160-bit AXI4-Stream from the fabric,
+builds the vector field of one 256 x 16 block frame tile in 32 register-file
+macros, and sends the smoothed field to the frame warper on a 448-bit
+AXI4-Stream. It is delivered as one hardened ASAP7 block, ``tahoma_tvp``,
+which holds eight placed copies of the hardened fill tile ``tvp_fill_tile``.
+The chip sees only the top. The tile's views are handed over as well,
+because the top's netlist and parasitics refer to it.
+
+The block is not signed off. The tile passes its whole sign-off run
+(tile-signoff-9). The top's last whole run (top-signoff-5) ended open on
+the static IR drop, and the top also misses the die-area goal set since
+then (see Open items). Every layout figure on this page names the run that
+it comes from. The layout is being redone for the smaller die, so those
+figures will change.
+
+Outline
+-------
+
+The block is a portrait rectangle of 1:1.6 with every signal pin on its
+short south edge, where the warper and the fabric sit. A band along the
+south edge holds the stream registers, the projection, the output stage,
+the AHB registers and the TAP. A spine rises from the middle of the band to
+the north edge and carries the 32 macros and their bank logic. Four tiles
+stand on each side of the spine with their pin edge facing it. The western
+tiles ``t0`` (south) to ``t3`` are placed R0, and the eastern tiles ``t7``
+(south) to ``t4`` are mirrored (MY). The Tahoma-TVP design plan, section
+Floorplan, derives these sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - run
+   * - die
+     - 240.57 x 385.02 um (92,624 um2)
+     - top-route-10
+   * - fill tile
+     - 60.05 x 85.86 um, pins on the east edge (M4 and M6), supply pins on M6
+     - tile-route-7
+   * - tiles' lower-left corners
+     - x = 1.08 um (west) and 179.44 um (east), y = 33.98, 122.11, 210.05
+       and 298.18 um
+     - top-route-10
+   * - spine, band, channels
+     - 118.31 um wide, 30.78 um tall, 2.08 to 2.27 um
+     - top-route-10
+
+The 923 signal pins sit on M5 on the south edge, 0.24 um apart. Each bus
+keeps its bit order from west to east. In top-route-10 the groups lie as
+follows (x of the first and last pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x
+   * - ``m_axis_tdata[223:0]`` (lanes 0 to 7)
+     - 4.38 to 57.90 um
+   * - ``s_axis_*``, then ``ahb_*``
+     - 63.76 to 124.00 um
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tck``, ``jtag_trst_n``
+     - 124.24 to 125.20 um
+   * - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
+     - 125.44 to 126.16 um
+   * - ``scan_en``, ``scan_in[104:0]``, ``scan_out[104:0]``
+     - 126.40 to 176.80 um
+   * - ``m_axis_tdata[447:224]`` (lanes 8 to 15)
+     - 182.36 to 235.88 um
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - 236.12 to 236.60 um
+
+The top routes signals up to M7. M8 and M9 carry only power, and the
+supply pins are the M9 straps (see Supply).
+
+Ports and budgets
+-----------------
+
+The Tahoma-TVP interface specification, section Top-level ports, gives the
+function of every port. Here we give the timing that the chip must meet at
+them. A budget is the time that the chip may take outside the block,
+counted from the mean arrival of the clock at the block's registers. An
+input may arrive up to that long after the clock edge, and an output may
+be needed that long before the next edge. Every minimum is 0. The
+constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
+each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func, capture, bist
+     - shift
+   * - input stream
+     - ``s_axis_tdata[159:0]``, ``s_axis_tvalid``, ``s_axis_tlast`` in,
+       ``s_axis_tready`` out
+     - ``core_clk``
+     - 306 ps each way
+     - 2.0 ns each way
+   * - output stream
+     - ``m_axis_tdata[447:0]``, ``m_axis_tvalid``, ``m_axis_tlast`` out,
+       ``m_axis_tready`` in
+     - ``core_clk``
+     - 272 ps each way
+     - 2.0 ns each way
+   * - control
+     - ``ahb_hsel``, ``ahb_haddr[7:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready`` in,
+       ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp`` out
+     - ``fabric_clk``
+     - 1.25 ns each way
+     - 2.0 ns each way
+   * - test access
+     - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n`` in, ``jtag_tdo`` out
+     - ``tck``
+     - 10 ns each way
+     - 2.0 ns each way
+   * - scan enable and scan inputs
+     - ``scan_en``, ``scan_in[104:0]``
+     - ``shift_clk``
+     - ``scan_en`` held at 0, ``scan_in`` held still
+     - 2.0 ns
+   * - scan outputs
+     - ``scan_out[104:0]``
+     - ``shift_clk``
+     - not read
+     - 1.0 ns
+   * - resets
+     - ``core_rst_n``, ``fabric_rst_n``
+     - none
+     - asynchronous
+     - asynchronous
+   * - clocks
+     - ``core_clk``, ``fabric_clk``, ``jtag_tck``
+     -
+     - see Clocks
+     - one shift clock on all three
+
+In shift mode every port is timed against the shift clock at 40% of its
+period. The scan outputs get 20%, because every chain ends in a lockup
+latch that opens on the falling edge, and the north tiles' chains cross up
+to 300 um of the spine to the pins. ``jtag_trst_n`` has the TAP's 10 ns
+budget against ``tck``, because the chip's TAP controller releases it in
+step with TMS.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are forced low by ``core_rst_n``
+through logic, with no register, so neither stream transfers at the edge
+at which the core reset arrives. ``ahb_hreadyout`` is tied high and
+``ahb_hresp`` low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+     - mean insertion to the registers, slow and fast corner
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.680 ns (1.47 GHz)
+     - func, capture, bist
+     - 376 ps and 231 ps
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - func, capture, bist
+     - 205 ps and 119 ps
+   * - ``tck``
+     - ``jtag_tck``
+     - 20 ns (50 MHz)
+     - func, capture, bist
+     - 169 ps and 106 ps
+   * - ``shift_clk``
+     - all three clock ports
+     - 5.0 ns (200 MHz)
+     - shift
+     - 373 ps and 229 ps
+
+The insertion figures are sign-off's mean clock arrival at the top's
+registers in top-signoff-7. The Liberty views carry them in their arcs. In
+the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
+(tile-signoff-10).
+
+The three functional clocks are asynchronous to each other and may run in
+any phase. Every crossing has the core domain on one side. Configuration
+and status cross between ``fabric_clk`` and ``core_clk``, and the BIST
+request, done and fail bits between ``tck`` and ``core_clk``. Each request
+and acknowledge passes a two-flop synchronizer, and each payload is held
+stable while its request is up. Setup uncertainty is 20 ps and hold
+uncertainty 8 ps in every mode, with 5% on-chip variation at each
+corner.
+
+Shift clock
+~~~~~~~~~~~
+
+While scan chains shift, the chip drives ``core_clk``, ``fabric_clk`` and
+``jtag_tck`` from one 200 MHz shift clock. The block has no clock mux of
+its own, so the selection between the functional clocks and the shift
+clock is the chip's, at each of the three ports. Sign-off times
+``shift_clk`` as one clock that reaches the three ports at the same
+instant, so the chip should feed them from one point with matched delays.
+No skew between the three ports has been timed or simulated.
+
+``jtag_tck`` carries the shift clock too, so the TAP's state machine sees
+every shift edge. The chip must hold ``jtag_tms`` low and ``jtag_trst_n``
+high meanwhile, which keeps the TAP in Run-Test/Idle and ``TEST_MODE``
+set. The Tahoma-TVP test modes note gives the sequence.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in every domain that it reaches. The TAP's state machine,
+instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and TDO register take
+``jtag_trst_n`` directly, for both assertion and release. The minimum low
+times are those of the Tahoma-TVP interface specification, section
+Resets. Each covers three cycles of the slowest clock that the reset must
+reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+     - first access after release
+   * - ``core_rst_n``
+     - 64 ns
+     - the core domain with its counts and any tile in progress, the core's
+       end of every handshake, and through their own synchronizers the
+       fabric's and the TAP's ends of the handshakes with the core
+     - core registers run from the sixth rising ``core_clk`` edge, and
+       the core then clears the banks (128 cycles), loads the
+       configuration and waits for ``START``
+   * - ``fabric_rst_n``
+     - 16 ns
+     - the AHB registers, which return to their reset values, any pending
+       ``COMMIT`` or ``START``, and both ends of the configuration
+       handshake
+     - the AHB address phase sampled at the third rising ``fabric_clk``
+       edge
+   * - ``jtag_trst_n``
+     - 64 ns
+     - the TAP with ``TEST_MODE`` and ``MBIST_CTRL``, and both ends of the
+       BIST handshake (a BIST run that the core has taken still
+       finishes)
+     - TMS sampled at the first rising ``jtag_tck`` edge
+
+A reset of one domain leaves the others running. During a core reset the
+AHB registers keep their contents and accept writes, and a pending
+``COMMIT`` or ``START`` is sent once the core is out of reset. The chip
+must assert ``jtag_trst_n`` at power-up, because the TAP has no reset of
+its own and ``TEST_MODE`` would otherwise come up unknown. In test mode
+the synchronizers are bypassed and the port resets reach the registers
+straight, so that scan controls them.
+
+Supply
+------
+
+Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
+both directions. In top-route-10 the array has 5 columns of 8 rows centred
+on the die (20 bumps a net), with the first VDD bump at (20.1, 17.5) um.
+Under them M9 and M8 form a mesh of both nets, 1.8 um straps 1.2 um apart,
+so that each net has a strap every 6 um on both layers. The M9 straps (40
+a net) are the block's supply pins. M7 straps (0.544 um, a pair every
+10.8 um) land on the tiles' M6 straps and feed the top's M5 and M6 straps
+and its M1 and M2 rails. The macros get M5 straps across their M4 supply
+pins. A tile routes M1 to M6 only, with VDD and VSS straps on M5 and M6
+every 5.4 um, and its M6 straps are its supply pins.
+
+The specification limits the static drop to 3% at 1.25 times the power of
+the fill-and-smoothing phase. Because the drops of the two levels add, the
+plan shares the limit as 1.6% at the top and 0.8% in a tile, each at 1.0
+times that power, since (1.6 + 0.8) x 1.25 = 3.0. The power is taken over
+the fill phase of the testbench's workload on dense random vectors, with
+each macro counted at 1.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - figure
+     - how it was obtained
+     - run
+   * - fill tile
+     - 0.8%
+     - 0.34% (2.4 mV)
+     - sign-off's static analysis of the tile alone, fed at its M6
+       supply pins, at 12.18 mW over the workload's fill phase
+     - tile-signoff-9
+   * - top
+     - 1.6%
+     - 3.05% on VDD (21.3 mV), 3.26% on VSS (22.9 mV)
+     - sign-off's static analysis of the top, fed at points on the M9
+       straps under each 16 um bump pad and counting each tile at its
+       own power, at 494 mW with each macro at about 9.7 mW
+     - top-signoff-5
+   * - top, at 1.6 mW a macro
+     - 1.6%
+     - 1.5% on VDD, 1.4% on VSS (estimate)
+     - the project's own static estimate on the placed top with the same
+       grid
+     - top-route-8 record
+
+Sign-off takes 0.7 V as the supply for its percentages. It adds the
+specification's 1.6 mW a macro to the power of the macro's own Liberty
+view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
+about 9.7 mW. The worst points are at the macros' pins. With the tile's
+0.34%, the top's sign-off figure gives 4.5% at 1.25 times the power, and
+the estimate gives 2.3%, so only the estimate meets the 3% limit.
+
+Test access
+-----------
+
+The block's TAP follows IEEE 1149.1 and stands in the chip's daisy chain
+behind the chip's own TAP. The chip's TAP controller drives ``jtag_tck``,
+``jtag_tms`` and ``jtag_trst_n``, feeds ``jtag_tdi`` from the previous
+device in the chain, and takes ``jtag_tdo`` into its TAP multiplexer,
+which retimes it to the falling edge at the chip's TDO pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - value
+   * - instruction register
+     - 4 bits, captures ``0001``, holds ``IDCODE`` after Test-Logic-Reset
+   * - ``IDCODE``
+     - ``32'h1074_A0C7``
+   * - ``BYPASS``
+     - 1 bit, captures 0, selected by ``1111`` and every unused code
+   * - TDO
+     - launched on the rising edge of ``jtag_tck`` with the bit that a
+       standard TAP shows after the next falling edge, 0 outside Shift-DR
+       and Shift-IR (never high impedance)
+   * - TDO budget
+     - 10 ns, counted against the next rising edge, so the chip's
+       falling-edge retiming register sees it
+   * - TRST
+     - asserted and released straight, the release timed as recovery and
+       removal against ``tck``
+
+For a chain scan, the chip's tester counts this TAP as 4 instruction bits
+and, in ``BYPASS``, 1 data bit. Test-Logic-Reset, which five TCK edges
+with TMS high reach from any state, clears ``TEST_MODE`` and a waiting
+BIST request. The Tahoma-TVP test modes note gives the instructions, the
+test registers and the test sequences.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from the final layout
+(after the ECO where one ran) into the build folder, and writes a manifest
+with each file's SHA-256 and the commit that it was built from, marking a
+checkout with local changes. The small text views that integration reads
+are committed in ``views/``, each with a first line that names its
+generator, and sign-off holds them equal to what the build gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - for each
+     - in ``views/``
+   * - GDS, merged
+     - level
+     - no
+   * - LEF abstract
+     - level
+     - yes
+   * - Liberty timing model
+     - level, mode, slow and fast corner
+     - yes, at least the functional mode's slow and fast views
+   * - Verilog netlist, final
+     - level
+     - no
+   * - SPEF
+     - level, corner
+     - no
+   * - SDC
+     - level, mode
+     - no
+   * - pin order
+     - level
+     - yes
+   * - scan chain definitions
+     - level
+     - yes
+   * - manifest
+     - hand-off
+     - no
+
+A few things should be known when reading them:
+
+- The top's GDS holds the eight tiles. The 32 register files are the kit's
+  ``fakeregfile_128x64`` abstract, which has no layout, so their cells are
+  empty and the chip's memories must take their place.
+- Each Liberty view was written in a session of its own for one corner,
+  from the mode's constraints without their driving cells, so its arcs
+  count neither the other corner nor a port driver. The macros have a
+  typical view only, derated by 10%, so figures that rest on it are
+  estimates. In shift mode the three clock pins are one clock, and the
+  shift view must be used with all three tied to it.
+- The SDC of each mode holds the block's clocks, case analysis, port
+  budgets, drivers and loads, and every timing exception with its reason.
+  The budgets count from the mean clock arrival at the registers, as
+  above.
+- The top's netlist instantiates ``tvp_fill_tile`` eight times and
+  ``fakeregfile_128x64`` 32 times. A gate-level simulation needs both
+  levels' netlists, the kit's cell models and a macro model.
+- The top's SPEF covers the top's own nets. Flat timing reads the tile's
+  SPEF once for each of the eight instances (``g_tile[t].u_tile``), as
+  ``flow/scripts/flat_timing.tcl`` does.
+- The pin order lists each level's pins by edge, position, layer and bus
+  bit. The scan chain definitions give each chain's ports, its length and
+  its cells in order from ``scan_in``, with their clock domain, every
+  lockup latch and every inversion.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` with their figures, and all concern the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - target
+     - run
+   * - static IR drop
+     - 3.05% on VDD and 3.26% on VSS with each macro at about 9.7 mW,
+       an estimated 1.5% and 1.4% at 1.6 mW a macro
+     - 1.6%
+     - top-signoff-5
+   * - die area
+     - 92,624 um2 (240.57 x 385.02 um)
+     - 87,650 um2
+     - top-route-10
+   * - utilization of the top's free area
+     - 53.1%
+     - 62%
+     - top-route-10
+   * - setup at global-route estimates
+     - -17.6 ps, +1.6 ps once extracted
+     - 0
+     - top-route-10
+   * - global-route overflow
+     - one edge over by one track, detailed routing clean
+     - 0
+     - top-route-10
+
+The die and utilization rows share one cause. At 62% the band was 20.25 um
+tall and held either the output skid storage or the projection, whose paths
+then missed by about 100 ps (top-place-14), so the top was set at 56%. The
+top's other sign-off figures in top-signoff-5 are setup +5.7 ps and hold
++8.2 ps over every mode and corner.
