@@ -1,0 +1,389 @@
+Tahoma-TVP test modes
+=====================
+
+Tahoma-TVP is built for full scan and memory BIST, both reached through its
+IEEE 1149.1 TAP, which stands in the chip's daisy chain behind the chip's
+TAP. All but 25 of the block's flip-flops sit in 105 scan chains that shift
+at 200 MHz. The 32 register-file macros are not scanned. A March C-
+controller tests them at the core clock, and the TAP starts it and reads
+its result. This note gives the chip's test team what it needs to drive
+the block in each mode. The Tahoma-TVP integration notes give the ports,
+clocks and resets. Figures that depend on the layout name the run that
+they come from.
+
+Test access port
+----------------
+
+The instruction register has 4 bits and captures ``0001``.
+Test-Logic-Reset loads ``IDCODE``. Every register shifts least significant
+bit first, so TDI enters at the top bit and bit 0 leaves on TDO first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - bits
+     - Capture-DR loads
+     - Update-DR does
+   * - ``IDCODE``
+     - ``0001``
+     - identification
+     - 32
+     - ``32'h1074_A0C7``
+     - nothing
+   * - ``TEST_MODE``
+     - ``0010``
+     - ``TEST_MODE``
+     - 1
+     - the current test mode
+     - loads test mode from the shifted bit
+   * - ``MBIST_CTRL``
+     - ``0011``
+     - ``MBIST_CTRL``
+     - 1
+     - 1 while a BIST request waits for the core
+     - a 1 requests a BIST run, a 0 does nothing
+   * - ``MBIST_STATUS``
+     - ``0100``
+     - ``MBIST_STATUS``
+     - 34
+     - done, pass and fail bits
+     - nothing
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - bypass
+     - 1
+     - 0
+     - nothing
+
+``jtag_tdo`` is launched on the rising edge of ``jtag_tck`` and is 0
+outside Shift-DR and Shift-IR. The chip's TAP multiplexer retimes it to the
+falling edge at the chip's TDO pin, so at the pin the block behaves as a
+standard TAP. The state machine, the instruction register, ``TEST_MODE``,
+``MBIST_CTRL`` and the TDO register are reset straight from
+``jtag_trst_n`` and are not scanned.
+
+Test registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+     - reset
+     - meaning
+   * - ``TEST_MODE``
+     - [0]
+     - test mode
+     - 0, by TRST or Test-Logic-Reset
+     - 1 passes the port resets straight to the registers, bypassing
+       their synchronizers, so that scan controls them (1 in shift and
+       capture, 0 in functional operation and BIST)
+   * - ``MBIST_CTRL``
+     - [0]
+     - request
+     - 0, by TRST or Test-Logic-Reset
+     - set by writing 1, cleared when the core takes the request
+   * - ``MBIST_STATUS``
+     - [0]
+     - ``done``
+     - 0
+     - the last requested run has finished
+   * -
+     - [1]
+     - ``pass``
+     - 0
+     - ``done`` is 1 and no fail bit is set
+   * -
+     - [33:2]
+     - fail bits
+     - 0
+     - bit ``m + 2`` is set when macro ``m`` failed, and all read 0
+       while ``done`` is 0
+
+``MBIST_STATUS`` is captured, not stored in the TAP. ``done`` and the fail
+bits stay until the next BIST request or core reset. Macro ``m`` holds
+words of row ``m div 2`` for the columns of parity ``m mod 2``, sits in
+the spine beside tile ``m div 4``, and is the instance
+``g_bank[m].u_bank.u_ram.u_macro``.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``TEST_MODE``
+     - ``scan_en``
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``jtag_tck``
+   * - functional
+     - 0
+     - 0
+     - 1.47 GHz
+     - 400 MHz
+     - 50 MHz
+   * - shift
+     - 1
+     - 1
+     - 200 MHz shift clock
+     - the same shift clock
+     - the same shift clock
+   * - capture
+     - 1
+     - 0
+     - pulses 0.680 ns apart
+     - pulses 2.5 ns apart
+     - pulses 20 ns apart
+   * - BIST
+     - 0
+     - 0
+     - 1.47 GHz
+     - 400 MHz
+     - 50 MHz
+
+Sign-off times each mode with its own constraints at the slow and fast
+corners. The block has no clock mux, so the chip's clock selection at the
+three ports decides the mode's clocks.
+
+Test mode is set through the TAP while ``jtag_tck`` still runs at its own
+50 MHz. We pulse ``jtag_trst_n`` low for at least 64 ns, load ``0010``
+into the instruction register, shift a 1 into ``TEST_MODE`` and pass
+Update-DR, then return to Run-Test/Idle and keep ``jtag_tms`` low. Test
+mode holds from the rising edge that leaves Update-DR for as long as TMS
+stays low and TRST high, through any number of shift and capture cycles.
+To leave, the chip returns the functional clocks and asserts
+``jtag_trst_n``, which clears ``TEST_MODE``. Scan leaves every register
+with pattern data, so ``core_rst_n`` and ``fabric_rst_n`` must then be
+asserted for their minimum lengths (64 ns and 16 ns) before the block is
+used.
+
+Scan chains
+-----------
+
+Chains are stitched by placement, so their lengths and the places of the
+lockup latches come from the layout. The figures below are those of
+top-route-10 and tile-route-7. The scan chain definitions in the hand-off
+list every chain's cells in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flip-flops a chain
+     - clock domains
+     - lockup latches
+   * - top's own, 0 to 48
+     - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 48
+     - 565 to 570
+     - ``core_clk``, and in chains 20 to 30 also ``fabric_clk``, in
+       chains 26 to 28 also ``tck``
+     - one before each ``scan_out``, and 14 inside chains 20 to 30 at
+       the domain changes
+   * - tile ``t`` (0 to 7), chain ``c`` (0 to 6)
+     - ``scan_in[49 + 7t + c]``, ``scan_out[49 + 7t + c]``
+     - 560 or 561
+     - ``core_clk``
+     - one before each of the tile's scan outputs
+
+That makes 105 chains with 59,117 flip-flops, and the longest has 570. A
+full load therefore takes 570 shift cycles (2.85 us at 200 MHz), and the
+unload of one pattern overlaps the load of the next. The 25 flip-flops
+outside the chains are the TAP's state (4), instruction (4), ``TEST_MODE``,
+``MBIST_CTRL`` and TDO registers and the 14 stages of the seven reset
+synchronizers.
+
+The scan flip-flops (``SDFH``) have only a QN output, so every flip-flop
+inverts its chain's data and a chain with an odd count delivers the
+complement. The lockup latches are ``DLL`` latches, open while their clock
+is low, and do not invert. In shift cycle ``n`` the output of a chain of
+``L`` flip-flops, read just before the rising edge that ends the cycle, is
+the bit applied to its ``scan_in`` in cycle ``n - L``, inverted when ``L``
+is odd.
+
+Shift timing
+~~~~~~~~~~~~
+
+The shift clock runs at 200 MHz (5 ns) on all three clock ports. The
+scan inputs are timed at 40% of the period and the scan outputs at 20%:
+
+- ``scan_in`` and ``scan_en`` may change up to 2.0 ns after a rising edge,
+  and must then hold until the next rising edge.
+- ``scan_out`` changes after the falling edge, once the last latch opens,
+  and is valid from 4.0 ns after a rising edge up to the next one. The
+  tester strobes it there.
+
+In shift mode the top has +769 ps of setup slack at the slow corner
+(top-signoff-7) and +8.2 ps of hold at the fast corner (top-signoff-5).
+The tile has +431 ps and +8.8 ps (tile-signoff-10). The clock gates take
+``scan_en`` as their test enable, so every gated clock runs while
+shifting.
+
+While shifting, the tester must hold these still:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - value
+     - reason
+   * - ``scan_en``
+     - 1
+     - selects the scan input of every flip-flop
+   * - ``jtag_tms``
+     - 0
+     - the shift clock on ``jtag_tck`` clocks the TAP, which must stay
+       in Run-Test/Idle to keep ``TEST_MODE``
+   * - ``jtag_trst_n``
+     - 1
+     - TRST clears ``TEST_MODE``
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - 1
+     - they reach the registers without synchronizers in test mode
+   * - other inputs
+     - any constant
+     - not read by the chains
+
+The scan shift simulation of the final netlists held the resets at 1 and
+every other functional input at 0, and only that case has been run.
+
+At-speed capture
+----------------
+
+Capture uses the functional clocks at their own periods, with
+``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
+0.680 ns, 2.5 ns and 20 ns, and the top meets it with +5.7 ps of setup at
+the slow corner and +8.4 ps of hold at the fast corner (top-signoff-7).
+The tile meets +15.1 ps and +8.8 ps (tile-signoff-10). A pattern runs as
+follows:
+
+#. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because
+   ``scan_en`` is timed only against the shift clock, no clock port may
+   pulse again until one shift period after that edge.
+#. The chip switches the clock ports to their functional clocks and gives
+   the launch and capture pulses of one domain at that domain's period,
+   for example two ``core_clk`` edges 0.680 ns apart.
+#. The chip returns the ports to the shift clock. ``scan_en`` rises at
+   least 3.0 ns before the first shift edge, and the unload begins.
+
+The three functional clocks have no timed relation in capture, just as in
+functional operation, so a pattern must not rely on a path from one
+domain to another at speed. It pulses one domain at a time, or masks the
+registers that take data across. ``jtag_tms`` stays low, ``jtag_trst_n``
+high, and ``scan_in`` and the port resets keep their values from before
+the first pulse until after the last. Each clock gate passes or blocks its
+clock by its functional enable while ``scan_en`` is 0, so the pattern
+generator must model the kit's ``ICGx1`` cells. Every macro pin is driven
+by a register through at most a three-way mux, and the read data goes
+straight into registers, so a pattern generator can treat the macros as
+black boxes.
+
+Memory BIST
+-----------
+
+The controller runs March C- on all 32 macros at once at the core clock:
+w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0, with all-zero
+and all-one words. Each bank compares its own read data and keeps a
+sticky fail bit. The write of an address follows its read by one cycle,
+so each element takes 128 cycles.
+
+A run is made as follows, in the functional mode with ``core_rst_n`` and
+``jtag_trst_n`` high. The core need not have been started.
+
+#. Load ``0011`` (``MBIST_CTRL``), shift a 1 into the data register and
+   pass Update-DR.
+#. Stay in Run-Test/Idle for at least 32 TCK cycles, or poll ``done``.
+#. Load ``0100`` (``MBIST_STATUS``) and shift out its 34 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+     - TCK cycles
+   * - request to the core: one TCK edge, the core's two-flop
+       synchronizer and the accepting edge
+     - about 33
+     -
+   * - run: 4 to start, 6 elements of 128, 5 gaps of 4, 11 to drain
+     - 803 (546 ns)
+     -
+   * - ``done`` through the TAP's two-flop synchronizer
+     -
+     - 2
+   * - Update-DR to ``done`` visible at Capture-DR
+     - about 836
+     - 31
+   * - bank clear after the run
+     - 129
+     -
+
+The core cycles of the run follow from the controller's constants and do
+not depend on the layout. They scale with the core clock's period. A
+short simulation of the top's RTL with the core clock at 0.680 ns and TCK
+at 20 ns gave exactly these counts, with ``done`` visible 31 TCK edges
+after the edge that leaves Update-DR, so the wait of 32 TCK cycles in
+step 2 leaves one cycle over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - ``MBIST_STATUS``
+   * - no run yet, or a run in progress
+     - ``34'h0_0000_0000``
+   * - every macro passes
+     - ``34'h0_0000_0003``
+   * - macro 5 fails
+     - ``34'h0_0000_0081``
+   * - every macro fails
+     - ``34'h3_FFFF_FFFD``
+
+The same simulation gave the pass value with the macro model, the value
+of every macro failing with a model whose read bit 17 is stuck at 0
+(``tests/cases/bist_stuck_regfile.sv``), and the value for macro 5 with
+that fault in macro 5 alone. ``MBIST_CTRL`` captured 0 after each run.
+
+A BIST request stops the core at once. A frame tile in progress is
+abandoned, and ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the
+banks have been cleared after the run. The core then returns to where it
+was before a tile, and runs again if it had been started. A request that
+waits through a core reset runs once after it. TRST or Test-Logic-Reset
+drops a request that the core has not taken, and a run already taken
+finishes.
+
+What has been run
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - scan shift through all 105 chains of the final netlists, with
+       ``TEST_MODE`` set through the TAP and checked in every shift cycle
+     - 60,583 bits compared, no mismatch
+     - top-checks-10
+   * - BIST through the TAP on both levels' final netlists (the
+       testbench's ``tap`` run)
+     - passes, and fails as expected with the stuck macro model
+     - top-checks-10
+   * - TAP instructions, ``TEST_MODE`` and BIST requests on the RTL,
+       with resets swept over the BIST handshake
+     - pass
+     - testbench runs ``tap``, ``reset_tap`` and ``reset_core``
+   * - BIST run time and ``MBIST_STATUS`` values on the RTL
+     - as above
+     - the short simulation described in Memory BIST
+
+No scan pattern has been generated and no capture has been simulated, so
+there is no fault coverage figure yet. No skew between the three clock
+ports has been simulated in shift mode.
