@@ -125,6 +125,8 @@ The documents in doc/ are reStructuredText:
 - Tahoma-TVP design plan: the specification's sizes, budgets, floorplan and clocking
 - Tahoma-TVP interface: ports, registers and arithmetic, enough to verify from
 - Design review: the review cases and the tests that cover them
+- Tahoma-TVP integration notes: outline, port budgets, clocks, resets, supply, the TAP's place in the chip's chain, the hand-off views and the open items
+- Tahoma-TVP test modes: the TAP's instructions and test registers, scan shift and capture, and the BIST sequence, for the chip's test team
 
 The testbench's runs, the project's own checks, the tile's floorplan and the
 tools each have a short README beside them (tb/, tests/, flow/tvp_fill_tile/
