@@ -74,3 +74,59 @@ reason = "nine 4-bit weights sum to at most 135, which the 136-entry table alway
 module = "tvp_lane"
 text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
 reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"
+
+# Planted faults that only the project's own checks see. Each damages the
+# flow's own results in a copy: the final netlist (6_final.v, the same
+# netlist as the routed layout's) or the placed DEF with its chain list.
+[[fault]]
+name = "tile_scan_out_cut"
+build = "python3 tests/faults/plant_netlist.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --open 'scan_out_4_buffer*' A"
+command = '''
+python3 tests/scan/scan_shift.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --top tvp_fill_tile \
+    --chains build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt --work build/faults/scan_tile
+'''
+says = "CHECK scan_shift tvp_fill_tile FAIL"
+needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+
+# the surviving mutant of the testbench README, which no RTL test can see
+[[fault]]
+name = "tile_gate_test_enable"
+build = "python3 tests/faults/plant_netlist.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --tie 'g_lane[1].u_lane.u_clock_gate.u_icg' SE 0"
+command = '''
+python3 tests/scan/scan_shift.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --top tvp_fill_tile \
+    --chains build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt --work build/faults/scan_tile
+'''
+says = "CHECK scan_shift tvp_fill_tile FAIL"
+needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+
+# The scan shift can't see this one, since its harness reads the outputs
+# while the latches are open; the floorplan check must.
+[[fault]]
+name = "tile_lockup_removed"
+build = '''
+python3 tests/faults/plant_def.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/3_place.def --remove scan_lockup_3 D Q
+sed -i '/^  scan_lockup_3$/d' build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt
+'''
+command = '''
+lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+python3 flow/scripts/check_floorplan.py --level tvp_fill_tile --config flow/tvp_fill_tile/config.mk \
+    --limits signoff/tvp_fill_tile.limits.toml --placed build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/3_place.def \
+    --scan build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt \
+    --lef $lef/asap7_tech_1x_201209.lef --lef $lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef
+'''
+says = "no lockup latch"
+needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/3_place.def"]
+
+[[fault]]
+name = "tile_lvt_to_slvt"
+build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"
+command = '''
+lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+python3 flow/scripts/cell_mix.py --max-hold-pct 7 --max-slvt-pct 35 --top tvp_fill_tile \
+    --lef $lef/asap7_tech_1x_201209.lef --lef $lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v
+'''
+says = "CHECK cell_mix tvp_fill_tile FAIL"
+needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
