@@ -146,20 +146,6 @@ class Netlist:
         self.replace(start, end, wire)
         return f"{name}.{pin} left unconnected"
 
-    def swap(self, first, first_pin, second, second_pin):
-        names = []
-        spans = []
-        for pattern, pin in ((first, first_pin), (second, second_pin)):
-            name, start, end = self.connection(pattern, pin)
-            names.append(f"{name}.{pin}")
-            spans.append((start, end))
-        if spans[0][0] == spans[1][0]:
-            raise FaultError(f"{names[0]} and {names[1]} are one connection")
-        texts = [self.text[start:end] for start, end in spans]
-        for (start, end), text in sorted(zip(spans, reversed(texts)), reverse=True):
-            self.replace(start, end, text)
-        return f"{names[0]} and {names[1]} swapped"
-
     def remove(self, pattern, input_pin, output_pin):
         match = self.find(pattern)
         name = match.group(2).lstrip("\\")
@@ -190,8 +176,6 @@ def main():
                         help="connect an input pin, or one bit of it, to 0 or 1")
     parser.add_argument("--open", nargs=2, action="append", default=[], metavar=("INSTANCE", "PIN"),
                         help="leave a pin, or one bit of it, unconnected")
-    parser.add_argument("--swap", nargs=4, action="append", default=[],
-                        metavar=("INSTANCE", "PIN", "OTHER", "OTHER_PIN"), help="exchange the nets of two pins")
     parser.add_argument("--remove", nargs=3, action="append", default=[], metavar=("INSTANCE", "INPUT", "OUTPUT"),
                         help="take out a cell, its output's loads moving to its input's net")
     parser.add_argument("--invert", nargs=4, action="append", default=[],
@@ -208,7 +192,6 @@ def main():
                 raise FaultError(f"--tie takes 0 or 1, not {value}")
             done.append(netlist.tie(pattern, pin, value))
         done += [netlist.open(*entry) for entry in args.open]
-        done += [netlist.swap(*entry) for entry in args.swap]
         done += [netlist.remove(*entry) for entry in args.remove]
         done += [netlist.invert(*entry) for entry in args.invert]
         if not done:
