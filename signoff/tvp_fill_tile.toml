@@ -76,8 +76,9 @@ text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
 reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"
 
 # Planted faults that only the project's own checks see. Each damages the
-# flow's own results in a copy: the final netlist (6_final.v, the same
-# netlist as the routed layout's) or the placed DEF with its chain list.
+# flow's results in the copy: the final netlist (6_final.v) or the placed
+# DEF with its chain list. Sign-off's copies leave out its own run folders,
+# so the checks read these in place of layout/final.v.
 [[fault]]
 name = "tile_scan_out_cut"
 build = "python3 tests/faults/plant_netlist.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --open 'scan_out_4_buffer*' A"
@@ -119,8 +120,8 @@ says = "no lockup latch"
 needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/3_place.def"]
 
 [[fault]]
-name = "tile_lvt_to_slvt"
-build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"
+name = "tile_all_slvt"
+build = "sed -i 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"
 command = '''
 lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 python3 flow/scripts/cell_mix.py --max-hold-pct 7 --max-slvt-pct 35 --top tvp_fill_tile \
