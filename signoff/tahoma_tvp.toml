@@ -207,3 +207,89 @@ reason = "nine 4-bit weights sum to at most 135, which the 136-entry table alway
 module = "tvp_lane"
 text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
 reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"
+
+# Planted faults that only the project's own checks see. Most damage the
+# flow's final netlist (6_final.v) in the copy, since sign-off's copies
+# leave out its own run folders and so layout/final.v. Note that the top's
+# 6_final.v comes from the final stage, before the ECO, which only resizes
+# cells and adds buffers.
+[[fault]]
+name = "top_tile_scan_out_cut"
+build = "python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --open 'g_tile[2].u_tile' 'scan_out[4]'"
+command = '''
+python3 tests/scan/scan_shift.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --top tahoma_tvp \
+    --chains build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt \
+    --block tvp_fill_tile=build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt \
+    --source build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v \
+    --source tb/models/fakeregfile_128x64.sv --work build/faults/scan_top
+'''
+says = "g_tile[2].u_tile/scan_out[4] reaches no top port"
+needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
+         "build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt",
+         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+
+[[fault]]
+name = "top_spine_gate_test_enable"
+build = "python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --tie 'g_tile[5].u_spine_clock_gate.u_icg' SE 0"
+command = '''
+python3 tests/scan/scan_shift.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --top tahoma_tvp \
+    --chains build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt \
+    --block tvp_fill_tile=build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt \
+    --source build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v \
+    --source tb/models/fakeregfile_128x64.sv --work build/faults/scan_top
+'''
+says = "CHECK scan_shift tahoma_tvp FAIL"
+needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
+         "build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt",
+         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+
+# Bank 5's compare held at pass. Its macro model fails March C- in bank 5
+# alone and keeps the field data intact, so without the fault the run fails
+# on the BIST result only; with it, BIST passes.
+[[fault]]
+name = "bank_compare_held"
+build = "python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --tie 'g_bank[5].u_bank.bist_fail$_DFF_P_' D 0"
+command = '''
+mkdir -p build/faults
+python3 tests/bist/bist_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v \
+    build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v \
+    --macro-model tests/cases/faults/bist_bank5_pattern.sv --work build/faults/bist_bank5 > build/faults/bist_bank5.log || true
+cat build/faults/bist_bank5.log
+grep -q 'failing macros 0x00000020$' build/faults/bist_bank5.log
+'''
+says = "CHECK bist_netlist tap PASS"
+needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
+         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+
+[[fault]]
+name = "tap_test_mode_code"
+patch = "tests/cases/faults/tap_test_mode_code.patch"
+command = "tools/sim_netlist.sh tests/faults/tap_unit.f tb 1"
+says = "FAIL TEST_MODE set by Update-DR"
+
+# the core reset's synchronizer into the TCK domain passes the raw reset
+# in functional mode too
+[[fault]]
+name = "tck_reset_sync_bypass"
+build = '''
+python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v \
+    --invert 'u_core_reset_to_tck.stage2_n$_DFF_PN0_' QN 'u_core_reset_to_tck.stage2_n$_DFF_PN0_' RESETN
+'''
+command = '''
+python3 tests/bist/bist_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v \
+    build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --test reset_core --work build/faults/reset_core
+'''
+says = "CHECK bist_netlist reset_core FAIL"
+needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
+         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+
+[[fault]]
+name = "tdo_reset_removed"
+build = "python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --tie 'u_tap.jtag_tdo$_DFF_PN0_' RESETN 1"
+command = '''
+python3 tests/xcheck/xcheck.py --netlist build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v \
+    --netlist build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --work build/faults/xcheck
+'''
+says = "CHECK xcheck tahoma_tvp FAIL"
+needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
+         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
