@@ -16,9 +16,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
 # The level's flow settings, also read by the stock flow. CI and the whole
-# sign-off run each level in a make of its own and read none themselves,
-# since the settings are exported and would reach the other level.
-CI_GOALS := ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
+# sign-off run each level in a make of its own, and they and the hand-off
+# read none themselves, since the settings are exported and would reach
+# the other level.
+CI_GOALS := ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff handoff handoff-views \
+    handoff-tvp_fill_tile handoff-tahoma_tvp
 ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 -include $(CONFIG)
 endif
@@ -40,6 +42,8 @@ help:
 	@echo "  bump-sources     prints sign-off's power sources from the top's floorplan; check-bump-sources compares"
 	@echo "  test-checks      shows that the floorplan check fails on its bad cases"
 	@echo "  test-top-checks  the same for the top's check (LEVEL=tahoma_tvp)"
+	@echo "  handoff          every level's hand-off views under build/handoff/ (HANDOFF_BUILD=dir for other layouts)"
+	@echo "  handoff-views    copies the small text views of the hand-off into views/"
 	@echo "  ci               the checks of every landing"
 	@echo "  clean            removes $(BUILD)/"
 	@echo "Variables: THREADS=$(THREADS), RTL_LIST=file (a list in place of designs/$(LEVEL).json)"
@@ -327,7 +331,8 @@ test-top-checks: $(BUILD)/place/done.stamp
 clean:
 	rm -rf $(BUILD)
 
-# equivalence, the project's own checks, CI and the whole sign-off
+# equivalence, the project's own checks, the hand-off, CI and the whole sign-off
 include tools/equiv.mk
 include flow/checks.mk
+include flow/handoff.mk
 include flow/ci.mk

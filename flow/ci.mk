@@ -65,19 +65,24 @@ ci-selftests:
 # project's own checks and the equivalence of each level's last netlist.
 # A level's first run judges its routed layout; where it finds setup, hold
 # or limit misses the ECO repairs them on that layout and the level is
-# judged again. The last run's verdict counts.
+# judged again. The last run's verdict counts. Each run holds the committed
+# views to the hand-off built from the layout that it judges.
 SIGNOFF_VERDICT = python3 -c "import json, sys; v = json.load(open('build/signoff/$(1)/report.json'))['verdict']; \
     print('$(1):', v); sys.exit(v not in ('PASS', 'OPEN'))"
 
 signoff:
 	$(MAKE) --no-print-directory final views LEVEL=tvp_fill_tile
+	$(MAKE) --no-print-directory handoff-tvp_fill_tile
 	signoff run signoff/tvp_fill_tile.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(MAKE) --no-print-directory eco views LEVEL=tvp_fill_tile SIGNOFF_OUT=build/signoff/tvp_fill_tile
+	$(MAKE) --no-print-directory handoff-tvp_fill_tile
 	! grep -q '^miss ' build/tvp_fill_tile/eco/misses.txt || signoff run signoff/tvp_fill_tile.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tvp_fill_tile)
 	$(MAKE) --no-print-directory final LEVEL=tahoma_tvp
+	$(MAKE) --no-print-directory handoff-tahoma_tvp
 	signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(MAKE) --no-print-directory eco LEVEL=tahoma_tvp SIGNOFF_OUT=build/signoff/tahoma_tvp
+	$(MAKE) --no-print-directory handoff
 	! grep -q '^miss ' build/tahoma_tvp/eco/misses.txt || signoff run signoff/tahoma_tvp.toml -j $(SIGNOFF_RUN_JOBS) --record || true
 	$(call SIGNOFF_VERDICT,tahoma_tvp)
 	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) checks
