@@ -27,6 +27,28 @@ synth = "build/tahoma_tvp/synth/tahoma_tvp.v"
 def = "$layout.def"
 gds = "build/tahoma_tvp/6_final.gds"
 
+# hand-off views in views/, each equal to what make handoff builds from the
+# final layout (make handoff-views copies them)
+[[rebuilt]]
+committed = "views/tahoma_tvp.lef"
+built = "build/handoff/tahoma_tvp/tahoma_tvp.lef"
+
+[[rebuilt]]
+committed = "views/tahoma_tvp_func_slow.lib"
+built = "build/handoff/tahoma_tvp/tahoma_tvp_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/tahoma_tvp_func_fast.lib"
+built = "build/handoff/tahoma_tvp/tahoma_tvp_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/tahoma_tvp.pins"
+built = "build/handoff/tahoma_tvp/tahoma_tvp.pins"
+
+[[rebuilt]]
+committed = "views/tahoma_tvp.scan"
+built = "build/handoff/tahoma_tvp/tahoma_tvp.scan"
+
 # modes, the functional one first
 [[mode]]
 name = "func"

@@ -13,6 +13,28 @@ synth = "build/tvp_fill_tile/synth/tvp_fill_tile.v"
 def = "build/tvp_fill_tile/6_final.def"
 gds = "build/tvp_fill_tile/6_final.gds"
 
+# hand-off views in views/, each equal to what make handoff builds from the
+# final layout (make handoff-views copies them)
+[[rebuilt]]
+committed = "views/tvp_fill_tile.lef"
+built = "build/handoff/tvp_fill_tile/tvp_fill_tile.lef"
+
+[[rebuilt]]
+committed = "views/tvp_fill_tile_func_slow.lib"
+built = "build/handoff/tvp_fill_tile/tvp_fill_tile_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/tvp_fill_tile_func_fast.lib"
+built = "build/handoff/tvp_fill_tile/tvp_fill_tile_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/tvp_fill_tile.pins"
+built = "build/handoff/tvp_fill_tile/tvp_fill_tile.pins"
+
+[[rebuilt]]
+committed = "views/tvp_fill_tile.scan"
+built = "build/handoff/tvp_fill_tile/tvp_fill_tile.scan"
+
 # modes, the functional one first
 [[mode]]
 name = "func"

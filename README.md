@@ -106,17 +106,21 @@ sign-off command `signoff`, which judges the design. Sign-off is only
 | `make bump-sources LEVEL=tahoma_tvp` | prints sign-off's power sources from the top's floorplan; CI compares them with signoff/tahoma_tvp.toml |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the ECO where that run finds timing or limit misses and a second run, then the project's own checks and the equivalence of both levels' last netlists (about four hours, run make-signoff-1) |
 | `make equiv LEVEL=tahoma_tvp` | the level's last netlist proved equal to its RTL by the equivalence checker |
+| `make handoff` | both levels' hand-off from their final layouts under build/handoff/ (GDS, LEF, netlist, SPEF, each mode's SDC and timing models, pin order, scan chains, manifest); `HANDOFF_BUILD=dir` reads another build's layouts |
+| `make handoff-views` | copies the small text views of the hand-off into views/, for committing with the layouts |
 | `python3 model/tvp_model.py --selftest` | the reference model's hand-worked cases |
 | `signoff run signoff/tahoma_tvp.toml --only lock,design,bench --out build/bench` | the testbench's eleven runs on the RTL |
 
 Each stage is redone only when the content of its inputs changes. build/ is
-a working folder and is never committed. The scan stitch writes each
-level's chain definitions for the test team (chain, scan ports, length and
-the flops in order from scan_in) to
-build/LEVEL/orfs/results/asap7/LEVEL/base/scan_chains.txt. The project's own
-checks on the final netlists run with `make checks` once both levels' whole
-sign-off runs are in build/signoff/ (CHECKS_BLOCK_OUT names another folder
-for the tile's).
+a working folder and is never committed. The views that chip integration
+reads (each level's LEF, its functional timing models at the slow and fast
+corners, its pin order and its scan chain definitions, traced in the final
+netlist) are committed in views/, and sign-off holds them equal to what
+`make handoff` builds from the layouts. views/README.rst describes them. The
+project's own checks on the final netlists run with `make checks` once both
+levels' whole sign-off runs are in build/signoff/ and `make handoff` has
+written the chain definitions (CHECKS_BLOCK_OUT names another folder for the
+tile's sign-off run).
 
 ## Documents
 
@@ -126,6 +130,6 @@ The documents in doc/ are reStructuredText:
 - Tahoma-TVP interface: ports, registers and arithmetic, enough to verify from
 - Design review: the review cases and the tests that cover them
 
-The testbench's runs, the project's own checks, the tile's floorplan and the
-tools each have a short README beside them (tb/, tests/, flow/tvp_fill_tile/
-and tools/).
+The testbench's runs, the project's own checks, the tile's floorplan, the
+hand-off views and the tools each have a short README beside them (tb/,
+tests/, flow/tvp_fill_tile/, views/ and tools/).
