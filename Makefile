@@ -38,7 +38,7 @@ help:
 	@echo "  views            LEF, GDS and a timing view of each of VIEW_CORNERS ($(VIEW_CORNERS)), from the last stage"
 	@echo "  eco              repairs on the final layout what the sign-off run in SIGNOFF_OUT misses"
 	@echo "  check-floorplan  holds the placed level to its floorplan and scan targets"
-	@echo "  check-top-floorplan  holds the placed top to its floorplan (LEVEL=tahoma_tvp)"
+	@echo "  check-top-floorplan  holds the placed top to its floorplan and views/tahoma_tvp.pins (LEVEL=tahoma_tvp)"
 	@echo "  bump-sources     prints sign-off's power sources from the top's floorplan; check-bump-sources compares"
 	@echo "  test-checks      shows that the floorplan check fails on its bad cases"
 	@echo "  test-top-checks  the same for the top's check (LEVEL=tahoma_tvp)"
@@ -308,7 +308,7 @@ check-floorplan: $(BUILD)/place/done.stamp
 
 check-top-floorplan: $(BUILD)/place/done.stamp
 	python3 flow/scripts/check_top_floorplan.py $(BUILD)/3_place.def --scan $(RESULTS)/scan_chains.txt \
-	    $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
+	    --pin-order $(HANDOFF_VIEWS_DIR)/$(LEVEL).pins $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
 
 # sign-off's power sources at the top: points on the M9 straps under each
 # bump of the floorplan; the check fails where the configuration's differ

@@ -6,15 +6,21 @@ checks the top's utilization (own cells and macros over the die less the
 tiles), the channels between the tiles, the outline's aspect, the sides and
 orientations of the tiles, the macros beside their tiles with their pin
 edge towards them, that every pin is on the south edge in the planned
-order, and, given the scan stitch's chain file, the length and balance of
-the top's own chains. Exits 1 on any miss, and also when a section it needs
-is missing from the DEF or a line of the chain file can't be read. A
-utilization miss that signoff/pending lists under top_floorplan_utilization
-is printed as listed and does not fail.
+order, given a pin order file, that every pin stands where that file puts
+it (edge, place, position and layer), and, given the scan stitch's chain
+file, the length and balance of the top's own chains. Exits 1 on any miss,
+and also when a section it needs is missing from the DEF or a line of the
+chain or pin order file can't be read. A utilization miss that
+signoff/pending lists under top_floorplan_utilization is printed as listed
+and does not fail.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pin_order  # noqa: E402
 
 TILE = "tvp_fill_tile"
 MACRO = "fakeregfile_128x64"
@@ -133,6 +139,7 @@ def main():
     parser.add_argument("--channel-max", type=float, default=12.0, help="widest channel between tiles, um")
     parser.add_argument("--aspect", type=float, default=1.6, help="die height over width")
     parser.add_argument("--scan", help="chain file of the scan stitch")
+    parser.add_argument("--pin-order", help="the committed pin order of the top (views/tahoma_tvp.pins)")
     parser.add_argument("--chain-max", type=int, default=600, help="longest chain, flops")
     parser.add_argument("--chain-spread", type=float, default=2.0, help="longest over shortest chain, percent")
     parser.add_argument("--pending", default="signoff/pending", help="list of misses that are known and open")
@@ -241,6 +248,21 @@ def main():
         failures.append(f"pin {first} from the west is {placed[first]}, the plan has {expected[first]} there")
     else:
         print("pin order as planned")
+
+    # pins where the committed pin order has them
+    if args.pin_order:
+        try:
+            committed = pin_order.read_table(args.pin_order)
+            _, _, layout_pins = pin_order.read_pins(args.def_file)
+        except pin_order.PinError as error:
+            print(f"check_top_floorplan: {error}")
+            return 1
+        differences = pin_order.compare(committed, layout_pins)
+        print(f"pin order {args.pin_order}: {len(committed)} pins, {len(differences)} not as in the layout")
+        for difference in differences[:5]:
+            print(f"  {difference}")
+        if differences:
+            failures.append(f"{len(differences)} pins differ from {args.pin_order}, such as {differences[0]}")
 
     # scan chains of the top's own flops
     if args.scan:

@@ -3,9 +3,11 @@
 
 The bad cases are copies of the placed DEF with one pin moved off its place
 in the order, with an east tile turned to R0 and with a macro turned away
-from its tile, and a chain file with one chain over 600 flops, all made
-under build/tahoma_tvp/check_cases/. The LEF files are the ones the
-Makefile gives the check, passed on the command line.
+from its tile, a chain file with one chain over 600 flops, and the
+committed pin order with two input bits exchanged
+(tests/cases/top_pin_order_swapped.sed), all made under
+build/tahoma_tvp/check_cases/. The LEF files are the ones the Makefile
+gives the check, passed on the command line.
 """
 import argparse
 import pathlib
@@ -16,10 +18,12 @@ import sys
 BUILD = pathlib.Path("build/tahoma_tvp")
 RESULTS = BUILD / "orfs/results/asap7/tahoma_tvp/base"
 CASES = BUILD / "check_cases"
+PIN_ORDER = pathlib.Path("views/tahoma_tvp.pins")
 
 
-def run_check(placed, chains, lefs, extra=()):
-    command = [sys.executable, "flow/scripts/check_top_floorplan.py", str(placed), "--scan", str(chains), *extra]
+def run_check(placed, chains, lefs, extra=(), pins=PIN_ORDER):
+    command = [sys.executable, "flow/scripts/check_top_floorplan.py", str(placed), "--scan", str(chains),
+               "--pin-order", str(pins), *extra]
     for lef in lefs:
         command += ["--lef", lef]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -33,7 +37,7 @@ def main():
 
     placed = BUILD / "3_place.def"
     chains = RESULTS / "scan_chains.txt"
-    for path in (placed, chains):
+    for path in (placed, chains, PIN_ORDER):
         if not path.exists():
             print(f"test-top-checks: {path} is missing; run make place LEVEL=tahoma_tvp first")
             print("0 passed, 1 failed")
@@ -58,6 +62,11 @@ def main():
     long_chain = CASES / "chain_601.txt"
     long_chain.write_text(re.sub(r"^(chain \d+ \S+ \S+ )\d+$", r"\g<1>601", chains.read_text(), count=1, flags=re.M))
 
+    # the committed pin order with two bits of the input stream exchanged
+    swapped = CASES / "pin_order_swapped.pins"
+    with open(swapped, "w") as handle:
+        subprocess.run(["sed", "-f", "tests/cases/top_pin_order_swapped.sed", str(PIN_ORDER)], stdout=handle, check=True)
+
     # the utilization held to a target far from the placed top's, with and
     # without a pending row for it
     unlisted = CASES / "pending_empty"
@@ -67,17 +76,18 @@ def main():
     far_target = ["--utilization", "95"]
 
     cases = [
-        ("placed top", placed, chains, 0, None, ()),
-        ("utilization far from its target", placed, chains, 1, "FAIL utilization", (*far_target, "--pending", str(unlisted))),
-        ("the same miss listed", placed, chains, 0, "LISTED utilization", (*far_target, "--pending", str(listed))),
-        ("pin out of order", pin, chains, 1, "FAIL pin 0 from the west", ()),
-        ("east tile in R0", tile, chains, 1, "FAIL tile 7 should be on the east side", ()),
-        ("macro turned away", macro, chains, 1, "FAIL macro 0 is not beside tile 0", ()),
-        ("chain of 601", placed, long_chain, 1, "FAIL a chain of 601 flops", ()),
+        ("placed top", placed, chains, 0, None, (), PIN_ORDER),
+        ("utilization far from its target", placed, chains, 1, "FAIL utilization", (*far_target, "--pending", str(unlisted)), PIN_ORDER),
+        ("the same miss listed", placed, chains, 0, "LISTED utilization", (*far_target, "--pending", str(listed)), PIN_ORDER),
+        ("pin out of order", pin, chains, 1, "FAIL pin 0 from the west", (), PIN_ORDER),
+        ("east tile in R0", tile, chains, 1, "FAIL tile 7 should be on the east side", (), PIN_ORDER),
+        ("macro turned away", macro, chains, 1, "FAIL macro 0 is not beside tile 0", (), PIN_ORDER),
+        ("chain of 601", placed, long_chain, 1, "FAIL a chain of 601 flops", (), PIN_ORDER),
+        ("pin order with two bits exchanged", placed, chains, 1, "FAIL 2 pins differ from", (), swapped),
     ]
     passed = failed = 0
-    for name, case_def, case_chains, code, message, extra in cases:
-        returncode, output = run_check(case_def, case_chains, args.lef, extra)
+    for name, case_def, case_chains, code, message, extra, pins in cases:
+        returncode, output = run_check(case_def, case_chains, args.lef, extra, pins)
         ok = returncode == code and (message is None or message in output)
         print(f"{'PASS' if ok else 'FAIL'} {name}: exit {returncode}" + (f", '{message}' {'seen' if message in output else 'missing'}" if message else ""))
         if not ok:
