@@ -35,9 +35,9 @@ CHECKS_CELL_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CHECKS_LEFS ?= $(CHECKS_CELL_LEFS) $(CHECKS_PLATFORM)/lef/fakeregfile_128x64.lef \
     build/$(CHECKS_BLOCK)/views/$(CHECKS_BLOCK).lef
 
-# chain files that the scan stitch writes at each level
-CHECKS_TOP_CHAINS ?= build/$(CHECKS_TOP)/orfs/results/asap7/$(CHECKS_TOP)/base/scan_chains.txt
-CHECKS_BLOCK_CHAINS ?= build/$(CHECKS_BLOCK)/orfs/results/asap7/$(CHECKS_BLOCK)/base/scan_chains.txt
+# each level's chain definitions, as make handoff writes them from its final netlist
+CHECKS_TOP_CHAINS ?= build/handoff/$(CHECKS_TOP)/$(CHECKS_TOP).scan
+CHECKS_BLOCK_CHAINS ?= build/handoff/$(CHECKS_BLOCK)/$(CHECKS_BLOCK).scan
 CHECKS_MACRO_MODEL ?= tb/models/fakeregfile_128x64.sv
 
 # limits of the specification
@@ -89,7 +89,8 @@ checks-cell-mix:
 	$(CHECKS_CELL_MIX) $(addprefix --lef ,$(CHECKS_LEFS)) --top $(CHECKS_BLOCK) $(CHECKS_BLOCK_OUT)/layout/final.v
 	$(CHECKS_CELL_MIX) $(addprefix --lef ,$(CHECKS_LEFS)) --top $(CHECKS_TOP) $(CHECKS_TOP_OUT)/layout/final.v
 
-# scan shift through every chain, in the tile alone and from the top's ports
+# scan shift through every chain, in the tile alone and from the top's ports,
+# against each level's chain definitions
 checks-scan:
 	$(CHECKS_PYTHON) tests/scan/scan_shift.py $(CHECKS_BLOCK_OUT)/layout/final.v --top $(CHECKS_BLOCK) \
 	    --chains $(CHECKS_BLOCK_CHAINS) --work $(CHECKS_WORK)/scan_$(CHECKS_BLOCK)
@@ -123,6 +124,7 @@ CHECKS_CELL_MIX_CASE = $(CHECKS_CELL_MIX) $(addprefix --lef ,$(CHECKS_CELL_LEFS)
 CHECKS_SCAN_CASE = $(CHECKS_PYTHON) tests/scan/scan_shift.py tests/cases/scan_case.v --top scan_case \
     --source rtl/tvp_pkg.sv --source rtl/tvp_sync.sv --source rtl/tvp_tap.sv \
     --test-mode u_tap.test_mode
+CHECKS_SCAN_CASE_CHAINS = $(CHECKS_WORK)/selftest/scan_case.scan
 CHECKS_XCHECK_CASE = $(CHECKS_PYTHON) tests/xcheck/xcheck.py --rtl tests/cases/xcheck_case.sv --test-mode test_mode
 
 # the cases that need no build
@@ -130,10 +132,17 @@ checks-selftest:
 	$(call checks_expect,0,cell_mix_light,$(CHECKS_CELL_MIX_CASE) tests/cases/cell_mix_light.v)
 	$(call checks_expect,1,cell_mix_hold_heavy,$(CHECKS_CELL_MIX_CASE) tests/cases/cell_mix_hold_heavy.v)
 	$(call checks_expect,2,cell_mix_unparsed,$(CHECKS_CELL_MIX_CASE) tests/cases/cell_mix_unparsed.v)
-	$(call checks_expect,0,scan_case,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case.chains \
+	@mkdir -p $(CHECKS_WORK)/selftest
+	$(CHECKS_PYTHON) flow/scripts/scan_chains.py tests/cases/scan_case.v --top scan_case \
+	    $(addprefix --lef ,$(CHECKS_CELL_LEFS)) --out $(CHECKS_SCAN_CASE_CHAINS)
+	$(call checks_expect,0,scan_case,$(CHECKS_SCAN_CASE) --chains $(CHECKS_SCAN_CASE_CHAINS) \
 	    --work $(CHECKS_WORK)/selftest/scan_case)
-	$(call checks_expect,1,scan_case_short,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case_short.chains \
+	$(call checks_expect,1,scan_case_short,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case_short.scan \
 	    --work $(CHECKS_WORK)/selftest/scan_case_short)
+	$(call checks_expect,1,scan_case_swapped,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case_swapped.scan \
+	    --work $(CHECKS_WORK)/selftest/scan_case_swapped)
+	$(call checks_expect,1,scan_case_domain,$(CHECKS_SCAN_CASE) --chains tests/cases/scan_case_domain.scan \
+	    --work $(CHECKS_WORK)/selftest/scan_case_domain)
 	$(call checks_expect,0,xcheck_case_good,$(CHECKS_XCHECK_CASE) --top xcheck_case_good \
 	    --work $(CHECKS_WORK)/selftest/xcheck_good)
 	$(call checks_expect,1,xcheck_case_bad,$(CHECKS_XCHECK_CASE) --top xcheck_case_bad \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a stitched netlist."""
+"""Scan shift simulation through every chain of a stitched netlist, against its chain definitions."""
 
 import argparse
 import os
@@ -64,55 +64,174 @@ def port_bit(reference, declared, direction):
     return name, int(bit) - low
 
 
-def read_chain_file(path):
-    """(name, scan_in, scan_out, flops) of each chain in a chain file.
+class Miss(Exception):
+    """The definition disagrees with the netlist."""
 
-    The scan stitch writes 'chain INDEX scan_in[INDEX] scan_out[INDEX] FLOPS'
-    with the chain's elements on indented lines below, which are not read.
-    A shorter line 'NAME scan_in scan_out FLOPS' serves hand-written cases.
+
+ELEMENT_KINDS = ("flop", "lockup", "inverter", "block")
+
+
+def read_definition(path):
+    """Chains of a definition file, as flow/scripts/scan_chains.py writes them.
+
+    Each chain line gives its scan ports and counts, and the lines below it
+    its elements from the scan input on. A file whose positions, polarities
+    or counts don't add up can't be read.
     """
-    chains = []
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
-        raise CheckError(f"cannot read chain file {path}: {error}")
+        raise CheckError(f"cannot read chain definitions {path}: {error}")
+    chains = []
     for number, line in enumerate(lines, 1):
-        if line[:1].isspace() and line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
-        line = line.split("#", 1)[0].strip()
-        if not line:
+        words = line.split()
+        where = f"{path}:{number}"
+        if words[0] == "chain":
+            fields = dict(zip(words[2::2], words[3::2]))
+            if len(words) != 12 or set(fields) != {"in", "out", "flops", "inversions", "lockups"} \
+                    or not all(fields[key].isdigit() for key in ("flops", "inversions", "lockups")):
+                raise CheckError(f"{where}: unparsed chain line: {line}")
+            chains.append({"name": words[1], "scan_in": fields["in"], "scan_out": fields["out"],
+                           "flops": int(fields["flops"]), "inversions": int(fields["inversions"]),
+                           "lockups": int(fields["lockups"]), "elements": [], "where": where})
             continue
-        fields = line.split()
-        if len(fields) == 5 and fields[0] == "chain":
-            fields = [f"chain_{fields[1]}"] + fields[2:]
-        if len(fields) != 4 or not fields[3].isdigit() or int(fields[3]) < 1:
-            raise CheckError(f"{path}:{number}: unparsed chain line: {line}")
-        chains.append((fields[0], fields[1], fields[2], int(fields[3])))
+        size = 11 if words[0] == "block" else 8
+        if not chains or words[0] not in ELEMENT_KINDS or len(words) != size or not words[1].isdigit() \
+                or not words[5].isdigit() or words[6] not in "+-" or (size == 11 and not words[10].isdigit()):
+            raise CheckError(f"{where}: unparsed line: {line}")
+        element = {"kind": words[0], "position": int(words[1]), "clock": words[2], "edge": words[3],
+                   "pin": words[4], "inverts": int(words[5]), "polarity": words[6] == "-", "instance": words[7],
+                   "where": where}
+        if size == 11:
+            element.update({"module": words[8], "block_scan_in": words[9], "flops": int(words[10])})
+        chains[-1]["elements"].append(element)
     if not chains:
         raise CheckError(f"{path}: no chain")
+
+    for chain in chains:
+        position = 0
+        polarity = False
+        for element in chain["elements"]:
+            if element["kind"] == "flop":
+                position += 1
+            elif element["kind"] == "block":
+                position += element["flops"]
+            polarity ^= element["inverts"] % 2 == 1
+            if element["position"] != position or element["polarity"] != polarity:
+                raise CheckError(f"{element['where']}: position or polarity does not follow from the lines above")
+        inversions = sum(element["inverts"] for element in chain["elements"])
+        lockups = sum(1 for element in chain["elements"] if element["kind"] == "lockup")
+        if (position, inversions, lockups) != (chain["flops"], chain["inversions"], chain["lockups"]) or position < 1:
+            raise CheckError(f"{chain['where']}: the chain's counts do not match its elements")
     return chains
 
 
-def check_chains(chains, declared):
+def check_ports(chains, declared):
     """Chains with their port bits, each scan port used once."""
     checked = []
     used = set()
-    for name, scan_in, scan_out, length in chains:
-        in_port = port_bit(scan_in, declared, "input")
-        out_port = port_bit(scan_out, declared, "output")
-        for reference in (scan_in, scan_out):
+    for chain in chains:
+        try:
+            in_port = port_bit(chain["scan_in"], declared, "input")
+            out_port = port_bit(chain["scan_out"], declared, "output")
+        except CheckError as error:
+            raise Miss(str(error))
+        for reference in (chain["scan_in"], chain["scan_out"]):
             if reference in used:
-                raise CheckError(f"{reference} is in two chains")
+                raise Miss(f"{reference} is in two chains")
             used.add(reference)
-        checked.append((name, in_port, out_port, length))
-    ports_in = {port for _, (port, _), _, _ in checked}
-    ports_out = {port for _, _, (port, _), _ in checked}
-    if len(ports_in) != 1 or len(ports_out) != 1:
+        checked.append((chain, in_port, out_port))
+    if len({port for _, (port, _), _ in checked}) != 1 or len({port for _, _, (port, _) in checked}) != 1:
         raise CheckError("chains must share one scan input and one scan output bus")
     return checked
 
 
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+def escaped(name):
+    return "\\" + name + " "
+
+
+def check_element(element, cells, where):
+    """The netlist holds the element's instance, of its kind, with its output pin."""
+    name = element["instance"]
+    if name not in cells:
+        raise Miss(f"{where}: {name} is not in the netlist")
+    master, pins = cells[name]
+    kinds = {
+        "flop": "SI" in pins and re.match(r"SDF", master),
+        "lockup": re.match(r"(DLL|DHL)", master),
+        "inverter": re.match(r"INV", master),
+    }
+    if not kinds[element["kind"]]:
+        raise Miss(f"{where}: {name} is a {master}, no {element['kind']}")
+    if element["pin"] not in pins:
+        raise Miss(f"{where}: {name} has no pin {element['pin']}")
+    if (element["kind"], element["edge"]) not in (("flop", "rise"), ("lockup", "low"), ("inverter", "-")):
+        raise CheckError(f"{where}: {element['kind']} on {element['edge']} is not supported by the shift harness")
+
+
+def cells_and_slots(chains, cells, clocks, blocks, block_cells):
+    """Probes of every listed cell and the clock of every flop position.
+
+    A probe is (hierarchical output, slot, polarity, name) and a flop's slot
+    is the chain's base plus its position; base itself holds the scan input.
+    A block's cells are listed from its own definition, under its instance.
+    """
+    probes = []
+    slot_clock = []
+    bases = []
+    for chain in chains:
+        base = len(slot_clock)
+        bases.append(base)
+        slot_clock.append(-1)
+        polarity = False
+        for element in chain["elements"]:
+            if element["kind"] != "block":
+                check_element(element, cells, element["where"])
+                if element["kind"] == "flop":
+                    if element["clock"] not in clocks:
+                        raise Miss(f"{element['where']}: {element['clock']} is no clock port of the netlist")
+                    slot_clock.append(clocks.index(element["clock"]))
+                probes.append((f"dut.{escaped(element['instance'])}.{element['pin']}", base + element["position"],
+                               element["polarity"], element["instance"]))
+                polarity = element["polarity"]
+                continue
+
+            # a block's chain, from its own definition
+            module = element["module"]
+            instance = element["instance"]
+            if module not in blocks:
+                raise CheckError(f"{element['where']}: no definition of {module}'s chains (--block)")
+            if instance not in cells or cells[instance][0] != module:
+                raise Miss(f"{element['where']}: {instance} is no {module} in the netlist")
+            if element["clock"] not in clocks:
+                raise Miss(f"{element['where']}: {element['clock']} is no clock port of the netlist")
+            inner = next((entry for entry in blocks[module] if entry["scan_in"] == element["block_scan_in"]), None)
+            if inner is None:
+                raise Miss(f"{element['where']}: {module} has no chain from {element['block_scan_in']}")
+            if (inner["flops"], inner["inversions"], inner["scan_out"]) != (element["flops"], element["inverts"], element["pin"]):
+                raise Miss(f"{element['where']}: {module}'s definition gives {inner['flops']} flops, "
+                           f"{inner['inversions']} inversions and {inner['scan_out']} for this chain")
+            first = element["position"] - element["flops"]
+            for cell in inner["elements"]:
+                if cell["kind"] == "block":
+                    raise CheckError(f"{cell['where']}: blocks inside blocks are not supported")
+                check_element(cell, block_cells[module], cell["where"])
+                if cell["kind"] == "flop":
+                    slot_clock.append(clocks.index(element["clock"]))
+                probes.append((f"dut.{escaped(instance)}.{escaped(cell['instance'])}.{cell['pin']}",
+                               base + first + cell["position"], polarity ^ cell["polarity"],
+                               f"{instance}/{cell['instance']}"))
+            polarity = element["polarity"]
+    return probes, slot_clock, bases
+
+
+def sv_list(values):
+    """An unpacked array literal, a few values a line."""
+    values = [str(value) for value in values]
+    rows = [", ".join(values[index:index + 24]) for index in range(0, len(values), 24)]
+    return "'{\n    " + ",\n    ".join(rows) + "}"
 
 
 def net_bits(expression, widths):
@@ -169,56 +288,6 @@ def instances(body, widths):
     return found
 
 
-def block_chains(body, declared, module, chains):
-    """A block's chains as top-level chains, traced from each copy's scan pins to the top's ports."""
-    widths = {name: width for name, (_, width, _) in declared.items()}
-    cells = instances(body, widths)
-    loads = {}
-    drivers = {}
-    for master, name, pins in cells:
-        for pin, nets in pins.items():
-            for net in nets:
-                (drivers if pin in OUTPUT_PINS else loads).setdefault(net, []).append((master, name, pin, pins))
-
-    def through_buffers(net, upstream):
-        for _ in range(32):
-            if re.sub(r"\[\d+\]$", "", net) in declared:
-                return net
-            if upstream:
-                found = [entry for entry in drivers.get(net, []) if re.match(r"(BUF|HB)", entry[0])]
-            else:
-                found = [entry for entry in loads.get(net, []) if re.match(r"(BUF|HB)", entry[0])]
-            if len(found) != 1:
-                return None
-            pins = found[0][3]
-            net = (pins.get("A") if upstream else pins.get("Y") or [None])[0]
-            if net is None:
-                return None
-        return None
-
-    copies = [(name, pins) for master, name, pins in cells if master == module]
-    if not copies:
-        raise CheckError(f"no instance of {module} in the netlist")
-    traced = []
-    for name, pins in copies:
-        for chain, scan_in, scan_out, length in chains:
-            ends = []
-            for reference, upstream in ((scan_in, True), (scan_out, False)):
-                match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", reference)
-                nets = pins.get(match.group(1)) if match else None
-                if not nets:
-                    raise CheckError(f"{name} has no pin {reference}")
-                bit = int(match.group(2) or 0)
-                if bit >= len(nets):
-                    raise CheckError(f"{name}: {reference} is outside its {len(nets)} connections")
-                port = through_buffers(nets[len(nets) - 1 - bit], upstream)
-                if port is None:
-                    raise CheckError(f"{name}/{reference} reaches no top port through buffers")
-                ends.append(port)
-            traced.append((f"{name}/{chain}", ends[0], ends[1], length))
-    return traced
-
-
 def test_mode_probe(body, pattern):
     """Hierarchical reference to the TEST_MODE register's output, and whether it is inverted."""
     found = []
@@ -259,21 +328,37 @@ def cell_models(source, work):
     return files
 
 
+def block_instances(sources, module):
+    """Instances of a hardened block's module, from the sources that hold its netlist."""
+    for source in sources:
+        try:
+            text = Path(source).read_text()
+        except OSError as error:
+            raise CheckError(f"cannot read {source}: {error}")
+        if not re.search(r"\bmodule\s+\\?" + re.escape(module) + r"\b", text):
+            continue
+        body = module_text(strip_comments(text), module)
+        widths = {name: width for name, (_, width, _) in ports(body).items()}
+        return {name: (master, pins) for master, name, pins in instances(body, widths)}
+    raise CheckError(f"no source holds the module {module} (--source)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", help="the level's own chains, as the scan stitch writes them")
+    parser.add_argument("--chains", required=True, help="the level's chain definitions")
     parser.add_argument("--block", action="append", default=[],
-                        help="MODULE=CHAINS: a hardened block's chain file, for every copy of it")
+                        help="MODULE=DEFINITION: a hardened block's own chain definitions, for its copies")
     parser.add_argument("--source", action="append", default=[],
-                        help="more sources, such as macro models or RTL that the netlist instantiates")
+                        help="more sources, such as macro models or the netlists of hardened blocks")
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--test-mode", help="hierarchical name under dut of the test-mode signal")
     parser.add_argument("--test-mode-register", default=r"u_tap\W+test_mode\b",
                         help="pattern of the test-mode register's instance name")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--rounds", type=int, default=8, help="pulses of each clock port alone")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -287,13 +372,15 @@ def main():
             raise CheckError(f"cannot read netlist: {error}")
         body = module_text(text, args.top)
         declared = ports(body)
-        chains = read_chain_file(args.chains) if args.chains else []
+        widths = {name: width for name, (_, width, _) in declared.items()}
+        cells = {name: (master, pins) for master, name, pins in instances(body, widths)}
+        chains = read_definition(args.chains)
+        blocks = {}
+        block_cells = {}
         for entry in args.block:
             module, _, path = entry.partition("=")
-            chains += block_chains(body, declared, module, read_chain_file(path))
-        if not chains:
-            raise CheckError("no chain to shift: give --chains or --block")
-        chains = check_chains(chains, declared)
+            blocks[module] = read_definition(path)
+            block_cells[module] = block_instances(args.source, module)
         if args.scan_enable not in declared:
             raise CheckError(f"the netlist has no {args.scan_enable}")
         has_tap = all(port in declared for port in TAP_PORTS)
@@ -302,26 +389,55 @@ def main():
                 probe, inverted = f"dut.{args.test_mode}", False
             else:
                 probe, inverted = test_mode_probe(body, args.test_mode_register)
+        clocks = [port for port in CLOCK_PORTS if port in declared]
+        if not clocks:
+            raise CheckError(f"the netlist has none of the clock ports {', '.join(CLOCK_PORTS)}")
+        checked = check_ports(chains, declared)
+        probes, slot_clock, bases = cells_and_slots(chains, cells, clocks, blocks, block_cells)
         models = cell_models(args.models, work)
+    except Miss as error:
+        print(f"MISS {error}")
+        print(f"CHECK scan_shift {args.top} FAIL")
+        return 1
     except CheckError as error:
         print(f"ERROR {error}")
         return 2
 
-    scan_in_port = chains[0][1][0]
-    scan_out_port = chains[0][2][0]
+    scan_in_port = checked[0][1][0]
+    scan_out_port = checked[0][2][0]
     config = [
         f"// generated by tests/scan/scan_shift.py from {args.chains}",
-        f"localparam int CHAINS = {len(chains)};",
+        f"localparam int CHAINS = {len(checked)};",
         f"localparam int IN_WIDTH = {declared[scan_in_port][1]};",
         f"localparam int OUT_WIDTH = {declared[scan_out_port][1]};",
-        f"localparam int MAX_LENGTH = {max(chain[3] for chain in chains)};",
-        "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(chain[3]) for chain in chains) + "};",
-        "localparam int IN_BIT [CHAINS] = '{" + ", ".join(str(chain[1][1]) for chain in chains) + "};",
-        "localparam int OUT_BIT [CHAINS] = '{" + ", ".join(str(chain[2][1]) for chain in chains) + "};",
-        "localparam string NAME [CHAINS] = '{" + ", ".join(f'"{chain[0]}"' for chain in chains) + "};",
+        f"localparam int MAX_LENGTH = {max(chain['flops'] for chain, _, _ in checked)};",
+        "localparam int LENGTH [CHAINS] = " + sv_list(chain["flops"] for chain, _, _ in checked) + ";",
+        "localparam bit INVERT [CHAINS] = " + sv_list(chain["inversions"] % 2 for chain, _, _ in checked) + ";",
+        "localparam int IN_BIT [CHAINS] = " + sv_list(in_port[1] for _, in_port, _ in checked) + ";",
+        "localparam int OUT_BIT [CHAINS] = " + sv_list(out_port[1] for _, _, out_port in checked) + ";",
+        "localparam string NAME [CHAINS] = " + sv_list(f'"{chain["name"]}"' for chain, _, _ in checked) + ";",
         f"localparam bit HAS_TAP = {int(has_tap)};",
+        f"localparam int CLOCKS = {len(clocks)};",
+        "localparam string CLOCK_NAME [CLOCKS] = " + sv_list(f'"{port}"' for port in clocks) + ";",
+        "localparam bit CLOCK_IS_TCK [CLOCKS] = " + sv_list(int(port == "jtag_tck") for port in clocks) + ";",
+        f"localparam int ROUNDS = {args.rounds};",
+        f"localparam int SLOTS = {len(slot_clock)};",
+        "localparam int BASE [CHAINS] = " + sv_list(bases) + ";",
+        "localparam int SLOT_CLOCK [SLOTS] = " + sv_list(slot_clock) + ";",
     ]
     (work / "scan_config.svh").write_text("\n".join(config) + "\n")
+
+    listing = [
+        f"// generated by tests/scan/scan_shift.py from {args.chains}",
+        f"localparam int CELLS = {len(probes)};",
+        "localparam int CELL_SLOT [CELLS] = " + sv_list(slot for _, slot, _, _ in probes) + ";",
+        "localparam bit CELL_POLARITY [CELLS] = " + sv_list(int(polarity) for _, _, polarity, _ in probes) + ";",
+        "wire [CELLS-1:0] cell_value;",
+    ]
+    listing += [f"assign cell_value[{index}] = {path};" for index, (path, _, _, _) in enumerate(probes)]
+    (work / "scan_cells.svh").write_text("\n".join(listing) + "\n")
+    names = [name for _, _, _, name in probes]
+    (work / "cells.txt").write_text("\n".join(f"{index} {name}" for index, name in enumerate(names)) + "\n")
 
     # Every other input is held: resets inactive, data at 0.
     connections = []
@@ -332,10 +448,8 @@ def main():
             value = "scan_out"
         elif name == args.scan_enable:
             value = "scan_en"
-        elif name == "jtag_tck":
-            value = "jtag_tck"
-        elif name in CLOCK_PORTS:
-            value = "clock"
+        elif name in clocks:
+            value = f"port_clock[{clocks.index(name)}]"
         elif has_tap and name in ("jtag_tms", "jtag_tdi", "jtag_trst_n"):
             value = name
         elif direction != "input":
@@ -371,6 +485,9 @@ def main():
         elif line in ("SCAN PASS", "SCAN FAIL"):
             verdict = line
         elif line.upper().startswith("ERROR") or " error" in line.lower():
+            cell = re.search(r"cell (\d+):", line)
+            if cell and int(cell.group(1)) < len(names):
+                line += f" ({names[int(cell.group(1))]})"
             print(line)
     if verdict is None:
         print(f"ERROR the simulation ended without a verdict (exit {run.returncode}), see {work / 'simulation.log'}")
