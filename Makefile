@@ -16,9 +16,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
 # The level's flow settings, also read by the stock flow. CI and the whole
-# sign-off run each level in a make of its own and read none themselves,
-# since the settings are exported and would reach the other level.
-CI_GOALS := ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff
+# sign-off run each level in a make of its own, and they and the hand-off
+# read none themselves, since the settings are exported and would reach
+# the other level.
+CI_GOALS := ci ci-model ci-bench-top ci-bench-tile ci-flow ci-tile ci-top ci-selftests signoff handoff handoff-views \
+    handoff-tvp_fill_tile handoff-tahoma_tvp
 ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 -include $(CONFIG)
 endif
@@ -36,10 +38,12 @@ help:
 	@echo "  views            LEF, GDS and a timing view of each of VIEW_CORNERS ($(VIEW_CORNERS)), from the last stage"
 	@echo "  eco              repairs on the final layout what the sign-off run in SIGNOFF_OUT misses"
 	@echo "  check-floorplan  holds the placed level to its floorplan and scan targets"
-	@echo "  check-top-floorplan  holds the placed top to its floorplan (LEVEL=tahoma_tvp)"
+	@echo "  check-top-floorplan  holds the placed top to its floorplan and views/tahoma_tvp.pins (LEVEL=tahoma_tvp)"
 	@echo "  bump-sources     prints sign-off's power sources from the top's floorplan; check-bump-sources compares"
 	@echo "  test-checks      shows that the floorplan check fails on its bad cases"
 	@echo "  test-top-checks  the same for the top's check (LEVEL=tahoma_tvp)"
+	@echo "  handoff          every level's hand-off views under build/handoff/ (HANDOFF_BUILD=dir for other layouts)"
+	@echo "  handoff-views    copies the small text views of the hand-off into views/"
 	@echo "  ci               the checks of every landing"
 	@echo "  clean            removes $(BUILD)/"
 	@echo "Variables: THREADS=$(THREADS), RTL_LIST=file (a list in place of designs/$(LEVEL).json)"
@@ -304,7 +308,7 @@ check-floorplan: $(BUILD)/place/done.stamp
 
 check-top-floorplan: $(BUILD)/place/done.stamp
 	python3 flow/scripts/check_top_floorplan.py $(BUILD)/3_place.def --scan $(RESULTS)/scan_chains.txt \
-	    $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
+	    --pin-order $(HANDOFF_VIEWS_DIR)/$(LEVEL).pins $(addprefix --lef ,$(CELL_LEFS) $(ADDITIONAL_LEFS))
 
 # sign-off's power sources at the top: points on the M9 straps under each
 # bump of the floorplan; the check fails where the configuration's differ
@@ -327,7 +331,8 @@ test-top-checks: $(BUILD)/place/done.stamp
 clean:
 	rm -rf $(BUILD)
 
-# equivalence, the project's own checks, CI and the whole sign-off
+# equivalence, the project's own checks, the hand-off, CI and the whole sign-off
 include tools/equiv.mk
 include flow/checks.mk
+include flow/handoff.mk
 include flow/ci.mk
