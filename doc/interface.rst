@@ -542,7 +542,25 @@ core reset after that stops the core until ``START`` is written again.
 counters, renewed by a status handshake that runs all the time (about every
 eight fabric cycles), so they can change during a tile and lag the core by
 up to about ten fabric cycles.
-While the core is in reset they and ``RUNNING`` read 0.
+While the core is in reset they and ``RUNNING`` read 0, and after a core
+reset they read 0 until the core has counted something. A status transfer
+that was under way when the core reset began never delivers its values
+later.
+
+A fabric reset sets the copies and ``RUNNING`` to 0. The first status
+transfer after it brings the core's values back, and it has completed ten
+fabric cycles after the first access that the fabric reset allows (the
+address phase sampled at the third rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises). Until then each copy reads either 0 or the core's
+value, never an older count. With the core idle, ``TILE_COUNT`` at 3 before
+the fabric reset thus reads 0 or 3 in the first access and 3 from the tenth
+fabric cycle after it.
+
+A read of ``STATUS`` in the first fabric cycle after ``core_rst_n`` rises
+gives ``RUNNING`` 0, ``CFG_PENDING`` 1 and ``TILE_COUNT`` 0, and
+``START_PENDING`` shows whether a ``START`` is held for the core. A fabric
+reset drops a pending ``COMMIT`` or ``START``, so with the core running
+``CFG_PENDING`` and ``START_PENDING`` read 0 from the first access after it.
 
 ``TILE_COUNT`` counts a tile once its right-to-left pass has read and
 cleared column 0, which can be before its last output beats are accepted.
@@ -664,6 +682,14 @@ clears the counts, while the AHB registers keep their contents and a pending
 programming registers to their reset values and drops any pending command;
 the core keeps its working copies and continues. A TAP reset clears test
 mode and any BIST request; a BIST run in progress finishes.
+
+These outcomes hold whichever cycle of a transfer between clocks the reset
+begins in. Where a reset meets a command that the other side may already
+have taken (a ``COMMIT`` or ``START`` under a fabric reset, a ``START`` or
+BIST request under a core reset, a BIST request under TRST), the result is
+one of the two whole outcomes, taken or not taken, never a part of a
+configuration or a second run. A reset that begins later in the transfer
+never gives the not-taken outcome where an earlier one gave the taken one.
 
 Fill tile ports
 ---------------
@@ -797,6 +823,27 @@ hold the results that are already past the tile when the stall reaches it.
 Every tile must sample the same step at the same edge, because the neighbor
 exchange has a fixed latency and each tile shifts its window on its own
 ``seq_valid``. The top therefore gives the ``seq_*`` ports of all tiles the
-same number of registers. Outside the edges named above, ``bank_wdata``,
-``nbr_*_out`` and ``out_vec`` carry no result and may change in any cycle.
+same number of registers. Outside the edges named above, ``bank_wdata`` and
+``nbr_*_out`` carry no result and may change in any cycle, and so may
+``out_vec`` while its lane's filter clock runs (below).
 The tile does not use ``seq_column``.
+
+*Filter clock.* Each lane's window, filter and ``out_vec`` register run on
+a clock of their own, which is gated from the pipeline clock that the freeze
+gate gives, so frozen edges never reach it. If the tile samples a
+right-to-left step (the flush step included) at edge ``E``, the lane's
+filter clock has edges from ``E + 1`` to ``E + TILE_OUT_LATENCY + 1``,
+counted in edges at which the tile is not frozen. It also has an edge
+whenever the tile's reset register is set (the edge after each edge at which
+``core_rst`` is sampled high). At every other edge of ``core_clk`` it has
+none. A lane's filter clock is thus stopped from ``TILE_OUT_LATENCY + 2``
+edges after the flush step until the next right-to-left step, and
+``out_vec`` keeps its value meanwhile, whatever ``cfg_*`` do. For example,
+with the flush step sampled at edge 1000 and no freeze, the last filter
+edge is 1014 and none follows until the next pass.
+
+*Scan shift.* While ``scan_en`` is high, every clock gate of the tile (the
+freeze gate and both filter gates) passes every edge of ``core_clk``,
+whatever its enable, so that scan reaches every register. The same holds for
+every clock gate of the top. ``scan_en`` is low in functional and capture
+mode.
