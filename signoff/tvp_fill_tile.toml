@@ -13,6 +13,15 @@ synth = "build/tvp_fill_tile/synth/tvp_fill_tile.v"
 def = "build/tvp_fill_tile/6_final.def"
 gds = "build/tvp_fill_tile/6_final.gds"
 
+# The filter and freeze clocks are gated inside the tile, so their check counts
+# the edges in the kit's gate cells, which the main bench may not reach. This
+# bench drives the tile alone and judges every edge of each gated clock.
+[[extra_bench]]
+top = "tvp_tile_clock_tb"
+files = ["tb/tvp_tile_clock_watch.sv", "tb/tvp_tile_clock_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # modes, the functional one first
 [[mode]]
 name = "func"
