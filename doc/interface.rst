@@ -559,8 +559,9 @@ fabric cycle after it.
 A read of ``STATUS`` in the first fabric cycle after ``core_rst_n`` rises
 gives ``RUNNING`` 0, ``CFG_PENDING`` 1 and ``TILE_COUNT`` 0, and
 ``START_PENDING`` shows whether a ``START`` is held for the core. A fabric
-reset drops a pending ``COMMIT`` or ``START``, so with the core running
-``CFG_PENDING`` and ``START_PENDING`` read 0 from the first access after it.
+reset drops a pending ``COMMIT`` or ``START``, so once the core has loaded
+its configuration after its own last reset, ``CFG_PENDING`` and
+``START_PENDING`` read 0 from the first access after a fabric reset.
 
 ``TILE_COUNT`` counts a tile once its right-to-left pass has read and
 cleared column 0, which can be before its last output beats are accepted.
