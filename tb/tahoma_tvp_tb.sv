@@ -255,10 +255,16 @@ module tahoma_tvp_tb;
     return -1;
   endfunction
 
-  // core cycle count, read by every monitor at the same edge
+  // cycle counts, read by every monitor at the same edge
   int cycle = 0;
+  int fabric_cycle = 0;
+  int tck_cycle = 0;
   always @(posedge core_clk)
     cycle <= cycle + 1;
+  always @(posedge fabric_clk)
+    fabric_cycle <= fabric_cycle + 1;
+  always @(posedge jtag_tck)
+    tck_cycle <= tck_cycle + 1;
 
   // frame tiles as sent, by tag
   int tags_used = 0;
@@ -314,6 +320,28 @@ module tahoma_tvp_tb;
     end
     if (entry >= 0)
       sb_tag.push_back(tag);
+    return tag;
+  endfunction
+
+  // A tile of one beat, the last of a case tile, whose tlast makes it short: it is discarded
+  // and counted in ERROR_COUNT.
+  function automatic int send_one_beat(input int tile);
+    int tag;
+    tag = tags_used++;
+    tile_case_index[tag] = tile;
+    tile_entry[tag] = -1;
+    tile_alternative[tag] = -1;
+    tile_drops[tag] = 0;
+    tile_sent[tag] = 1;
+    tile_accepted[tag] = 0;
+    tile_timed[tag] = 1'b0;
+    tile_lost[tag] = 1'b0;
+    tile_cut_at[tag] = 0;
+    tile_outputs[tag] = 0;
+    tile_outcome[tag] = 0;
+    tile_fill_cycles[tag] = -1;
+    source_beat.push_back(tile_start(tile) + tile_length(tile) - 1);
+    source_tag.push_back(tag);
     return tag;
   endfunction
 
@@ -648,6 +676,19 @@ module tahoma_tvp_tb;
     ahb.read(STATUS, status);
   endtask
 
+  // COMMIT with the core idle, and wait until the core has taken it
+  task automatic commit_and_wait(input int config_index);
+    logic [31:0] status;
+    int polls;
+    program_and_commit(config_index);
+    polls = 0;
+    do begin
+      read_status(status);
+      if (++polls > 200)
+        give_up("the core to take a COMMIT");
+    end while (status[1] !== 1'b0);
+  endtask
+
   // The copies lag the core, so they are read once every tile is out and the fabric has caught up.
   task automatic check_counts(input string where);
     logic [31:0] value;
@@ -798,6 +839,155 @@ module tahoma_tvp_tb;
     @(negedge jtag_tck);
     #1.0;
     jtag_trst_n = 1'b1;
+  endtask
+
+  // Reset sweeps. Each step places the start of a reset in a chosen core cycle after a
+  // trigger edge of the fabric clock or TCK, and notes the cycle of that other clock that it
+  // falls in, so that a sweep can show that it met every cycle of its window in both clocks.
+  // Core cycle k begins at the k-th rising edge of core_clk after the trigger, and the
+  // reset starts a quarter period into it.
+  string sweep_name = "";
+  bit sweep_on_tck = 1'b0;
+  int sweep_core_start = 0;
+  int sweep_other_start = 0;
+  bit sweep_core_met [int];
+  bit sweep_other_met [int];
+  int sweep_steps = 0;
+
+  function automatic void sweep_begin(input string name, input bit on_tck);
+    sweep_name = name;
+    sweep_on_tck = on_tck;
+    sweep_core_met.delete();
+    sweep_other_met.delete();
+    sweep_steps = 0;
+  endfunction
+
+  // called in the time step of the trigger edge, before the counts move
+  function automatic void sweep_trigger();
+    sweep_core_start = cycle;
+    sweep_other_start = (sweep_on_tck ? tck_cycle : fabric_cycle) + 1;
+  endfunction
+
+  // the same for a trigger at an edge of core_clk
+  function automatic void sweep_trigger_core();
+    sweep_core_start = cycle;
+    sweep_other_start = sweep_on_tck ? tck_cycle : fabric_cycle;
+  endfunction
+
+  task automatic sweep_wait(input int core_index);
+    forever begin
+      if (cycle - sweep_core_start >= core_index)
+        break;
+      @(posedge core_clk);
+      #(core_period_ns / 4.0);
+    end
+    clear_of_edges();
+  endtask
+
+  // notes where the reset that starts in this time step lies
+  function automatic void sweep_note(input int core_index);
+    int core_now;
+    int other_now;
+    core_now = cycle - sweep_core_start;
+    other_now = (sweep_on_tck ? tck_cycle : fabric_cycle) - sweep_other_start;
+    if (core_now != core_index)
+      fail($sformatf("%s: a reset meant for core cycle %0d starts in cycle %0d", sweep_name, core_index, core_now));
+    sweep_core_met[core_now] = 1'b1;
+    sweep_other_met[other_now] = 1'b1;
+    sweep_steps++;
+  endfunction
+
+  localparam int CORE_RESET = 0;
+  localparam int FABRIC_RESET = 1;
+  localparam int TAP_RESET = 2;
+
+  task automatic sweep_reset(input int which, input int core_index);
+    sweep_wait(core_index);
+    sweep_note(core_index);
+    case (which)
+      CORE_RESET: pulse_core_reset();
+      FABRIC_RESET: pulse_fabric_reset();
+      default: pulse_tap_reset();
+    endcase
+  endtask
+
+  // Every planned core cycle and every cycle of the other clock from other_first to
+  // other_last must have held the start of a reset. After a trigger at a core edge the other
+  // clock's cycle 0 is the part before its first edge, which a step may miss.
+  function automatic void sweep_end(input int planned [$], input int other_first, input int other_last);
+    string other;
+    int missed;
+    other = sweep_on_tck ? "TCK" : "fabric";
+    missed = 0;
+    foreach (planned[k])
+      if (!sweep_core_met.exists(planned[k]))
+        missed++;
+    if (missed > 0)
+      fail($sformatf("%s: %0d of the planned core cycles met no reset", sweep_name, missed));
+    missed = 0;
+    for (int k = other_first; k <= other_last; k++)
+      if (!sweep_other_met.exists(k))
+        missed++;
+    if (missed > 0)
+      fail($sformatf("%s: %0d %s cycles of %0d to %0d met no reset", sweep_name, missed, other,
+                     other_first, other_last));
+    $display("sweep %s: %0d steps in %0d planned core cycles from %0d to %0d, and %s cycles %0d to %0d met",
+             sweep_name, sweep_steps, planned.size(), planned[0], planned[planned.size() - 1], other,
+             other_first, other_last);
+  endfunction
+
+  // The first AHB access after a core reset: STATUS read with its address phase in the first
+  // fabric cycle after the release, then ERROR_COUNT and DROP_COUNT.
+  task automatic core_reset_first_reads(input string where, input int start_held, output logic [31:0] status);
+    ahb.acquire();
+    ahb.add(1'b0, STATUS);
+    ahb.add(1'b0, ERROR_COUNT);
+    ahb.add(1'b0, DROP_COUNT);
+    ahb.run();
+    status = ahb.op_read[0];
+    if (status[0] !== 1'b0 || status[1] !== 1'b1 || status[31:16] !== 16'h0)
+      fail($sformatf("%s: STATUS reads 0x%08h in the first cycle after a core reset, expected RUNNING 0, CFG_PENDING 1, TILE_COUNT 0",
+                     where, status));
+    if (start_held >= 0 && status[2] !== 1'(start_held))
+      fail($sformatf("%s: START_PENDING reads %b after a core reset, expected %0d", where, status[2], start_held));
+    if (ahb.op_read[1] !== 32'h0 || ahb.op_read[2] !== 32'h0)
+      fail($sformatf("%s: ERROR_COUNT 0x%08h and DROP_COUNT 0x%08h after a core reset, expected 0", where,
+                     ahb.op_read[1], ahb.op_read[2]));
+  endtask
+
+  // The TAP's first access after TRST: TMS low at the first rising edge of TCK after the
+  // release, which takes it to Run-Test/Idle, and an IR scan from the next one.
+  task automatic tap_first_scan_ir(input logic [3:0] code);
+    if (jtag_tck === 1'b1)
+      jtag.idle(1);
+    jtag.scan_ir(code);
+  endtask
+
+  // MBIST_STATUS with the instruction already loaded: done and pass, the first two bits
+  task automatic tap_read_done_pass(output logic [1:0] done_pass);
+    logic [63:0] captured;
+    jtag.scan_dr('0, 2, captured);
+    done_pass = captured[1:0];
+  endtask
+
+  // Waits until s_axis_tready has stayed high for a while, and returns the number of BIST
+  // runs that the cycles with it low since the reset tell.
+  localparam int BIST_LEAST_CYCLES = 6 * 128;
+  localparam int READY_SETTLE = 200;
+
+  task automatic count_bist_runs(input int low_before, output int runs, output int low_cycles);
+    int high_run;
+    int begun;
+    begun = cycle;
+    high_run = 0;
+    while (high_run < READY_SETTLE) begin
+      @(posedge core_clk);
+      high_run = s_axis_tready === 1'b1 ? high_run + 1 : 0;
+      if (cycle - begun > 6000)
+        give_up("s_axis_tready after a BIST sweep step");
+    end
+    low_cycles = ready_low_cycles - low_before;
+    runs = low_cycles < BIST_LEAST_CYCLES ? 0 : low_cycles < 2 * BIST_LEAST_CYCLES ? 1 : 2;
   endtask
 
   `include "tvp_tb_tests.svh"

@@ -264,27 +264,127 @@ task automatic test_config();
   expect_register(PHASE, 32'hFF, " at the end");
 endtask
 
-// Core resets in the BIST sweep, in ns after the TCK edge that leaves Update-DR, one or two in
-// every TCK cycle of the handshake. The request leaves the TAP at the next edge (20 ns), the
-// core acknowledges about 2 ns later, and the acknowledge leaves the TAP's synchronizer at
-// 60 ns, where the request stops waiting.
-localparam real BIST_RESET_OFFSET_NS [12] = '{-10.0, 5.0, 15.0, 20.5, 25.0, 35.0, 45.0, 59.5, 60.5, 70.0, 85.0, 200.0};
+// Windows of the sweeps, in core cycles after the trigger edge. A configuration, START or
+// status transfer between the fabric and the core takes about eight fabric cycles from the
+// write to the end of its four-phase handshake, and the status handshake repeats about as
+// often, so 34 core cycles, which span fabric cycles 0 to 8, hold a whole one.
+localparam int FABRIC_SWEEP_CYCLES = 34;
+localparam int FABRIC_SWEEP_LAST = 8;
 
-// A run takes at least 768 cycles (six March elements over 128 words), and the window after
-// the reset holds two runs with their clears.
-localparam int BIST_LEAST_CYCLES = 6 * 128;
-localparam int BIST_WINDOW_CYCLES = 2400;
+// Fabric edges after a fabric reset's release at which a status sweep places its trigger,
+// once the copies have been renewed and the handshake runs at its usual pace.
+localparam int STATUS_SETTLE = 20;
+
+// A BIST request leaves the TAP one TCK cycle after Update-DR (core cycle 29), the TAP
+// takes the core's acknowledge at the third TCK edge (core cycle 88), and the handshake is
+// idle again six TCK cycles after Update-DR. The sweeps over it place a reset in every core
+// cycle where the core's end acts (the request's rise and fall reaching it, and its
+// acknowledge following), in every core cycle around the edge at which the TAP takes the
+// acknowledge, and at three points of every TCK cycle. Done is swept the same way, from 16
+// core cycles before it rises, which the bench takes to be 128 core cycles (the clear)
+// before s_axis_tready rises after a run.
+localparam int TCK_TENTHS = 294;
+localparam int TCK_SWEEP_LAST = 5;
+localparam int DONE_SWEEP_LAST = 3;
+localparam int BANK_CLEAR_CYCLES = 128;
+localparam int DONE_LEAD = 16;
+
+function automatic void bist_request_cycles(ref int cycles [$]);
+  bit chosen [int];
+  for (int tck = 0; tck <= TCK_SWEEP_LAST; tck++)
+    for (int point = 3; point < 30; point += 10)
+      chosen[TCK_TENTHS * tck / 10 + point] = 1'b1;
+  for (int k = 28; k <= 37; k++)
+    chosen[k] = 1'b1;
+  for (int k = 84; k <= 92; k++)
+    chosen[k] = 1'b1;
+  for (int k = 116; k <= 125; k++)
+    chosen[k] = 1'b1;
+  cycles.delete();
+  foreach (chosen[k])
+    cycles.push_back(k);
+endfunction
+
+function automatic void bist_done_cycles(ref int cycles [$]);
+  bit chosen [int];
+  for (int tck = 0; tck <= DONE_SWEEP_LAST; tck++)
+    for (int point = 3; point < 30; point += 10)
+      chosen[TCK_TENTHS * tck / 10 + point] = 1'b1;
+  for (int k = DONE_LEAD - 8; k <= DONE_LEAD + 4; k++)
+    chosen[k] = 1'b1;
+  cycles.delete();
+  foreach (chosen[k])
+    cycles.push_back(k);
+endfunction
+
+// The run length in core cycles with s_axis_tready low, from a request made with the core
+// idle and started.
+task automatic measure_bist_run(output int run_cycles);
+  int fell;
+  tap_request_bist();
+  while (s_axis_tready === 1'b1)
+    @(posedge core_clk);
+  fell = cycle;
+  while (s_axis_tready !== 1'b1)
+    @(posedge core_clk);
+  run_cycles = cycle - fell;
+  tap_wait_bist("BIST run measured for the done sweeps");
+  $display("a BIST run holds s_axis_tready low for %0d core cycles", run_cycles);
+endtask
+
+// A BIST request with the core idle, then the core edge DONE_LEAD cycles ahead of done, as
+// the trigger of a done sweep.
+task automatic request_until_done_trigger(input int run_cycles, output int low_before);
+  wait_idle_ready();
+  low_before = ready_low_cycles;
+  tap_request_bist();
+  while (s_axis_tready === 1'b1)
+    @(posedge core_clk);
+  repeat (run_cycles - BANK_CLEAR_CYCLES - DONE_LEAD)
+    @(posedge core_clk);
+  sweep_trigger_core();
+endtask
+
+// Outcomes of a sweep, 1 for the taken outcome: taken at the start and not at the end, or
+// the other way round, and changed once.
+// Outcomes of a sweep by the core cycle of each step, 1 for the taken outcome: one outcome at
+// the start and the other at the end, changed once.
+function automatic void judge_order(input string what, input bit outcome [$], input int cycles [$],
+                                    input bit first_taken);
+  string shown;
+  shown = "";
+  if (outcome[0] != first_taken)
+    fail($sformatf("%s: the earliest step gave %0d", what, outcome[0]));
+  if (outcome[outcome.size() - 1] == first_taken)
+    fail($sformatf("%s: the latest step gave %0d", what, outcome[outcome.size() - 1]));
+  for (int step = 1; step < outcome.size(); step++) begin
+    if (outcome[step] == first_taken && outcome[step - 1] != first_taken)
+      fail($sformatf("%s: outcome not ordered by the reset's time at core cycle %0d", what, cycles[step]));
+    if (outcome[step] != outcome[step - 1])
+      shown = {shown, $sformatf(" %0d to %0d between core cycles %0d and %0d;", outcome[step - 1],
+                                outcome[step], cycles[step - 1], cycles[step])};
+  end
+  $display("%s: %0d steps, from %0d:%s", what, outcome.size(), outcome[0], shown);
+endfunction
+
+function automatic void count_up(ref int cycles [$], input int first, input int last);
+  cycles.delete();
+  for (int k = first; k <= last; k++)
+    cycles.push_back(k);
+endfunction
 
 // core reset alone: in mid-tile, long with AHB traffic, just before an edge, and swept over
-// the configuration, START and BIST transfers
+// the configuration, START, status, BIST request and done transfers
 task automatic test_reset_core();
   int tags [8];
   int accepted_before;
+  int steps [$];
+  int run_cycles;
   logic [31:0] status;
+  logic [31:0] value;
   logic [33:0] bist_status;
-  bit running [$];
-  int bist_outcome [$];
-  int steps;
+  logic [1:0] done_pass;
+  bit outcome [$];
   load_case("common");
   bring_up(RUN);
 
@@ -338,119 +438,185 @@ task automatic test_reset_core();
   wait_all_done();
   check_counts("after a core reset before an edge");
 
-  // over the configuration transfer, taken at once between tiles; the core loads the
-  // programming registers when its reset ends, so the next tile has the new setting
-  steps = 24;
-  for (int step = 0; step < steps; step++) begin
+  // Over the configuration transfer, taken at once between tiles: the core loads the
+  // programming registers when its reset ends, so the next tile has the new setting.
+  sweep_begin("COMMIT under core_rst_n", 1'b0);
+  for (int step = 1; step <= FABRIC_SWEEP_CYCLES; step++) begin
     int setting;
     setting = step % 2 == 0 ? RUN : SECOND;
     wait_all_done();
-    program_and_commit(setting);
-    wait_ns(0.1 + 1.7 * step);
-    pulse_core_reset();
+    program_config(setting);
+    write_register(CTRL, COMMIT);
+    sweep_trigger();
+    sweep_reset(CORE_RESET, step);
+    core_reset_first_reads($sformatf("COMMIT sweep, step %0d", step), 0, status);
     write_register(CTRL, START);
     void'(send_tile(step % 4, setting));
   end
-
-  // over the START transfer: a START that the core has not answered survives the reset
   wait_all_done();
-  program_and_commit(RUN);
-  steps = 24;
-  for (int step = 0; step < steps; step++) begin
+  count_up(steps, 1, FABRIC_SWEEP_CYCLES);
+  sweep_end(steps, 0, FABRIC_SWEEP_LAST);
+
+  // Over the START transfer, from a core that a reset has stopped: a START that the core has
+  // not answered survives the reset and shows in START_PENDING in the first cycle after it,
+  // one that it has answered is lost with the core's state.
+  sweep_begin("START under core_rst_n", 1'b0);
+  outcome.delete();
+  for (int step = 1; step <= FABRIC_SWEEP_CYCLES; step++) begin
     bit runs;
     wait_all_done();
     pulse_core_reset();
-    wait_ns(300.0);
+    wait_ns(200.0);
     write_register(CTRL, START);
-    wait_ns(0.1 + 1.9 * step);
-    pulse_core_reset();
-    wait_ns(400.0);
-    send_and_see_running(step % 4, RUN, runs);
-    running.push_back(runs);
+    sweep_trigger();
+    sweep_reset(CORE_RESET, step);
+    core_reset_first_reads($sformatf("START sweep, step %0d", step), -1, status);
+    wait_ns(300.0);
+    runs = s_axis_tready === 1'b1;
+    if (status[2] !== runs)
+      fail($sformatf("START sweep, step %0d: START_PENDING was %b after the reset, and the core %s", step,
+                     status[2], runs ? "runs" : "is stopped"));
+    read_status(status);
+    if (status[0] !== runs || status[2] !== 1'b0)
+      fail($sformatf("START sweep, step %0d: STATUS is 0x%08h with the core %s", step, status,
+                     runs ? "running" : "stopped"));
+    outcome.push_back(runs);
   end
-  if (running[0] !== 1'b1)
-    fail("a START followed at once by a core reset was lost");
-  if (running[steps - 1] !== 1'b0)
-    fail("a START answered long before a core reset still runs the core after it");
-  for (int step = 1; step < steps; step++)
-    if (running[step] && !running[step - 1])
-      fail($sformatf("START outcome not ordered by the reset's time: step %0d runs, step %0d did not", step, step - 1));
-  $display("START through a core reset, by step: %p", running);
+  count_up(steps, 1, FABRIC_SWEEP_CYCLES);
+  sweep_end(steps, 0, FABRIC_SWEEP_LAST);
+  judge_order("START through a core reset", outcome, steps, 1'b1);
+  write_register(CTRL, START);
 
-  // over the BIST request, from before its Update-DR to well into its run: a request that
-  // still waits when the reset comes runs exactly once afterwards, and a run whose request the
-  // TAP has seen acknowledged is abandoned and leaves done at 0
-  steps = 12;
-  for (int step = 0; step < steps; step++) begin
+  // Over the status transfer, which runs all the time: a fabric reset, which the core runs
+  // through, sets its pace before each step. The copies read 0 from the first access after
+  // the core reset on, and no transfer under way at the reset shows its counts later.
+  sweep_begin("status under core_rst_n", 1'b0);
+  for (int step = 1; step <= FABRIC_SWEEP_CYCLES; step++) begin
+    wait_idle_ready();
+    void'(send_one_beat(step % 4));
+    wait_all_done();
+    pulse_fabric_reset();
+    after_fabric_release();
+    repeat (12)
+      @(posedge fabric_clk);
+    read_register(ERROR_COUNT, value);
+    if (value == 0 || value != 32'(expect_errors))
+      fail($sformatf("status sweep, step %0d: ERROR_COUNT reads %0d before the reset, expected %0d", step,
+                     value, expect_errors));
+    repeat (STATUS_SETTLE - 16)
+      @(posedge fabric_clk);
+    sweep_trigger();
+    sweep_reset(CORE_RESET, step);
+    core_reset_first_reads($sformatf("status sweep, step %0d", step), 0, status);
+    wait_ns(150.0);
+    read_status(status);
+    read_register(ERROR_COUNT, value);
+    if (status[0] !== 1'b0 || status[31:16] !== 16'h0 || value !== 32'h0)
+      fail($sformatf("status sweep, step %0d: STATUS 0x%08h and ERROR_COUNT %0d 150 ns after the reset",
+                     step, status, value));
+    write_register(CTRL, START);
+  end
+  count_up(steps, 1, FABRIC_SWEEP_CYCLES);
+  sweep_end(steps, 0, FABRIC_SWEEP_LAST);
+  commit_and_wait(RUN);
+  void'(send_tile(0, RUN));
+  check_counts("after the status sweep");
+
+  // Over the BIST request, from before its Update-DR to the end of its handshake: a request
+  // that still waits when the reset comes runs exactly once afterwards, and a run whose
+  // request the TAP has seen acknowledged is abandoned and leaves done at 0.
+  bist_request_cycles(steps);
+  steps.push_front(-1);
+  sweep_begin("BIST request under core_rst_n", 1'b1);
+  outcome.delete();
+  foreach (steps[index]) begin
     logic [63:0] captured;
-    int released;
     int low_before;
     int low_cycles;
     int runs;
-    wait_all_done();
+    wait_idle_ready();
     jtag.scan_ir(IR_MBIST_CTRL);
     jtag.scan_dr_to_pause(64'h1, 1, captured);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("BIST request sweep, step %0d: MBIST_CTRL captures 1 before the request", index));
     fork
       jtag.update_from_pause();
       begin
         @(negedge jtag_tck);
         @(negedge jtag_tck);
-        wait_ns(1.5 * TCK_PERIOD_NS + BIST_RESET_OFFSET_NS[step]);
-        pulse_core_reset();
-        released = cycle;
+        if (steps[index] < 0) begin
+          wait_ns(5.0);
+          pulse_core_reset();
+        end else begin
+          @(posedge jtag_tck);
+          @(posedge jtag_tck);
+          sweep_trigger();
+          sweep_reset(CORE_RESET, steps[index]);
+        end
         low_before = ready_low_cycles;
+        write_register(CTRL, START);
       end
     join
-    write_register(CTRL, START);
-    while (cycle - released < BIST_WINDOW_CYCLES)
-      @(posedge core_clk);
-    low_cycles = ready_low_cycles - low_before;
-    runs = low_cycles < BIST_LEAST_CYCLES ? 0 : low_cycles < 2 * BIST_LEAST_CYCLES ? 1 : 2;
-    tap_read_status(bist_status);
-    jtag.scan_ir(IR_MBIST_CTRL);
-    jtag.scan_dr(64'h0, 1, captured);
-    bist_outcome.push_back(runs);
-    $display("step %0d: reset %0.1f ns after Update-DR, s_axis_tready low %0d cycles, %0d BIST runs",
-             step, BIST_RESET_OFFSET_NS[step], low_cycles, runs);
+    count_bist_runs(low_before, runs, low_cycles);
+    jtag.scan_ir(IR_MBIST_STATUS);
+    tap_read_done_pass(done_pass);
     if (runs > 1)
-      fail($sformatf("step %0d: s_axis_tready was low for %0d of %0d cycles after the reset, more than one BIST run",
-                     step, low_cycles, BIST_WINDOW_CYCLES));
-    if (runs == 1 && bist_status !== 34'h3)
-      fail($sformatf("step %0d: MBIST_STATUS is 0x%09h after the run that followed the reset", step, bist_status));
-    if (runs == 0 && bist_status !== 34'h0)
-      fail($sformatf("step %0d: MBIST_STATUS is 0x%09h with no run after the reset", step, bist_status));
-    if (captured[0] !== 1'b0)
-      fail($sformatf("step %0d: MBIST_CTRL still captures 1 after the reset and the run", step));
-    void'(send_tile(step % 4, RUN));
+      fail($sformatf("BIST request sweep, core cycle %0d: s_axis_tready was low for %0d cycles, more than one run",
+                     steps[index], low_cycles));
+    if (runs == 1 && done_pass !== 2'b11)
+      fail($sformatf("BIST request sweep, core cycle %0d: done and pass are %b after the run", steps[index], done_pass));
+    if (runs == 0 && done_pass !== 2'b00)
+      fail($sformatf("BIST request sweep, core cycle %0d: done and pass are %b with no run after the reset",
+                     steps[index], done_pass));
+    outcome.push_back(runs != 0);
   end
-  $display("BIST runs after a core reset, by step: %p", bist_outcome);
-  if (bist_outcome[0] != 1)
-    fail("a BIST request made during a core reset did not run once after it");
-  if (bist_outcome[steps - 1] != 0)
-    fail("a BIST run acknowledged long before a core reset ran again after it");
-  for (int step = 1; step < steps; step++)
-    if (bist_outcome[step] == 1 && bist_outcome[step - 1] == 0)
-      fail($sformatf("BIST outcome not ordered by the reset's time: step %0d runs, step %0d did not", step, step - 1));
+  void'(steps.pop_front());
+  sweep_end(steps, 0, TCK_SWEEP_LAST);
+  steps.push_front(-1);
+  judge_order("BIST run after a core reset in its request", outcome, steps, 1'b1);
 
-  // done stays 0 after the abandoned run until the next request, which runs as usual
+  // Over done's way to the TAP: the reset abandons a run that has not ended, or clears done,
+  // so done reads 0, and nothing runs again.
+  wait_all_done();
+  measure_bist_run(run_cycles);
+  bist_done_cycles(steps);
+  sweep_begin("BIST done under core_rst_n", 1'b1);
+  foreach (steps[index]) begin
+    int low_before;
+    int low_cycles;
+    int runs;
+    request_until_done_trigger(run_cycles, low_before);
+    sweep_reset(CORE_RESET, steps[index]);
+    write_register(CTRL, START);
+    low_before = ready_low_cycles;
+    count_bist_runs(low_before, runs, low_cycles);
+    jtag.scan_ir(IR_MBIST_STATUS);
+    tap_read_done_pass(done_pass);
+    if (runs != 0 || done_pass !== 2'b00)
+      fail($sformatf("BIST done sweep, core cycle %0d: %0d runs after the reset, done and pass %b", steps[index],
+                     runs, done_pass));
+  end
+  sweep_end(steps, 1, DONE_SWEEP_LAST);
+
+  // done stays 0 until the next request, which runs as usual
   wait_all_done();
   tap_read_status(bist_status);
   if (bist_status !== 34'h0)
-    fail($sformatf("MBIST_STATUS is 0x%09h after an abandoned run and a frame tile", bist_status));
+    fail($sformatf("MBIST_STATUS is 0x%09h after the done sweep", bist_status));
   tap_request_bist();
-  tap_wait_bist("BIST after an abandoned run");
+  tap_wait_bist("BIST after the sweeps");
+  void'(send_tile(1, RUN));
   check_counts("after the core reset sweeps");
 endtask
 
 // fabric reset alone: a pending COMMIT is dropped while the core keeps its copies, a write
-// cut at its last edge, and sweeps over the configuration, count and START transfers
+// cut at its last edge, and sweeps over the configuration, status and START transfers
 task automatic test_reset_fabric();
   int tags [8];
-  int outcome [$];
-  bit running [$];
+  int steps [$];
+  bit outcome [$];
   logic [31:0] status;
   int working;
-  int steps;
   load_case("common");
   bring_up(RUN);
 
@@ -488,79 +654,119 @@ task automatic test_reset_fabric();
   after_fabric_release();
   expect_register(PHASE, REGISTER_RESET[0], " after a write cut by a fabric reset");
 
-  // over the configuration transfer: all or nothing, and later resets never undo it
+  // Over the configuration transfer: the COMMIT is taken whole or dropped, the programming
+  // registers read their reset values in the first access, and later resets never undo it.
   working = DEFAULTS;
-  steps = 24;
-  for (int step = 0; step < steps; step++) begin
+  sweep_begin("COMMIT under fabric_rst_n", 1'b0);
+  for (int step = 1; step <= FABRIC_SWEEP_CYCLES; step++) begin
     int setting;
     setting = working == RUN ? SECOND : RUN;
     wait_all_done();
-    program_and_commit(setting);
-    wait_ns(0.1 + 1.7 * step);
-    pulse_fabric_reset();
+    program_config(setting);
+    write_register(CTRL, COMMIT);
+    sweep_trigger();
+    sweep_reset(FABRIC_RESET, step);
+    after_fabric_release();
+    ahb.acquire();
+    ahb.add(1'b0, PHASE);
+    ahb.add(1'b0, STATUS);
+    ahb.run();
+    if (ahb.op_read[0] !== REGISTER_RESET[0] || ahb.op_read[1][2:1] !== 2'b00)
+      fail($sformatf("COMMIT sweep, step %0d: PHASE 0x%0h and STATUS 0x%08h in the first access after the fabric reset",
+                     step, ahb.op_read[0], ahb.op_read[1]));
     tags[0] = send_either(step % 4, setting, working);
     wait_done(tags[0]);
-    outcome.push_back(tile_outcome[tags[0]]);
+    outcome.push_back(tile_outcome[tags[0]] == 1);
     if (tile_outcome[tags[0]] == 1)
       working = setting;
   end
-  $display("COMMIT through a fabric reset, by step (1 taken, 2 dropped): %p", outcome);
-  if (outcome[steps - 1] != 1)
-    fail("a COMMIT taken long before a fabric reset was undone");
-  for (int step = 1; step < steps; step++)
-    if (outcome[step] == 2 && outcome[step - 1] == 1)
-      fail($sformatf("COMMIT outcome not ordered by the reset's time: step %0d dropped, step %0d taken", step, step - 1));
+  count_up(steps, 1, FABRIC_SWEEP_CYCLES);
+  sweep_end(steps, 0, FABRIC_SWEEP_LAST);
+  judge_order("COMMIT through a fabric reset (1 taken)", outcome, steps, 1'b0);
 
-  // around the count copies at the end of a tile
-  for (int step = 0; step < 9; step++) begin
-    wait_all_done();
-    tags[0] = send_tile(step % 4, working);
-    if (step < 4)
-      wait_outputs(tags[0], COLUMNS - 16 + 4 * step);
-    else begin
-      wait_done(tags[0]);
-      wait_ns(10.0 * (step - 4));
-    end
-    pulse_fabric_reset();
-    void'(send_tile((step + 1) % 4, working));
-    check_counts($sformatf("count copies, step %0d", step));
-  end
-
-  // over the START transfer, from a core that a core reset has stopped; every core reset
-  // loads the programming registers, which the fabric resets keep at their defaults
+  // Over the status transfer: the copies read 0 or the core's counts in the first access
+  // after the fabric reset, and the counts ten fabric cycles later.
   wait_all_done();
-  pulse_fabric_reset();
-  working = DEFAULTS;
-  steps = 16;
-  for (int step = 0; step < steps; step++) begin
+  void'(send_tile(1, working));
+  void'(send_one_beat(2));
+  check_counts("before the status sweep");
+  sweep_begin("status under fabric_rst_n", 1'b0);
+  for (int step = 1; step <= FABRIC_SWEEP_CYCLES; step++) begin
+    pulse_fabric_reset();
+    after_fabric_release();
+    repeat (STATUS_SETTLE - 1)
+      @(posedge fabric_clk);
+    sweep_trigger();
+    sweep_reset(FABRIC_RESET, step);
+    after_fabric_release();
+    for (int pass = 0; pass < 2; pass++) begin
+      bit late;
+      late = pass != 0;
+      ahb.acquire();
+      ahb.add(1'b0, STATUS);
+      ahb.add(1'b0, ERROR_COUNT);
+      ahb.add(1'b0, DROP_COUNT);
+      ahb.run();
+      if (ahb.op_read[0][2:1] !== 2'b00
+          || !(ahb.op_read[0][31:16] == 16'(expect_tiles) || (!late && ahb.op_read[0][31:16] == 16'h0))
+          || !(ahb.op_read[0][0] === 1'b1 || (!late && ahb.op_read[0][0] === 1'b0))
+          || !(ahb.op_read[1] == 32'(expect_errors) || (!late && ahb.op_read[1] == 32'h0))
+          || !(ahb.op_read[2] == 32'(expect_drops) || (!late && ahb.op_read[2] == 32'h0)))
+        fail($sformatf("status sweep, step %0d: STATUS 0x%08h, ERROR_COUNT %0d, DROP_COUNT %0d %s, expected counts %0d, %0d, %0d",
+                       step, ahb.op_read[0], ahb.op_read[1], ahb.op_read[2],
+                       late ? "ten cycles after the first access" : "in the first access",
+                       expect_tiles, expect_errors, expect_drops));
+      repeat (10)
+        @(posedge fabric_clk);
+    end
+  end
+  count_up(steps, 1, FABRIC_SWEEP_CYCLES);
+  sweep_end(steps, 0, FABRIC_SWEEP_LAST);
+
+  // Over the START transfer, from a core that a core reset has stopped: a START that the
+  // core has not answered is dropped, one that it has is kept. Every core reset loads the
+  // programming registers, which the fabric resets keep at their defaults.
+  sweep_begin("START under fabric_rst_n", 1'b0);
+  outcome.delete();
+  for (int step = 1; step <= FABRIC_SWEEP_CYCLES; step++) begin
     bit runs;
     wait_all_done();
     pulse_core_reset();
-    wait_ns(300.0);
+    wait_ns(200.0);
     write_register(CTRL, START);
-    wait_ns(0.1 + 2.3 * step);
-    pulse_fabric_reset();
-    wait_ns(400.0);
-    send_and_see_running(step % 4, working, runs);
-    running.push_back(runs);
+    sweep_trigger();
+    sweep_reset(FABRIC_RESET, step);
+    after_fabric_release();
+    read_status(status);
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("START sweep, step %0d: STATUS is 0x%08h in the first access after the fabric reset", step, status));
+    wait_ns(300.0);
+    runs = s_axis_tready === 1'b1;
+    read_status(status);
+    if (status[0] !== runs)
+      fail($sformatf("START sweep, step %0d: STATUS is 0x%08h with the core %s", step, status,
+                     runs ? "running" : "stopped"));
+    outcome.push_back(runs);
   end
-  $display("START through a fabric reset, by step: %p", running);
-  if (running[steps - 1] !== 1'b1)
-    fail("a START answered long before a fabric reset was undone");
-  for (int step = 1; step < steps; step++)
-    if (!running[step] && running[step - 1])
-      fail($sformatf("START outcome not ordered by the reset's time: step %0d dropped, step %0d taken", step, step - 1));
+  count_up(steps, 1, FABRIC_SWEEP_CYCLES);
+  sweep_end(steps, 0, FABRIC_SWEEP_LAST);
+  judge_order("START through a fabric reset", outcome, steps, 1'b0);
+  write_register(CTRL, START);
+  void'(send_tile(0, DEFAULTS));
   check_counts("after the fabric reset sweeps");
 endtask
 
 // TAP reset alone: in mid-traffic just before a core edge, after a BIST run, in test mode,
-// and swept over the BIST request
+// and swept over the BIST request and done
 task automatic test_reset_tap();
   int tags [8];
-  bit ran [$];
+  int steps [$];
+  int run_cycles;
+  bit outcome [$];
   logic [63:0] captured;
   logic [33:0] bist_status;
-  int steps;
+  logic [1:0] done_pass;
+  logic [1:0] last_done_pass;
   load_case("common");
   bring_up(RUN);
   tap_idcode_check("after power-up");
@@ -615,41 +821,82 @@ task automatic test_reset_tap();
   if (captured[0] !== 1'b0)
     fail("TEST_MODE is still set after a TAP reset");
 
-  // over the BIST request: before Update-DR nothing runs, well after it the run finishes
-  steps = 9;
-  for (int step = 0; step < steps; step++) begin
-    real offset;
-    offset = step == 0 ? -5.0 : step < 5 ? 5.0 * (step - 1) + 0.1 : 15.0 * (step - 3);
-    wait_all_done();
-    pulse_core_reset();
-    write_register(CTRL, START);
+  // Over the BIST request, from before its Update-DR to the end of its handshake: a TRST
+  // before the core has taken the request leaves no run, one after it lets the run finish.
+  // The first access after each is an IR scan from the first TCK edge. done is left as it
+  // was where nothing runs.
+  bist_request_cycles(steps);
+  steps.push_front(-1);
+  tap_read_status(bist_status);
+  last_done_pass = bist_status[1:0];
+  sweep_begin("BIST request under jtag_trst_n", 1'b1);
+  foreach (steps[index]) begin
+    int low_before;
+    int low_cycles;
+    int runs;
+    wait_idle_ready();
     jtag.scan_ir(IR_MBIST_CTRL);
     jtag.scan_dr_to_pause(64'h1, 1, captured);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("BIST request sweep, step %0d: MBIST_CTRL captures 1 before the request", index));
+    low_before = ready_low_cycles;
     fork
       jtag.update_from_pause();
       begin
         @(negedge jtag_tck);
         @(negedge jtag_tck);
-        wait_ns(TCK_PERIOD_NS + offset);
-        pulse_tap_reset();
+        if (steps[index] < 0) begin
+          wait_ns(5.0);
+          pulse_tap_reset();
+        end else begin
+          @(posedge jtag_tck);
+          @(posedge jtag_tck);
+          sweep_trigger();
+          sweep_reset(TAP_RESET, steps[index]);
+        end
       end
     join
-    wait_ns(1500.0);
-    tap_read_status(bist_status);
-    ran.push_back(bist_status[0]);
-    if (bist_status[0] === 1'b1 && bist_status[33:1] !== 33'h1)
-      fail($sformatf("step %0d: MBIST_STATUS is 0x%09h", step, bist_status));
+    tap_first_scan_ir(IR_MBIST_STATUS);
+    count_bist_runs(low_before, runs, low_cycles);
+    tap_read_done_pass(done_pass);
+    if (runs > 1)
+      fail($sformatf("BIST request sweep, core cycle %0d: s_axis_tready was low for %0d cycles, more than one run",
+                     steps[index], low_cycles));
+    if (runs == 1 && done_pass !== 2'b11)
+      fail($sformatf("BIST request sweep, core cycle %0d: done and pass are %b after the run", steps[index], done_pass));
+    if (runs == 0 && done_pass !== last_done_pass)
+      fail($sformatf("BIST request sweep, core cycle %0d: done and pass went from %b to %b with no run",
+                     steps[index], last_done_pass, done_pass));
+    last_done_pass = done_pass;
+    outcome.push_back(runs != 0);
   end
-  $display("BIST through a TAP reset, by step: %p", ran);
-  if (ran[0] !== 1'b0)
-    fail("BIST ran though the TAP was reset before Update-DR");
-  if (ran[steps - 1] !== 1'b1)
-    fail("a BIST run begun well before a TAP reset did not finish");
-  for (int step = 1; step < steps; step++)
-    if (!ran[step] && ran[step - 1])
-      fail($sformatf("BIST outcome not ordered by the reset's time: step %0d did not run, step %0d did", step, step - 1));
+  void'(steps.pop_front());
+  sweep_end(steps, 0, TCK_SWEEP_LAST);
+  steps.push_front(-1);
+  judge_order("BIST run through a TAP reset", outcome, steps, 1'b0);
+
+  // Over done's way to the TAP: the run finishes, and MBIST_STATUS shows done and pass from
+  // the first access after TRST on.
+  wait_all_done();
+  measure_bist_run(run_cycles);
+  bist_done_cycles(steps);
+  sweep_begin("BIST done under jtag_trst_n", 1'b1);
+  foreach (steps[index]) begin
+    int low_before;
+    int low_cycles;
+    int runs;
+    request_until_done_trigger(run_cycles, low_before);
+    sweep_reset(TAP_RESET, steps[index]);
+    tap_first_scan_ir(IR_MBIST_STATUS);
+    count_bist_runs(low_before, runs, low_cycles);
+    tap_read_done_pass(done_pass);
+    if (runs != 1 || done_pass !== 2'b11)
+      fail($sformatf("BIST done sweep, core cycle %0d: %0d runs, done and pass %b after TRST", steps[index],
+                     runs, done_pass));
+  end
+  sweep_end(steps, 1, DONE_SWEEP_LAST);
   void'(send_tile(0, RUN));
-  check_counts("after the TAP reset sweep");
+  check_counts("after the TAP reset sweeps");
 endtask
 
 // IDCODE and BYPASS from the first TCK edge after TRST rises, TEST_MODE, then BIST between
