@@ -138,6 +138,8 @@ checks-selftest:
 	    --work $(CHECKS_WORK)/selftest/xcheck_good)
 	$(call checks_expect,1,xcheck_case_bad,$(CHECKS_XCHECK_CASE) --top xcheck_case_bad \
 	    --work $(CHECKS_WORK)/selftest/xcheck_bad)
+	$(call checks_expect,1,tile_clock_gate_open,sh tests/unit/tile_clock.sh $(CHECKS_WORK)/selftest/tile_clock \
+	    tests/cases/tile_clock_gate_open.sed)
 	@echo "SELFTEST all cases behaved as expected"
 
 # The timing scripts and the BIST run need built levels: the func mode's
