@@ -49,9 +49,13 @@ First review
      - Four-phase handshakes, idle at reset on both ends; a reset of either
        domain resets both ends; requests count only after both sides are
        out of reset; AHB writes complete during a core reset.
-     - ``reset_core``, ``reset_fabric``, ``reset_tap`` (reset swept over
-       each crossing transfer in steps of 1.7 to 2.3 ns, which meets every
-       fabric cycle of a transfer but not every core cycle)
+     - ``reset_core``, ``reset_fabric``, ``reset_tap`` in bench run
+       top-bench-1: each reset at its minimum length in every core cycle
+       and every fabric cycle of the COMMIT, START and status transfers,
+       and in every TCK cycle of the BIST request and done transfers, with
+       every core cycle there only where the core's end acts or the TAP
+       takes the acknowledge; each reset is followed by an access in the
+       first cycle after it ends
    * - R4
      - ``core_rst_n`` falling just before an edge with ``s_axis_tvalid``
        high left the registered ``s_axis_tready`` at 1, so a beat was
