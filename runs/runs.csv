@@ -47,4 +47,4 @@ top-signoff-6,2026-12-26,tahoma_tvp,final,-0.0001,-0.0001,,1,0,,"make signoff fr
 top-signoff-7,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,1,0,19762,"make signoff from a clean checkout, after the ECO: SIGNOFF OPEN, 28 passed, ir open at 3.05/3.26%, figures the same as top-signoff-5; see make-signoff-1.rst"
 tile-mutants-1,2026-12-26,tvp_fill_tile,,,,,,,,"sign-off mutants alone (--out build/so_mut -j 3, 305 s) with the clock-gate bench as an extra bench: all 29 of 30 (96.7%), control 19 of 20 (95%); by the main bench alone 93.3% and 90%; the two clock-gate survivors now caught, survivors centre_valid reset and step_flush reset value; see tb/README.rst"
 tile-bench-1,2026-12-26,tvp_fill_tile,,,,,,,,"sign-off bench alone (--out build/so_bench_tile -j 3): 8 of 8 items, 79 s with the build, five runs 4.1 s together"
-top-bench-1,2026-12-26,tahoma_tvp,,,,,,,,"sign-off bench alone (--out build/so_bench_top -j 3) with the reset sweeps over every core cycle of each crossing transfer: 16 of 16 items, 99 s with the build, eleven runs 30.3 s together at a load average of about 18 (reset_core 12.6 s); see tb/README.rst"
+top-bench-1,2026-12-26,tahoma_tvp,,,,,,,,"sign-off design and bench alone (--out build/so_bench_top -j 3) with the reset sweeps over every core cycle of each crossing transfer: design 14 of 14, bench 16 of 16 items, 86 s with the build, eleven runs 26.5 s together at a load average of about 17 (reset_core 10.6 s); see tb/README.rst"

@@ -685,7 +685,8 @@ task automatic test_reset_fabric();
   judge_order("COMMIT through a fabric reset (1 taken)", outcome, steps, 1'b0);
 
   // Over the status transfer: the copies read 0 or the core's counts in the first access
-  // after the fabric reset, and the counts ten fabric cycles later.
+  // after the fabric reset, and the counts in an access whose address phase is sampled ten
+  // fabric edges after the first one's (three reads return three edges after it).
   wait_all_done();
   void'(send_tile(1, working));
   void'(send_one_beat(2));
@@ -716,7 +717,7 @@ task automatic test_reset_fabric();
                        step, ahb.op_read[0], ahb.op_read[1], ahb.op_read[2],
                        late ? "ten cycles after the first access" : "in the first access",
                        expect_tiles, expect_errors, expect_drops));
-      repeat (10)
+      repeat (5)
         @(posedge fabric_clk);
     end
   end
