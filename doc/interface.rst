@@ -834,10 +834,10 @@ a clock of their own, which is gated from the pipeline clock that the freeze
 gate gives, so frozen edges never reach it. If the tile samples a
 right-to-left step (the flush step included) at edge ``E``, the lane's
 filter clock has edges from ``E + 1`` to ``E + TILE_OUT_LATENCY + 1``,
-counted in edges at which the tile is not frozen. It also has an edge
-whenever the tile's reset register is set (the edge after each edge at which
-``core_rst`` is sampled high). At every other edge of ``core_clk`` it has
-none. A lane's filter clock is thus stopped from ``TILE_OUT_LATENCY + 2``
+counted in edges at which the tile is not frozen. It also has an edge at
+each edge that follows one at which ``core_rst`` was sampled high, unless
+that edge is frozen, and such a reset edge ends the edges that earlier steps
+gave. At every other edge of ``core_clk`` it has none. A lane's filter clock is thus stopped from ``TILE_OUT_LATENCY + 2``
 edges after the flush step until the next right-to-left step, and
 ``out_vec`` keeps its value meanwhile, whatever ``cfg_*`` do. For example,
 with the flush step sampled at edge 1000 and no freeze, the last filter
