@@ -35,6 +35,15 @@ built = "build/handoff/tvp_fill_tile/tvp_fill_tile.pins"
 committed = "views/tvp_fill_tile.scan"
 built = "build/handoff/tvp_fill_tile/tvp_fill_tile.scan"
 
+# The filter and freeze clocks are gated inside the tile, so their check counts
+# the edges in the kit's gate cells, which the main bench may not reach. This
+# bench drives the tile alone and judges every edge of each gated clock.
+[[extra_bench]]
+top = "tvp_tile_clock_tb"
+files = ["tb/tvp_tile_clock_watch.sv", "tb/tvp_tile_clock_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # modes, the functional one first
 [[mode]]
 name = "func"
