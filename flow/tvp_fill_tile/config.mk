@@ -20,11 +20,11 @@ VIEW_CORNERS = slow fast typ
 
 # floorplan: the core is sized from the synthesized area with the scan
 # swap counted, and the growth that placement brings, at 70% utilization.
-# The core is 1.18 times as tall as it is wide (a die of 66.15 x 77.76 um),
-# which leaves the top a band of 52.65 um at the specification's outline.
+# The core is 1.44 times as tall as it is wide (a die of about 60 x 86 um),
+# the shape that fills a column of the top with the port edge on the spine.
 FLOORPLAN_UTILIZATION = 70
 FLOORPLAN_GROWTH = 4
-FLOORPLAN_ASPECT = 1.18
+FLOORPLAN_ASPECT = 1.44
 FLOORPLAN_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
