@@ -3,7 +3,7 @@
 # Bumps stand on a 50 um array centred on the die, VDD and VSS alternating
 # in both directions (a checkerboard), so that each net has half of them
 # and none is more than one pitch from the nearest of its own. Under them
-# M9 and M8 are a mesh of both nets, 1.8 um straps 1.2 um apart, the widest
+# M9 and M8 are a mesh of both nets, 2 um straps 1 um apart, the widest
 # that the kit's rules allow (2 um at most, and 1 um between long edges),
 # so that a bump lands on two or three straps of its net. M7 straps take
 # the supply down to the tiles' M6 pins and to the top's own M5/M6 straps
@@ -34,7 +34,10 @@ set bump_first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 pairs every 2.7 um: the cell rails carry the current to the nearest
+# M5 strap of their net, and at 5.4 um the rails and their vias up to M5
+# held about half of the spine's drop.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 down to the tiles and the M6 straps; the pair takes 10% of M7
@@ -43,8 +46,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 # M8 and M9: both nets in turn every 3 um. With 1.6 um straps under
 # alternate bump columns only, the current of a bump ran 25 um along one
 # strap each way and the drop was 14.8% on VDD (top-signoff-3).
-set mesh_width 1.8
-set mesh_spacing 1.2
+set mesh_width 2.0
+set mesh_spacing 1.0
 set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0 \
