@@ -7,7 +7,8 @@
 # that the kit's rules allow (2 um at most, and 1 um between long edges),
 # so that a bump lands on two or three straps of its net. M7 straps take
 # the supply down to the tiles' M6 pins and to the top's own M5/M6 straps
-# and M1/M2 rails. The macros get M5 straps across their M4 supply pins.
+# and M1/M2 rails, with a second set over the spine. The macros get M5
+# straps across their M4 supply pins.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -41,7 +42,38 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 down to the tiles and the M6 straps; the pair takes 10% of M7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+set m7_pitch 10.8
+set m7_offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch -offset $m7_offset
+
+# spine between the tiles' columns
+set spine_left $core_left
+set spine_right $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tvp_fill_tile"} continue
+    set box [$inst getBBox]
+    set tile_left [expr {[$box xMin] / double($dbu)}]
+    set tile_right [expr {[$box xMax] / double($dbu)}]
+    if {$tile_right < $die_width / 2.0} {
+        set spine_left [expr {max($spine_left, $tile_right)}]
+    } elseif {$tile_left > $die_width / 2.0} {
+        set spine_right [expr {min($spine_right, $tile_left)}]
+    }
+}
+
+# Over the spine a narrow M7 strap stands halfway between each two of the
+# above, 1 um or more from the tiles. The 0.288 um strap gains as much as a
+# 0.544 um one, since the drop sits in M6 and its vias, and takes 8 tracks.
+set spine_width 0.288
+set spine_step [expr {$m7_pitch / 2.0}]
+set spine_first [expr {$m7_offset + $spine_step / 2.0}]
+set spine_first [expr {$spine_first + $spine_step * ceil(($spine_left + 1.0 - $core_left - $spine_first) / $spine_step)}]
+set spine_last [expr {$spine_right - 1.0 - $core_left}]
+set spine_sets [expr {int(floor(($spine_last - $spine_first) / $spine_step) + 1) / 2}]
+if {$spine_sets > 0} {
+    add_pdn_stripe -grid top -layer M7 -width $spine_width -spacing [expr {$spine_step - $spine_width}] \
+        -pitch $m7_pitch -offset $spine_first -number_of_straps $spine_sets
+}
 
 # M8 and M9: both nets in turn every 3 um. With 1.6 um straps under
 # alternate bump columns only, the current of a bump ran 25 um along one
