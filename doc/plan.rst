@@ -404,12 +404,15 @@ Power
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
 both directions, so each net has 20 of the 40 bumps (5 columns of 8, centred
 on the 240.57 x 385.02 um die). Under them M9 and M8 form a mesh of both
-nets: 1.8 um straps, 1.2 um apart, so each net has a 1.8 um strap every
-6 um on both layers. That is the widest strap the kit allows (2 um) with its
-1 um spacing to a long neighbour, and a 16 um bump pad lands on two or three
+nets: 2 um straps, 1 um apart, so each net has a 2 um strap every 6 um on
+both layers. That is the widest strap the kit allows (2 um) with its 1 um
+spacing to a long neighbour, and a 16 um bump pad lands on two or three
 straps of its own net. M7 straps (0.544 um, one pair every 10.8 um) land on
 the tiles' M6 straps and feed the top's M5 and M6 straps and M1 and M2
-rails, and the macros get M5 straps across their M4 supply pins.
+rails. Over the spine a 0.288 um M7 strap stands halfway between each two
+of them. The top's M5 straps come in pairs every 2.7 um, because the
+current of a cell runs along its rail to the nearest M5 strap of its net,
+and the macros get M5 straps across their M4 supply pins.
 Sign-off feeds each net at points on its M9 straps under each bump pad, which
 ``make bump-sources`` derives from the floorplan.
 
