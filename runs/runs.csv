@@ -48,3 +48,4 @@ top-signoff-7,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,1,0,19762,"make sign
 tile-mutants-1,2026-12-26,tvp_fill_tile,,,,,,,,"sign-off mutants alone (--out build/so_mut -j 3, 305 s) with the clock-gate bench as an extra bench: all 29 of 30 (96.7%), control 19 of 20 (95%); by the main bench alone 93.3% and 90%; the two clock-gate survivors now caught, survivors centre_valid reset and step_flush reset value; see tb/README.rst"
 tile-bench-1,2026-12-26,tvp_fill_tile,,,,,,,,"sign-off bench alone (--out build/so_bench_tile -j 3): 8 of 8 items, 79 s with the build, five runs 4.1 s together"
 top-bench-1,2026-12-26,tahoma_tvp,,,,,,,,"sign-off design and bench alone (--out build/so_bench_top -j 3) with the reset sweeps over every core cycle of each crossing transfer: design 14 of 14, bench 16 of 16 items, 86 s with the build, eleven runs 26.5 s together at a load average of about 17 (reset_core 10.6 s); see tb/README.rst"
+top-grid-1,2026-12-26,tahoma_tvp,placed and tree (grid study),,,,,,,"grid study on the new floorplan, no flow stage run: the router's static estimate 1.18%/1.26% on the placed top and 1.38%/1.37% after the tree, from 2.14%/2.15% and 2.44%/2.56%; see top-grid-1.rst"

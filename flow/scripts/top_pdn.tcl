@@ -3,11 +3,12 @@
 # Bumps stand on a 50 um array centred on the die, VDD and VSS alternating
 # in both directions (a checkerboard), so that each net has half of them
 # and none is more than one pitch from the nearest of its own. Under them
-# M9 and M8 are a mesh of both nets, 1.8 um straps 1.2 um apart, the widest
+# M9 and M8 are a mesh of both nets, 2 um straps 1 um apart, the widest
 # that the kit's rules allow (2 um at most, and 1 um between long edges),
 # so that a bump lands on two or three straps of its net. M7 straps take
 # the supply down to the tiles' M6 pins and to the top's own M5/M6 straps
-# and M1/M2 rails. The macros get M5 straps across their M4 supply pins.
+# and M1/M2 rails, with a second set over the spine. The macros get M5
+# straps across their M4 supply pins.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -34,17 +35,51 @@ set bump_first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 pairs every 2.7 um: the cell rails carry the current to the nearest
+# M5 strap of their net, and at 5.4 um the rails and their vias up to M5
+# held about half of the spine's drop.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 down to the tiles and the M6 straps; the pair takes 10% of M7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+set m7_pitch 10.8
+set m7_offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch -offset $m7_offset
+
+# spine between the tiles' columns
+set spine_left $core_left
+set spine_right $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tvp_fill_tile"} continue
+    set box [$inst getBBox]
+    set tile_left [expr {[$box xMin] / double($dbu)}]
+    set tile_right [expr {[$box xMax] / double($dbu)}]
+    if {$tile_right < $die_width / 2.0} {
+        set spine_left [expr {max($spine_left, $tile_right)}]
+    } elseif {$tile_left > $die_width / 2.0} {
+        set spine_right [expr {min($spine_right, $tile_left)}]
+    }
+}
+
+# Over the spine a narrow M7 strap stands halfway between each two of the
+# above, 1 um or more from the tiles. The 0.288 um strap gains as much as a
+# 0.544 um one, since the drop sits in M6 and its vias, and takes 8 tracks.
+set spine_width 0.288
+set spine_step [expr {$m7_pitch / 2.0}]
+set spine_first [expr {$m7_offset + $spine_step / 2.0}]
+set spine_first [expr {$spine_first + $spine_step * ceil(($spine_left + 1.0 - $core_left - $spine_first) / $spine_step)}]
+set spine_last [expr {$spine_right - 1.0 - $core_left}]
+set spine_sets [expr {int(floor(($spine_last - $spine_first) / $spine_step) + 1) / 2}]
+if {$spine_sets > 0} {
+    add_pdn_stripe -grid top -layer M7 -width $spine_width -spacing [expr {$spine_step - $spine_width}] \
+        -pitch $m7_pitch -offset $spine_first -number_of_straps $spine_sets
+}
 
 # M8 and M9: both nets in turn every 3 um. With 1.6 um straps under
 # alternate bump columns only, the current of a bump ran 25 um along one
 # strap each way and the drop was 14.8% on VDD (top-signoff-3).
-set mesh_width 1.8
-set mesh_spacing 1.2
+set mesh_width 2.0
+set mesh_spacing 1.0
 set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0 \
