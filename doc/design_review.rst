@@ -205,3 +205,94 @@ storage and the projection near the pins; the top is now laid out at 56%
 (53.1% placed in top-route-5), a miss of the utilization target that is listed as open
 (plan, Floorplan; runs top-place-14 and top-route-4). The neighbor chain,
 the pins and the budgets are unchanged by it.
+
+Floorplan review
+----------------
+
+A floorplan for the specification's outline of 87,650 um2, with a tile of
+66.15 x 77.76 um that leaves a band of 52.65 um and a spine of 99.47 um,
+was reviewed before its layout runs, on the requirements, the plan, the
+new floorplan's text and the placed database of its first run
+(top-floorplan-1, run A). The derived figures (die, band, spine, middle
+and utilization) came out as the text stated them. The fixes below were
+tried in the later runs of top-floorplan-1. None of those runs passed
+global routing, so this floorplan was not carried forward (plan,
+Floorplan), and the rows stay as the record of what it would need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With the skid storage and the fallback up the spine, the three
+       transport stages of a lane bunched beside their own tile (median
+       3.3 um apart), and the one-cycle paths into the band ran up to
+       318 um (skid entry to output word) and 311 um (the fallback's
+       16-to-1 lane select).
+     - serious
+     - The whole output stream but its first two transport stages is held
+       in the band, the skid of each lane under its pins and the rest
+       under the spine, with the gates that the band feeds.
+     - top-floorplan-1, runs H to K
+   * - F2
+     - The plan gave the projection no place, and the placer put it at the
+       north end (product registers at y = 342 to 365 um), 106 to 316 um
+       from the input stream in the band, with the scatter broadcast's root
+       beside it, so the broadcast ran south. The plan also miscounted the
+       broadcast: 198 bits, with the two half branches both running through
+       the south half (396 wires there).
+     - serious
+     - The projection and the broadcast's root are held in the band under
+       the spine, and the broadcast is counted at 2 x 198 bits.
+     - top-floorplan-1, runs F to K
+   * - F3
+     - The band, 12,699 um2 with the channel above it, held 1,252 um2 of
+       cells (9.9%), while the bank strips were 85 to 88% full and the
+       middle 73 to 85%. The text's claim that only the middle changed was
+       wrong: the strips are 77.76 um long instead of 86.4 um.
+     - moderate
+     - The band takes the projection, the output stream and the AHB
+       registers (42 to 70% full in run H). The strips keep 14.04 um,
+       since 16.20 um strips changed nothing that run D could show.
+     - top-floorplan-1, runs D and H
+   * - F4
+     - The mirrored east tiles keep their lower row's neighbor pins at the
+       south end, so the exchanges between tiles 4 to 7 run 153 to 157 um
+       with legs up to 149 um through their spine register, and rows 7 and
+       8 are 165 um apart at the north end. The register count (4 of the 5
+       cycles) holds.
+     - moderate
+     - None in the floorplan. The top side of each leg has 238 ps (35% of
+       the period), and its timing is read from the layout runs.
+     - sign-off slack of the routed top; ``g_tile[6].nbr_hi_in`` was among
+       the worst paths at global routing in run I
+   * - F5
+     - With the skid in the middle, about 1,614 vertical wires cross the
+       spine's south end against about 1,703 usable tracks in its 33.6 um.
+     - moderate
+     - The skid moves to the band, which leaves about 1,190.
+     - top-floorplan-1, global-route overflow of runs H to K
+   * - F6
+     - The spine's M6 straps run 0.378 um from the west tiles' edge, on the
+       own tracks of 63 tile M6 pins, which can leave only by a via.
+     - minor
+     - None in the grid yet; the router's violations would show it.
+     - router violations of the routed top
+   * - F7
+     - The tiles stand on a 0.192 um step in y, so the channels are 2.304
+       and 2.112 um, below the 2.16 um of the derivation, and the north
+       tiles' top edge lies 0.03 um above the core.
+     - minor
+     - None: the channels carry wires only and stay far under 12 um.
+     - the top's floorplan check (channels at most 12 um)
+   * - F8
+     - The outline is 87,604 um2 against 87,650; an own cell area 51 um2
+       (0.33%) larger after the scan swap gives a die over the goal.
+     - minor
+     - None: the cell area is fixed by the frozen RTL.
+     - sign-off's ``die_area_um2`` goal

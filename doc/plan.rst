@@ -266,14 +266,29 @@ share of the die less the tiles::
     height  = 1.6 width = 2 margin + band + 4 (tile height + channel)
     share   = (own cells + macros) / (width height - 8 tile area)
 
-The share was 62%, the top's target. With the outline that it gives the
-band was 20.25 um tall, and the band and the spine's south end could hold
-either the output stream's skid storage or the projection near the pins,
-never both: the one left out went up the spine and its paths missed by
-about 100 ps (run top-place-14). The share is now 56%, which makes the band
-30.78 um tall and the spine 6.5 um wider, and the placed top stands at
-53.1% (top-route-5), below the target. The outline of the current layout is 240.57 x
-385.02 um.
+The share was 62%, the top's target, which gives the specification's
+outline of at most 87,650 um2. With that outline the band was 20.25 um
+tall, and the band and the spine's south end could hold either the output
+stream's skid storage or the projection near the pins, never both: the one
+left out went up the spine and its paths missed by about 100 ps (run
+top-place-14). The share is now 56%, which makes the band 30.78 um tall and
+the spine 6.5 um wider, and the placed top stands at 53.1% (top-route-10),
+below the target. The outline of the current layout is 240.57 x 385.02 um
+(92,624 um2), over the outline's goal.
+
+Since every micron of tile height takes four from the band, the outline
+was tried again with a shorter, wider tile of the same area (66.15 x 77.76
+um, which signs off on its own), a band of 52.65 um and a spine of 99.47
+um (run top-floorplan-1). With the skid and the fallback up the spine's
+33.6 um middle, the middle was 72 to 87% full and the band nearly empty.
+Held in the band with the projection, the scatter broadcast's root, the
+AHB registers and the gates that they feed, the output stream left the
+band 42 to 70% full and the global route as congested as top-route-10's,
+but the router's repair after global routing then added 18% of cell area
+in buffers, ran out of room and left setup failing at tens of thousands of
+endpoints. None of these floorplans reached detailed routing, so the
+layout of top-route-10 is carried forward and the outline's goal stays
+open.
 
 The width is the larger of this and what the spine's contents need. The
 height left over after the margins, the planned band and the four tiles is

@@ -28,7 +28,7 @@ tile-signoff-9,2026-12-25,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,whole
 top-place-12,2026-12-25,tahoma_tvp,place,0.0052,0.0,-0.0048,,,18567.0,the CI flow from a clean checkout with the reshaped tile's own views (die 234.04 x 374.49 um): +5.2 ps setup in func capture bist; bist hold -4.8 ps before the tree; 59.4%; floorplan check and early run pass
 top-place-13,2026-12-25,tahoma_tvp,place,-0.1698,-12.125,0.0003,28845,,18912.0,trials on what crowds the spine's middle (87% full beside 46% strips); bank strips 14.04 um kept: overflow 83524 to 28845 at the stock adjustment (11421 by layer); see top-place-13.rst
 top-route-1,2026-12-25,tahoma_tvp,route,-0.0665,,0.0009,72657,640159,,first tree and routing: tiles MY for pin access; macros tapped one level up came 90 ps late; 8520 hold buffers; detailed routing diverging after two passes and stopped
-top-signoff-1,2026-12-25,tahoma_tvp,final,,,,46554,53687,20215.4,whole sign-off run on top-route-2 (not ended when landed): lvs 668 shorts and 2 opens; crossings, structure, placement open; bench and coverage pass; own checks: scan shift and BIST pass, xcheck and flat timing fail
+top-signoff-1,2026-12-25,tahoma_tvp,final,,,,46554,53687,20215.4,"whole sign-off run on top-route-2 (not ended when landed): lvs 668 shorts and 2 opens; crossings, structure, placement open; bench and coverage pass; own checks: scan shift and BIST pass, xcheck and flat timing fail"
 top-place-14,2026-12-25,tahoma_tvp,place,0.0175,0.0,-0.0174,204,,18680.0,"port buffers and output muxes join the band's regions, which are released after global placement; 56% utilization (240.57 x 385.02 um): overflow 28845 to 204 at the stock adjustment, setup met after placement; see top-place-14.rst"
 top-route-3,2026-12-25,tahoma_tvp,final,-0.0113,,0.0049,5,5375,,"first top without overflow (band regions released, 56%); router stopped at 5,375 violations at the pins of two macro columns crossed by M5 tracks; hold buffers 17,649 (7.12%); see top-route-3.rst"
 top-route-4,2026-12-25,tahoma_tvp,final,-0.0152,-0.1106,-0.0175,3,0,20057.7,"macro columns off the M5 tracks and hold repair with delay cells: detailed routing clean (0 violations), overflow 3; extracted setup -15.2 ps and hold -17.5 ps in the flow's final report; hold buffers 5.06%; see top-route-4.rst"
@@ -49,3 +49,10 @@ tile-mutants-1,2026-12-26,tvp_fill_tile,,,,,,,,"sign-off mutants alone (--out bu
 tile-bench-1,2026-12-26,tvp_fill_tile,,,,,,,,"sign-off bench alone (--out build/so_bench_tile -j 3): 8 of 8 items, 79 s with the build, five runs 4.1 s together"
 top-bench-1,2026-12-26,tahoma_tvp,,,,,,,,"sign-off design and bench alone (--out build/so_bench_top -j 3) with the reset sweeps over every core cycle of each crossing transfer: design 14 of 14, bench 16 of 16 items, 86 s with the build, eleven runs 26.5 s together at a load average of about 17 (reset_core 10.6 s); see tb/README.rst"
 top-grid-1,2026-12-26,tahoma_tvp,placed and tree (grid study),,,,,,,"grid study on the new floorplan, no flow stage run: the router's static estimate 1.18%/1.26% on the placed top and 1.38%/1.37% after the tree, from 2.14%/2.15% and 2.44%/2.56%; see top-grid-1.rst"
+tile-route-8,2026-12-26,tvp_fill_tile,final,-0.0009,,0.0093,0,0,,tile with FLOORPLAN_ASPECT 1.18 (66.15 x 77.76 um) for the top on the specification's outline; flow's own final timing; see top-floorplan-1.rst
+tile-signoff-11,2026-12-26,tvp_fill_tile,final,0.0159,0.0,0.0089,0,0,3473.0,"whole sign-off run on tile-route-8: SIGNOFF PASS, 28 passed, drop 0.40%, die 5,143.8 um2; not carried forward with the top; see top-floorplan-1.rst"
+top-floorplan-1A,2026-12-26,tahoma_tvp,global route,-3.6330,-14420.3,,,,,"62% outline, 1.18 tile, skid and fallback up the spine: 9.8% of the die over capacity, 26,902 endpoints failing after the router's repair_design (before repair_timing); stopped; see top-floorplan-1.rst"
+top-floorplan-1B,2026-12-26,tahoma_tvp,global route,-0.2674,-137.5,,99,,,"62% outline, 1.30 tile: 99 edges over capacity, after repair; stopped; see top-floorplan-1.rst"
+top-floorplan-1H,2026-12-26,tahoma_tvp,global route,-2.8510,-9190.6,,,,,"62% outline, 1.18 tile, output stream, projection and scatter root in the band: 13.6% of the die over capacity, values before repair_timing; stopped; see top-floorplan-1.rst"
+top-floorplan-1I,2026-12-26,tahoma_tvp,global route,-0.2765,-224.7,,230,,,"H with the AHB registers in the band and the denser M5 grid: 6.3% of the die over capacity, after repair; stopped; see top-floorplan-1.rst"
+top-floorplan-1K,2026-12-26,tahoma_tvp,global route,,,,,,,"I with top-route-10's grid: 4.7% of the die over capacity; repair_design added 17.8% of area and 140,903 buffers, then 47,388 endpoints failed; stopped; see top-floorplan-1.rst"
