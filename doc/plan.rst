@@ -387,6 +387,53 @@ each of the 32 banks holds its read-modify-write pipeline with forwarding
 the stall round trip. Both stay within the sign-off's bound of 1.5 times
 the specification's cell figure.
 
+The top's utilization is counted on the final netlist's area, and the
+netlist grows well past synthesis. From 78,540 synthesized cells the top
+comes to 130,056 in the final netlist of top-route-10 after its ECO, and
+9,124 taps and end caps stand in the layout besides (counted by name on
+the final DEF of make-signoff-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area (um2)
+   * - synthesized logic, after sizing and the scan swap
+     - 76,644
+     - 14,881
+   * - repair buffers and rebuilt gates (slew, capacitance, long wires and
+       setup)
+     - 36,700
+     - 3,382
+   * - hold buffers
+     - 11,443
+     - 897
+   * - ``scan_en`` buffer tree
+     - 1,971
+     - 203
+   * - clock tree
+     - 1,305
+     - 266
+   * - tie cells
+     - 1,140
+     - 50
+   * - port buffers
+     - 790
+     - 69
+   * - lockup latches
+     - 63
+     - 15
+   * - taps and end caps (layout only)
+     - 9,124
+     - 266
+
+Synthesis gave 13,184 um2 and the scan swap 2,021 um2 more. The final
+netlist holds 19,762 um2, 4,557 um2 (30%) over the swapped netlist: the
+added cells take 4,881 um2, of which repair has 69% and hold buffers 18%,
+and sizing took 324 um2 off the synthesized logic. The floorplan allows
+30% for it (``TOP_GROWTH``).
+
 Output stall
 ------------
 
