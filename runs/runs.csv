@@ -56,3 +56,4 @@ top-floorplan-1B,2026-12-26,tahoma_tvp,global route,-0.2674,-137.5,,99,,,"62% ou
 top-floorplan-1H,2026-12-26,tahoma_tvp,global route,-2.8510,-9190.6,,,,,"62% outline, 1.18 tile, output stream, projection and scatter root in the band: 13.6% of the die over capacity, values before repair_timing; stopped; see top-floorplan-1.rst"
 top-floorplan-1I,2026-12-26,tahoma_tvp,global route,-0.2765,-224.7,,230,,,"H with the AHB registers in the band and the denser M5 grid: 6.3% of the die over capacity, after repair; stopped; see top-floorplan-1.rst"
 top-floorplan-1K,2026-12-26,tahoma_tvp,global route,,,,,,,"I with top-route-10's grid: 4.7% of the die over capacity; repair_design added 17.8% of area and 140,903 buffers, then 47,388 endpoints failed; stopped; see top-floorplan-1.rst"
+top-route-11,2026-12-26,tahoma_tvp,final,0.0126,0.0,0.0084,13,0,20114.6,"top-route-10's floorplan with the grid of top-grid-1 (M5 pairs every 2.7 um, 2 um mesh, M7 straps over the spine) and the narrowed shift-mode hold exception: global route +4.7 ps after repair, 13 edges over by 14 tracks, router clean; extracted setup +12.6 ps, hold +8.4 ps; see top-route-11.rst"
