@@ -218,18 +218,19 @@ if {$functional} {
     set_false_path -hold -from [get_ports jtag_trst_n] -to [get_clocks core_clk] ;# resynchronized in the core
 }
 
-# While shifting, scan_en selects SI at every scan flop, so no path into a
-# D pin is captured. The Liberty states it with conditional checks on D,
-# which the timer does not apply, and all clocks are one then, so the
-# functional crossings would be held to shift_clk's skew (a synchronizer's
-# first stage missed by 218 ps). The scan shift simulation of the final
-# netlist, which moves every chain with scan_en held and test mode checked
-# each cycle, shows the D pins unused. Lockup latches take their chain on
-# D and stay timed, and so do paths from the ports, which keep their hold
-# budget.
+# While shifting, scan_en selects SI at every flop that has a scan input,
+# so nothing on those flops' D pins is captured. The Liberty states it with
+# conditional checks on D, which the timer does not apply, and all clocks
+# are one then, so the functional crossings would be held to shift_clk's
+# skew (a synchronizer's first stage missed by 218 ps). The exception takes
+# the D pins of cells with an SI pin only. Flops without one (the TAP's
+# state and instruction registers, the reset synchronizers) capture D at
+# every shift edge and stay timed, and so do the lockup latches and the
+# paths from the ports.
 if {$mode eq "shift"} {
-    set shift_d_pins [get_pins -filter "full_name !~ scan_lockup*" */D]
-    set_false_path -hold -from [all_registers] -to $shift_d_pins ;# SI is captured while shifting
+    set scan_cells [get_cells -of_objects [get_pins -quiet */SI]]
+    set scan_d_pins [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]
+    set_false_path -hold -from [all_registers] -to $scan_d_pins ;# SI is captured while shifting
 }
 
 # Where a chain changes clock domain, the scan flop after the lockup latch
