@@ -45,3 +45,4 @@ top-signoff-5,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,1,0,19762,"whole sig
 tile-signoff-10,2026-12-26,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"make signoff from a clean checkout (commit 1c497bb): SIGNOFF PASS, 26 passed, figures the same as tile-signoff-9; see make-signoff-1.rst"
 top-signoff-6,2026-12-26,tahoma_tvp,final,-0.0001,-0.0001,,1,0,,"make signoff from a clean checkout, first top run: as top-signoff-4, slack 0.1 ps short at one input path (the ECO's miss list), ir open; its report was replaced by top-signoff-7's in the same folder, so its other figures were not kept; see make-signoff-1.rst"
 top-signoff-7,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,1,0,19762,"make signoff from a clean checkout, after the ECO: SIGNOFF OPEN, 28 passed, ir open at 3.05/3.26%, figures the same as top-signoff-5; see make-signoff-1.rst"
+top-signoff-8,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,,,,"sign-off timing group only, on top-route-10 after its ECO, with the shift-mode hold exception narrowed to the cells with an SI pin (7db76be): 8 passed, figures as top-signoff-7; the 18 D pins newly timed in shift meet hold, closest +21.2 ps (FF); flat shift timing unchanged; see top-signoff-8.rst"
