@@ -103,6 +103,32 @@ module tb;
     step(1'b0);
   endtask
 
+  // The flow takes the hold check off every path from the test-mode
+  // register. Inside the tck domain that is safe only if no register takes
+  // test mode at the edge that changes it: the TAP is not in Capture-DR
+  // there (where DR and TDO load it), and the two inputs of the reset
+  // synchronizer's test-mode select agree, so that tck_rst does not move.
+  // The values before the edge are compared with test mode just after it.
+  localparam logic [3:0] CAPTURE_DR = 4'h6;
+
+  int test_mode_changes = 0;
+
+  always @(posedge jtag_tck) begin
+    logic       test_mode_before;
+    logic [3:0] state_before;
+    logic       reset_inputs_agreed;
+    test_mode_before = test_mode;
+    state_before = dut.state;
+    reset_inputs_agreed = u_tck_reset_sync.stage2_n == jtag_trst_n;
+    #1;
+    if (test_mode !== test_mode_before) begin
+      test_mode_changes++;
+      test_mode_change_unseen: assert (state_before != CAPTURE_DR && reset_inputs_agreed)
+        else $error("FAIL test mode changed in state %h with the reset inputs %s",
+                    state_before, reset_inputs_agreed ? "agreeing" : "apart");
+    end
+  end
+
   // Core end of the BIST handshake, on its own clock
   logic core_clk = 1'b0;
   logic [1:0] req_sync;
@@ -277,6 +303,7 @@ module tb;
     core_in_reset_tck = 1'b0;
     repeat (40) step(1'b0);
     check(runs == 3, "Test-Logic-Reset drops a pending request");
+    check(test_mode_changes >= 3, $sformatf("test mode changed at %0d edges", test_mode_changes));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
