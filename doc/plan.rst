@@ -222,6 +222,279 @@ synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
 reset. In test mode the reset synchronizers pass the port reset straight
 through, so that scan controls it.
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed below with the case that
+proves it. The top's exceptions are in ``tahoma_tvp_common.sdc``, which each
+mode's file sources after setting the mode, and the tile's in
+``tvp_fill_tile_common.sdc`` and ``tvp_fill_tile_flow.sdc`` (all in
+``flow/constraints``). Line numbers are those of the files as they stand
+now. No constraint file uses ``set_multicycle_path``, ``set_min_delay`` or
+``set_disable_timing``. A false or bounded path inside one clock carries a
+proof from the netlist or an assertion that a testbench runs. For a path
+between clocks the proof is the handshake or synchronizer that makes the
+timing of the arrival irrelevant.
+
+Three facts of the final layout are used more than once. They were read
+with the timer on top-route-10 after its ECO and on the tile's final layout
+(run top-signoff-8):
+
+- Under each mode's case analysis, the SE pin of every one of the top's
+  27,725 scan flip-flops reads 1 in shift and 0 in func, capture and bist,
+  and the same holds for the tile's 3,924 under the tile's modes.
+  ``scan_en`` reaches every one of them unchanged, and the top drives each
+  tile's ``scan_en`` from its own port.
+- The flip-flops without an SI pin are the TAP's ``state``,
+  ``instruction``, ``test_mode``, ``mbist_ctrl`` and ``jtag_tdo`` (11) and
+  the two stages of the seven ``tvp_reset_sync`` instances (14). With the
+  63 lockup latches they are the only registers whose D pin stays timed
+  while shifting.
+- The scan shift bench (``tb/scan/tvp_scan_shift_tb.sv``, run by
+  ``make checks-scan``) shifts a random stream through all 105 chains of
+  the final netlists, each output repeating its input after exactly the
+  chain's length, with test mode checked in every cycle (run top-checks-10:
+  60,583 bits, no mismatch). A scan flip-flop that took D while shifting
+  would break its chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 28 36
+
+   * - SDC location
+     - paths
+     - reason
+     - proof or assertion
+   * - top, line 28 (flow)
+     - between ``core_clk``, ``fabric_clk``, ``tck`` and ``shift_clk``
+       (``set_clock_groups -physically_exclusive``)
+     - The tester drives the three clock ports with the functional clocks
+       or with the shift clock, never both.
+     - Both sets are created on the same three ports, and a port carries
+       one waveform at a time. Sign-off times each mode in a session of its
+       own, without the groups.
+   * - top, line 50 (func, shift, capture, bist)
+     - ``scan_en`` held at 1 in shift and 0 in the other modes
+       (``set_case_analysis``)
+     - It defines the mode. The tester holds ``scan_en``.
+     - The first fact above: every SE pin of both levels reads the mode's
+       value. The clock gates' test enables take the same port.
+   * - top, line 53 (func, shift, capture, bist)
+     - ``u_tap.test_mode`` held at 1 in shift and capture and 0 in func and
+       bist (``set_case_analysis`` on its output pin)
+     - It defines the mode. Test mode is set through the TAP before shift
+       and capture.
+     - ``test_mode`` is outside the chains and changes only at Update-DR of
+       ``TEST_MODE``, in Test-Logic-Reset or on TRST (``tvp_tap``), none
+       of which a shift reaches while TMS stays 0. The scan shift bench
+       checks it is 1 in every shift cycle.
+   * - top, line 58 (bist)
+     - ``u_mbist.bist_active`` held at 1 (``set_case_analysis``)
+     - The mode times the macros under the BIST muxes of ``tvp_bank``.
+     - ``bist_active`` is 1 from the start of a run (``IDLE`` to ``START``)
+       until ``DRAIN``, the whole time that the BIST drives the macros. The
+       func mode leaves it free, so the functional side of the muxes stays
+       timed there.
+   * - top, line 163 (func, capture, bist)
+     - from ``scan_in`` to the SI pin of each top chain's first flip-flop
+       and to the tiles' ``scan_in`` pins, bounded at one shift period
+     - The tester holds ``scan_in`` still while the functional clocks run.
+     - SE reads 0 at every scan flip-flop of both levels in these modes
+       (first fact), so no SI value is captured. The bound keeps the paths
+       constrained, and shift mode times them at 40% of the shift period.
+   * - top, line 164 (func, capture, bist)
+     - the same paths, hold (``set_false_path -hold``)
+     - as line 163
+     - as line 163
+   * - top, line 165 (func, capture, bist)
+     - from the chain-end lockup latches (``scan_lockup_*``) and the tiles'
+       ``scan_out`` pins to the ``scan_out`` ports
+     - The tester reads ``scan_out`` only while shifting.
+     - No register of the block reads ``scan_out``, and the interface
+       specification (Top-level ports) gives the scan ports the shift
+       clock alone. Shift mode times these paths at 20% of the shift
+       period.
+   * - top, line 176 (every mode)
+     - from ``core_rst_n`` and ``fabric_rst_n`` to register data and clear
+       pins and to ``s_axis_tready`` and ``m_axis_tvalid``, bounded at one
+       core period (one shift period in shift)
+     - Both resets assert asynchronously. The bound keeps the assertion
+       within one cycle of the fastest clock that it reaches.
+     - The ports carry no clock. With test mode off they reach the clear
+       pins of the ``tvp_reset_sync`` stages, and ``core_rst_n`` also gates
+       the stream handshakes (``core_rst_n_raw`` in ``u_stream_in`` and
+       ``u_stream_out``). The registers behind those gates
+       (``u_fill_seq.input_done`` and ``state``, ``u_stream_out.offered``,
+       ``entry_full``, ``data_side`` and ``send_side``) are in their
+       synchronous reset from the third core edge after the port falls to
+       the sixth after it rises (interface specification, Resets), so the
+       raw level moves their D pins only as the reset asserts, which the
+       reset then overrides. The release
+       leaves ``stage2_n`` on a clock edge and is timed as a register path
+       and as recovery and removal at the stages.
+   * - top, line 177 (every mode)
+     - the same ports, hold
+     - as line 176
+     - An unclocked port has no hold relation. Removal at the synchronizer
+       stages stays timed.
+   * - top, line 184 (flow)
+     - from the reset ports through the outputs of every ``stage1_n`` and
+       ``stage2_n``
+     - The flow times the clear arcs of these flip-flops, which sign-off
+       leaves out.
+     - Such a path is the assertion passing through a synchronizer that it
+       clears, and every register that it reaches is put in reset by the
+       same assertion. The release starts on a clock edge at ``stage2_n``.
+   * - top, line 195 (func, capture, bist)
+     - into the first stage of every ``tvp_sync``, bounded at one core
+       period: ``u_ahb_regs.u_ack_sync`` (``stat_ack``, ``cfg_wanted``,
+       ``cfg_ack`` from the core), ``u_ahb_regs.u_core_end.u_req_sync``
+       (``stat_req``, ``cfg_req`` from the fabric), ``u_tap.u_status_sync``
+       (``bist_done``, ``bist_ack`` from the core) and
+       ``u_mbist.u_request_sync`` (``bist_req`` from ``tck``)
+     - First stage of a two-flop synchronizer. The bound keeps the bits of
+       a word together and leaves the second stage its settling time.
+     - Every path into these pins starts in another clock domain (the
+       timer's start points, run top-signoff-8), and ``stage1`` feeds only
+       ``stage2``.
+   * - top, line 196 (func, capture, bist)
+     - the same pins, hold
+     - The synchronizer takes any arrival.
+     - as line 195
+   * - top, line 200 (func, capture, bist)
+     - from ``u_ahb_regs.cfg_*`` (``cfg_req``, ``cfg_req_commit``,
+       ``cfg_req_start``, ``cfg_phase``, ``cfg_threshold``, ``cfg_decay``,
+       ``cfg_luma_weight``, ``cfg_depth_weight``) to ``core_clk``, bounded
+       at one core period
+     - Configuration payload, held from the request until its acknowledge
+       returns.
+     - The payload loads only at ``cfg_send``, when ``cfg_req`` and
+       ``cfg_ack_sync`` are both low, in the same edge that raises
+       ``cfg_req``. The core reads ``cfg_req_commit`` and ``cfg_req_start``
+       only at ``cfg_accept`` (``cfg_req_sync`` high, two core edges after
+       the request arrives), and ``tvp_fill_seq`` loads the rest only under
+       ``take``, which needs ``cfg_offer`` from ``CFG_OFFER`` after that.
+       The payload can change again only after ``cfg_ack_sync`` has fallen,
+       which the core allows only after it has seen ``cfg_req`` low.
+       ``cfg_req`` itself reaches only ``u_req_sync`` (line 195).
+   * - top, line 201 (func, capture, bist)
+     - the same paths, hold
+     - as line 200
+     - as line 200
+   * - top, line 205 (func, capture, bist)
+     - from ``u_ahb_regs.u_core_end.snap_*`` to ``fabric_clk``, bounded at
+       one core period
+     - Status payload, held while the fabric's request is up.
+     - ``snap_*`` loads only at ``stat_capture``, in the edge that raises
+       ``stat_ack``. The fabric loads ``status_*`` only when ``stat_req``
+       and ``stat_ack_sync`` are high, two fabric edges later, and drops
+       ``stat_req`` then. ``stat_capture`` needs ``stat_ack`` low and a new
+       request, so the snapshot holds until the fabric has taken it.
+   * - top, line 206 (func, capture, bist)
+     - the same paths, hold
+     - as line 205
+     - as line 205
+   * - top, line 210 (func, capture, bist)
+     - from ``u_mbist.bist_fail`` to ``tck``, bounded at one core period
+     - Fail bits, stable while ``bist_done`` is high.
+     - ``bist_fail`` loads in the edge that sets ``bist_done`` (``DRAIN``
+       with ``wait_count`` 0) and changes next at the end of the next run
+       (at least 768 cycles) or on a core reset. The TAP takes it only
+       through ``status_fail``, gated by ``status_done``, which rises two
+       ``tck`` edges after ``bist_done`` and falls with
+       ``core_in_reset_tck``. That reset reaches the TAP asynchronously
+       through ``u_core_reset_to_tck``, before the core's registered reset
+       clears ``bist_fail``.
+   * - top, line 211 (func, capture, bist)
+     - the same paths, hold
+     - as line 210
+     - as line 210
+   * - top, line 217 (func, capture, bist)
+     - from ``jtag_trst_n`` to ``core_clk``, bounded at the TAP budget plus
+       one core period
+     - TRST also resets the core's end of the BIST handshake.
+     - It reaches the core only at the clear pins of ``u_trst_to_core``'s
+       stages, asserts asynchronously and is released by them on
+       ``core_clk``. The port's own budget is on ``tck``.
+   * - top, line 218 (func, capture, bist)
+     - the same paths, hold
+     - as line 217
+     - as line 217
+   * - top, line 233 (shift)
+     - from every register to the D pin of each of the 27,725 cells with
+       an SI pin, hold
+     - ``scan_en`` selects SI at these cells while shifting, so nothing on
+       their D pins is captured. All clocks are ``shift_clk`` then, and the
+       functional crossings would otherwise be held to the skew between
+       the trees.
+     - SE reads 1 at all 27,725 in shift (first fact), and the scan shift
+       bench moves every chain intact (third fact). The 25 flip-flops
+       without SI and the lockup latches keep their hold checks (second
+       fact). Of the 25, the seven ``stage1_n`` have D tied high, and the
+       other 18 meet hold from their registers at every corner, the
+       closest being ``u_core_reset_to_fabric.stage2_n`` at +21.2 ps at the
+       fast corner (run top-signoff-8).
+   * - top, line 257 (func, capture, bist, flow)
+     - from the other functional clocks to the SI pins of each clock's
+       registers, bounded at one shift period
+     - Where a chain changes domain, the flip-flop after the lockup latch
+       takes its SI from another clock. That data moves only while
+       shifting.
+     - SE reads 0 in func, capture and bist (first fact), so no SI value is
+       captured. The flow and shift mode time the same wires on
+       ``shift_clk``.
+   * - top, line 258 (func, capture, bist, flow)
+     - the same paths, hold
+     - as line 257
+     - as line 257
+   * - top, line 267 (flow)
+     - from ``u_tap.test_mode`` to every register input, bounded at one core
+       period
+     - Test mode changes only through the TAP while the core is idle. The
+       sign-off modes hold it by case analysis.
+     - Test mode reaches only the TAP and the test-mode select of the seven
+       reset synchronizers. Into ``core_clk`` and ``fabric_clk`` it is a
+       crossing. Inside ``tck`` it reaches 41 register inputs:
+       ``dr_shift[0]`` and ``jtag_tdo``, which load it only in Capture-DR,
+       ``ir_shift``, ``dr_shift`` and ``bist_req`` through ``tck_rst`` and
+       ``core_in_reset_tck``, whose select inputs agree except in the two
+       edges after their reset rises, and its own D pin. The assertion
+       ``test_mode_change_unseen`` in ``tb/unit/tvp_tap_tb.sv`` checks at
+       every change of test mode that the TAP was not in Capture-DR and
+       that ``u_tck_reset_sync``'s two inputs agreed. The bench does not
+       drive ``core_rst_n``, so a change within two edges of a core reset's
+       release is not covered. It can move ``core_in_reset_tck`` by those
+       edges, which only shifts the edge at which ``bist_req`` may rise.
+       With the case analysis lifted, all 41 paths meet hold at the fast
+       corner on the final layout, the closest being the register's own D
+       pin at +71.2 ps (run top-signoff-8).
+   * - top, line 268 (flow)
+     - the same paths, hold
+     - as line 267
+     - as line 267
+   * - top, lines 293 and 297 (func, capture, bist, flow, only without
+       the tile's timing views)
+     - from top registers to the tiles' data inputs and from the tiles'
+       outputs to top registers, bounded at 35% of the core period
+     - The top's side of each tile port, until the tile has views.
+     - A bound tighter than the period, not a relaxation. The tile's
+       constraints give the same ports 35% as external delay, so the tile
+       keeps 65% and the two add up to one core period. No hold check is
+       removed. They apply in the top's synthesis, which has the tile as a
+       black box, and in a flow run before the tile's views exist.
+   * - tile, common file line 23 (func, capture, bist, shift)
+     - ``scan_en`` held at 0, or 1 in shift (``set_case_analysis``)
+     - It defines the mode, as at the top.
+     - The top drives the tile's ``scan_en`` from its own port, which its
+       modes hold to the same value. Every SE pin of the tile reads the
+       value (first fact).
+   * - tile, flow file line 15 (flow)
+     - between ``core_clk`` and ``shift_clk`` on the ``core_clk`` port
+       (``set_clock_groups -physically_exclusive``)
+     - The chip runs the core clock or the shift clock on the port, never
+       both.
+     - as the top's line 28
+
 Floorplan
 ---------
 
