@@ -57,3 +57,4 @@ top-floorplan-1H,2026-12-26,tahoma_tvp,global route,-2.8510,-9190.6,,,,,"62% out
 top-floorplan-1I,2026-12-26,tahoma_tvp,global route,-0.2765,-224.7,,230,,,"H with the AHB registers in the band and the denser M5 grid: 6.3% of the die over capacity, after repair; stopped; see top-floorplan-1.rst"
 top-floorplan-1K,2026-12-26,tahoma_tvp,global route,,,,,,,"I with top-route-10's grid: 4.7% of the die over capacity; repair_design added 17.8% of area and 140,903 buffers, then 47,388 endpoints failed; stopped; see top-floorplan-1.rst"
 top-route-11,2026-12-26,tahoma_tvp,final,0.0126,0.0,0.0084,13,0,20114.6,"top-route-10's floorplan with the grid of top-grid-1 (M5 pairs every 2.7 um, 2 um mesh, M7 straps over the spine) and the narrowed shift-mode hold exception: global route +4.7 ps after repair, 13 edges over by 14 tracks, router clean; extracted setup +12.6 ps, hold +8.4 ps; see top-route-11.rst"
+top-signoff-8,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,,,,"sign-off timing group only, on top-route-10 after its ECO, with the shift-mode hold exception narrowed to the cells with an SI pin (7db76be): 8 passed, figures as top-signoff-7; the 18 D pins newly timed in shift meet hold, closest +21.2 ps (FF); flat shift timing unchanged; see top-signoff-8.rst"
