@@ -230,40 +230,41 @@ module = "tvp_lane"
 text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
 reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"
 
-# Planted faults that only the project's own checks see. Most damage the
-# flow's final netlist (6_final.v) in the copy, since sign-off's copies
-# leave out its own run folders and so layout/final.v. Note that the top's
-# 6_final.v comes from the final stage, before the ECO, which only resizes
-# cells and adds buffers.
+# Planted faults that only the project's own checks see. They damage the
+# hand-off's final netlist, after the ECO, which the scan shift reads with
+# the hand-off's chain definitions, or the flow's final netlist (6_final.v,
+# from the final stage before the ECO, which only resizes cells and adds
+# buffers). Sign-off's copies leave out its own run folders, so the checks
+# read these in place of layout/final.v.
 [[fault]]
 name = "top_tile_scan_out_cut"
-build = "python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --open 'g_tile[2].u_tile' 'scan_out[4]'"
+build = "python3 tests/faults/plant_netlist.py build/handoff/tahoma_tvp/tahoma_tvp.v --open 'g_tile[2].u_tile' 'scan_out[4]'"
 command = '''
-python3 tests/scan/scan_shift.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --top tahoma_tvp \
-    --chains build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt \
-    --block tvp_fill_tile=build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt \
-    --source build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v \
+python3 tests/scan/scan_shift.py build/handoff/tahoma_tvp/tahoma_tvp.v --top tahoma_tvp \
+    --chains build/handoff/tahoma_tvp/tahoma_tvp.scan \
+    --block tvp_fill_tile=build/handoff/tvp_fill_tile/tvp_fill_tile.scan \
+    --source build/handoff/tvp_fill_tile/tvp_fill_tile.v \
     --source tb/models/fakeregfile_128x64.sv --work build/faults/scan_top
 '''
 says = "g_tile[2].u_tile/scan_out[4] reaches no top port"
-needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
-         "build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt",
-         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+needs = ["build/handoff/tahoma_tvp/tahoma_tvp.v",
+         "build/handoff/tahoma_tvp/tahoma_tvp.scan",
+         "build/handoff/tvp_fill_tile/tvp_fill_tile.v"]
 
 [[fault]]
 name = "top_spine_gate_test_enable"
-build = "python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --tie 'g_tile[5].u_spine_clock_gate.u_icg' SE 0"
+build = "python3 tests/faults/plant_netlist.py build/handoff/tahoma_tvp/tahoma_tvp.v --tie 'g_tile[5].u_spine_clock_gate.u_icg' SE 0"
 command = '''
-python3 tests/scan/scan_shift.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v --top tahoma_tvp \
-    --chains build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt \
-    --block tvp_fill_tile=build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt \
-    --source build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v \
+python3 tests/scan/scan_shift.py build/handoff/tahoma_tvp/tahoma_tvp.v --top tahoma_tvp \
+    --chains build/handoff/tahoma_tvp/tahoma_tvp.scan \
+    --block tvp_fill_tile=build/handoff/tvp_fill_tile/tvp_fill_tile.scan \
+    --source build/handoff/tvp_fill_tile/tvp_fill_tile.v \
     --source tb/models/fakeregfile_128x64.sv --work build/faults/scan_top
 '''
 says = "CHECK scan_shift tahoma_tvp FAIL"
-needs = ["build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v",
-         "build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/scan_chains.txt",
-         "build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+needs = ["build/handoff/tahoma_tvp/tahoma_tvp.v",
+         "build/handoff/tahoma_tvp/tahoma_tvp.scan",
+         "build/handoff/tvp_fill_tile/tvp_fill_tile.v"]
 
 # Bank 5's compare held at pass. Its macro model fails March C- in bank 5
 # alone and keeps the field data intact, so without the fault the run fails

@@ -107,29 +107,30 @@ text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
 reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"
 
 # Planted faults that only the project's own checks see. Each damages the
-# flow's results in the copy: the final netlist (6_final.v) or the placed
-# DEF with its chain list. Sign-off's copies leave out its own run folders,
-# so the checks read these in place of layout/final.v.
+# hand-off's final netlist, which the scan shift reads with the hand-off's
+# chain definitions, or the flow's results: the placed DEF with its chain
+# list, or the final netlist (6_final.v). Sign-off's copies leave out its
+# own run folders, so the checks read these in place of layout/final.v.
 [[fault]]
 name = "tile_scan_out_cut"
-build = "python3 tests/faults/plant_netlist.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --open 'scan_out_4_buffer*' A"
+build = "python3 tests/faults/plant_netlist.py build/handoff/tvp_fill_tile/tvp_fill_tile.v --open 'scan_out_4_buffer*' A"
 command = '''
-python3 tests/scan/scan_shift.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --top tvp_fill_tile \
-    --chains build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt --work build/faults/scan_tile
+python3 tests/scan/scan_shift.py build/handoff/tvp_fill_tile/tvp_fill_tile.v --top tvp_fill_tile \
+    --chains build/handoff/tvp_fill_tile/tvp_fill_tile.scan --work build/faults/scan_tile
 '''
 says = "CHECK scan_shift tvp_fill_tile FAIL"
-needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+needs = ["build/handoff/tvp_fill_tile/tvp_fill_tile.v"]
 
 # the surviving mutant of the testbench README, which no RTL test can see
 [[fault]]
 name = "tile_gate_test_enable"
-build = "python3 tests/faults/plant_netlist.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --tie 'g_lane[1].u_lane.u_clock_gate.u_icg' SE 0"
+build = "python3 tests/faults/plant_netlist.py build/handoff/tvp_fill_tile/tvp_fill_tile.v --tie 'g_lane[1].u_lane.u_clock_gate.u_icg' SE 0"
 command = '''
-python3 tests/scan/scan_shift.py build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v --top tvp_fill_tile \
-    --chains build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/scan_chains.txt --work build/faults/scan_tile
+python3 tests/scan/scan_shift.py build/handoff/tvp_fill_tile/tvp_fill_tile.v --top tvp_fill_tile \
+    --chains build/handoff/tvp_fill_tile/tvp_fill_tile.scan --work build/faults/scan_tile
 '''
 says = "CHECK scan_shift tvp_fill_tile FAIL"
-needs = ["build/tvp_fill_tile/orfs/results/asap7/tvp_fill_tile/base/6_final.v"]
+needs = ["build/handoff/tvp_fill_tile/tvp_fill_tile.v"]
 
 # The scan shift can't see this one, since its harness reads the outputs
 # while the latches are open; the floorplan check must.
