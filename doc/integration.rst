@@ -269,15 +269,17 @@ Supply
 ------
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
-both directions. In top-route-10 the array has 5 columns of 8 rows centred
+both directions. In top-route-11 the array has 5 columns of 8 rows centred
 on the die (20 bumps a net), with the first VDD bump at (20.1, 17.5) um.
-Under them M9 and M8 form a mesh of both nets, 1.8 um straps 1.2 um apart,
-so that each net has a strap every 6 um on both layers. The M9 straps (40
-a net) are the block's supply pins. M7 straps (0.544 um, a pair every
+Under them M9 and M8 form a mesh of both nets, 2 um straps 1 um apart, so
+that each net has a strap every 6 um on both layers. The M9 straps (40 a
+net) are the block's supply pins. M7 straps (0.544 um, a pair every
 10.8 um) land on the tiles' M6 straps and feed the top's M5 and M6 straps
-and its M1 and M2 rails. The macros get M5 straps across their M4 supply
-pins. A tile routes M1 to M6 only, with VDD and VSS straps on M5 and M6
-every 5.4 um, and its M6 straps are its supply pins.
+and its M1 and M2 rails, and over the spine a 0.288 um M7 strap stands
+halfway between each two pairs. The top's M5 pairs stand every 2.7 um and
+its M6 pairs every 5.4 um. The macros get M5 straps across their M4
+supply pins. A tile routes M1 to M6 only, with VDD and VSS straps on M5
+and M6 every 5.4 um, and its M6 straps are its supply pins.
 
 The specification limits the static drop to 3% at 1.25 times the power of
 the fill-and-smoothing phase. Because the drops of the two levels add, the
