@@ -58,3 +58,6 @@ top-floorplan-1I,2026-12-26,tahoma_tvp,global route,-0.2765,-224.7,,230,,,"H wit
 top-floorplan-1K,2026-12-26,tahoma_tvp,global route,,,,,,,"I with top-route-10's grid: 4.7% of the die over capacity; repair_design added 17.8% of area and 140,903 buffers, then 47,388 endpoints failed; stopped; see top-floorplan-1.rst"
 top-route-11,2026-12-26,tahoma_tvp,final,0.0126,0.0,0.0084,13,0,20114.6,"top-route-10's floorplan with the grid of top-grid-1 (M5 pairs every 2.7 um, 2 um mesh, M7 straps over the spine) and the narrowed shift-mode hold exception: global route +4.7 ps after repair, 13 edges over by 14 tracks, router clean; extracted setup +12.6 ps, hold +8.4 ps; see top-route-11.rst"
 top-signoff-8,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,,,,"sign-off timing group only, on top-route-10 after its ECO, with the shift-mode hold exception narrowed to the cells with an SI pin (7db76be): 8 passed, figures as top-signoff-7; the 18 D pins newly timed in shift meet hold, closest +21.2 ps (FF); flat shift timing unchanged; see top-signoff-8.rst"
+tile-signoff-12,2026-12-26,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"whole sign-off run on the tile of tile-route-7 with the faults, the committed views and the clock-gate bench: SIGNOFF PASS, 30 passed, drop 0.34%, mutants 96.7%"
+top-ir-2,2026-12-26,tahoma_tvp,final,,,,,,,"make checks-ir on top-route-11: 1.44% on VDD, 1.62% on VSS at 1.6 mW a macro against 1.6%; both levels at 1.25 times 2.23% and 2.44%; see top-ir-2.rst"
+top-checks-11,2026-12-26,tahoma_tvp,final,,,,,,20114.5,"own checks on top-route-11: scan shift (105 chains), cell mix (hold 3.62%, SLVT 19.0%), four-state reset and BIST through the TAP pass; drop estimate fails on VSS by 0.02 points; flat timing and clock script not run; see top-checks-11.rst"
