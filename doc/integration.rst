@@ -304,24 +304,25 @@ each macro counted at 1.6 mW.
      - tile-signoff-9
    * - top
      - 1.6%
-     - 3.05% on VDD (21.3 mV), 3.26% on VSS (22.9 mV)
+     - 2.48% on VDD (17.4 mV), 2.54% on VSS (17.8 mV)
      - sign-off's static analysis of the top, fed at points on the M9
        straps under each 16 um bump pad and counting each tile at its
-       own power, at 494 mW with each macro at about 9.7 mW
-     - top-signoff-5
+       own power, with each macro at about 9.7 mW
+     - top-signoff-9
    * - top, at 1.6 mW a macro
      - 1.6%
-     - 1.5% on VDD, 1.4% on VSS (estimate)
-     - the project's own static estimate on the placed top with the same
-       grid
-     - top-route-8 record
+     - 1.44% on VDD, 1.62% on VSS
+     - the project's check ``make checks-ir``: the router's static
+       analysis of the final database at 1.6 mW a macro, with sign-off's
+       instance powers for every other cell
+     - top-ir-2
 
 Sign-off takes 0.7 V as the supply for its percentages. It adds the
 specification's 1.6 mW a macro to the power of the macro's own Liberty
 view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
-about 9.7 mW. The worst points are at the macros' pins. With the tile's
-0.34%, the top's sign-off figure gives 4.5% at 1.25 times the power, and
-the estimate gives 2.3%, so only the estimate meets the 3% limit.
+about 9.7 mW. With the tile's 0.34%, the project's estimate gives 2.23% and
+2.44% at 1.25 times the power, within the 3% limit, and sign-off's figure
+3.5% and 3.6%.
 
 Test access
 -----------
@@ -443,30 +444,31 @@ top.
      - figure
      - target
      - run
-   * - static IR drop
-     - 3.05% on VDD and 3.26% on VSS with each macro at about 9.7 mW,
-       an estimated 1.5% and 1.4% at 1.6 mW a macro
+   * - static IR drop, sign-off's figure
+     - 2.48% on VDD and 2.54% on VSS with each macro at about 9.7 mW (a
+       fault of the command, see Supply)
      - 1.6%
-     - top-signoff-5
+     - top-signoff-9
+   * - static IR drop at 1.6 mW a macro, the project's estimate
+     - 1.44% on VDD and 1.62% on VSS
+     - 1.6%
+     - top-ir-2
    * - die area
      - 92,624 um2 (240.57 x 385.02 um)
      - 87,650 um2
-     - top-route-10
+     - top-route-11, top-floorplan-1
    * - utilization of the top's free area
      - 53.1%
      - 62%
-     - top-route-10
-   * - setup at global-route estimates
-     - -17.6 ps, +1.6 ps once extracted
-     - 0
-     - top-route-10
+     - top-route-11
    * - global-route overflow
-     - one edge over by one track, detailed routing clean
+     - 13 edges over by 14 tracks, detailed routing clean
      - 0
-     - top-route-10
+     - top-route-11
 
 The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
-then missed by about 100 ps (top-place-14), so the top was set at 56%. The
-top's other sign-off figures in top-signoff-5 are setup +5.7 ps and hold
-+8.2 ps over every mode and corner.
+then missed by about 100 ps (top-place-14), so the top was set at 56%.
+Floorplans on the 62% outline with a shorter tile did not pass global
+routing (top-floorplan-1). The top's sign-off run top-signoff-9 passes
+slack in every mode and corner.
