@@ -61,3 +61,5 @@ top-signoff-8,2026-12-26,tahoma_tvp,final,0.0057,0.0,0.0082,,,,"sign-off timing 
 tile-signoff-12,2026-12-26,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"whole sign-off run on the tile of tile-route-7 with the faults, the committed views and the clock-gate bench: SIGNOFF PASS, 30 passed, drop 0.34%, mutants 96.7%"
 top-ir-2,2026-12-26,tahoma_tvp,final,,,,,,,"make checks-ir on top-route-11: 1.44% on VDD, 1.62% on VSS at 1.6 mW a macro against 1.6%; both levels at 1.25 times 2.23% and 2.44%; see top-ir-2.rst"
 top-checks-11,2026-12-26,tahoma_tvp,final,,,,,,20114.5,"own checks on top-route-11: scan shift (105 chains), cell mix (hold 3.62%, SLVT 19.0%), four-state reset and BIST through the TAP pass; drop estimate fails on VSS by 0.02 points; flat timing and clock script not run; see top-checks-11.rst"
+top-signoff-9,2026-12-26,tahoma_tvp,final,,,,13,0,20114.5,"whole sign-off run on top-route-11 (-j 6): slack 96 of 96, clocks, sdc, crossings, electrical, routing, DRC, LVS, equiv, gatesim, coverage pass; ir open (tool row, 2.48% and 2.54%); rebuilt failed on top-route-10's views; not ended when landed; see top-signoff-9.rst"
+top-signoff-10,2026-12-26,tahoma_tvp,final,,,,,,,"sign-off rebuilt and faults alone on top-route-11 after the views and fault entries were mended: rebuilt 5 of 5, faults 6 of 6"

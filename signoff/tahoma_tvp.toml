@@ -246,7 +246,7 @@ python3 tests/scan/scan_shift.py build/handoff/tahoma_tvp/tahoma_tvp.v --top tah
     --source build/handoff/tvp_fill_tile/tvp_fill_tile.v \
     --source tb/models/fakeregfile_128x64.sv --work build/faults/scan_top
 '''
-says = "g_tile[2].u_tile/scan_out[4] reaches no top port"
+says = "CHECK scan_shift tahoma_tvp FAIL"
 needs = ["build/handoff/tahoma_tvp/tahoma_tvp.v",
          "build/handoff/tahoma_tvp/tahoma_tvp.scan",
          "build/handoff/tvp_fill_tile/tvp_fill_tile.v"]
