@@ -61,15 +61,15 @@ runs named beside them.
 | core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top: slack passes in every mode and corner (96 of 96) | tile-signoff-12, top-signoff-9 |
 | fill and smoothing of a frame tile | at most 560 cycles | 544 | bench workload |
 | clock skew in a tile / across the hierarchy | 60 ps / 120 ps | 29.3 ps (sign-off); core_clk 52.4 ps slow, 41.7 ps fast (own clock script) | tile-signoff-8, top-checks-10 on top-route-10 |
-| hold buffers | under 7% of cell area | tile 1.96%, top 3.6% (728 of 20,115 um2, counted by name) | tile-route-7, top-route-11 |
-| SLVT share | at most 35% of cells | tile 7.9%, top 16.2% | tile-route-7, top-checks-10 on top-route-10 |
+| hold buffers | under 7% of cell area | tile 1.96%, top 3.62% (9,321 cells, 728 of 20,115 um2) | top-checks-11 on tile-route-7 and top-route-11 (own check) |
+| SLVT share | at most 35% of cells | tile 7.9%, top 19.0% | top-checks-11 (own check) |
 | utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-11 |
 | outline | 1.6:1 at the specification's 87,650 um2 | 240.57 x 385.02 um, 92,624 um2 (a listed miss), 923 pins on the south edge in the planned order | top-route-11, top-floorplan-1 |
 | channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-11 |
 | static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); top 1.44% on VDD and 1.62% on VSS at 1.6 mW a macro (own check); sign-off's own figure 2.48% on VDD and 2.54% on VSS at about 9.7 mW a macro (a tool row) | tile-signoff-12, top-ir-2, top-signoff-9 |
 | scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 569 (spread 0.7%) | tile-route-7, top-route-11 |
 | BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 105 chains (62,998 bits), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-11 on top-route-11 |
-| cells | about 38,000 a tile, 28,000 at the top | tile 21,094, top 78,540 (synthesis) | synthesis |
+| cells | about 38,000 a tile, 28,000 at the top | tile 21,094 and top 78,540 in synthesis; top 130,395 in the final netlist | synthesis, top-checks-11 |
 
 Figures name the run that made them; runs/runs.csv has every run and
 runs/*.rst the records of the runs that decided something.
