@@ -853,6 +853,8 @@ module tahoma_tvp_tb;
   bit sweep_core_met [int];
   bit sweep_other_met [int];
   int sweep_steps = 0;
+  int sweep_window_first = 0;
+  int sweep_window_last = -1;
 
   function automatic void sweep_begin(input string name, input bit on_tck);
     sweep_name = name;
@@ -860,6 +862,15 @@ module tahoma_tvp_tb;
     sweep_core_met.delete();
     sweep_other_met.delete();
     sweep_steps = 0;
+    sweep_window_first = 0;
+    sweep_window_last = -1;
+  endfunction
+
+  // Core cycles first to last must all meet a reset, whatever the planned steps are. A sweep
+  // that takes every core cycle of its window sets this after sweep_begin.
+  function automatic void sweep_window(input int first, input int last);
+    sweep_window_first = first;
+    sweep_window_last = last;
   endfunction
 
   // called in the time step of the trigger edge, before the counts move
@@ -917,6 +928,8 @@ module tahoma_tvp_tb;
   function automatic void sweep_end(input int planned [$], input int other_first, input int other_last);
     string other;
     int missed;
+    int window_missed;
+    int first_missed;
     other = sweep_on_tck ? "TCK" : "fabric";
     missed = 0;
     foreach (planned[k])
@@ -924,6 +937,16 @@ module tahoma_tvp_tb;
         missed++;
     if (missed > 0)
       fail($sformatf("%s: %0d of the planned core cycles met no reset", sweep_name, missed));
+    window_missed = 0;
+    first_missed = 0;
+    for (int k = sweep_window_last; k >= sweep_window_first; k--)
+      if (!sweep_core_met.exists(k)) begin
+        first_missed = k;
+        window_missed++;
+      end
+    if (window_missed > 0)
+      fail($sformatf("%s: %0d core cycles of %0d to %0d met no reset, the first is %0d", sweep_name, window_missed,
+                     sweep_window_first, sweep_window_last, first_missed));
     missed = 0;
     for (int k = other_first; k <= other_last; k++)
       if (!sweep_other_met.exists(k))
@@ -934,6 +957,8 @@ module tahoma_tvp_tb;
     $display("sweep %s: %0d steps in %0d planned core cycles from %0d to %0d, and %s cycles %0d to %0d met",
              sweep_name, sweep_steps, planned.size(), planned[0], planned[planned.size() - 1], other,
              other_first, other_last);
+    if (sweep_window_last >= sweep_window_first && window_missed == 0)
+      $display("sweep %s: every core cycle %0d to %0d met", sweep_name, sweep_window_first, sweep_window_last);
   endfunction
 
   // The first AHB access after a core reset: STATUS read with its address phase in the first

@@ -289,8 +289,38 @@ localparam int DONE_SWEEP_LAST = 3;
 localparam int BANK_CLEAR_CYCLES = 128;
 localparam int DONE_LEAD = 16;
 
+function automatic void count_up(ref int cycles [$], input int first, input int last);
+  cycles.delete();
+  for (int k = first; k <= last; k++)
+    cycles.push_back(k);
+endfunction
+
+// With +bist_sweep=full the BIST sweeps take every core cycle of their windows: the request's
+// six TCK cycles from the edge that leaves Update-DR, and done's four from the trigger. The
+// sign-off runs leave it out, since it adds some 700 us of simulated time.
+// The request's window starts at core cycle 1, because cycle 0, the part of a core period
+// after the TCK edge, is often too short to hold a reset start clear of the edges. Done's
+// starts at cycle 2, since its trigger is a core edge and a step waits for the next one.
+localparam int REQUEST_WINDOW_FIRST = 1;
+localparam int REQUEST_WINDOW_LAST = TCK_TENTHS * (TCK_SWEEP_LAST + 1) / 10;
+localparam int DONE_WINDOW_FIRST = 2;
+localparam int DONE_WINDOW_LAST = TCK_TENTHS * (DONE_SWEEP_LAST + 1) / 10;
+
+function automatic bit bist_sweep_full();
+  string mode;
+  if (!$value$plusargs("bist_sweep=%s", mode))
+    return 1'b0;
+  if (mode != "full")
+    fail($sformatf("+bist_sweep=%s: only full is known", mode));
+  return mode == "full";
+endfunction
+
 function automatic void bist_request_cycles(ref int cycles [$]);
   bit chosen [int];
+  if (bist_sweep_full()) begin
+    count_up(cycles, REQUEST_WINDOW_FIRST, REQUEST_WINDOW_LAST);
+    return;
+  end
   for (int tck = 0; tck <= TCK_SWEEP_LAST; tck++)
     for (int point = 3; point < 30; point += 10)
       chosen[TCK_TENTHS * tck / 10 + point] = 1'b1;
@@ -307,6 +337,10 @@ endfunction
 
 function automatic void bist_done_cycles(ref int cycles [$]);
   bit chosen [int];
+  if (bist_sweep_full()) begin
+    count_up(cycles, DONE_WINDOW_FIRST, DONE_WINDOW_LAST);
+    return;
+  end
   for (int tck = 0; tck <= DONE_SWEEP_LAST; tck++)
     for (int point = 3; point < 30; point += 10)
       chosen[TCK_TENTHS * tck / 10 + point] = 1'b1;
@@ -365,12 +399,6 @@ function automatic void judge_order(input string what, input bit outcome [$], in
                                 outcome[step], cycles[step - 1], cycles[step])};
   end
   $display("%s: %0d steps, from %0d:%s", what, outcome.size(), outcome[0], shown);
-endfunction
-
-function automatic void count_up(ref int cycles [$], input int first, input int last);
-  cycles.delete();
-  for (int k = first; k <= last; k++)
-    cycles.push_back(k);
 endfunction
 
 // core reset alone: in mid-tile, long with AHB traffic, just before an edge, and swept over
@@ -528,6 +556,8 @@ task automatic test_reset_core();
   bist_request_cycles(steps);
   steps.push_front(-1);
   sweep_begin("BIST request under core_rst_n", 1'b1);
+  if (bist_sweep_full())
+    sweep_window(REQUEST_WINDOW_FIRST, REQUEST_WINDOW_LAST);
   outcome.delete();
   foreach (steps[index]) begin
     logic [63:0] captured;
@@ -581,6 +611,8 @@ task automatic test_reset_core();
   measure_bist_run(run_cycles);
   bist_done_cycles(steps);
   sweep_begin("BIST done under core_rst_n", 1'b1);
+  if (bist_sweep_full())
+    sweep_window(DONE_WINDOW_FIRST, DONE_WINDOW_LAST);
   foreach (steps[index]) begin
     int low_before;
     int low_cycles;
@@ -831,6 +863,8 @@ task automatic test_reset_tap();
   tap_read_status(bist_status);
   last_done_pass = bist_status[1:0];
   sweep_begin("BIST request under jtag_trst_n", 1'b1);
+  if (bist_sweep_full())
+    sweep_window(REQUEST_WINDOW_FIRST, REQUEST_WINDOW_LAST);
   foreach (steps[index]) begin
     int low_before;
     int low_cycles;
@@ -882,6 +916,8 @@ task automatic test_reset_tap();
   measure_bist_run(run_cycles);
   bist_done_cycles(steps);
   sweep_begin("BIST done under jtag_trst_n", 1'b1);
+  if (bist_sweep_full())
+    sweep_window(DONE_WINDOW_FIRST, DONE_WINDOW_LAST);
   foreach (steps[index]) begin
     int low_before;
     int low_cycles;
