@@ -57,7 +57,7 @@ CHECKS_IR_TOTAL_PCT ?= 3
 CHECKS_IR_SCALE ?= 1.25
 
 .PHONY: checks checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir \
-    checks-selftest checks-selftest-timing checks-selftest-ir
+    checks-selftest checks-selftest-timing checks-selftest-ir checks-reset-sweep
 
 checks: checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir
 
@@ -143,6 +143,11 @@ checks-ir:
 	status=$$?; grep -E '^(FIGURE|NOTE|MISS|ERROR|CHECK) ' $(CHECKS_WORK)/ir/ir_check.log; \
 	test $$status -eq 0 || { echo "ir_check: exit $$status, see $(CHECKS_WORK)/ir/ir_check.log"; exit 1; }
 
+# The top testbench's BIST reset sweeps over every core cycle of their windows, which
+# the sign-off bench takes only at chosen cycles to keep within its time. It reads no flow output.
+checks-reset-sweep:
+	sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/reset_sweep
+
 # Each script must fail on its bad case in tests/cases/: exit 1 for a miss,
 # 2 for an input that it can't read. $(call checks_expect,status,name,command)
 define checks_expect
@@ -182,6 +187,8 @@ checks-selftest:
 	    --work $(CHECKS_WORK)/selftest/xcheck_bad)
 	$(call checks_expect,1,tile_clock_gate_open,sh tests/unit/tile_clock.sh $(CHECKS_WORK)/selftest/tile_clock \
 	    tests/cases/tile_clock_gate_open.sed)
+	$(call checks_expect,1,bist_sweep_skip_cycle,sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/selftest/reset_sweep \
+	    tests/cases/bist_sweep_skip_cycle.sed)
 	@echo "SELFTEST all cases behaved as expected"
 
 # The timing scripts, the BIST run and the drop estimate need built levels:
