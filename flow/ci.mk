@@ -52,11 +52,12 @@ ci-top:
 	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/top_early
 	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp
 
-# each own check fails on its bad input
+# each own check fails on its bad input, and the full BIST reset sweeps pass
 ci-selftests:
 	$(MAKE) --no-print-directory test-checks
 	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
 	$(MAKE) --no-print-directory checks-selftest
+	$(MAKE) --no-print-directory checks-reset-sweep
 	$(MAKE) --no-print-directory equiv-selftest
 	$(MAKE) --no-print-directory equiv-selftest LEVEL=tahoma_tvp
 	! python3 flow/scripts/flow_gate.py tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null
