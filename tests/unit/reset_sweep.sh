@@ -18,11 +18,14 @@ if [ -n "$edit" ]; then
   fi
 fi
 
+# The C++ is compiled without optimization. On one core the build then takes about 70 s in
+# place of 300 s, and the two runs about 150 s in place of 23 s.
 begun=$(date +%s)
 verilator --binary --timing -Wno-fatal -j 3 --top-module tahoma_tvp_tb -I"$work/tb" -Itb \
     $(python3 flow/scripts/design_files.py design.json) \
     tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
     tb/tvp_tb_ahb_master.sv tb/tvp_tb_jtag_driver.sv "$work/tb/tahoma_tvp_tb.sv" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -Mdir "$work/obj" -o bench > "$work/build.log" 2>&1 || {
   echo "ERROR the bench did not build, see $work/build.log"
   echo "CHECK reset_sweep FAIL"
