@@ -63,3 +63,5 @@ top-ir-2,2026-12-26,tahoma_tvp,final,,,,,,,"make checks-ir on top-route-11: 1.44
 top-checks-11,2026-12-26,tahoma_tvp,final,,,,,,20114.5,"own checks on top-route-11: scan shift (105 chains), cell mix (hold 3.62%, SLVT 19.0%), four-state reset and BIST through the TAP pass; drop estimate fails on VSS by 0.02 points; flat timing and clock script not run; see top-checks-11.rst"
 top-signoff-9,2026-12-26,tahoma_tvp,final,,,,13,0,20114.5,"whole sign-off run on top-route-11 (-j 6): slack 96 of 96, clocks, sdc, crossings, electrical, routing, DRC, LVS, equiv, gatesim, coverage pass; ir open (tool row, 2.48% and 2.54%); rebuilt failed on top-route-10's views; not ended when landed; see top-signoff-9.rst"
 top-signoff-10,2026-12-26,tahoma_tvp,final,,,,,,,"sign-off rebuilt and faults alone on top-route-11 after the views and fault entries were mended: rebuilt 5 of 5, faults 6 of 6"
+top-sweep-1,2026-12-26,tahoma_tvp,,,,,,,,"make checks-reset-sweep on one core (taskset, load average 4 to 7): reset_core and reset_tap with +bist_sweep=full pass, every core cycle 1 to 176 of the request and 2 to 117 of done met under both resets, 533 us and 410 us simulated, 11.6 s and 11.3 s, 323 s with the build (300 s); bad case bist_sweep_skip_cycle.sed fails both runs; see top-sweep-1.rst"
+top-sweep-2,2026-12-26,tahoma_tvp,,,,,,,,"make checks-reset-sweep on one core with the bench compiled at -O0 (top-sweep-1 built at -Os): 253 s from 323 s (build 83 s from 300 s, runs 97.3 s and 72.5 s from 11.6 s and 11.3 s), same outcomes, every core cycle of the four windows met; bad case fails both runs; see top-sweep-2.rst"
