@@ -65,3 +65,4 @@ top-signoff-9,2026-12-26,tahoma_tvp,final,,,,13,0,20114.5,"whole sign-off run on
 top-signoff-10,2026-12-26,tahoma_tvp,final,,,,,,,"sign-off rebuilt and faults alone on top-route-11 after the views and fault entries were mended: rebuilt 5 of 5, faults 6 of 6"
 top-sweep-1,2026-12-26,tahoma_tvp,,,,,,,,"make checks-reset-sweep on one core (taskset, load average 4 to 7): reset_core and reset_tap with +bist_sweep=full pass, every core cycle 1 to 176 of the request and 2 to 117 of done met under both resets, 533 us and 410 us simulated, 11.6 s and 11.3 s, 323 s with the build (300 s); bad case bist_sweep_skip_cycle.sed fails both runs; see top-sweep-1.rst"
 top-sweep-2,2026-12-26,tahoma_tvp,,,,,,,,"make checks-reset-sweep on one core with the bench compiled at -O0 (top-sweep-1 built at -Os): 253 s from 323 s (build 83 s from 300 s, runs 97.3 s and 72.5 s from 11.6 s and 11.3 s), same outcomes, every core cycle of the four windows met; bad case fails both runs; see top-sweep-2.rst"
+top-bench-2,2026-12-26,tahoma_tvp,,,,,,,,"sign-off design and bench alone (--out build/so_bench_sweep -j 3) on the bench with +bist_sweep: design 14 of 14, bench 16 of 16 items, 79 s with the build at a load average of about 5; reset_core 210 us and reset_tap 111 us with the same BIST sweep lines as before the change; see top-sweep-1.rst"
