@@ -297,10 +297,11 @@ endfunction
 
 // With +bist_sweep=full the BIST sweeps take every core cycle of their windows: the request's
 // six TCK cycles from the edge that leaves Update-DR, and done's four from the trigger. The
-// sign-off runs leave it out, since it adds some 700 us of simulated time.
+// sign-off runs leave it out, since it adds about 620 us of simulated time.
 // The request's window starts at core cycle 1, because cycle 0, the part of a core period
-// after the TCK edge, is often too short to hold a reset start clear of the edges. Done's
-// starts at cycle 2, since its trigger is a core edge and a step waits for the next one.
+// after the TCK edge, is at some phases too short to hold a reset start clear of the edges.
+// Done's window starts at cycle 2, since its trigger is a core edge and a step waits for
+// the next one.
 localparam int REQUEST_WINDOW_FIRST = 1;
 localparam int REQUEST_WINDOW_LAST = TCK_TENTHS * (TCK_SWEEP_LAST + 1) / 10;
 localparam int DONE_WINDOW_FIRST = 2;
