@@ -747,7 +747,12 @@ the tiles' M6 straps and feed the top's M5 and M6 straps and M1 and M2
 rails. Over the spine a 0.288 um M7 strap stands halfway between each two
 of them. The top's M5 straps come in pairs every 2.7 um, because the
 current of a cell runs along its rail to the nearest M5 strap of its net,
-and the macros get M5 straps across their M4 supply pins.
+and the macros get M5 straps across their M4 supply pins. The M6 pairs
+stand every 5.4 um, and every 2.7 um over the spine's top 35 um, where
+the row ends beside the macro columns lie farthest from the VSS bumps
+(run top-grid-2). That second M6 set is added once the clock tree is
+built, because any change to the floorplan's grid moves the placement and
+with it the band's output paths (runs top-route-12 to -16).
 Sign-off feeds each net at points on its M9 straps under each bump pad, which
 ``make bump-sources`` derives from the floorplan.
 

@@ -66,3 +66,12 @@ top-signoff-10,2026-12-26,tahoma_tvp,final,,,,,,,"sign-off rebuilt and faults al
 top-sweep-1,2026-12-26,tahoma_tvp,,,,,,,,"make checks-reset-sweep on one core (taskset, load average 4 to 7): reset_core and reset_tap with +bist_sweep=full pass, every core cycle 1 to 176 of the request and 2 to 117 of done met under both resets, 533 us and 410 us simulated, 11.6 s and 11.3 s, 323 s with the build (300 s); bad case bist_sweep_skip_cycle.sed fails both runs; see top-sweep-1.rst"
 top-sweep-2,2026-12-26,tahoma_tvp,,,,,,,,"make checks-reset-sweep on one core with the bench compiled at -O0 (top-sweep-1 built at -Os): 253 s from 323 s (build 83 s from 300 s, runs 97.3 s and 72.5 s from 11.6 s and 11.3 s), same outcomes, every core cycle of the four windows met; bad case fails both runs; see top-sweep-2.rst"
 top-bench-2,2026-12-26,tahoma_tvp,,,,,,,,"sign-off design and bench alone (--out build/so_bench_sweep -j 3) on the bench with +bist_sweep: design 14 of 14, bench 16 of 16 items, 79 s with the build at a load average of about 5; reset_core 210 us and reset_tap 111 us with the same BIST sweep lines as before the change; see top-sweep-1.rst"
+tile-signoff-13,2026-12-26,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"whole sign-off run (signoff 1.6d, -j 3) on the tile rebuilt on a new machine (same final layout as tile-route-7): SIGNOFF PASS, 29 passed, goals and faults 4 of 4 among them, power 12.18 mW"
+top-power-1,2026-12-26,tahoma_tvp,final,,,,14,0,20064.6,"signoff --only power,ir on top-route-11 rebuilt on a new machine (same figures as before): power 399.1 mW, 310.0 mW of it in the macros; sign-off's own drop 2.40% on VDD and 2.43% on VSS (tool row, signoff 1.6d); its instances.tsv feeds top-grid-2"
+top-grid-2,2026-12-26,tahoma_tvp,final,,,,,,,"drop study on top-route-11's final database with sign-off's instance powers: worst at the row ends beside the east macro column and the spine's north end; M6 pairs every 2.7 um 1.34% and 1.49%, M9 shift and bump swap no gain; see top-grid-2.rst"
+top-route-12,2026-12-26,tahoma_tvp,global route,-0.1205,,0.0064,9,0,,"M6 pairs every 2.7 um over the whole top grid: setup -120.5 ps after repair at global routing, 581 endpoints, worst in the band's output stage; stopped; see top-route-12.rst"
+top-route-13,2026-12-26,tahoma_tvp,global route,-0.1515,,0.0072,18,0,,"M6 pairs every 2.7 um above the band only: -151.5 ps at global routing, 1,073 endpoints, worst in the band; see top-route-12.rst"
+top-route-14,2026-12-26,tahoma_tvp,final,-0.1853,-133.2302,0.0046,2,0,20336.4,"extra M6 set over the spine's top 55 um, built with the floorplan's grid: -216.5 ps at global routing, -185.3 ps extracted; placement moved; see top-route-12.rst"
+top-route-15,2026-12-26,tahoma_tvp,final,0.0006,0.0,0.0086,5,0,19980.9,"extra M6 set over the spine's top 35 um, built with the floorplan's grid: -27.7 ps at global routing, +0.6 ps setup and +8.6 ps hold extracted, router clean, 11,664 hold buffers; too little margin for sign-off; see top-route-12.rst"
+tile-release-1,2026-12-27,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run --release on the tile of tile-route-7 (signoff 1.6d, -j 3): SIGNOFF PASS, 30 passed with record; without the clock-gate extra bench its two clock-gate mutants survive and the mutation bars pass; see tile-release-1.rst"
+top-route-16,2026-12-27,tahoma_tvp,final,0.0186,0.0,0.0082,9,0,19845.5,"top-route-11's placement and tree with M6 pairs every 2.7 um over the spine's top 35 um added after the tree (top_pdn_north.tcl): global route -11.8 ps after repair, 9 tracks over, router clean once pdngen's stray V6 vias in the band were removed (176 violations before); extracted setup +18.6 ps, hold +8.2 ps; drop estimate 1.44% and 1.49%; see top-route-16.rst"

@@ -111,3 +111,6 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# extra M6 pairs over the spine's north end, once placement is done
+source [file join [file dirname [info script]] top_pdn_north.tcl]

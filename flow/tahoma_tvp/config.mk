@@ -94,6 +94,8 @@ export IO_PLACER_V = M5
 # power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
 export TOP_BUMP_PITCH = 50
+# height of the spine's north end that gets M6 pairs every 2.7 um (um)
+export TOP_M6_NORTH_DEPTH = 35
 
 # placement: the bank strips are regions beside their macros, the chains
 # are stitched after global placement, then repair
@@ -159,6 +161,6 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
 
 FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PRE_TAPCELL_TCL) $(PDN_TCL)
 PLACE_SCRIPTS = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(PRE_REPAIR_TIMING_POST_PLACE_TCL)
-CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/tvp_fill_tile/clock_tree.tcl
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/scripts/top_pdn_north.tcl $(PROJECT_DIR)/flow/tvp_fill_tile/clock_tree.tcl
 ROUTE_SCRIPTS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 FINAL_SCRIPTS = $(PRE_FINAL_REPORT_TCL)
