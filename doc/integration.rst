@@ -38,20 +38,20 @@ Floorplan, derives these sizes.
      - run
    * - die
      - 240.57 x 385.02 um (92,624 um2)
-     - top-route-10
+     - top-route-16
    * - fill tile
      - 60.05 x 85.86 um, pins on the east edge (M4 and M6), supply pins on M6
      - tile-route-7
    * - tiles' lower-left corners
      - x = 1.08 um (west) and 179.44 um (east), y = 33.98, 122.11, 210.05
        and 298.18 um
-     - top-route-10
+     - top-route-16
    * - spine, band, channels
      - 118.31 um wide, 30.78 um tall, 2.08 to 2.27 um
-     - top-route-10
+     - top-route-16
 
 The 923 signal pins sit on M5 on the south edge, 0.24 um apart. Each bus
-keeps its bit order from west to east. In top-route-10 the groups lie as
+keeps its bit order from west to east. In top-route-16 the groups lie as
 follows (x of the first and last pin):
 
 .. list-table::
@@ -269,7 +269,7 @@ Supply
 ------
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
-both directions. In top-route-11 the array has 5 columns of 8 rows centred
+both directions. In top-route-16 the array has 5 columns of 8 rows centred
 on the die (20 bumps a net), with the first VDD bump at (20.1, 17.5) um.
 Under them M9 and M8 form a mesh of both nets, 2 um straps 1 um apart, so
 that each net has a strap every 6 um on both layers. The M9 straps (40 a
@@ -277,7 +277,9 @@ net) are the block's supply pins. M7 straps (0.544 um, a pair every
 10.8 um) land on the tiles' M6 straps and feed the top's M5 and M6 straps
 and its M1 and M2 rails, and over the spine a 0.288 um M7 strap stands
 halfway between each two pairs. The top's M5 pairs stand every 2.7 um and
-its M6 pairs every 5.4 um. The macros get M5 straps across their M4
+its M6 pairs every 5.4 um, and every 2.7 um over the spine's top 35 um,
+where the row ends beside the macro columns lie farthest from the VSS
+bumps. The macros get M5 straps across their M4
 supply pins. A tile routes M1 to M6 only, with VDD and VSS straps on M5
 and M6 every 5.4 um, and its M6 straps are its supply pins.
 

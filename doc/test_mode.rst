@@ -169,7 +169,7 @@ Scan chains
 
 Chains are stitched by placement, so their lengths and the places of the
 lockup latches come from the layout. The figures below are those of
-top-route-10 and tile-route-7. The scan chain definitions in the hand-off
+top-route-16 and tile-route-7. The scan chain definitions in the hand-off
 list every chain's cells in order.
 
 .. list-table::
@@ -182,10 +182,10 @@ list every chain's cells in order.
      - lockup latches
    * - top's own, 0 to 48
      - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 48
-     - 565 to 570
-     - ``core_clk``, and in chains 20 to 30 also ``fabric_clk``, in
-       chains 26 to 28 also ``tck``
-     - one before each ``scan_out``, and 14 inside chains 20 to 30 at
+     - 565 to 569
+     - ``core_clk``, and in chains 20 to 31 also ``fabric_clk``, in
+       chains 26 and 27 also ``tck``
+     - one before each ``scan_out``, and 14 inside chains 20 to 31 at
        the domain changes
    * - tile ``t`` (0 to 7), chain ``c`` (0 to 6)
      - ``scan_in[49 + 7t + c]``, ``scan_out[49 + 7t + c]``
@@ -193,8 +193,8 @@ list every chain's cells in order.
      - ``core_clk``
      - one before each of the tile's scan outputs
 
-That makes 105 chains with 59,117 flip-flops, and the longest has 570. A
-full load therefore takes 570 shift cycles (2.85 us at 200 MHz), and the
+That makes 105 chains with 59,117 flip-flops, and the longest has 569. A
+full load therefore takes 569 shift cycles (2.85 us at 200 MHz), and the
 unload of one pattern overlaps the load of the next. The 25 flip-flops
 outside the chains are the TAP's state (4), instruction (4), ``TEST_MODE``,
 ``MBIST_CTRL`` and TDO registers and the 14 stages of the seven reset

@@ -53,4 +53,25 @@ The drop figures of this layout come from its own sign-off power run in
 the whole sign-off (make-signoff-2). The worst VDD point moved to the row
 end beside the west macro column at y = 339.4 um, just south of the set.
 The global router's estimate misses on the same band paths that extraction
-passes with margin; that gap is listed in signoff/pending.
+passes with margin. One session a stage, at the slow corner, summed the
+wire and cell delays along the worst of them (clock path included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``read_select[8]`` into ``g_skid[11].g_out[1].word[15]``
+     - after global routing
+     - final, extracted
+   * - slack
+     - -11.8 ps
+     - +42.7 ps
+   * - wire delay
+     - 97.0 ps
+     - 61.8 ps
+   * - cell delay
+     - 451.9 ps
+     - 432.9 ps
+
+The estimate puts 57% more delay into these wires than extraction
+finds, and the heavier loads slow the cells too. The gap is listed in
+signoff/pending with these figures.
