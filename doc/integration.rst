@@ -10,12 +10,12 @@ which holds eight placed copies of the hardened fill tile ``tvp_fill_tile``.
 The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
-The block is not signed off. The tile passes its whole sign-off run
-(tile-signoff-9). The top's last whole run (top-signoff-5) ended open on
-the static IR drop, and the top also misses the die-area goal set since
-then (see Open items). Every layout figure on this page names the run that
-it comes from. The layout is being redone for the smaller die, so those
-figures will change.
+This page describes release 1.0 (commit 52c8148). The block is not
+signed off. The tile passes its whole sign-off run (tile-signoff-14). The
+top's whole run (top-signoff-11) ends open on two items: sign-off's own
+static drop, which counts each macro at about six times the
+specification's power, and the die-area goal (see Open items). Every
+layout figure on this page names the run that it comes from.
 
 Outline
 -------
@@ -170,27 +170,27 @@ Clocks
      - ``core_clk``
      - 0.680 ns (1.47 GHz)
      - func, capture, bist
-     - 376 ps and 231 ps
+     - 376 ps and 228 ps
    * - ``fabric_clk``
      - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - func, capture, bist
-     - 205 ps and 119 ps
+     - 207 ps and 120 ps
    * - ``tck``
      - ``jtag_tck``
      - 20 ns (50 MHz)
      - func, capture, bist
-     - 169 ps and 106 ps
+     - 185 ps and 114 ps
    * - ``shift_clk``
      - all three clock ports
      - 5.0 ns (200 MHz)
      - shift
-     - 373 ps and 229 ps
+     - 373 ps and 227 ps
 
 The insertion figures are sign-off's mean clock arrival at the top's
-registers in top-signoff-7. The Liberty views carry them in their arcs. In
-the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
-(tile-signoff-10).
+registers in top-signoff-11. The Liberty views carry them in their arcs.
+In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
+(tile-signoff-14).
 
 The three functional clocks are asynchronous to each other and may run in
 any phase. Every crossing has the core domain on one side. Configuration
@@ -303,27 +303,27 @@ each macro counted at 1.6 mW.
      - 0.34% (2.4 mV)
      - sign-off's static analysis of the tile alone, fed at its M6
        supply pins, at 12.18 mW over the workload's fill phase
-     - tile-signoff-9
+     - tile-signoff-14
    * - top
      - 1.6%
-     - 2.48% on VDD (17.4 mV), 2.54% on VSS (17.8 mV)
+     - 2.44% on VDD (17.1 mV), 2.52% on VSS (17.6 mV)
      - sign-off's static analysis of the top, fed at points on the M9
        straps under each 16 um bump pad and counting each tile at its
        own power, with each macro at about 9.7 mW
-     - top-signoff-9
+     - top-signoff-11
    * - top, at 1.6 mW a macro
      - 1.6%
-     - 1.44% on VDD, 1.62% on VSS
+     - 1.44% on VDD, 1.51% on VSS
      - the project's check ``make checks-ir``: the router's static
        analysis of the final database at 1.6 mW a macro, with sign-off's
        instance powers for every other cell
-     - top-ir-2
+     - top-checks-12
 
 Sign-off takes 0.7 V as the supply for its percentages. It adds the
 specification's 1.6 mW a macro to the power of the macro's own Liberty
 view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
 about 9.7 mW. With the tile's 0.34%, the project's estimate gives 2.23% and
-2.44% at 1.25 times the power, within the 3% limit, and sign-off's figure
+2.30% at 1.25 times the power, within the 3% limit, and sign-off's figure
 3.5% and 3.6%.
 
 Test access
@@ -447,30 +447,32 @@ top.
      - target
      - run
    * - static IR drop, sign-off's figure
-     - 2.48% on VDD and 2.54% on VSS with each macro at about 9.7 mW (a
-       fault of the command, see Supply)
+     - 2.44% on VDD and 2.52% on VSS with each macro at about 9.7 mW (a
+       fault of the command, see Supply); the project's estimate at
+       1.6 mW a macro passes (1.44% and 1.51%, top-checks-12)
      - 1.6%
-     - top-signoff-9
-   * - static IR drop at 1.6 mW a macro, the project's estimate
-     - 1.44% on VDD and 1.62% on VSS
-     - 1.6%
-     - top-ir-2
+     - top-signoff-11
    * - die area
      - 92,624 um2 (240.57 x 385.02 um)
      - 87,650 um2
-     - top-route-11, top-floorplan-1
+     - top-signoff-11, top-floorplan-1
    * - utilization of the top's free area
      - 53.1%
      - 62%
-     - top-route-11
+     - top-route-16
    * - global-route overflow
-     - 13 edges over by 14 tracks, detailed routing clean
+     - 9 tracks over, detailed routing clean
      - 0
-     - top-route-11
+     - top-route-16
+   * - setup at the global router's estimate
+     - -11.8 ps on the band's output paths, +18.6 ps or more extracted
+     - 0
+     - top-route-16
 
 The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
 then missed by about 100 ps (top-place-14), so the top was set at 56%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). The top's sign-off run top-signoff-9 passes
-slack in every mode and corner.
+routing (top-floorplan-1). The top's sign-off run top-signoff-11 passes
+slack in every mode and corner, and the project's flat timing of the top
+with every tile passes too (top-checks-12).

@@ -220,9 +220,9 @@ scan inputs are timed at 40% of the period and the scan outputs at 20%:
   and is valid from 4.0 ns after a rising edge up to the next one. The
   tester strobes it there.
 
-In shift mode the top has +769 ps of setup slack at the slow corner
-(top-signoff-7) and +8.2 ps of hold at the fast corner (top-signoff-5).
-The tile has +431 ps and +8.8 ps (tile-signoff-10). The clock gates take
+In shift mode the top has +774.8 ps of setup slack at the slow corner and
++7.5 ps of hold at the fast corner (top-signoff-11). The tile has
++430.8 ps and +8.8 ps (tile-signoff-14). The clock gates take
 ``scan_en`` as their test enable, so every gated clock runs while
 shifting.
 
@@ -259,9 +259,9 @@ At-speed capture
 
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
-0.680 ns, 2.5 ns and 20 ns, and the top meets it with +5.7 ps of setup at
-the slow corner and +8.4 ps of hold at the fast corner (top-signoff-7).
-The tile meets +15.1 ps and +8.8 ps (tile-signoff-10). A pattern runs as
+0.680 ns, 2.5 ns and 20 ns, and the top meets it with +20.1 ps of setup
+at the slow corner and +7.5 ps of hold at the fast corner
+(top-signoff-11). The tile meets +15.1 ps and +8.8 ps (tile-signoff-14). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because
@@ -370,16 +370,21 @@ What has been run
      - run
    * - scan shift through all 105 chains of the final netlists, with
        ``TEST_MODE`` set through the TAP and checked in every shift cycle
-     - 60,583 bits compared, no mismatch
-     - top-checks-10
+     - 62,998 bits compared, no mismatch
+     - top-checks-12
    * - BIST through the TAP on both levels' final netlists (the
        testbench's ``tap`` run)
-     - passes, and fails as expected with the stuck macro model
-     - top-checks-10
+     - passes (top-checks-12); fails as expected with the stuck macro
+       model (top-checks-10)
+     - top-checks-12
    * - TAP instructions, ``TEST_MODE`` and BIST requests on the RTL,
        with resets swept over the BIST handshake
      - pass
      - testbench runs ``tap``, ``reset_tap`` and ``reset_core``
+   * - the same reset sweeps in every core cycle of the BIST request and
+       done transfers but the request's cycle 0 (``+bist_sweep=full``)
+     - pass
+     - top-sweep-2, ci-1
    * - BIST run time and ``MBIST_STATUS`` values on the RTL
      - as above
      - the short simulation described in Memory BIST

@@ -75,3 +75,9 @@ top-route-14,2026-12-26,tahoma_tvp,final,-0.1853,-133.2302,0.0046,2,0,20336.4,"e
 top-route-15,2026-12-26,tahoma_tvp,final,0.0006,0.0,0.0086,5,0,19980.9,"extra M6 set over the spine's top 35 um, built with the floorplan's grid: -27.7 ps at global routing, +0.6 ps setup and +8.6 ps hold extracted, router clean, 11,664 hold buffers; too little margin for sign-off; see top-route-12.rst"
 tile-release-1,2026-12-27,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run --release on the tile of tile-route-7 (signoff 1.6d, -j 3): SIGNOFF PASS, 30 passed with record; without the clock-gate extra bench its two clock-gate mutants survive and the mutation bars pass; see tile-release-1.rst"
 top-route-16,2026-12-27,tahoma_tvp,final,0.0186,0.0,0.0082,9,0,19845.5,"top-route-11's placement and tree with M6 pairs every 2.7 um over the spine's top 35 um added after the tree (top_pdn_north.tcl): global route -11.8 ps after repair, 9 tracks over, router clean once pdngen's stray V6 vias in the band were removed (176 violations before); extracted setup +18.6 ps, hold +8.2 ps; drop estimate 1.44% and 1.49%; see top-route-16.rst"
+ci-1,2026-12-27,both,,,,,,,,".ci/run (make ci) in a clean checkout of 52c8148 with an empty HOME, beside make-signoff-2: CI PASS in 42.5 minutes, the full BIST reset sweeps (reset_core 99.9 s, reset_tap 75.1 s) among its checks"
+tile-signoff-14,2026-12-27,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"whole sign-off run of the tile in make-signoff-2 (clean checkout of 52c8148, -j 12, 17 min): SIGNOFF PASS, 29 passed, figures as tile-signoff-13"
+top-signoff-11,2026-12-27,tahoma_tvp,final,0.0201,0.0,0.0075,9,0,19895.4,"whole sign-off run of the top in make-signoff-2 on top-route-16's layout (-j 12, 78 min): SIGNOFF OPEN, 29 passed, slack 96 of 96; open: ir (tool row, 2.44% and 2.52%) and goals (die area 92,624 um2); no ECO needed; see make-signoff-2.rst"
+top-checks-12,2026-12-27,tahoma_tvp,final,0.0151,0.0,0.0075,,,19895.4,"own checks in make-signoff-2 on the final netlists: flat timing in four modes at both corners (setup +15.1 ps, hold +7.5 ps), clock skew (flat core_clk 44.8 ps), cell mix (hold 3.67%, SLVT 17.8%), scan shift (105 chains, 62,998 bits), four-state reset, BIST through the TAP and the drop at 1.6 mW a macro (1.44% and 1.51%) all pass; both levels equivalent"
+make-signoff-2,2026-12-27,both,final,0.0201,0.0,0.0075,9,0,19895.4,"make signoff in a clean checkout of 52c8148 with an empty build folder: tile SIGNOFF PASS, top SIGNOFF OPEN (ir tool row, die-area goal), no ECO needed, handoff of both levels, own checks and equivalence pass; exit 0 in 154.5 min; see make-signoff-2.rst"
+handoff-2,2026-12-27,both,final,,,,,,,"make handoff inside make-signoff-2 at 52c8148: 38 files, 816.7 MB; the ten committed views equal the built ones (rebuilt 5 of 5 at each level); the manifest marks the tree dirty for runs/signoff.csv, which the sign-off runs' --record had rewritten"

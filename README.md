@@ -17,59 +17,63 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 ## Status
 
 **Not signed off.** The sign-off command `signoff` judges the design, and
-only SIGNOFF PASS at every level is signed off. The figures below come from
-commit 4196b0e, whose flow inputs later commits leave unchanged, and the
-runs named beside them.
+only SIGNOFF PASS at every level is signed off. Every figure below comes
+from commit 52c8148 (release 1.0), built and judged by one `make signoff`
+in a clean checkout with an empty build folder (run make-signoff-2), and
+the runs named beside it. Later commits change only records and
+documents. doc/release_notes.rst gives the release's contents and limits.
 
-- The fill tile gives SIGNOFF PASS (tile-signoff-12, 30 checks pass, faults, mutants and the committed views among them).
-- The top's whole run on top-route-11 (top-signoff-9) passes slack in
-  every mode and corner (96 of 96), clocks, sdc, crossings, electrical,
-  routing, DRC, LVS, equivalence, the gate-level bench and coverage. The run had not ended when this was
-  written, with its last checks (mutants among them) still running; its
-  check of the committed views failed on the views of the earlier layout,
-  and its planted faults on entries that still read the stitch's chain
-  lists. Both were mended, and the two checks run alone on the same layout
-  (top-signoff-10) pass: rebuilt 5 of 5 and faults 6 of 6.
-  Its open items are listed in `signoff/pending`:
-  - Sign-off's static drop reads 2.48% on VDD and 2.54% on VSS against 1.6%. Sign-off adds the
-    specification's 1.6 mW a macro to the fake macro view's own Liberty
-    power (about 7.95 mW) and has no key that replaces it, so each macro
-    counts about 9.7 mW. This is listed as a fault of the command. The
-    project's `make checks-ir` stands in for it at 1.6 mW a macro.
-  - The outline is 240.57 x 385.02 um (92,624 um2) against the
-    specification's 87,650 um2 (62% utilization). Ten floorplans on that
-    outline, with a shorter tile of 66.15 x 77.76 um that signs off on its
-    own, were judged at global routing and none reached detailed routing
-    (runs/top-floorplan-1.rst), so the layout of the 56% floorplan is
-    carried forward. The placed top stands at 53.1%.
-  - Thirteen global-route edges stand over their adjusted capacity, all
-    with free tracks; the router finishes with no violation.
-  - The project's drop estimate at 1.6 mW a macro reads 1.44% on VDD and
-    1.62% on VSS (top-ir-2), 0.02 points over the top's 1.6% on VSS. With
-    the tile's 0.34%, the two levels at 1.25 times the power give 2.23% and
-    2.44% against the specification's 3%.
-- The project's own checks on top-route-11's netlists pass the scan shift
-  through all 105 chains, BIST through the TAP, the four-state reset check
-  and the cell mix (top-checks-11). The flat timing and the clock script
-  were last run on top-route-10 (top-checks-10) and not on this layout.
+- The fill tile gives SIGNOFF PASS (tile-signoff-14, 29 checks), and
+  SIGNOFF PASS against the release bars as well (tile-release-1, 30
+  checks).
+- The top gives SIGNOFF OPEN (top-signoff-11): 29 checks pass, slack in
+  every mode and corner among them (96 of 96, setup +20.1 ps, hold
+  +7.5 ps), and two are open, each listed in `signoff/pending`:
+  - `ir`: sign-off's static drop reads 2.44% on VDD and 2.52% on VSS
+    against 1.6%. Sign-off adds the specification's 1.6 mW a macro to the
+    fake macro view's own Liberty power (about 7.95 mW) and has no key
+    that replaces it, so each macro counts about 9.7 mW. This is listed as
+    a fault of the command (a `tool:` row), and the project's
+    `make checks-ir` stands in for it at 1.6 mW a macro: 1.44% on VDD and
+    1.51% on VSS against 1.6% (top-checks-12).
+  - `goals`: the outline is 240.57 x 385.02 um (92,624 um2) against the
+    specification's 87,650 um2 at 62% utilization. Ten floorplans on that
+    outline, with a shorter tile that signs off on its own, were judged
+    at global routing and none reached detailed routing
+    (runs/top-floorplan-1.rst), so the 56% floorplan is carried forward.
+    The placed top stands at 53.1%.
+- The flow's own open items at the top: 9 tracks of global-route overflow
+  (the router finishes clean), and the global router's setup estimate of
+  -11.8 ps on the band's output paths, which extraction puts at +18.6 ps
+  or more (runs/top-route-16.rst).
+- The project's own checks on the final netlists of both levels
+  (top-checks-12): all pass. Flat timing across the
+  hierarchy in all four modes at both corners (worst setup +15.1 ps,
+  hold +7.5 ps), skew and clock-tree slew, the hold-buffer and SLVT
+  share, the scan shift through all 105 chains, the four-state reset
+  check, BIST through the TAP and the drop estimate; both levels' last
+  netlists are proved equal to their RTL.
+- `signoff run --release` was run on the tile (tile-release-1) and not
+  on the top, where the two open items above can only make it fail.
 - RTL freeze is at commit 917e98d; no RTL has changed since.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top: slack passes in every mode and corner (96 of 96) | tile-signoff-12, top-signoff-9 |
+| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top +20.1 ps setup, +7.5 ps hold, in every mode and corner (96 of 96) | tile-signoff-14, top-signoff-11 |
+| flat timing across the hierarchy | no negative slack in any mode or corner | setup +15.1 ps (slow), hold +7.5 ps (fast); in shift +774.1 ps and +8.8 ps | top-checks-12 (own check) |
 | fill and smoothing of a frame tile | at most 560 cycles | 544 | bench workload |
-| clock skew in a tile / across the hierarchy | 60 ps / 120 ps | 29.3 ps (sign-off); core_clk 52.4 ps slow, 41.7 ps fast (own clock script) | tile-signoff-8, top-checks-10 on top-route-10 |
-| hold buffers | under 7% of cell area | tile 1.96%, top 3.62% (9,321 cells, 728 of 20,115 um2) | top-checks-11 on tile-route-7 and top-route-11 (own check) |
-| SLVT share | at most 35% of cells | tile 7.9%, top 19.0% | top-checks-11 (own check) |
-| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-11 |
-| outline | 1.6:1 at the specification's 87,650 um2 | 240.57 x 385.02 um, 92,624 um2 (a listed miss), 923 pins on the south edge in the planned order | top-route-11, top-floorplan-1 |
-| channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-11 |
-| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); top 1.44% on VDD and 1.62% on VSS at 1.6 mW a macro (own check); sign-off's own figure 2.48% on VDD and 2.54% on VSS at about 9.7 mW a macro (a tool row) | tile-signoff-12, top-ir-2, top-signoff-9 |
-| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 569 (spread 0.7%) | tile-route-7, top-route-11 |
-| BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 105 chains (62,998 bits), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-11 on top-route-11 |
-| cells | about 38,000 a tile, 28,000 at the top | tile 21,094 and top 78,540 in synthesis; top 130,395 in the final netlist | synthesis, top-checks-11 |
+| clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); flat core_clk 44.8 ps slow, 28.0 ps fast; in each tile 8.2 ps (own clock script) | tile-signoff-14, top-checks-12 (own check) |
+| hold buffers | under 7% of cell area | tile 1.96%, top 3.67% (9,361 cells, 730.8 of 19,895.4 um2) | top-checks-12 (own check) |
+| SLVT share | at most 35% of cells | tile 7.9%, top 17.8% | top-checks-12 (own check) |
+| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-16 |
+| outline | 1.6:1 at the specification's 87,650 um2 | 240.57 x 385.02 um, 92,624 um2 (a listed miss), 923 pins on the south edge in the planned order | top-signoff-11, top-floorplan-1 |
+| channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-16 |
+| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); top 1.44% on VDD and 1.51% on VSS at 1.6 mW a macro (own check), both levels at 1.25 times 2.23% and 2.30%; sign-off's own top figure 2.44% on VDD and 2.52% on VSS at about 9.7 mW a macro (a tool row) | tile-signoff-14, top-checks-12, top-signoff-11 |
+| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 569 (spread 0.7%) | top-route-16 |
+| BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 105 chains (62,998 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-12 |
+| cells | about 38,000 a tile, 28,000 at the top | tile 21,094 and top 78,540 in synthesis; top 130,079 placed in the final layout | top-signoff-11 |
 
 Figures name the run that made them; runs/runs.csv has every run and
 runs/*.rst the records of the runs that decided something.
@@ -90,6 +94,7 @@ Yosys, OpenROAD and the sign-off command `signoff`.
 | `make handoff` | each level's hand-off views from its final layout under build/handoff/ |
 | `make handoff-views` | copies the small text views into views/, for committing with the layouts |
 | `make checks` | the project's own checks on the final netlists (tests/README.rst) |
+| `make checks-reset-sweep` | the testbench's BIST reset sweeps in every core cycle of their transfers (about 5 minutes, part of `make ci`) |
 | `make equiv LEVEL=tahoma_tvp` | the level's last netlist proved equal to its RTL |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO, `signoff run` at each level, the own checks and the equivalence proofs |
 
@@ -106,6 +111,7 @@ The documents in doc/ are reStructuredText:
 - Design review: the review cases and the tests that cover them
 - Tahoma-TVP integration notes: outline, port budgets, clocks, resets, supply, the TAP's place in the chip's chain, the hand-off views and the open items
 - Tahoma-TVP test modes: the TAP's instructions and test registers, scan shift and capture, and the BIST sequence
+- Tahoma-TVP 1.0 release notes: what the release holds, its sign-off verdicts, open items and known limits
 
 The testbench, the own checks, the tile's flow, the views and the tools each
 have a short README beside them (tb/, tests/, flow/tvp_fill_tile/, views/
