@@ -710,18 +710,46 @@ module tahoma_tvp_tb;
   // resets
   // A reset that changes in the time step of a clock edge races the logic at that edge, so
   // every reset edge is moved clear of the clocks, whose edges lie at known phases.
-  function automatic bit near_edge(input real start_ns, input real half_ns);
+  function automatic bit near_edge(input real at_ns, input real start_ns, input real half_ns);
     real position;
-    position = ($realtime - start_ns) / half_ns;
+    position = (at_ns - start_ns) / half_ns;
     position = (position - $floor(position)) * half_ns;
     return position < 0.05 || half_ns - position < 0.05;
   endfunction
 
+  function automatic bit near_any_edge(input real at_ns);
+    return near_edge(at_ns, 0.0, core_period_ns / 2.0) || near_edge(at_ns, FABRIC_START_NS, FABRIC_PERIOD_NS / 2.0)
+           || near_edge(at_ns, TCK_START_NS, TCK_PERIOD_NS / 2.0);
+  endfunction
+
   task automatic clear_of_edges();
-    while (near_edge(0.0, core_period_ns / 2.0) || near_edge(FABRIC_START_NS, FABRIC_PERIOD_NS / 2.0)
-           || near_edge(TCK_START_NS, TCK_PERIOD_NS / 2.0))
+    while (near_any_edge($realtime))
       #0.1;
   endtask
+
+  // TCK restarts after a stop at the next half-period step, which may swap the phases of its
+  // rising and falling edges, so the next rising edge is found from the last one seen.
+  real tck_rise_ns = 0.0;
+
+  always @(posedge jtag_tck)
+    tck_rise_ns = $realtime;
+
+  function automatic real next_tck_rise_ns();
+    return tck_rise_ns + TCK_PERIOD_NS;
+  endfunction
+
+  // Whether clear_of_edges, started at a trigger edge at trigger_ns, would still end before
+  // the next rising edge of core_clk, that is in core cycle 0.
+  function automatic bit reset_fits_core_cycle0(input real trigger_ns);
+    real start_ns;
+    real core_edge_ns;
+    start_ns = trigger_ns;
+    while (near_any_edge(start_ns))
+      start_ns += 0.1;
+    core_edge_ns = core_period_ns / 2.0
+                   + core_period_ns * ($floor((trigger_ns - core_period_ns / 2.0) / core_period_ns) + 1.0);
+    return start_ns < core_edge_ns;
+  endfunction
 
   task automatic pulse_core_reset(input real length_ns = CORE_RESET_NS);
     clear_of_edges();

@@ -298,11 +298,9 @@ endfunction
 // With +bist_sweep=full the BIST sweeps take every core cycle of their windows: the request's
 // six TCK cycles from the edge that leaves Update-DR, and done's four from the trigger. The
 // sign-off runs leave it out, since it adds about 620 us of simulated time.
-// The request's window starts at core cycle 1, because cycle 0, the part of a core period
-// after the TCK edge, is at some phases too short to hold a reset start clear of the edges.
 // Done's window starts at cycle 2, since its trigger is a core edge and a step waits for
 // the next one.
-localparam int REQUEST_WINDOW_FIRST = 1;
+localparam int REQUEST_WINDOW_FIRST = 0;
 localparam int REQUEST_WINDOW_LAST = TCK_TENTHS * (TCK_SWEEP_LAST + 1) / 10;
 localparam int DONE_WINDOW_FIRST = 2;
 localparam int DONE_WINDOW_LAST = TCK_TENTHS * (DONE_SWEEP_LAST + 1) / 10;
@@ -335,6 +333,23 @@ function automatic void bist_request_cycles(ref int cycles [$]);
   foreach (chosen[k])
     cycles.push_back(k);
 endfunction
+
+// Core cycle 0 of the request, between the TCK edge that leaves Update-DR and the next core
+// edge, is too short for a reset start clear of the guard at 4 of the 17 phases that the
+// clocks meet. Its step therefore stays in Pause-DR one TCK cycle at a time, each moving
+// the phase by 0.28 ns, until the trigger three TCK cycles after the next rising edge gives
+// room.
+task automatic pause_for_core_cycle0();
+  int held;
+  held = 0;
+  while (!reset_fits_core_cycle0(next_tck_rise_ns() + 3.0 * TCK_PERIOD_NS)) begin
+    if (held == 17)
+      give_up($sformatf("%s: a TCK phase with room in core cycle 0", sweep_name));
+    jtag.idle(1);
+    held++;
+  end
+  $display("sweep %s: core cycle 0 held in Pause-DR for %0d more TCK cycles", sweep_name, held);
+endtask
 
 function automatic void bist_done_cycles(ref int cycles [$]);
   bit chosen [int];
@@ -570,6 +585,8 @@ task automatic test_reset_core();
     jtag.scan_dr_to_pause(64'h1, 1, captured);
     if (captured[0] !== 1'b0)
       fail($sformatf("BIST request sweep, step %0d: MBIST_CTRL captures 1 before the request", index));
+    if (steps[index] == 0)
+      pause_for_core_cycle0();
     fork
       jtag.update_from_pause();
       begin
@@ -875,6 +892,8 @@ task automatic test_reset_tap();
     jtag.scan_dr_to_pause(64'h1, 1, captured);
     if (captured[0] !== 1'b0)
       fail($sformatf("BIST request sweep, step %0d: MBIST_CTRL captures 1 before the request", index));
+    if (steps[index] == 0)
+      pause_for_core_cycle0();
     low_before = ready_low_cycles;
     fork
       jtag.update_from_pause();

@@ -1,2 +1,2 @@
 # core cycle 100 left out of the full BIST request sweeps
-s/^    count_up(cycles, REQUEST_WINDOW_FIRST, REQUEST_WINDOW_LAST);$/&\n    cycles.delete(99);/
+s/^    count_up(cycles, REQUEST_WINDOW_FIRST, REQUEST_WINDOW_LAST);$/&\n    cycles.delete(100);/
