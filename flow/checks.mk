@@ -189,6 +189,8 @@ checks-selftest:
 	    tests/cases/tile_clock_gate_open.sed)
 	$(call checks_expect,1,bist_sweep_skip_cycle,sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/selftest/reset_sweep \
 	    tests/cases/bist_sweep_skip_cycle.sed)
+	$(call checks_expect,1,bist_sweep_skip_cycle0,sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/selftest/reset_sweep_cycle0 \
+	    tests/cases/bist_sweep_skip_cycle0.sed)
 	@echo "SELFTEST all cases behaved as expected"
 
 # The timing scripts, the BIST run and the drop estimate need built levels:
