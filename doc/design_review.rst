@@ -55,9 +55,9 @@ First review
        and in every TCK cycle of the BIST request and done transfers, with
        every core cycle there only where the core's end acts or the TAP
        takes the acknowledge; each reset is followed by an access in the
-       first cycle after it ends. ``make checks-reset-sweep`` (runs
-       top-sweep-1 and -2) takes every core cycle of the BIST transfers
-       but the request's cycle 0, which is a listed gap
+       first cycle after it ends. ``make checks-reset-sweep`` (run
+       top-sweep-3) takes every core cycle of the BIST transfers, the
+       request's cycle 0 included
    * - R4
      - ``core_rst_n`` falling just before an edge with ``s_axis_tvalid``
        high left the registered ``s_axis_tready`` at 1, so a beat was

@@ -145,11 +145,10 @@ Known limits
 - Sign-off's own static drop at the top counts each macro at about 9.7 mW
   (its Liberty power plus the specification's 1.6 mW). The project's
   estimate at 1.6 mW a macro stands in for it.
-- The testbench's full BIST reset sweeps (``make checks-reset-sweep``)
-  take every core cycle of each BIST transfer but the request's cycle 0,
-  which at some clock phases is shorter than the bench's guard around
-  every clock edge. The sign-off bench takes chosen cycles of these
-  transfers only, to keep within its time.
+- The sign-off bench places its BIST reset sweeps in chosen cycles of
+  the request and done transfers only, to keep within its time. Every
+  core cycle of both, the request's cycle 0 included, is swept by ``make
+  checks-reset-sweep`` outside sign-off (top-sweep-3).
 - At a release sign-off leaves out the tile's clock-gate bench, so two
   clock-gate mutants of the tile survive there (tile-release-1). The bench
   kills them in every other run.

@@ -382,9 +382,9 @@ What has been run
      - pass
      - testbench runs ``tap``, ``reset_tap`` and ``reset_core``
    * - the same reset sweeps in every core cycle of the BIST request and
-       done transfers but the request's cycle 0 (``+bist_sweep=full``)
+       done transfers (``+bist_sweep=full``), the request's cycle 0 included
      - pass
-     - top-sweep-2, ci-1
+     - top-sweep-3
    * - BIST run time and ``MBIST_STATUS`` values on the RTL
      - as above
      - the short simulation described in Memory BIST
