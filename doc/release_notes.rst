@@ -7,7 +7,10 @@ macros, and the hardened fill tile ``tvp_fill_tile``, placed eight times.
 The figures below come from commit 52c8148 and were made by one
 ``make signoff`` and one ``make handoff`` in a clean checkout of that
 commit with an empty build folder (run make-signoff-2). Later commits
-change only records and documents.
+change records and documents, and the testbench's full reset-sweep mode
+(``+bist_sweep=full``), which sign-off does not run and which now also
+takes the BIST request's core cycle 0 (top-sweep-3). Without that mode the
+bench's runs print the same lines as at 52c8148 (top-bench-3).
 
 What the release holds
 ----------------------

@@ -62,7 +62,8 @@ module tahoma_tvp_tb;
       #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
-  // TCK can be stopped low, and restarts on its own grid
+  // TCK can be stopped low. It keeps its half-period grid, so after a stop its
+  // rising edges may come where its falling edges were.
   bit tck_running = 1'b1;
 
   initial begin

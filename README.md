@@ -20,8 +20,11 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 only SIGNOFF PASS at every level is signed off. Every figure below comes
 from commit 52c8148 (release 1.0), built and judged by one `make signoff`
 in a clean checkout with an empty build folder (run make-signoff-2), and
-the runs named beside it. Later commits change only records and
-documents. doc/release_notes.rst gives the release's contents and limits.
+the runs named beside it. Later commits change records and documents,
+and the testbench's full reset-sweep mode, which now also takes the BIST
+request's core cycle 0 (top-sweep-3); the bench's sign-off runs print the
+same lines as at 52c8148 (top-bench-3). doc/release_notes.rst gives the
+release's contents and limits.
 
 - The fill tile gives SIGNOFF PASS (tile-signoff-14, 29 checks), and
   SIGNOFF PASS against the release bars as well (tile-release-1, 30
