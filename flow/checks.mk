@@ -57,7 +57,7 @@ CHECKS_IR_TOTAL_PCT ?= 3
 CHECKS_IR_SCALE ?= 1.25
 
 .PHONY: checks checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir \
-    checks-selftest checks-selftest-timing checks-selftest-ir checks-reset-sweep
+    checks-selftest checks-selftest-timing checks-selftest-ir checks-reset-sweep checks-selftest-sweep
 
 checks: checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir
 
@@ -187,11 +187,16 @@ checks-selftest:
 	    --work $(CHECKS_WORK)/selftest/xcheck_bad)
 	$(call checks_expect,1,tile_clock_gate_open,sh tests/unit/tile_clock.sh $(CHECKS_WORK)/selftest/tile_clock \
 	    tests/cases/tile_clock_gate_open.sed)
+	@echo "SELFTEST all cases behaved as expected"
+
+# The full reset sweep's bad cases take about five minutes each, so they
+# stand apart from the cases that CI runs at every landing.
+checks-selftest-sweep:
 	$(call checks_expect,1,bist_sweep_skip_cycle,sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/selftest/reset_sweep \
 	    tests/cases/bist_sweep_skip_cycle.sed)
 	$(call checks_expect,1,bist_sweep_skip_cycle0,sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/selftest/reset_sweep_cycle0 \
 	    tests/cases/bist_sweep_skip_cycle0.sed)
-	@echo "SELFTEST all cases behaved as expected"
+	@echo "SELFTEST both sweep cases behaved as expected"
 
 # The timing scripts, the BIST run and the drop estimate need built levels:
 # the func mode's constraints made impossible, a macro model with a stuck
