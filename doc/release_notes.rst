@@ -67,14 +67,19 @@ Sign-off
      - SIGNOFF OPEN
      - 29 passed; open: ``ir`` and ``goals``; not applicable: frozen,
        antenna, record
+   * - ``tahoma_tvp``, ``--release``
+     - top-release-1
+     - SIGNOFF FAIL
+     - 30 passed with ``record``; failed: ``ir`` and ``goals``; not
+       applicable: frozen, antenna
 
 The top is therefore not signed off. Its slack passes in every mode and
 corner (setup +20.1 ps at the slow corner, hold +7.5 ps at the fast
 corner), and so do crossings, DRC, LVS, equivalence, the gate-level bench,
-coverage, mutants, the planted faults and the committed views. The top's
-run against the release bars (``signoff run --release``) was not made for
-this release: with the two open items it can only fail, and a second
-whole run of the top did not fit in the time left beside make-signoff-2.
+coverage, mutants, the planted faults and the committed views. Against
+the release bars (``signoff run --release``, top-release-1) the top gives
+SIGNOFF FAIL with 30 checks passing, ``record`` among them, and fails on
+exactly the two open items.
 
 The project's own checks on the final netlists of both levels
 (top-checks-12, part of make-signoff-2):

@@ -84,3 +84,4 @@ handoff-2,2026-12-27,both,final,,,,,,,"make handoff inside make-signoff-2 at 52c
 top-sweep-3,2026-12-27,tahoma_tvp,,,,,,,,"make checks-reset-sweep on two cores (taskset, load average about 16) with the request windows from core cycle 0: reset_core and reset_tap with +bist_sweep=full pass, every core cycle 0 to 176 of the request and 2 to 117 of done met under both resets, the TAP reset's cycle-0 step held one TCK cycle in Pause-DR, 534 us and 411 us simulated, 104.2 s and 81.0 s, 248 s with the build (61 s); TAP reset's change now between 31 and 32; bad cases bist_sweep_skip_cycle.sed and bist_sweep_skip_cycle0.sed exit 1; sign-off runs' sweep lines unchanged; see top-sweep-3.rst"
 top-bench-3,2026-12-27,tahoma_tvp,,,,,,,,"sign-off design and bench alone (--only design,bench -j 2) on the bench with the cycle-0 step of the full sweep: design 14 of 14, bench 16 of 16; all 11 runs print the same lines as in top-signoff-11 at 52c8148, but for the $finish line number and the wall and CPU times"
 selftest-sweep-1,2026-12-27,tahoma_tvp,,,,,,,,"make checks-selftest-sweep (the full reset sweep's two bad cases, moved out of CI's checks-selftest): both exit 1 as expected, the cycle-0 case on 'the first is 0' in reset_core and reset_tap; about ten minutes beside the top's release run"
+top-release-1,2026-12-27,tahoma_tvp,final,0.0201,0.0,0.0075,9,0,19895.4,"signoff run --release on make-signoff-2's layouts at 52c8148 (-j 12, 93 min): SIGNOFF FAIL, 30 passed; failed: ir (tool row, 2.44% and 2.52%) and goals (die area), the two items open in top-signoff-11; see top-release-1.rst"

@@ -56,8 +56,9 @@ release's contents and limits.
   share, the scan shift through all 105 chains, the four-state reset
   check, BIST through the TAP and the drop estimate; both levels' last
   netlists are proved equal to their RTL.
-- `signoff run --release` was run on the tile (tile-release-1) and not
-  on the top, where the two open items above can only make it fail.
+- `signoff run --release` gives SIGNOFF PASS on the tile (tile-release-1)
+  and SIGNOFF FAIL on the top (top-release-1), which fails on exactly the
+  two open items above, with 30 checks passing.
 - RTL freeze is at commit 917e98d; no RTL has changed since.
 
 ## Targets and results
