@@ -193,7 +193,12 @@ In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
 (tile-signoff-14).
 
 The three functional clocks are asynchronous to each other and may run in
-any phase. Every crossing has the core domain on one side. Configuration
+any phase. The core clock's period must not exceed the fabric clock's.
+After a core reset the fabric end holds the configuration request low for
+only three fabric cycles, while the core end must first see it low, so
+with a core period above about 1.48 fabric periods the configuration
+handshake never completes and ``s_axis_tready`` never rises. Every
+crossing has the core domain on one side. Configuration
 and status cross between ``fabric_clk`` and ``core_clk``, and the BIST
 request, done and fail bits between ``tck`` and ``core_clk``. Each request
 and acknowledge passes a two-flop synchronizer, and each payload is held
@@ -242,8 +247,9 @@ reach.
        end of every handshake, and through their own synchronizers the
        fabric's and the TAP's ends of the handshakes with the core
      - core registers run from the sixth rising ``core_clk`` edge, and
-       the core then clears the banks (128 cycles), loads the
-       configuration and waits for ``START``
+       the core then asks for and loads the configuration, clears the
+       banks (128 cycles) and waits for ``START``; ``s_axis_tready``
+       rises only after all three
    * - ``fabric_rst_n``
      - 16 ns
      - the AHB registers, which return to their reset values, any pending

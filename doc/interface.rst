@@ -401,6 +401,9 @@ so row 4 between valid rows 3 and 5 takes row 3. A column with no valid row
 sends zero in every lane.
 
 ``m_axis_tvalid`` is forced low combinationally while ``core_rst_n`` is low.
+A core reset ends the packet of the tile in progress without
+``m_axis_tlast``, and the first beat after the reset is column 255 of a new
+tile, so the warper must drop its partial tile when the core is reset.
 The output accepts any pattern of ``m_axis_tready``; the core stalls its
 right-to-left pass when its output storage is nearly full, and no beat is
 lost or repeated.
@@ -418,16 +421,23 @@ output drain overlaps the next projection.
    :header-rows: 1
 
    * - constant (``tvp_pkg``)
+     - value
      - meaning
    * - ``PROJECT_DRAIN``
+     - 14
      - core cycles from the edge at which beat 1023 is accepted to the edge
        at which the banks sample the first left-to-right read, for a beat
        issued in one cycle
    * - ``FILL_OUTPUT_CYCLES``
+     - 543
      - core cycles from the edge at which the banks sample the first
        left-to-right read to the edge at which the last output beat
        (column 0) is accepted, with ``m_axis_tready`` high throughout; at
        most 560
+
+At the ports the two add up to 557 core cycles from the edge that accepts
+beat 1023 to the edge that accepts column 0, for a tile whose last beats
+each issue in one cycle and with ``m_axis_tready`` high.
 
 The testbench's ``FIGURE fill_cycles`` is measured from the edge at which
 beat 1023 is accepted, less ``PROJECT_DRAIN``, to the edge at which the
@@ -452,9 +462,10 @@ Control registers (AHB-Lite)
 ----------------------------
 
 The slave has no wait states (``ahb_hreadyout`` = 1) and always answers OKAY.
-Only word accesses to the addresses below are decoded. A write to any other
-address is ignored and a read returns 0. Programming registers keep their
-values through a core reset.
+Only word accesses to the addresses below are decoded. A write of another
+size, or to any other address, is ignored, and such a read returns 0. Bits
+outside the listed fields are not stored and read 0. Programming registers
+keep their values through a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +485,7 @@ values through a core reset.
      - R
      - 0
      - bit 0 ``RUNNING``, bit 1 ``CFG_PENDING``, bit 2 ``START_PENDING``,
-       bit 3 ``CORE_IN_RESET``, [31:16] ``TILE_COUNT``
+       bit 3 ``CORE_IN_RESET``, [31:16] ``TILE_COUNT`` (modulo 65536)
    * - 0x08
      - ``DROP_COUNT``
      - R
@@ -522,7 +533,8 @@ the core; the core loads it into its working copies at the next frame-tile
 boundary, before it accepts the next beat 0 (at once if no tile is in
 progress). The first tile that uses a commit is the first whose beat 0 is
 accepted after the core has taken it. ``CFG_PENDING`` is 1 from the
-``COMMIT`` write until the core has taken it. A ``COMMIT`` written while
+``COMMIT`` write until the core has loaded it at a tile boundary (at once
+when no tile is in progress). A ``COMMIT`` written while
 another is pending is remembered and sent next, with the programming
 registers as they are when it is sent, and AHB is never stalled.
 
@@ -536,12 +548,13 @@ reset. A ``START`` written while the core is in reset, or before the core
 has answered, is held in ``START_PENDING`` and takes effect once the core is
 out of reset. ``START_PENDING`` falls when the core has answered, and a
 core reset after that stops the core until ``START`` is written again.
-``RUNNING`` is the core's state as last reported.
+``RUNNING`` is the core's state as last reported. ``RUNNING`` stays 1
+during a BIST run.
 
 ``TILE_COUNT``, ``DROP_COUNT`` and ``ERROR_COUNT`` are copies of the core's
 counters, renewed by a status handshake that runs all the time (about every
 eight fabric cycles), so they can change during a tile and lag the core by
-up to about ten fabric cycles.
+at most ten fabric cycles.
 While the core is in reset they and ``RUNNING`` read 0, and after a core
 reset they read 0 until the core has counted something. A status transfer
 that was under way when the core reset began never delivers its values
@@ -570,7 +583,9 @@ BIST run abandons before that point. ``DROP_COUNT`` counts the dropped
 records of every beat that the projection takes, whether or not its tile is
 later discarded or abandoned. The beat whose ``tlast`` ends a short or long
 tile, and the beats that a long tile throws away, are not projected and add
-nothing.
+nothing. The beats still waiting in the input buffer when a BIST request
+stops the core (at most two, while a beat issues over several cycles) are
+not projected and add nothing.
 
 Test access port
 ----------------
@@ -608,7 +623,9 @@ even with TCK idle. Test-Logic-Reset also clears ``TEST_MODE`` and
      - 1 bit
 
 ``MBIST_CTRL`` captures 1 while a request waits for the core to take it. A
-request made while another waits is merged with it, a request that waits
+request made while another waits is merged with it. A request made during
+a run starts another run as soon as it ends, and the banks are cleared
+once, after the last run. A request that waits
 through a core reset is sent once the core is out of reset, and
 Test-Logic-Reset drops it. ``MBIST_STATUS`` captures the fail bits only
 while ``done`` is 1, and zeros otherwise.
@@ -672,10 +689,9 @@ three edges after it falls. ``s_axis_tready`` and ``m_axis_tvalid`` follow
 the raw level of ``core_rst_n`` and are not delayed. The three cycles (about
 2 ns) are small against the minimum low time, which is about 94 core cycles.
 
-After ``core_rst_n`` rises the core
-clears the banks, asks for and loads the configuration (an ordinary
-handshake that completes before ``s_axis_tready`` can rise), and waits for
-``START``.
+After ``core_rst_n`` rises the core asks for and loads the configuration
+(an ordinary handshake), then clears the banks (128 cycles), and waits for
+``START``. ``s_axis_tready`` rises only after all three.
 
 A reset of one domain alone: a core reset abandons the tile in progress and
 clears the counts, while the AHB registers keep their contents and a pending

@@ -104,7 +104,7 @@ reason = "nine 4-bit weights sum to at most 135, which the 136-entry table alway
 [[coverage.exclude]]
 module = "tvp_lane"
 text = ["if (rounded_x > 24'sd8191) begin", "if (rounded_y > 24'sd8191) begin"]
-reason = "with every vector at 1023 the rounded result is at most 8185 for any weight sum, so only the lower limit can be reached"
+reason = "with every vector at 1023 the largest rounded result is 8191 (at weight sum 124), which does not exceed the limit, so only the lower limit can be reached"
 
 # Planted faults that only the project's own checks see. Each damages the
 # hand-off's final netlist, which the scan shift reads with the hand-off's

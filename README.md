@@ -101,7 +101,7 @@ chip, top-shift-skew-1).
 |---|---|---|---|
 | core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top +20.1 ps setup, +7.5 ps hold, in every mode and corner (96 of 96) | tile-signoff-14, top-signoff-11 |
 | flat timing across the hierarchy | no negative slack in any mode or corner | setup +15.1 ps (slow), hold +7.5 ps (fast); in shift +774.1 ps and +8.8 ps | top-checks-12 (own check) |
-| fill and smoothing of a frame tile | at most 560 cycles | 544 | bench workload |
+| fill and smoothing of a frame tile | at most 560 cycles | 543 to 544; `FILL_OUTPUT_CYCLES` is 543, and the figure adds the issue cycles of multi-record beats still queued when beat 1023 is accepted, which one of the four tiles has (interface, Frame-tile sequence and timing) | bench workload |
 | clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); flat core_clk 44.8 ps slow, 28.0 ps fast; in each tile 8.2 ps (own clock script) | tile-signoff-14, top-checks-12 (own check) |
 | hold buffers | under 7% of cell area | tile 1.96%, top 3.67% (9,361 cells, 730.8 of 19,895.4 um2) | top-checks-12 (own check) |
 | SLVT share | at most 35% of cells | tile 7.9%, top 17.8% | top-checks-12 (own check) |
