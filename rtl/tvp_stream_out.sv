@@ -46,11 +46,16 @@ module tvp_stream_out
   // that sampling edge still comes through the transport, the lane register,
   // the select register and the store, the last one at X + ROUND_TRIP. So at
   // most STALL_LEVEL + ROUND_TRIP beats are held, two of them in the output
-  // entries, and we add one entry of margin (a round trip of 11 and 13
-  // entries today). With tready high the count stays at two (the beat being
-  // sent and the one arriving), so STALL_LEVEL is three.
+  // entries, and we add one entry of margin.
+  //
+  // The stall falls once fewer than STALL_LEVEL beats are held, and the
+  // first result of the restarted pass arrives a round trip later. With
+  // STALL_LEVEL at ROUND_TRIP + 3, the ROUND_TRIP + 2 beats still held then
+  // last through that round trip at full rate, so the output has no gap and
+  // a stall of the output costs exactly its own length. A round trip of 11
+  // gives a level of 14 and 24 skid entries.
   localparam int ROUND_TRIP = BANK_READ_LATENCY + 2 + TRANSPORT_STAGES + 3;
-  localparam int STALL_LEVEL = 3;
+  localparam int STALL_LEVEL = ROUND_TRIP + 3;
   localparam int SKID_MARGIN = 1;
   localparam int SKID_DEPTH = STALL_LEVEL + ROUND_TRIP + SKID_MARGIN - 2;
   localparam int HELD_BITS = $clog2(SKID_DEPTH + 4);
