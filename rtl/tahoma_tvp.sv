@@ -182,7 +182,7 @@ module tahoma_tvp
   );
 
   // Projection
-  logic [7:0]                      phase;
+  logic [7:0]                      phase_next;
   logic [SLOTS-1:0]                issue_valid;
   logic [SLOTS*5-1:0]              issue_macro;
   logic [SLOTS*WORD_ADDR_BITS-1:0] issue_addr;
@@ -201,7 +201,7 @@ module tahoma_tvp
     .beat_error       (beat_error),
     .beat_discard     (beat_discard),
     .beat_ready       (beat_ready),
-    .phase            (phase),
+    .phase            (phase_next),
     .issue_valid      (issue_valid),
     .issue_macro      (issue_macro),
     .issue_addr       (issue_addr),
@@ -282,7 +282,7 @@ module tahoma_tvp
     .cfg_luma_weight   (cfg_luma_weight),
     .cfg_depth_weight  (cfg_depth_weight),
     .cfg_take          (cfg_take),
-    .phase             (phase),
+    .phase_next        (phase_next),
     .tile_threshold    (tile_threshold),
     .tile_decay        (tile_decay),
     .tile_luma_weight  (tile_luma_weight),

@@ -23,8 +23,8 @@ module tvp_fill_seq
   input  logic [63:0] cfg_depth_weight,
   output logic        cfg_take,
 
-  // working copies
-  output logic [7:0]  phase,
+  // working copies, the phase as it stands from the next edge
+  output logic [7:0]  phase_next,
   output logic [4:0]  tile_threshold,
   output logic [3:0]  tile_decay,
   output logic [63:0] tile_luma_weight,
@@ -119,6 +119,7 @@ module tvp_fill_seq
   logic flush_next;
   logic offer_taken;
   logic take;
+  logic [7:0] phase;
 
   logic pause;
   logic output_idle;
@@ -153,6 +154,10 @@ module tvp_fill_seq
       end
     end
   end
+
+  // The projection registers the phase from here, so that a beat 0 accepted
+  // at the take edge is already projected with the new phase.
+  assign phase_next = take ? cfg_phase : phase;
 
   // First copy, taken at the tile boundary
   logic [4:0]  next_threshold;

@@ -101,8 +101,9 @@ module tvp_project
   assign beat_ready = !holding;
   assign take = beat_valid && !holding;
 
-  // The phase is static during a tile and changes at least two cycles before
-  // the tile's first beat reaches stage 1, so its Booth digits are registered.
+  // phase is the sequencer's phase from the next edge on. Its Booth digits
+  // are registered at that edge, so they change together with the working
+  // phase, before the first beat accepted at that edge reaches stage 1.
   logic [14:0] phase_digits;
 
   always_ff @(posedge core_clk) begin
