@@ -1,8 +1,9 @@
 // AHB-Lite control registers with the fabric end of the core crossings.
-// COMMIT and START are pending bits that a four-phase handshake sends to
-// the core with a snapshot of the programming registers, and a transfer in
-// flight when the core resets is sent again afterwards. The core's counts
-// come back by a second handshake that runs continuously.
+// A COMMIT write takes a snapshot of the programming registers, and COMMIT
+// and START are pending bits that a four-phase handshake sends to the core
+// with that snapshot. A transfer in flight when the core resets is sent
+// again afterwards. The core's counts come back by a second handshake that
+// runs continuously.
 module tvp_ahb_regs (
   input  logic        fabric_clk,
   input  logic        fabric_rst,
@@ -110,6 +111,24 @@ module tvp_ahb_regs (
     end
   end
 
+  // Snapshot of the newest COMMIT write. A pending COMMIT sends it, so that
+  // writes after the COMMIT stay out of the configuration that it sends.
+  logic [7:0]  commit_phase;
+  logic [4:0]  commit_threshold;
+  logic [3:0]  commit_decay;
+  logic [63:0] commit_luma_weight;
+  logic [63:0] commit_depth_weight;
+
+  always_ff @(posedge fabric_clk) begin
+    if (write_commit) begin
+      commit_phase        <= phase;
+      commit_threshold    <= threshold;
+      commit_decay        <= decay;
+      commit_luma_weight  <= luma_weight;
+      commit_depth_weight <= depth_weight;
+    end
+  end
+
   // acknowledges from the core end
   logic cfg_req;
   logic cfg_req_commit;
@@ -152,9 +171,10 @@ module tvp_ahb_regs (
   logic cfg_send;
   logic cfg_done;
 
-  // The core asks for a configuration after each of its resets. That
-  // request also stands for a commit that was in flight when the core
-  // reset, and it is sent even when a fabric reset has dropped the rest.
+  // The core asks for a configuration after each of its resets, and that
+  // request is sent even when a fabric reset has dropped the rest. A COMMIT
+  // in flight when the core resets is pending again, so the configuration
+  // sent after the reset is still its snapshot, or a newer COMMIT's.
   assign commit_needed = commit_pending || cfg_wanted_sync;
   assign cfg_send = send_ready && !cfg_req && !cfg_ack_sync && (commit_needed || start_pending);
   assign cfg_done = cfg_req && cfg_ack_sync;
@@ -168,7 +188,7 @@ module tvp_ahb_regs (
       start_in_flight  <= 1'b0;
     end else if (core_in_reset_fabric) begin
       cfg_req          <= 1'b0;
-      commit_pending   <= commit_pending || write_commit;
+      commit_pending   <= commit_pending || commit_in_flight || write_commit;
       start_pending    <= start_pending || start_in_flight || write_start;
       commit_in_flight <= 1'b0;
       start_in_flight  <= 1'b0;
@@ -176,7 +196,7 @@ module tvp_ahb_regs (
       cfg_req          <= 1'b1;
       commit_pending   <= write_commit;
       start_pending    <= write_start;
-      commit_in_flight <= commit_needed;
+      commit_in_flight <= commit_pending;
       start_in_flight  <= start_pending;
     end else begin
       if (cfg_done) begin
@@ -190,16 +210,26 @@ module tvp_ahb_regs (
   end
 
   // The payload has no reset and is loaded only as a request is raised,
-  // so it is stable from the request until the acknowledge comes back.
+  // so it is stable from the request until the acknowledge comes back. The
+  // core's own request, with no COMMIT pending, sends the registers as they
+  // are.
   always_ff @(posedge fabric_clk) begin
     if (cfg_send && !fabric_rst && !core_in_reset_fabric) begin
       cfg_req_commit   <= commit_needed;
       cfg_req_start    <= start_pending;
-      cfg_phase        <= phase;
-      cfg_threshold    <= threshold;
-      cfg_decay        <= decay;
-      cfg_luma_weight  <= luma_weight;
-      cfg_depth_weight <= depth_weight;
+      if (commit_pending) begin
+        cfg_phase        <= commit_phase;
+        cfg_threshold    <= commit_threshold;
+        cfg_decay        <= commit_decay;
+        cfg_luma_weight  <= commit_luma_weight;
+        cfg_depth_weight <= commit_depth_weight;
+      end else begin
+        cfg_phase        <= phase;
+        cfg_threshold    <= threshold;
+        cfg_decay        <= decay;
+        cfg_luma_weight  <= luma_weight;
+        cfg_depth_weight <= depth_weight;
+      end
     end
   end
 
