@@ -116,18 +116,38 @@ module tahoma_tvp
     .reset      (tck_rst)
   );
 
+  // The core reset in the fabric and TCK domains. The reset synchronizer
+  // catches a core reset even while that clock is stopped, but its output
+  // rises at the instant core_rst_n falls, so it passes through a second
+  // synchronizer, and every register of the domain sees the reset change at
+  // the same edge of its own clock.
+  logic core_reset_caught_fabric;
+  logic core_reset_caught_tck;
+
   tvp_reset_sync u_core_reset_to_fabric (
     .clock      (fabric_clk),
     .reset_n_in (core_rst_n),
     .test_mode  (test_mode),
-    .reset      (core_in_reset_fabric)
+    .reset      (core_reset_caught_fabric)
+  );
+
+  tvp_sync u_core_reset_fabric_sync (
+    .clock    (fabric_clk),
+    .data_in  (core_reset_caught_fabric),
+    .data_out (core_in_reset_fabric)
   );
 
   tvp_reset_sync u_core_reset_to_tck (
     .clock      (jtag_tck),
     .reset_n_in (core_rst_n),
     .test_mode  (test_mode),
-    .reset      (core_in_reset_tck)
+    .reset      (core_reset_caught_tck)
+  );
+
+  tvp_sync u_core_reset_tck_sync (
+    .clock    (jtag_tck),
+    .data_in  (core_reset_caught_tck),
+    .data_out (core_in_reset_tck)
   );
 
   tvp_reset_sync u_fabric_reset_to_core (

@@ -220,12 +220,17 @@ module tvp_mbist
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       bank_fail_q <= '0;
-      bist_fail   <= '0;
     end else begin
       bank_fail_q <= bank_fail;
-      if (state == DRAIN && wait_count == 6'd0)
-        bist_fail <= bank_fail_q;
     end
+  end
+
+  // The TAP reads the fail bits without a synchronizer while its copy of
+  // done is high, and that copy falls only some TCK edges after a core
+  // reset. The bits are therefore not reset, and change only as done rises.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && state == DRAIN && wait_count == 6'd0)
+      bist_fail <= bank_fail_q;
   end
 
 endmodule
