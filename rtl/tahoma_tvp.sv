@@ -164,12 +164,13 @@ module tahoma_tvp
     .reset      (tap_in_reset_core)
   );
 
-  // Input stream. A BIST run also resets the slave, so the rest of an
-  // abandoned tile is counted from beat 0 and ends as a short tile. Ready is
-  // masked in the run's first cycle too, because the slave's registered
-  // ready falls only at the next edge.
+  // Input stream. A BIST request stops the input at once, and the run also
+  // resets the slave, so the rest of an abandoned tile is counted from beat
+  // 0 and ends as a short tile. Ready is masked from the request's first
+  // cycle, because the slave's registered ready falls only at the next edge.
   logic                    stream_rst;
   logic                    stream_ready;
+  logic                    bist_stop;
   logic                    bist_busy;
   logic                    accept_enable;
   logic                    beat_valid;
@@ -181,7 +182,7 @@ module tahoma_tvp
   logic                    beat_ready;
 
   assign stream_rst = control_rst | bist_busy;
-  assign s_axis_tready = stream_ready & ~bist_busy;
+  assign s_axis_tready = stream_ready & ~bist_stop;
 
   tvp_stream_in u_stream_in (
     .core_clk       (core_clk),
@@ -284,6 +285,7 @@ module tahoma_tvp
   logic [7:0]  seq_column;
   logic        seq_stall;
   logic        stall;
+  logic        pass_busy;
   logic        stat_running;
   logic [15:0] stat_tile_count;
   logic [15:0] stat_error_count;
@@ -325,13 +327,27 @@ module tahoma_tvp
     .seq_column        (seq_column),
     .seq_stall         (seq_stall),
     .stall             (stall),
+    .bist_stop         (bist_stop),
     .bist_busy         (bist_busy),
+    .pass_busy         (pass_busy),
     .stat_running      (stat_running),
     .stat_tile_count   (stat_tile_count),
     .stat_error_count  (stat_error_count)
   );
 
-  // Memory BIST
+  // Memory BIST. A run waits while a tile is on its way to the output,
+  // from the wait before its right-to-left pass until its last beat is sent.
+  logic                      stream_busy;
+  logic                      output_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (control_rst) begin
+      output_busy <= 1'b0;
+    end else begin
+      output_busy <= pass_busy | stream_busy;
+    end
+  end
+
   logic                      bist_req;
   logic                      bist_ack;
   logic                      bist_done;
@@ -352,6 +368,7 @@ module tahoma_tvp
     .tap_in_reset_core (tap_in_reset_core),
     .bist_req          (bist_req),
     .bist_ack          (bist_ack),
+    .bist_stop         (bist_stop),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail),
@@ -363,7 +380,8 @@ module tahoma_tvp
     .bist_data         (bist_data),
     .bist_expect       (bist_expect),
     .bist_clear        (bist_clear),
-    .bank_fail         (bank_fail)
+    .bank_fail         (bank_fail),
+    .output_busy       (output_busy)
   );
 
   // Test access port
@@ -635,8 +653,8 @@ module tahoma_tvp
     .scan_en        (scan_en),
     .out_vec        (out_vec),
     .out_valid      (out_valid),
-    .cancel         (bist_busy),
     .stall          (stall),
+    .busy           (stream_busy),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tlast   (m_axis_tlast),

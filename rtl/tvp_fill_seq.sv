@@ -2,7 +2,8 @@
 //
 // One state machine runs each frame tile through configuration, projection,
 // the left-to-right pass and the right-to-left pass, and clears the banks
-// after a reset, a BIST run or a discarded tile. Every pass step enters a
+// after a reset, a BIST run or a discarded tile. A BIST request abandons a
+// tile before its right-to-left pass at once and lets a later one finish. Every pass step enters a
 // delay line whose taps give the bank read, the tile step and the write-back
 // or clear at fixed distances, so that each arrives with the data of its own
 // step. While the output asks for a stall, the right-to-left pass pauses and
@@ -57,7 +58,9 @@ module tvp_fill_seq
   input  logic        stall,
 
   // memory BIST
+  input  logic        bist_stop,
   input  logic        bist_busy,
+  output logic        pass_busy,
 
   // status
   output logic        stat_running,
@@ -131,7 +134,7 @@ module tvp_fill_seq
   // configuration take
   assign take = cfg_offer
               & ~offer_taken
-              & ((state == CONFIG) | ((state == BOUNDARY) & ~bist_busy));
+              & ((state == CONFIG) | ((state == BOUNDARY) & ~bist_stop));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -194,6 +197,18 @@ module tvp_fill_seq
     end
   end
 
+  // A tile from the wait before its right-to-left pass on is sent whole
+  // before a BIST run, and so are the results still in the tiles. The top
+  // registers pass_busy once more, so it rises in the last cycle of the
+  // left-to-right pass, and a request taken as the tile enters the wait
+  // finds it busy.
+  logic finishing;
+
+  assign finishing = (state == GAP) | (state == RIGHT) | (state == FINISH);
+  assign pass_busy = finishing
+                   | ((state == LEFT) & (count == COUNT_BITS'(COLUMNS - 1)))
+                   | ~output_idle;
+
   // State machine
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -203,7 +218,7 @@ module tvp_fill_seq
       flush_next <= 1'b0;
       stat_tile_count <= 16'd0;
       stat_error_count <= 16'd0;
-    end else if (bist_busy) begin
+    end else if (bist_busy || (bist_stop && !finishing)) begin
       state <= BIST;
       count <= '0;
       input_done <= 1'b0;
@@ -420,7 +435,7 @@ module tvp_fill_seq
 
   // Input stream: beats are taken from the boundary until the input tile ends
   assign accept_enable = running
-                       & ~bist_busy
+                       & ~bist_stop
                        & ((state == BOUNDARY) | ((state == PROJECT) & ~input_done));
 
   assign stat_running = running;

@@ -1,8 +1,9 @@
 // March C- controller that runs all macros at once on a request from the
-// TAP. A run stops the core, clears the banks' sticky fail bits and walks
-// the six elements over every word, with the write of an address one cycle
-// behind its read. Once the last compare has landed the fail bits are
-// collected and done is set.
+// TAP. A request stops the core's input at once, and the run begins once
+// the output has sent its last tile whole. The run clears the banks' sticky
+// fail bits and walks the six elements over every word, with the write of
+// an address one cycle behind its read. Once the last compare has landed
+// the fail bits are collected and done is set.
 module tvp_mbist
   import tvp_pkg::*;
 (
@@ -13,6 +14,7 @@ module tvp_mbist
   // request from the TAP
   input  logic                      bist_req,
   output logic                      bist_ack,
+  output logic                      bist_stop,
   output logic                      bist_busy,
   output logic                      bist_done,
   output logic [MACROS-1:0]         bist_fail,
@@ -26,7 +28,10 @@ module tvp_mbist
   output logic                      bist_data,
   output logic                      bist_expect,
   output logic                      bist_clear,
-  input  logic [MACROS-1:0]         bank_fail
+  input  logic [MACROS-1:0]         bank_fail,
+
+  // a tile is still on its way to the output
+  input  logic                      output_busy
 );
 
   localparam int WORDS = 1 << WORD_ADDR_BITS;
@@ -42,6 +47,7 @@ module tvp_mbist
 
   typedef enum logic [2:0] {
     IDLE,
+    WAIT,
     START,
     ISSUE,
     GAP,
@@ -107,6 +113,7 @@ module tvp_mbist
       element    <= 3'd0;
       count      <= '0;
       wait_count <= '0;
+      bist_stop   <= 1'b0;
       bist_busy   <= 1'b0;
       bist_active <= 1'b0;
       bist_done   <= 1'b0;
@@ -114,11 +121,26 @@ module tvp_mbist
       case (state)
         IDLE: begin
           if (accept) begin
-            state      <= START;
-            wait_count <= 6'(START_CYCLES - 1);
+            bist_stop <= 1'b1;
+            bist_done <= 1'b0;
+            if (output_busy) begin
+              state <= WAIT;
+            end else begin
+              state       <= START;
+              wait_count  <= 6'(START_CYCLES - 1);
+              bist_busy   <= 1'b1;
+              bist_active <= 1'b1;
+            end
+          end
+        end
+
+        // the output finishes its tile first
+        WAIT: begin
+          if (!output_busy) begin
+            state       <= START;
+            wait_count  <= 6'(START_CYCLES - 1);
             bist_busy   <= 1'b1;
             bist_active <= 1'b1;
-            bist_done   <= 1'b0;
           end
         end
 
@@ -161,6 +183,7 @@ module tvp_mbist
           bist_active <= 1'b0;
           if (wait_count == 6'd0) begin
             state     <= IDLE;
+            bist_stop <= 1'b0;
             bist_busy <= 1'b0;
             bist_done <= 1'b1;
           end else begin

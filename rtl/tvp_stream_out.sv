@@ -10,7 +10,8 @@
 // state only, so m_axis_tready loads just the few registers that track them.
 // The stall freezes the tiles, so the skid only covers the results that are
 // already past them when the stall arrives, and a beat is never dropped
-// whatever the pattern of tready.
+// whatever the pattern of tready. Only a core reset ends a tile here, and
+// busy tells a BIST run to wait until a tile under way has left whole.
 module tvp_stream_out
   import tvp_pkg::*;
 (
@@ -22,8 +23,8 @@ module tvp_stream_out
   // tile outputs, lane k is row k
   input  logic [ROWS*OUT_VEC_BITS-1:0]   out_vec,
   input  logic [TILES-1:0]               out_valid,
-  input  logic                           cancel,
   output logic                           stall,
+  output logic                           busy,
 
   // AXI4-Stream master
   output logic [ROWS*OUT_LANE_BITS-1:0]  m_axis_tdata,
@@ -91,7 +92,7 @@ module tvp_stream_out
   end
 
   always_ff @(posedge core_clk) begin
-    if (control_rst || cancel) begin
+    if (control_rst) begin
       for (int i = 0; i < TRANSPORT_STAGES; i++) begin
         transport_valid[i] <= '0;
       end
@@ -103,15 +104,14 @@ module tvp_stream_out
     end
   end
 
-  // Columns of a tile, 255 first. Every tile gives all 256 results, and a
-  // BIST run cancels a tile in progress.
+  // Columns of a tile, 255 first. Every tile gives all 256 results.
   logic       column_valid;
   logic [7:0] column_count;
 
   assign column_valid = &transport_valid[TRANSPORT_STAGES-1];
 
   always_ff @(posedge core_clk) begin
-    if (control_rst || cancel) begin
+    if (control_rst) begin
       column_count <= '0;
     end else if (column_valid) begin
       column_count <= column_count + 1'b1;
@@ -172,7 +172,7 @@ module tvp_stream_out
   end
 
   always_ff @(posedge core_clk) begin
-    if (control_rst || cancel) begin
+    if (control_rst) begin
       lane_beat <= 1'b0;
       lane_last <= 1'b0;
     end else begin
@@ -199,7 +199,7 @@ module tvp_stream_out
   end
 
   always_ff @(posedge core_clk) begin
-    if (control_rst || cancel) begin
+    if (control_rst) begin
       column_beat <= 1'b0;
       column_last <= 1'b0;
     end else begin
@@ -269,7 +269,7 @@ module tvp_stream_out
   end
 
   always_ff @(posedge core_clk) begin
-    if (control_rst || cancel) begin
+    if (control_rst) begin
       entry_full <= '0;
       send_side <= 1'b0;
       offered <= 1'b0;
@@ -283,7 +283,7 @@ module tvp_stream_out
   end
 
   always_ff @(posedge core_clk) begin
-    if (control_rst || cancel) begin
+    if (control_rst) begin
       fill_side <= 1'b0;
       write_select <= SKID_DEPTH'(1);
       read_select <= SKID_DEPTH'(1);
@@ -341,6 +341,24 @@ module tvp_stream_out
   end
 
   assign m_axis_tlast = out_last[send_side];
+
+  // A tile is under way from its first result in the transport until its
+  // last beat is sent.
+  logic transport_busy;
+
+  always_comb begin
+    transport_busy = 1'b0;
+    for (int i = 0; i < TRANSPORT_STAGES; i++) begin
+      transport_busy = transport_busy | (|transport_valid[i]);
+    end
+  end
+
+  assign busy = transport_busy
+              | (column_count != '0)
+              | lane_beat
+              | column_beat
+              | ~skid_empty
+              | (|entry_full);
 
   for (genvar k = 0; k < ROWS; k++) begin : g_skid
     logic [OUT_LANE_BITS-1:0] entry [SKID_DEPTH];
