@@ -184,7 +184,8 @@ beat 0 of a new tile.
 *When beats are accepted.* ``s_axis_tready`` is low while the core is in
 reset, until the core has loaded its configuration after reset, until the
 core has been started (``CTRL.START``), during the bank clear after reset, a
-BIST run or a discarded tile, during a BIST run, and from the acceptance of a
+BIST run or a discarded tile, from the core's acceptance of a BIST request
+to the end of its run, and from the acceptance of a
 tile's last beat until that tile's right-to-left pass has read and cleared
 every word. It is also low while the projection issues a beat over more than
 one cycle (see below). ``s_axis_tready`` is forced low combinationally as
@@ -444,7 +445,7 @@ and the configuration that the tiles use for it wait for that result, so
 its drain can then take longer than ``PROJECT_DRAIN``.
 
 A ``COMMIT`` that the core takes at the edge that accepts a tile's beat 0
-already applies to that tile. A BIST run also restarts the input's beat
+already applies to that tile, beat 0 included. A BIST run also restarts the input's beat
 count, so the beats of an abandoned tile that arrive after the run form a
 short tile, which is discarded and counted in ``ERROR_COUNT``.
 
@@ -517,19 +518,38 @@ values through a core reset.
      - entries 8 to 15
 
 Writes to ``PHASE`` to ``DEPTH_WEIGHT_HI`` change the programming registers
-only. A write of ``COMMIT`` takes a snapshot of all of them and sends it to
-the core; the core loads it into its working copies at the next frame-tile
-boundary, before it accepts the next beat 0 (at once if no tile is in
-progress). The first tile that uses a commit is the first whose beat 0 is
-accepted after the core has taken it. ``CFG_PENDING`` is 1 from the
-``COMMIT`` write until the core has taken it. A ``COMMIT`` written while
-another is pending is remembered and sent next, with the programming
-registers as they are when it is sent, and AHB is never stalled.
+only. A write of ``COMMIT`` takes a snapshot of all of them as they are at
+that write and sends it to the core. The core loads it into its working
+copies at the next frame-tile boundary, before it accepts the next beat 0
+(at once if no tile is in progress). The first tile that uses a commit is
+the first whose beat 0 is accepted after the core has taken it.
+``CFG_PENDING`` is 1 from the ``COMMIT`` write until the core has taken it.
+A ``COMMIT`` written while another is on its way to the core is remembered
+with its own snapshot and sent next, and AHB is never stalled. Writes after
+a ``COMMIT`` therefore never reach the core through it. Only one
+``COMMIT`` is remembered, so a third one written before the second is sent
+replaces the second with its own snapshot.
 
-The core asks for a configuration after each of its resets, and the
-programming registers are then sent as they are, as an ordinary commit.
-``CFG_PENDING`` is therefore also 1 while the core is in reset and until it
-has taken that configuration.
+For example, with set a committed and waiting for a tile boundary, set b
+written and committed, and then set c written without ``COMMIT``, the tile
+after a's runs with b, and c reaches the core only with a later ``COMMIT``.
+
+The core asks for a configuration after each of its resets. With no
+``COMMIT`` remembered, the programming registers are sent as they are, as an
+ordinary commit. A core reset keeps a remembered ``COMMIT``, and also turns
+a ``COMMIT`` that was on its way to the core back into a remembered one, so
+the configuration sent after the reset is the snapshot of the newest
+``COMMIT`` that was written. This holds whether or not the core had already
+taken that ``COMMIT`` before its reset.
+
+``CORE_IN_RESET`` follows a copy of ``core_rst_n`` on ``fabric_clk``. It is 1
+from the second rising edge of ``fabric_clk`` after ``core_rst_n`` falls and
+0 from the fourth after it rises, so a read whose data phase ends at the
+third edge after the fall reads 1, and one that ends at the fifth edge after
+the rise reads 0. ``CFG_PENDING`` rises at the third edge after the fall,
+when the core's request for a configuration has crossed, and stays 1 until
+the core has taken that configuration. A fall or rise of ``core_rst_n``
+close to an edge can take one edge more.
 
 ``START`` lets the core accept frame tiles; it then runs until its next
 reset. A ``START`` written while the core is in reset, or before the core
@@ -566,7 +586,7 @@ its configuration after its own last reset, ``CFG_PENDING`` and
 ``TILE_COUNT`` counts a tile once its right-to-left pass has read and
 cleared column 0, which can be before its last output beats are accepted.
 A tile discarded for its length is never counted, and neither is one that a
-BIST run abandons before that point. ``DROP_COUNT`` counts the dropped
+BIST request abandons (see Memory BIST). ``DROP_COUNT`` counts the dropped
 records of every beat that the projection takes, whether or not its tile is
 later discarded or abandoned. The beat whose ``tlast`` ends a short or long
 tile, and the beats that a long tile throws away, are not projected and add
@@ -615,7 +635,7 @@ while ``done`` is 1, and zeros otherwise.
 
 A request waits from the edge that leaves Update-DR until the core's
 acknowledge has passed the TAP's two-flop synchronizer, which is two TCK
-edges after the core has started the run. A core reset that arrives before
+edges after the core has taken the request. A core reset that arrives before
 then abandons any run already begun, and the request runs exactly once after
 the reset. A core reset that arrives later abandons the run for good, and
 ``done`` stays 0 until the next request.
@@ -623,11 +643,18 @@ the reset. A core reset that arrives later abandons the run for good, and
 Memory BIST
 -----------
 
-A BIST request stops the core at once: a frame tile in progress is abandoned
-and gives no more output, ``s_axis_tready`` and ``m_axis_tvalid`` stay low,
-and all 32 macros run March C- in parallel at the core clock
-(w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0), with all-zero and
-all-one words. Each bank compares its own read data and keeps a sticky fail
+The core takes a BIST request about 32 core cycles after the edge that leaves
+Update-DR, and ``s_axis_tready`` is low from then until the banks have been
+cleared after the run. A frame tile that has not yet finished its
+left-to-right pass (one in projection, in the projection drain or in that
+pass) is abandoned at once and gives no output. A tile that has finished it
+is sent whole, every beat and ``m_axis_tlast`` included, at whatever pace
+``m_axis_tready`` allows, and so are the last beats of an earlier tile. The
+run begins at the third core edge after the edge that accepts the last such
+beat, and at once when there is none. An offered beat thus always stays
+valid until it is taken. During the run, all 32 macros run March C- in
+parallel at the core clock (w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0
+down; r0), with all-zero and all-one words, and ``m_axis_tvalid`` stays low. Each bank compares its own read data and keeps a sticky fail
 bit. When the run ends, ``done`` is set, the banks are cleared, and the core
 returns to where it was before a tile (running if it had been started).
 ``done`` and the fail bits stay until the next BIST request or core reset.

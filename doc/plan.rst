@@ -889,10 +889,17 @@ paused slots (``seq_stall``), so the storage only has to hold what is
 already past the tiles when the pause reaches them. The round trip is 11
 cycles: the stall register, the sequencer, the registers of ``seq_stall``
 to the tiles, the freeze, then the results in the tile's output register,
-the three transport stages and the fallback's two stages. With the two
-beats held when the stall rises and one entry of margin, the skid is 13
-entries a lane. Without the freeze it would have had to cover the tile's
-13-cycle pipeline as well (26 beats, about 29,000 cells).
+the three transport stages and the fallback's two stages.
+
+The same round trip passes between the fall of the stall and the first
+result of the restarted pass, so the stall must rise late enough to leave a
+round trip of beats in hand. The stall therefore rises at 14 beats held
+(the round trip, the two output entries and one beat of margin), and the
+skid holds those 14 and the 11 of the round trip that follows, less the
+two output entries, plus one entry of margin: 24 entries a lane. With that
+level, a stall of the output costs exactly its own length and the output
+has no gap after it. Without the freeze the skid would have had to cover the tile's 13-cycle pipeline
+as well.
 
 Scan
 ----

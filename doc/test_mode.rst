@@ -411,9 +411,13 @@ of every macro failing with a model whose read bit 17 is stuck at 0
 (``tests/cases/bist_stuck_regfile.sv``), and the value for macro 5 with
 that fault in macro 5 alone. ``MBIST_CTRL`` captured 0 after each run.
 
-A BIST request stops the core at once. A frame tile in progress is
-abandoned, and ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the
-banks have been cleared after the run. The core then returns to where it
+A BIST request stops the input at once, and ``s_axis_tready`` stays low
+until the banks have been cleared after the run. A frame tile that has not
+finished its left-to-right pass is abandoned. A tile past that point is
+sent whole first, with every beat and ``m_axis_tlast``, so the run waits as
+long as the warper holds ``m_axis_tready`` low, and begins at the third
+core edge after the edge that accepts the tile's last beat. With the output
+idle the run begins as the request is taken, as in the table above. The core then returns to where it
 was before a tile, and runs again if it had been started. A request that
 waits through a core reset runs once after it. TRST or Test-Logic-Reset
 drops a request that the core has not taken, and a run already taken
