@@ -2,7 +2,8 @@
 //
 // One state machine runs each frame tile through configuration, projection,
 // the left-to-right pass and the right-to-left pass, and clears the banks
-// after a reset, a BIST run or a discarded tile. Every pass step enters a
+// after a reset, a BIST run or a discarded tile. A BIST request abandons a
+// tile before its right-to-left pass at once and lets a later one finish. Every pass step enters a
 // delay line whose taps give the bank read, the tile step and the write-back
 // or clear at fixed distances, so that each arrives with the data of its own
 // step. While the output asks for a stall, the right-to-left pass pauses and
@@ -23,8 +24,8 @@ module tvp_fill_seq
   input  logic [63:0] cfg_depth_weight,
   output logic        cfg_take,
 
-  // working copies
-  output logic [7:0]  phase,
+  // working copies, the phase as it stands from the next edge
+  output logic [7:0]  phase_next,
   output logic [4:0]  tile_threshold,
   output logic [3:0]  tile_decay,
   output logic [63:0] tile_luma_weight,
@@ -57,7 +58,9 @@ module tvp_fill_seq
   input  logic        stall,
 
   // memory BIST
+  input  logic        bist_stop,
   input  logic        bist_busy,
+  output logic        pass_busy,
 
   // status
   output logic        stat_running,
@@ -119,6 +122,7 @@ module tvp_fill_seq
   logic flush_next;
   logic offer_taken;
   logic take;
+  logic [7:0] phase;
 
   logic pause;
   logic output_idle;
@@ -130,7 +134,7 @@ module tvp_fill_seq
   // configuration take
   assign take = cfg_offer
               & ~offer_taken
-              & ((state == CONFIG) | ((state == BOUNDARY) & ~bist_busy));
+              & ((state == CONFIG) | ((state == BOUNDARY) & ~bist_stop));
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -153,6 +157,10 @@ module tvp_fill_seq
       end
     end
   end
+
+  // The projection registers the phase from here, so that a beat 0 accepted
+  // at the take edge is already projected with the new phase.
+  assign phase_next = take ? cfg_phase : phase;
 
   // First copy, taken at the tile boundary
   logic [4:0]  next_threshold;
@@ -189,6 +197,18 @@ module tvp_fill_seq
     end
   end
 
+  // A tile from the wait before its right-to-left pass on is sent whole
+  // before a BIST run, and so are the results still in the tiles. The top
+  // registers pass_busy once more, so it rises in the last cycle of the
+  // left-to-right pass, and a request taken as the tile enters the wait
+  // finds it busy.
+  logic finishing;
+
+  assign finishing = (state == GAP) | (state == RIGHT) | (state == FINISH);
+  assign pass_busy = finishing
+                   | ((state == LEFT) & (count == COUNT_BITS'(COLUMNS - 1)))
+                   | ~output_idle;
+
   // State machine
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -198,7 +218,7 @@ module tvp_fill_seq
       flush_next <= 1'b0;
       stat_tile_count <= 16'd0;
       stat_error_count <= 16'd0;
-    end else if (bist_busy) begin
+    end else if (bist_busy || (bist_stop && !finishing)) begin
       state <= BIST;
       count <= '0;
       input_done <= 1'b0;
@@ -415,7 +435,7 @@ module tvp_fill_seq
 
   // Input stream: beats are taken from the boundary until the input tile ends
   assign accept_enable = running
-                       & ~bist_busy
+                       & ~bist_stop
                        & ((state == BOUNDARY) | ((state == PROJECT) & ~input_done));
 
   assign stat_running = running;
