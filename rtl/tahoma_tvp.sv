@@ -150,18 +150,35 @@ module tahoma_tvp
     .data_out (core_in_reset_tck)
   );
 
+  // The fabric reset and TRST reach the core's ends of their handshakes
+  // the same way, through a copy on core_clk.
+  logic fabric_reset_caught_core;
+  logic trst_caught_core;
+
   tvp_reset_sync u_fabric_reset_to_core (
     .clock      (core_clk),
     .reset_n_in (fabric_rst_n),
     .test_mode  (test_mode),
-    .reset      (fabric_in_reset_core)
+    .reset      (fabric_reset_caught_core)
+  );
+
+  tvp_sync u_fabric_reset_core_sync (
+    .clock    (core_clk),
+    .data_in  (fabric_reset_caught_core),
+    .data_out (fabric_in_reset_core)
   );
 
   tvp_reset_sync u_trst_to_core (
     .clock      (core_clk),
     .reset_n_in (jtag_trst_n),
     .test_mode  (test_mode),
-    .reset      (tap_in_reset_core)
+    .reset      (trst_caught_core)
+  );
+
+  tvp_sync u_trst_core_sync (
+    .clock    (core_clk),
+    .data_in  (trst_caught_core),
+    .data_out (tap_in_reset_core)
   );
 
   // Input stream. A BIST request stops the input at once, and the run also
