@@ -21,7 +21,7 @@ package tvp_pkg;
 
   // scan chains
   localparam int SCAN_CHAINS_TILE = 7;
-  localparam int SCAN_CHAINS_TOP_OWN = 49;
+  localparam int SCAN_CHAINS_TOP_OWN = 58;
   localparam int SCAN_CHAINS_TOP = SCAN_CHAINS_TOP_OWN + TILES * SCAN_CHAINS_TILE;
 
   // tile latencies, in core cycles from the edge that samples a step

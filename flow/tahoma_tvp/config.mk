@@ -109,7 +109,7 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_global_place.tcl
 export PLACE_DENSITY = 0.70
 
-# scan_en reaches about 27,700 flops, so the stitch gives it a tree of
+# scan_en reaches about 32,800 flops, so the stitch gives it a tree of
 # buffers with 24 loads each
 export SCAN_ENABLE_FANOUT = 24
 
