@@ -2,11 +2,11 @@
 //
 // One state machine runs each frame tile through configuration, projection,
 // the left-to-right pass and the right-to-left pass, and clears the banks
-// after a reset, a BIST run or a discarded tile. A BIST request abandons a
-// tile before its right-to-left pass at once and lets a later one finish. Every pass step enters a
-// delay line whose taps give the bank read, the tile step and the write-back
-// or clear at fixed distances, so that each arrives with the data of its own
-// step. While the output asks for a stall, the right-to-left pass pauses and
+// after a reset, a BIST run or a discarded tile. A BIST request abandons at
+// once a tile that has not finished its left-to-right pass, and lets a later
+// one finish. Every pass step enters a delay line whose taps give the bank
+// read, the tile step and the write-back or clear at fixed distances, so
+// that each arrives with the data of its own step. While the output asks for a stall, the right-to-left pass pauses and
 // the tiles are frozen for the paused slots.
 module tvp_fill_seq
   import tvp_pkg::*;
