@@ -276,11 +276,13 @@ module tahoma_tvp_tb;
   int tile_sent [TAGS];
   int tile_accepted [TAGS];
   int tile_first_cycle [TAGS];
+  real tile_first_time [TAGS];
   int tile_last_cycle [TAGS];
   real tile_last_time [TAGS];
   bit tile_timed [TAGS];
   bit tile_lost [TAGS];
   int tile_cut_at [TAGS];
+  int tile_first_output_cycle [TAGS];
   int tile_done_cycle [TAGS];
   real tile_done_time [TAGS];
   int tile_outputs [TAGS];
@@ -291,7 +293,6 @@ module tahoma_tvp_tb;
   int expect_tiles = 0;
   longint expect_drops = 0;
   int expect_errors = 0;
-  bit tiles_known = 1'b1;
   bit drops_known = 1'b1;
 
   // input stream source
@@ -365,8 +366,10 @@ module tahoma_tvp_tb;
     if (taken) begin
       tag = source_tag.pop_front();
       void'(source_beat.pop_front());
-      if (tile_accepted[tag] == 0)
+      if (tile_accepted[tag] == 0) begin
         tile_first_cycle[tag] = cycle;
+        tile_first_time[tag] = $realtime;
+      end
       tile_accepted[tag]++;
       if (tile_accepted[tag] == tile_sent[tag]) begin
         tile_last_cycle[tag] = cycle;
@@ -416,20 +419,30 @@ module tahoma_tvp_tb;
   localparam int SINK_TOGGLE = 1;
   localparam int SINK_RANDOM = 2;
   localparam int SINK_HELD = 3;
+  localparam int SINK_ONE_IN_16 = 4;
   int sink_mode = SINK_READY;
   int sink_percent = 50;
   int tready_low_cycle = 0;
   bit offered_before = 1'b0;
-  bit output_may_vanish = 1'b0;
   logic [448:0] offered_beat = '0;
+
+  // Where this is set, m_axis_tvalid must stay high from a tile's first output beat to its
+  // column 0, whatever m_axis_tready does.
+  bit gaps_judged = 1'b0;
+  int gap_cycles = 0;
+  int gap_first_beat = 0;
 
   always @(posedge core_clk) begin : sink
     if (m_axis_tvalid && m_axis_tready)
       take_output({m_axis_tlast, m_axis_tdata});
+    else if (sb_position > 0 && core_rst_n && !m_axis_tvalid) begin
+      if (gap_cycles == 0)
+        gap_first_beat = sb_position - 1;
+      gap_cycles++;
+    end
 
-    // a beat offered and not taken must stay as it is, unless a core reset or a BIST run has
-    // come between
-    if (offered_before && core_rst_n && !output_may_vanish
+    // a beat offered and not taken must stay as it is, unless a core reset has come between
+    if (offered_before && core_rst_n
         && !(m_axis_tvalid && {m_axis_tlast, m_axis_tdata} == offered_beat))
       fail("m_axis_tvalid fell or the beat changed before it was accepted");
     offered_before <= m_axis_tvalid && !m_axis_tready && core_rst_n;
@@ -441,6 +454,7 @@ module tahoma_tvp_tb;
       SINK_READY: m_axis_tready <= 1'b1;
       SINK_TOGGLE: m_axis_tready <= !m_axis_tready;
       SINK_RANDOM: m_axis_tready <= $urandom_range(99) < sink_percent;
+      SINK_ONE_IN_16: m_axis_tready <= cycle % 16 != 15;
       default: m_axis_tready <= 1'b0;
     endcase
   end
@@ -484,6 +498,8 @@ module tahoma_tvp_tb;
     if (sb_position == 0) begin
       sb_main_matches = 1'b1;
       sb_other_matches = tile_alternative[tag] >= 0;
+      tile_first_output_cycle[tag] = cycle;
+      gap_cycles = 0;
     end
     sb_main_matches &= beat == {main[448], main[447:0]};
     sb_other_matches &= beat == {other[448], other[447:0]};
@@ -503,6 +519,9 @@ module tahoma_tvp_tb;
       expect_tiles++;
       expect_drops += entry_word(tile_outcome[tag] == 2 ? tile_alternative[tag] : tile_entry[tag], 2);
       check_fill_time(tag);
+      if (gaps_judged && gap_cycles > 0)
+        fail($sformatf("tile %0d: m_axis_tvalid was low for %0d cycles inside its output, the first after beat %0d",
+                       tag, gap_cycles, gap_first_beat));
       void'(sb_tag.pop_front());
       sb_position = 0;
     end
@@ -540,36 +559,32 @@ module tahoma_tvp_tb;
       fail($sformatf("tile %0d: fill and output took %0d cycles, tvp_pkg gives %0d", tag, fill, FILL_OUTPUT_CYCLES));
   endfunction
 
-  // Tiles whose first beat has gone in and whose output is not complete are lost to a core
-  // reset or a BIST run. The rest of a tile cut off in its input is a short tile. A tile lost
-  // to a BIST run is counted in TILE_COUNT only if its right-to-left pass had ended, which
-  // cannot be before its first output beat, and its drops are counted up to a beat that
-  // the bench cannot place.
-  function automatic void abandon_tiles(input bit counts_cleared);
+  // A core reset loses every tile whose first beat has gone in and whose output is not
+  // complete, and clears the counts. A BIST request loses only the tiles whose output has
+  // not begun, which are never counted in TILE_COUNT, while a tile whose output has begun is
+  // sent whole. The rest of a tile cut off in its input is a short tile. A lost tile's drops
+  // are counted up to a beat that the bench cannot place.
+  function automatic void abandon_tiles(input bit core_reset);
     int kept [$];
     int front;
     foreach (sb_tag[k])
-      if (tile_accepted[sb_tag[k]] > 0) begin
+      if (tile_accepted[sb_tag[k]] > 0 && (core_reset || tile_outputs[sb_tag[k]] == 0))
         tile_lost[sb_tag[k]] = 1'b1;
-        if (tile_outputs[sb_tag[k]] > 0 && !counts_cleared)
-          tiles_known = 1'b0;
-      end else begin
+      else
         kept.push_back(sb_tag[k]);
-      end
-    if (kept.size() != sb_tag.size() && !counts_cleared)
+    if (kept.size() != sb_tag.size() && !core_reset)
       drops_known = 1'b0;
     sb_tag = kept;
-    sb_position = 0;
-    if (counts_cleared) begin
+    if (core_reset) begin
+      sb_position = 0;
       expect_tiles = 0;
       expect_drops = 0;
       expect_errors = 0;
-      tiles_known = 1'b1;
       drops_known = 1'b1;
     end
     if (source_tag.size() > 0) begin
       front = source_tag[0];
-      if (tile_accepted[front] > tile_cut_at[front]) begin
+      if (tile_accepted[front] > tile_cut_at[front] && tile_outputs[front] == 0) begin
         tile_lost[front] = 1'b1;
         tile_cut_at[front] = tile_accepted[front];
         expect_errors++;
@@ -696,7 +711,7 @@ module tahoma_tvp_tb;
     wait_all_done();
     wait_ns(300.0);
     read_register(STATUS, value);
-    if (tiles_known && value[31:16] != 16'(expect_tiles))
+    if (value[31:16] != 16'(expect_tiles))
       fail($sformatf("%s: TILE_COUNT is %0d, expected %0d", where, value[31:16], expect_tiles));
     if (value[3:0] != 4'b0001)
       fail($sformatf("%s: STATUS flags are %b, expected running and nothing pending", where, value[3:0]));

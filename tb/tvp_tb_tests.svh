@@ -130,12 +130,53 @@ task automatic test_backpressure();
   wait_cycles(1500);
   sink_mode = SINK_READY;
   check_counts("after back-pressure");
+  output_stalls();
+endtask
+
+// A stall of L cycles in one tile's output delays its column 0 by exactly L cycles, and
+// m_axis_tvalid stays high from the tile's first beat to its last. Then m_axis_tready is low
+// one cycle in 16, and the output still has no gap.
+localparam int STALL_LENGTHS [8] = '{1, 2, 3, 5, 8, 12, 20, 40};
+localparam int STALL_BEATS [3] = '{10, 100, 200};
+
+task automatic output_stalls();
+  int tag;
+  int unstalled;
+  int late;
+  wait_all_done();
+  gaps_judged = 1'b1;
+  tag = send_tile(0, RUN);
+  wait_done(tag);
+  unstalled = tile_done_cycle[tag] - tile_last_cycle[tag];
+  foreach (STALL_BEATS[p])
+    foreach (STALL_LENGTHS[l]) begin
+      tag = send_tile(0, RUN);
+      wait_outputs(tag, STALL_BEATS[p]);
+      sink_mode = SINK_HELD;
+      wait_cycles(STALL_LENGTHS[l]);
+      sink_mode = SINK_READY;
+      wait_done(tag);
+      late = tile_done_cycle[tag] - tile_last_cycle[tag] - unstalled;
+      if (late != STALL_LENGTHS[l])
+        fail($sformatf("a stall of %0d cycles at output beat %0d delays column 0 by %0d cycles", STALL_LENGTHS[l],
+                       STALL_BEATS[p], late));
+    end
+
+  tag = send_tile(1, RUN);
+  wait_accepted(tag, BEATS);
+  sink_mode = SINK_ONE_IN_16;
+  wait_done(tag);
+  sink_mode = SINK_READY;
+  $display("with m_axis_tready low one cycle in 16, a tile's output takes %0d cycles",
+           tile_done_cycle[tag] - tile_first_output_cycle[tag] + 1);
+  gaps_judged = 1'b0;
+  check_counts("after the output stalls");
 endtask
 
 // register access rules, then writes at beat 600 and in the right-to-left pass, and COMMITs
 // that meet
 task automatic test_config();
-  int tags [6];
+  int tags [8];
   logic [31:0] status;
   load_case("common");
 
@@ -234,34 +275,165 @@ task automatic test_config();
   ahb.add(1'b1, CTRL, COMMIT);
   ahb.run();
 
-  // a COMMIT while another is pending is sent with the registers as they are then
+  // A COMMIT written while another is pending keeps the registers as they were at its own
+  // write. Here a is pending, b is remembered behind it, and c is then written without
+  // COMMIT, before the tile boundary. The tile after a's must run with b.
   tags[3] = send_tile(3, COMMITTED_FIRST);
-  tags[4] = send_tile(0, SENT_LATER);
-  tags[5] = send_tile(1, SENT_LATER);
+  tags[4] = send_tile(0, RUN);
   wait_accepted(tags[2], 300);
-  write_register(PHASE, config_register(COMMITTED_FIRST, 0));
-  write_register(CTRL, COMMIT);
+  program_and_commit(COMMITTED_FIRST);
   wait_accepted(tags[2], 400);
-  write_register(PHASE, config_register(SENT_LATER, 0));
-  write_register(CTRL, COMMIT);
+  program_and_commit(RUN);
   read_status(status);
   if (status[1] !== 1'b1)
     fail($sformatf("STATUS is 0x%08h with two COMMITs waiting", status));
   wait_accepted(tags[2], 500);
-  write_register(FILL, config_register(SENT_LATER, 1));
+  program_config(TABLES);
   wait_accepted(tags[3], 600);
   read_status(status);
   if (status[1] !== 1'b1)
     fail($sformatf("STATUS is 0x%08h while the second COMMIT waits for the next tile", status));
-  write_register(PHASE, 32'hFF);
   wait_accepted(tags[4], 1);
   wait_ns(100.0);
   read_status(status);
   if (status[1] !== 1'b0)
     fail($sformatf("STATUS is 0x%08h after both COMMITs were taken", status));
 
+  // The same with c's writes across the moment at which the remembered COMMIT is sent, just
+  // after the core takes the pending one at the boundary: the burst starts 540 core cycles
+  // after beat 1023, so PHASE and FILL land before that moment and the tables after it.
+  tags[5] = send_tile(1, SENT_LATER);
+  tags[6] = send_tile(2, COMMITTED_FIRST);
+  wait_accepted(tags[4], 300);
+  program_and_commit(SENT_LATER);
+  wait_accepted(tags[4], 400);
+  program_and_commit(COMMITTED_FIRST);
+  wait_accepted(tags[4], BEATS);
+  wait_cycles(COMMIT_STRADDLE_CYCLES - (cycle - tile_last_cycle[tags[4]]));
+  program_config(RUN);
+  wait_done(tags[6]);
+
   check_counts("after the configuration changes");
-  expect_register(PHASE, 32'hFF, " at the end");
+  expect_register(PHASE, config_register(RUN, 0), " at the end");
+
+  // COMMIT taken at the edge that accepts beat 0
+  commit_at_beat0_idle();
+  commit_at_beat0_stream();
+endtask
+
+// A COMMIT taken at the edge that accepts a tile's beat 0 applies to that tile, and one taken
+// later to the next, so every tile runs with one of the two settings whole. At the rated
+// clocks the core takes a COMMIT 4.4 to 4.9 ns after the edge that ends its data phase. In
+// the first sweep the core waits between tiles with s_axis_tready high, and beat 0 is
+// presented so that it is accepted at the first core edge at least offset ns after that
+// edge, for offsets 0.2 ns apart. Each step sends the setting that the core does not hold.
+localparam int COMMIT_STRADDLE_CYCLES = 540;
+localparam real IDLE_OFFSET_FIRST_NS = 2.0;
+localparam real IDLE_OFFSET_STEP_NS = 0.2;
+localparam int IDLE_OFFSET_STEPS = 31;
+
+function automatic void commit_sweep_outcomes(input string what, input bit outcome [$], input real offsets [$]);
+  string shown;
+  int taken;
+  shown = "";
+  taken = 0;
+  foreach (outcome[k]) begin
+    shown = {shown, $sformatf(" %0.2f:%0d", offsets[k], outcome[k])};
+    taken += outcome[k];
+  end
+  $display("%s, beat 0 accepted this many ns after the COMMIT's data phase, 1 where the new setting applied:%s", what, shown);
+  if (taken == 0 || taken == outcome.size())
+    fail($sformatf("%s: all %0d tiles ran with the %s setting, so the sweep missed the edge at which the core takes the COMMIT",
+                   what, outcome.size(), taken == 0 ? "old" : "new"));
+endfunction
+
+task automatic commit_at_beat0_idle();
+  int tag;
+  int working;
+  int setting;
+  real commit_ns;
+  bit outcome [$];
+  real offsets [$];
+  working = RUN;
+  commit_and_wait(working);
+  for (int step = 0; step < IDLE_OFFSET_STEPS; step++) begin
+    setting = working == RUN ? SECOND : RUN;
+    wait_all_done();
+    program_config(setting);
+    source_hold = 1'b1;
+    tag = send_either(step % 4, setting, working);
+    while (s_axis_tready !== 1'b1)
+      @(posedge core_clk);
+    write_register(CTRL, COMMIT);
+    commit_ns = $realtime;
+    wait_ns(IDLE_OFFSET_FIRST_NS + IDLE_OFFSET_STEP_NS * step - 2.0 * core_period_ns);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    source_hold = 1'b0;
+    wait_done(tag);
+    outcome.push_back(tile_outcome[tag] == 1);
+    offsets.push_back(tile_first_time[tag] - commit_ns);
+    working = setting;
+  end
+  commit_sweep_outcomes("COMMIT with the core idle", outcome, offsets);
+endtask
+
+// In a full-rate stream the next tile's beat 0 waits while the core finishes a tile, and the
+// COMMIT is written so that its data phase ends about lead ns before the edge that accepts
+// beat 0, predicted from the same pair of tiles sent without a COMMIT. The data phase ends
+// at a fabric edge, so each lead is repeated with the first tile started 0 to 10 core cycles
+// after a fabric edge, which spreads the offsets over the fabric period.
+localparam real STREAM_LEADS_NS [2] = '{3.5, 5.5};
+localparam int STREAM_SHIFTS = 11;
+localparam real COMMIT_WRITE_NS = 6.25;
+
+task automatic commit_at_beat0_stream();
+  int first;
+  int second;
+  int gap [2];
+  int working;
+  int setting;
+  real commit_ns;
+  real accept_ns;
+  bit outcome [$];
+  real offsets [$];
+
+  // beat 1023 of the first tile to beat 0 of the second, once for each setting
+  foreach (gap[k]) begin
+    working = k == 0 ? RUN : SECOND;
+    wait_all_done();
+    commit_and_wait(working);
+    first = send_tile(0, working);
+    second = send_tile(1, working);
+    wait_done(second);
+    gap[k] = tile_first_cycle[second] - tile_last_cycle[first];
+  end
+
+  foreach (STREAM_LEADS_NS[lead])
+    for (int shift = 0; shift < STREAM_SHIFTS; shift++) begin
+      setting = working == RUN ? SECOND : RUN;
+      wait_all_done();
+      program_config(setting);
+      source_hold = 1'b1;
+      first = send_tile(0, working);
+      second = send_either(1, setting, working);
+      @(posedge fabric_clk);
+      repeat (shift)
+        @(posedge core_clk);
+      source_hold = 1'b0;
+      wait_accepted(first, BEATS);
+      accept_ns = $realtime + core_period_ns * (gap[working == RUN ? 0 : 1] - (cycle - tile_last_cycle[first]));
+      if (accept_ns - STREAM_LEADS_NS[lead] - COMMIT_WRITE_NS > $realtime)
+        wait_ns(accept_ns - STREAM_LEADS_NS[lead] - COMMIT_WRITE_NS - $realtime);
+      write_register(CTRL, COMMIT);
+      commit_ns = $realtime;
+      wait_done(second);
+      outcome.push_back(tile_outcome[second] == 1);
+      offsets.push_back(tile_first_time[second] - commit_ns);
+      working = setting;
+    end
+  commit_sweep_outcomes("COMMIT in a full-rate stream", outcome, offsets);
+  check_counts("after the COMMITs at beat 0");
 endtask
 
 // Windows of the sweeps, in core cycles after the trigger edge. A configuration, START or
@@ -1064,22 +1236,73 @@ task automatic test_tap();
   abandon_tiles(1'b0);
   tap_wait_bist("BIST in the fill passes");
 
-  // BIST in a right-to-left pass held by the output: the offered beat is withdrawn, and the
-  // next tile's column 255 must not see the columns of the abandoned pass
+  // BIST requested while m_axis_tready holds an offered beat in the right-to-left pass: the
+  // beat stays offered, and the tile is sent whole once m_axis_tready rises, before the run
   tags[0] = send_tile(0, RUN);
   jtag.scan_ir(IR_MBIST_CTRL);
   jtag.scan_dr_to_pause(64'h1, 1, captured);
   wait_outputs(tags[0], 100);
   sink_mode = SINK_HELD;
   wait_cycles(20);
-  output_may_vanish = 1'b1;
   jtag.update_from_pause();
-  tap_wait_bist("BIST in the right-to-left pass");
   abandon_tiles(1'b0);
-  output_may_vanish = 1'b0;
+  wait_cycles(BIST_HELD_CYCLES);
   sink_mode = SINK_READY;
+  wait_done(tags[0]);
+  tap_wait_bist("BIST in the right-to-left pass held by the output");
+
+  // the same with m_axis_tready high, the request reaching the core up to 40 cycles before
+  // column 0 is sent, which covers the cycles after the pass has read column 0
+  for (int lead = BIST_LEAD_MOST; lead >= 0; lead -= BIST_LEAD_STEP)
+    bist_before_column0((lead / BIST_LEAD_STEP) % 4, lead);
   void'(send_tile(3, RUN));
   check_counts("after BIST");
+endtask
+
+// A BIST request that reaches the core lead cycles before a tile's column 0 is accepted, with
+// m_axis_tready high. The request leaves the TAP at the third TCK edge after the update
+// starts, and reaches the core about BIST_REACH_CYCLES later. TCK edges come only every 29
+// core cycles, so the output is first held for the few cycles that bring column 0 to the
+// cycle wanted, which delays it by exactly that many.
+localparam int BIST_HELD_CYCLES = 300;
+localparam int BIST_REACH_CYCLES = 34;
+localparam int BIST_LEAD_MOST = 40;
+localparam int BIST_LEAD_STEP = 4;
+
+task automatic bist_before_column0(input int tile, input int lead);
+  int tag;
+  int held;
+  int left_cycle;
+  real column0_ns;
+  real rise_ns;
+  logic [63:0] captured;
+  tag = send_tile(tile, RUN);
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr_to_pause(64'h1, 1, captured);
+  wait_outputs(tag, 10);
+  column0_ns = $realtime + core_period_ns * (COLUMNS - 10);
+  rise_ns = tck_rise_ns + TCK_PERIOD_NS;
+  while (rise_ns + 3.0 * TCK_PERIOD_NS + core_period_ns * (BIST_REACH_CYCLES + lead) < column0_ns)
+    rise_ns += TCK_PERIOD_NS;
+  held = $rtoi((rise_ns + 3.0 * TCK_PERIOD_NS + core_period_ns * (BIST_REACH_CYCLES + lead) - column0_ns)
+               / core_period_ns + 0.5);
+  if (held > 0)
+    fork
+      begin
+        sink_mode = SINK_HELD;
+        wait_cycles(held);
+        sink_mode = SINK_READY;
+      end
+    join_none
+  while ($realtime < rise_ns - 1.0)
+    @(posedge jtag_tck);
+  jtag.update_from_pause();
+  left_cycle = cycle + 1;
+  abandon_tiles(1'b0);
+  wait_done(tag);
+  $display("BIST request left Update-DR %0d core cycles before column 0 of tile %0d was accepted",
+           tile_done_cycle[tag] - left_cycle, tag);
+  tap_wait_bist($sformatf("BIST %0d cycles before column 0", lead));
 endtask
 
 // short and long tiles, each followed by a normal one; the last two drop records
