@@ -29,6 +29,9 @@ RUN_IR_ESTIMATE = $(RUN_PNR) tools/ir_estimate.tcl
 
 # simulation and equivalence
 RUN_SIM = $(SIM_EXE) sim
+
+# a unit testbench on the RTL: $(call UNIT_BENCH,TOP,FILE_LIST)
+UNIT_BENCH = $(RUN_SIM) --seed 1 --top $(1) -f $(2)
 RUN_EQUIV = $(EQUIV_EXE) --config
 
 # tool versions, for the run records
