@@ -58,7 +58,7 @@ CHECKS_IR_SCALE ?= 1.25
 
 .PHONY: checks checks-flat checks-clock checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir \
     checks-selftest checks-selftest-timing checks-selftest-ir checks-selftest-shift-skew checks-reset-sweep \
-    checks-selftest-sweep
+    checks-selftest-sweep checks-reset-copies
 
 checks: checks-flat checks-clock checks-shift-skew checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir
 
@@ -183,6 +183,14 @@ checks-ir:
 checks-reset-sweep:
 	sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/reset_sweep
 
+# The core reset's copies in the fabric and TCK domains change only at a rising
+# edge of their own clock, whatever the phase of core_rst_n. A timing window
+# can't be simulated, so this is what stands for the crossing in the RTL.
+CHECKS_RESET_COPIES = sh tests/unit/reset_copies.sh $(1) "$(call UNIT_BENCH,tvp_core_reset_copies_tb,$(1)/files.f)"
+
+checks-reset-copies:
+	$(call CHECKS_RESET_COPIES,$(CHECKS_WORK)/reset_copies)
+
 # Each script must fail on its bad case in tests/cases/: exit 1 for a miss,
 # 2 for an input that it can't read. $(call checks_expect,status,name,command)
 define checks_expect
@@ -222,6 +230,8 @@ checks-selftest:
 	    --work $(CHECKS_WORK)/selftest/xcheck_bad)
 	$(call checks_expect,1,tile_clock_gate_open,sh tests/unit/tile_clock.sh $(CHECKS_WORK)/selftest/tile_clock \
 	    tests/cases/tile_clock_gate_open.sed)
+	$(call checks_expect,1,reset_copy_bypass,$(call CHECKS_RESET_COPIES,$(CHECKS_WORK)/selftest/reset_copies) \
+	    tests/cases/reset_copy_bypass.sed)
 	@echo "SELFTEST all cases behaved as expected"
 
 # The full reset sweep's bad cases take about five minutes each, so they

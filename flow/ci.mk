@@ -58,6 +58,7 @@ ci-selftests:
 	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
 	$(MAKE) --no-print-directory checks-selftest
 	$(MAKE) --no-print-directory checks-reset-sweep
+	$(MAKE) --no-print-directory checks-reset-copies
 	$(MAKE) --no-print-directory equiv-selftest
 	$(MAKE) --no-print-directory equiv-selftest LEVEL=tahoma_tvp
 	! python3 flow/scripts/flow_gate.py tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null
