@@ -280,6 +280,7 @@ module tb;
   int          takes_before;
   int          stuck = 0;
   bit          start_seen;
+  int          start_lost_at;
 
   initial begin
     #1;
@@ -371,20 +372,25 @@ module tb;
           && work_depth_weight == 64'h4B5A_6978_0F1E_2D3C,
           "core loads the committed values");
 
-    // commit while pending: the second goes with the registers as they are then
+    // commit while pending: the second keeps the registers as they were at its write, and
+    // writes after it, before or across the first take, are not sent
     take_delay = 300;
     ahb_write(PHASE, 32'h31);
     ahb_write(CTRL, 32'h1);
     wait_core(20);
     ahb_write(PHASE, 32'h32);
+    ahb_write(FILL, 32'h0B12);
     ahb_write(CTRL, 32'h1);
     ahb_write(PHASE, 32'h33);
     ahb_read(STATUS, data);
     check(data[1] == 1'b1, "CFG_PENDING while the core waits for a tile boundary");
+    wait (takes == 3);
+    ahb_write(FILL, 32'h0C13);
     settle("commit while pending", ok);
     check(takes == 4, $sformatf("both commits taken (%0d)", takes - 2));
-    check(work_phase == 8'h33, $sformatf("second commit sends the registers as they are then (%h)",
-                                         work_phase));
+    check(work_phase == 8'h32 && work_threshold == 5'h12 && work_decay == 4'hB,
+          $sformatf("second commit sends the registers as they were at its write (PHASE %h, FILL %h %h)",
+                    work_phase, work_decay, work_threshold));
     take_delay = 4;
 
     // start and status
@@ -458,6 +464,37 @@ module tb;
       end
     end
     take_delay = 4;
+
+    // START alone with a core reset in every core cycle of its flight and at four points of
+    // each. The copy of the core reset changes only at a fabric edge, so the outcome is
+    // whole: START_PENDING reads 1 in the reset and the core starts after it, or it reads 0
+    // and the core stays stopped. The window in which the reset meets a fabric edge is shorter than any simulated step.
+    start_lost_at = -1;
+    for (int offset = 0; offset < 40; offset++)
+      for (int point = 0; point < 4; point++) begin
+        automatic int delay = point * 170 + 30;
+        core_reset(70000);
+        settle("core reset before the START case", ok);
+        ahb_write(CTRL, 32'h2);
+        wait_core(offset);
+        #(delay);
+        core_rst_n = 1'b0;
+        #1000;
+        ahb_read(STATUS, data);
+        #63000;
+        core_rst_n = 1'b1;
+        settle($sformatf("START, reset %0d cycles and %0d ps after", offset, delay), ok);
+        if (!ok)
+          stuck++;
+        wait_core(100);
+        check(cfg_start == data[2], $sformatf("START, reset %0d cycles and %0d ps after: START_PENDING %b in the reset, core %s",
+                                              offset, delay, data[2], cfg_start ? "started" : "stopped"));
+        if (!cfg_start && start_lost_at < 0)
+          start_lost_at = 4 * offset + point;
+      end
+    check(start_lost_at > 0, $sformatf("the START sweep has both outcomes (lost from step %0d)", start_lost_at));
+    ahb_write(CTRL, 32'h2);
+    settle("START after the START case", ok);
 
     // fabric reset: registers to reset values, core keeps its copies
     ahb_write(PHASE, 32'h5A);

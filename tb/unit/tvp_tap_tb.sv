@@ -280,6 +280,26 @@ module tb;
     check(data_out[1:0] == 2'b11 && data_out[33:2] == '0,
           $sformatf("status after a passing run (%h)", data_out[33:0]));
 
+    // MBIST_STATUS after a passing run, with the core reset's copy rising just after the
+    // edge before Capture-DR, the Capture-DR edge or the one after it, as a register on TCK
+    // does: each capture reads done and pass both set or both clear, and no fail bit. The
+    // setup window at that edge is shorter than any simulated step.
+    for (int edge_index = 2; edge_index <= 4; edge_index++) begin
+      fork
+        scan_dr(34, 64'h0, data_out);
+        begin
+          repeat (edge_index)
+            @(posedge jtag_tck);
+          #1 core_in_reset_tck = 1'b1;
+        end
+      join
+      check((data_out[1:0] == 2'b11 || data_out[1:0] == 2'b00) && data_out[33:2] == '0,
+            $sformatf("status captured as a core reset arrives at TCK edge %0d of the scan (%h)", edge_index,
+                      data_out[33:0]));
+      core_in_reset_tck = 1'b0;
+      step(1'b0);
+    end
+
     // A request during a core reset is held and sent afterwards
     core_in_reset_tck = 1'b1;
     load_ir(4'b0011);
