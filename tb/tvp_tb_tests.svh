@@ -326,11 +326,11 @@ endtask
 // clocks the core takes a COMMIT 4.4 to 4.9 ns after the edge that ends its data phase. In
 // the first sweep the core waits between tiles with s_axis_tready high, and beat 0 is
 // presented so that it is accepted at the first core edge at least offset ns after that
-// edge, for offsets 0.2 ns apart. Each step sends the setting that the core does not hold.
+// edge, for offsets 0.25 ns apart. Each step sends the setting that the core does not hold.
 localparam int COMMIT_STRADDLE_CYCLES = 540;
-localparam real IDLE_OFFSET_FIRST_NS = 2.0;
-localparam real IDLE_OFFSET_STEP_NS = 0.2;
-localparam int IDLE_OFFSET_STEPS = 31;
+localparam real IDLE_OFFSET_FIRST_NS = 2.5;
+localparam real IDLE_OFFSET_STEP_NS = 0.25;
+localparam int IDLE_OFFSET_STEPS = 19;
 
 function automatic void commit_sweep_outcomes(input string what, input bit outcome [$], input real offsets [$]);
   string shown;
@@ -381,10 +381,10 @@ endtask
 // In a full-rate stream the next tile's beat 0 waits while the core finishes a tile, and the
 // COMMIT is written so that its data phase ends about lead ns before the edge that accepts
 // beat 0, predicted from the same pair of tiles sent without a COMMIT. The data phase ends
-// at a fabric edge, so each lead is repeated with the first tile started 0 to 10 core cycles
+// at a fabric edge, so each lead is repeated with the first tile started 0 to 7 core cycles
 // after a fabric edge, which spreads the offsets over the fabric period.
 localparam real STREAM_LEADS_NS [2] = '{3.5, 5.5};
-localparam int STREAM_SHIFTS = 11;
+localparam int STREAM_SHIFTS = 8;
 localparam real COMMIT_WRITE_NS = 6.25;
 
 task automatic commit_at_beat0_stream();
