@@ -52,7 +52,9 @@ ci-top:
 	signoff run signoff/tahoma_tvp.toml --early build/tahoma_tvp/3_place.def -j $(EARLY_JOBS) --out $(CI_OUT)/top_early
 	$(MAKE) --no-print-directory equiv LEVEL=tahoma_tvp
 
-# each own check fails on its bad input, and the full BIST reset sweeps pass
+# each own check fails on its bad input, and the full BIST reset sweeps pass.
+# The flow gate's bad cases must end with exit 1, not with an unreadable 2.
+FLOW_GATE_CASE := python3 flow/scripts/flow_gate.py
 ci-selftests:
 	$(MAKE) --no-print-directory test-checks
 	$(MAKE) --no-print-directory test-top-checks LEVEL=tahoma_tvp
@@ -60,7 +62,11 @@ ci-selftests:
 	$(MAKE) --no-print-directory checks-reset-sweep
 	$(MAKE) --no-print-directory equiv-selftest
 	$(MAKE) --no-print-directory equiv-selftest LEVEL=tahoma_tvp
-	! python3 flow/scripts/flow_gate.py tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null
+	$(FLOW_GATE_CASE) tests/cases/flow_gate_negative_setup.txt tvp_fill_tile place /dev/null; test $$? -eq 1
+	$(FLOW_GATE_CASE) tests/cases/flow_gate_open_net.txt tahoma_tvp route /dev/null; test $$? -eq 1
+	$(FLOW_GATE_CASE) tests/cases/flow_gate_worse_setup.txt tahoma_tvp route tests/cases/flow_gate_pending.txt; test $$? -eq 1
+	$(FLOW_GATE_CASE) tests/cases/flow_gate_worse_overflow.txt tahoma_tvp route tests/cases/flow_gate_pending.txt; test $$? -eq 1
+	$(FLOW_GATE_CASE) tests/cases/flow_gate_listed.txt tahoma_tvp route tests/cases/flow_gate_pending.txt
 
 # both levels from a clean build to GDS, the whole sign-off, the ECOs, the
 # project's own checks and the equivalence of each level's last netlist.

@@ -4,9 +4,12 @@
 usage: flow_gate.py TIMING_TXT LEVEL STAGE [PENDING]
 
 Reads the stage summary that the Makefile writes (timing.txt) and fails on
-negative setup or hold slack, global-route overflow or router violations,
-unless signoff/pending lists the miss under the key flow_LEVEL_STAGE_ITEM
-(ITEM: setup, hold, overflow, violations). Exit 0 pass, 1 miss, 2 unreadable.
+negative setup or hold slack, and once routed on global-route overflow,
+router violations or open nets, unless signoff/pending lists the miss
+under the key flow_LEVEL_STAGE_ITEM (ITEM: setup, hold, overflow,
+violations, open). A listed row passes only while the figure is no worse
+than the one that the row gives after its key. Exit 0 pass, 1 miss,
+2 unreadable.
 """
 import re
 import sys
@@ -16,20 +19,28 @@ PATTERNS = {
     "hold": re.compile(r"^worst slack min (\S+)"),
     "overflow": re.compile(r"^global route overflow, H, V and total:.*?(\d+)\s*$"),
     "violations": re.compile(r"^router violations: (\d+)"),
+    "open": re.compile(r"^open nets: (\d+)"),
 }
+SLACK_ITEMS = ("setup", "hold")
+FIGURE = re.compile(r"^[-+]?\d[\d,]*(\.\d+)?$")
 
 
-def pending_keys(path):
-    keys = set()
+def pending_rows(path):
+    """Each listed key with its figure, None where the row gives none."""
+    rows = {}
     try:
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if words and not words[0].startswith("#"):
-                    keys.add(words[0])
+                if not words or words[0].startswith("#"):
+                    continue
+                figure = None
+                if len(words) > 1 and FIGURE.match(words[1]):
+                    figure = float(words[1].replace(",", ""))
+                rows[words[0]] = figure
     except OSError:
         pass
-    return keys
+    return rows
 
 
 def main():
@@ -37,7 +48,7 @@ def main():
         print(__doc__.strip().splitlines()[2])
         return 2
     summary, level, stage = sys.argv[1:4]
-    pending = pending_keys(sys.argv[4] if len(sys.argv) == 5 else "signoff/pending")
+    pending = pending_rows(sys.argv[4] if len(sys.argv) == 5 else "signoff/pending")
     try:
         lines = open(summary).read().splitlines()
     except OSError as error:
@@ -51,8 +62,9 @@ def main():
             if match and item not in found:
                 found[item] = float(match.group(1))
 
-    # slack is read at every stage; overflow and violations once routed
-    needed = ["setup", "hold"] + (["overflow", "violations"] if stage in ("route", "final") else [])
+    # slack is read at every stage; overflow, violations and open nets once routed
+    routed = ["overflow", "violations", "open"] if stage in ("route", "final") else []
+    needed = ["setup", "hold"] + routed
     missing = [item for item in needed if item not in found]
     if missing:
         print(f"FLOW GATE ERROR {summary}: no figure for {', '.join(missing)}")
@@ -61,12 +73,19 @@ def main():
     misses = 0
     for item in needed:
         value = found[item]
-        bad = value < 0 if item in ("setup", "hold") else value > 0
+        slack = item in SLACK_ITEMS
+        bad = value < 0 if slack else value > 0
         key = f"flow_{level}_{stage}_{item}"
         state = "ok"
-        if bad:
-            state = "listed" if key in pending else "MISS"
-            misses += state == "MISS"
+        if bad and key not in pending:
+            state = "MISS"
+        elif bad and pending[key] is None:
+            state = "MISS (listed without a figure)"
+        elif bad:
+            listed = pending[key]
+            worse = value < listed if slack else value > listed
+            state = f"MISS (listed at {listed:g})" if worse else f"listed at {listed:g}"
+        misses += state.startswith("MISS")
         print(f"FIGURE {key} {value:g} {state}")
     print(f"FLOW GATE {'FAIL' if misses else 'PASS'} {level} {stage}")
     return 1 if misses else 0
