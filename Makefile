@@ -201,7 +201,7 @@ $(BUILD)/cts/done.stamp: $(BUILD)/cts/inputs.sha1
 	cp $(BUILD)/cts/inputs.sha1 $@
 
 $(BUILD)/route/inputs.sha1: $(BUILD)/cts/done.stamp FORCE
-	$(call stamp,$(BUILD)/cts/done.stamp $(wildcard $(ROUTE_SCRIPTS)),$(THREADS))
+	$(call stamp,$(BUILD)/cts/done.stamp $(wildcard $(ROUTE_SCRIPTS)) flow/scripts/open_nets.tcl,$(THREADS))
 
 $(BUILD)/route/done.stamp: $(BUILD)/route/inputs.sha1
 	rm -rf $(ORFS_DIR)/results/asap7/$(LEVEL)/base/[5-6]_*
@@ -212,6 +212,9 @@ $(BUILD)/route/done.stamp: $(BUILD)/route/inputs.sha1
 	    | sed 's/^Total /global route overflow, H, V and total: /' >> $(BUILD)/route/timing.txt
 	test -f $(REPORTS)/5_route_drc.rpt && \
 	    echo "router violations: $$(grep -c violation $(REPORTS)/5_route_drc.rpt)" >> $(BUILD)/route/timing.txt
+	ODB_FILE=$(RESULTS)/5_route.odb $(RUN_PNR) flow/scripts/open_nets.tcl > $(BUILD)/route/open_nets.log 2>&1 || \
+	    { tail -20 $(BUILD)/route/open_nets.log; exit 1; }
+	grep -h '^open nets: [0-9]' $(BUILD)/route/open_nets.log >> $(BUILD)/route/timing.txt
 	cp $(BUILD)/route/inputs.sha1 $@
 
 $(BUILD)/final/inputs.sha1: $(BUILD)/route/done.stamp FORCE
@@ -224,7 +227,7 @@ $(BUILD)/final/done.stamp: $(BUILD)/final/inputs.sha1
 	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
 	ln -sf $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
 	$(call REPORT,6_final,final)
-	grep -h '^global route overflow\|^router violations' $(BUILD)/route/timing.txt >> $(BUILD)/final/timing.txt
+	grep -h '^global route overflow\|^router violations\|^open nets' $(BUILD)/route/timing.txt >> $(BUILD)/final/timing.txt
 	cp $(BUILD)/final/inputs.sha1 $@
 
 # Views for the level above, from the latest stage that is built, with its

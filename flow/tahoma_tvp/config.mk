@@ -144,9 +144,9 @@ export HOLD_SLACK_MARGIN = 10
 # set ahead of global routing only, since the placer reads them too
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
 # Global routing goes on with overflow left, and detailed routing stops
-# after a bounded number of passes, so that a crowded layout can still be
-# read by sign-off (top-route-2). The bound is above what a layout without
-# overflow needs.
+# after a bounded number of passes (top-route-2), which is above what a
+# layout without overflow needs. Overflow and router violations then
+# reach the stage's summary, and an unrouted net stops the stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_droute.tcl
