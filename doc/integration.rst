@@ -132,8 +132,13 @@ each output.
      - ``shift_clk``
      - not read
      - 1.0 ns
-   * - resets
-     - ``core_rst_n``, ``fabric_rst_n``
+   * - core reset
+     - ``core_rst_n`` in
+     - ``core_clk``
+     - 272 ps
+     - 2.0 ns
+   * - fabric reset
+     - ``fabric_rst_n`` in
      - none
      - asynchronous
      - asynchronous
@@ -150,9 +155,13 @@ to 300 um of the spine to the pins. ``jtag_trst_n`` has the TAP's 10 ns
 budget against ``tck``, because the chip's TAP controller releases it in
 step with TMS.
 
-``s_axis_tready`` and ``m_axis_tvalid`` are forced low by ``core_rst_n``
-through logic, with no register, so neither stream transfers at the edge
-at which the core reset arrives. ``ahb_hreadyout`` is tied high and
+``core_rst_n`` must be driven from a ``core_clk`` register of the chip's
+reset controller, so that it is asserted and released in step with
+``core_clk``. It forces ``s_axis_tready`` and ``m_axis_tvalid`` low through
+logic, with no register, so neither stream transfers at the first
+``core_clk`` edge at which the reset is low. These two paths run from pin to
+pin within one cycle, and they are timed with the core reset's budget
+above and the streams' output budgets. ``ahb_hreadyout`` is tied high and
 ``ahb_hresp`` low.
 
 Clocks
@@ -221,8 +230,11 @@ set. The Tahoma-TVP test modes note gives the sequence.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in every domain that it reaches. The TAP's state machine,
+The chip asserts and releases ``core_rst_n`` on a ``core_clk`` edge (see
+Ports and budgets), and may assert ``fabric_rst_n`` and ``jtag_trst_n`` at
+any instant. Inside the block every domain takes the core and fabric
+resets through its own two-flop synchronizer, which passes the assertion
+at once and the release on its own clock. The TAP's state machine,
 instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and TDO register take
 ``jtag_trst_n`` directly, for both assertion and release. The minimum low
 times are those of the Tahoma-TVP interface specification, section

@@ -201,6 +201,35 @@ their delays carry 10%.
      - BIST active
      - March C- on all macros at 1.47 GHz
 
+Port budgets
+~~~~~~~~~~~~
+
+Each stream port takes its stream's I/O delay from the requirements each
+way against ``core_clk`` (306 ps for the input stream, 272 ps for the
+output stream), and the integration notes (Ports and budgets) list every
+port. The requirements give the core reset no delay, so we chose one. The
+chip's reset controller drives ``core_rst_n`` from a ``core_clk`` register
+in the display core's part of the chip, where the warper sits, so the
+reset gets the warper's 272 ps, as ``m_axis_tready`` does.
+
+``core_rst_n`` forces ``s_axis_tready`` and ``m_axis_tvalid`` low through
+one AND gate each, with no register, so both are paths from pin to pin
+within one cycle. The outside takes the reset's budget and the output's
+from the 660 ps that the period leaves after the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside the top
+   * - ``core_rst_n`` to ``s_axis_tready``
+     - 272 + 306 ps
+     - 82 ps
+   * - ``core_rst_n`` to ``m_axis_tvalid``
+     - 272 + 272 ps
+     - 116 ps
+
 Crossings
 ---------
 
@@ -213,8 +242,11 @@ returns from the core to the fabric by a second handshake. Every request
 and acknowledge passes a two-flop synchronizer, and each payload is timed
 with a bounded delay shorter than the synchronizer's two cycles.
 
-Each domain has its own reset, asserted asynchronously and released through
-``tvp_reset_sync``. A reset of either end of a handshake resets both ends,
+Each domain has its own reset, released through ``tvp_reset_sync``. The
+chip asserts ``core_rst_n`` on a ``core_clk`` edge (see Port budgets), but
+the fabric and TAP domains still see that assertion at any instant of
+their clocks, and ``fabric_rst_n`` and ``jtag_trst_n`` are asserted
+asynchronously. A reset of either end of a handshake resets both ends,
 each side taking the other's reset through its own synchronizer, and the
 core acts only on a request that rises after both sides are out of reset.
 All flip-flops other than the reset synchronizers and the TAP use a
@@ -295,18 +327,18 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        until ``DRAIN``, the whole time that the BIST drives the macros. The
        func mode leaves it free, so the functional side of the muxes stays
        timed there.
-   * - top, line 163 (func, capture, bist)
+   * - top, line 162 (func, capture, bist)
      - from ``scan_in`` to the SI pin of each top chain's first flip-flop
        and to the tiles' ``scan_in`` pins, bounded at one shift period
      - The tester holds ``scan_in`` still while the functional clocks run.
      - SE reads 0 at every scan flip-flop of both levels in these modes
        (first fact), so no SI value is captured. The bound keeps the paths
        constrained, and shift mode times them at 40% of the shift period.
-   * - top, line 164 (func, capture, bist)
+   * - top, line 163 (func, capture, bist)
      - the same paths, hold (``set_false_path -hold``)
-     - as line 163
-     - as line 163
-   * - top, line 165 (func, capture, bist)
+     - as line 162
+     - as line 162
+   * - top, line 164 (func, capture, bist)
      - from the chain-end lockup latches (``scan_lockup_*``) and the tiles'
        ``scan_out`` pins to the ``scan_out`` ports
      - The tester reads ``scan_out`` only while shifting.
@@ -314,15 +346,18 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        specification (Top-level ports) gives the scan ports the shift
        clock alone. Shift mode times these paths at 20% of the shift
        period.
-   * - top, line 176 (every mode)
-     - from ``core_rst_n`` and ``fabric_rst_n`` to register data and clear
-       pins and to ``s_axis_tready`` and ``m_axis_tvalid``, bounded at one
-       core period (one shift period in shift)
-     - Both resets assert asynchronously. The bound keeps the assertion
-       within one cycle of the fastest clock that it reaches.
-     - The ports carry no clock. With test mode off they reach the clear
-       pins of the ``tvp_reset_sync`` stages, and ``core_rst_n`` also gates
-       the stream handshakes (``core_rst_n_raw`` in ``u_stream_in`` and
+   * - top, lines 189 and 191 (every mode)
+     - from ``fabric_rst_n`` and ``core_rst_n`` to register data and clear
+       pins, bounded at one core period (one shift period in shift), plus
+       the port's input delay for ``core_rst_n``
+     - Every domain releases both resets through its own synchronizer, and
+       the fabric and TAP domains see the core reset's assertion at any
+       instant. The bound keeps the assertion within one cycle of the
+       fastest clock that it reaches. A bound counts from the port's input
+       delay, so the core reset's adds its budget.
+     - With test mode off the ports reach the clear pins of the
+       ``tvp_reset_sync`` stages, and ``core_rst_n`` also gates the stream
+       handshakes (``core_rst_n_raw`` in ``u_stream_in`` and
        ``u_stream_out``). The registers behind those gates
        (``u_fill_seq.input_done`` and ``state``, ``u_stream_out.offered``,
        ``entry_full``, ``data_side`` and ``send_side``) are in their
@@ -331,13 +366,24 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        raw level moves their D pins only as the reset asserts, which the
        reset then overrides. The release
        leaves ``stage2_n`` on a clock edge and is timed as a register path
-       and as recovery and removal at the stages.
-   * - top, line 177 (every mode)
-     - the same ports, hold
-     - as line 176
-     - An unclocked port has no hold relation. Removal at the synchronizer
-       stages stays timed.
-   * - top, line 184 (flow)
+       and as recovery and removal at the stages. The paths from
+       ``core_rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` are not
+       bounded. They are timed as stream I/O (see Port budgets).
+   * - top, line 190 (every mode)
+     - from ``fabric_rst_n``, hold
+     - An asynchronous assertion has no hold relation.
+     - The port carries no clock. Removal at the synchronizer stages stays
+       timed.
+   * - top, line 192 (every mode)
+     - from ``core_rst_n`` to register data and clear pins, hold
+     - The fabric and TAP synchronizers take the assertion at any phase of
+       their clocks, and in the core domain it only starts a reset.
+     - Into ``fabric_clk`` and ``tck`` it is a crossing. In the core domain
+       a hold miss lets a gated register of line 191 take the reset's value
+       one edge early, which is the same as a reset that comes one cycle
+       sooner. The paths to ``s_axis_tready`` and ``m_axis_tvalid`` keep
+       their hold check against the streams' minimum of 0.
+   * - top, line 199 (flow)
      - from the reset ports through the outputs of every ``stage1_n`` and
        ``stage2_n``
      - The flow times the clear arcs of these flip-flops, which sign-off
@@ -345,7 +391,7 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - Such a path is the assertion passing through a synchronizer that it
        clears, and every register that it reaches is put in reset by the
        same assertion. The release starts on a clock edge at ``stage2_n``.
-   * - top, line 195 (func, capture, bist)
+   * - top, line 210 (func, capture, bist)
      - into the first stage of every ``tvp_sync``, bounded at one core
        period: ``u_ahb_regs.u_ack_sync`` (``stat_ack``, ``cfg_wanted``,
        ``cfg_ack`` from the core), ``u_ahb_regs.u_core_end.u_req_sync``
@@ -357,11 +403,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - Every path into these pins starts in another clock domain (the
        timer's start points, run top-signoff-8), and ``stage1`` feeds only
        ``stage2``.
-   * - top, line 196 (func, capture, bist)
+   * - top, line 211 (func, capture, bist)
      - the same pins, hold
      - The synchronizer takes any arrival.
-     - as line 195
-   * - top, line 200 (func, capture, bist)
+     - as line 210
+   * - top, line 215 (func, capture, bist)
      - from ``u_ahb_regs.cfg_*`` (``cfg_req``, ``cfg_req_commit``,
        ``cfg_req_start``, ``cfg_phase``, ``cfg_threshold``, ``cfg_decay``,
        ``cfg_luma_weight``, ``cfg_depth_weight``) to ``core_clk``, bounded
@@ -376,12 +422,12 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        ``take``, which needs ``cfg_offer`` from ``CFG_OFFER`` after that.
        The payload can change again only after ``cfg_ack_sync`` has fallen,
        which the core allows only after it has seen ``cfg_req`` low.
-       ``cfg_req`` itself reaches only ``u_req_sync`` (line 195).
-   * - top, line 201 (func, capture, bist)
+       ``cfg_req`` itself reaches only ``u_req_sync`` (line 210).
+   * - top, line 216 (func, capture, bist)
      - the same paths, hold
-     - as line 200
-     - as line 200
-   * - top, line 205 (func, capture, bist)
+     - as line 215
+     - as line 215
+   * - top, line 220 (func, capture, bist)
      - from ``u_ahb_regs.u_core_end.snap_*`` to ``fabric_clk``, bounded at
        one core period
      - Status payload, held while the fabric's request is up.
@@ -390,11 +436,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        and ``stat_ack_sync`` are high, two fabric edges later, and drops
        ``stat_req`` then. ``stat_capture`` needs ``stat_ack`` low and a new
        request, so the snapshot holds until the fabric has taken it.
-   * - top, line 206 (func, capture, bist)
+   * - top, line 221 (func, capture, bist)
      - the same paths, hold
-     - as line 205
-     - as line 205
-   * - top, line 210 (func, capture, bist)
+     - as line 220
+     - as line 220
+   * - top, line 225 (func, capture, bist)
      - from ``u_mbist.bist_fail`` to ``tck``, bounded at one core period
      - Fail bits, stable while ``bist_done`` is high.
      - ``bist_fail`` loads in the edge that sets ``bist_done`` (``DRAIN``
@@ -405,22 +451,22 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        ``core_in_reset_tck``. That reset reaches the TAP asynchronously
        through ``u_core_reset_to_tck``, before the core's registered reset
        clears ``bist_fail``.
-   * - top, line 211 (func, capture, bist)
+   * - top, line 226 (func, capture, bist)
      - the same paths, hold
-     - as line 210
-     - as line 210
-   * - top, line 217 (func, capture, bist)
+     - as line 225
+     - as line 225
+   * - top, line 232 (func, capture, bist)
      - from ``jtag_trst_n`` to ``core_clk``, bounded at the TAP budget plus
        one core period
      - TRST also resets the core's end of the BIST handshake.
      - It reaches the core only at the clear pins of ``u_trst_to_core``'s
        stages, asserts asynchronously and is released by them on
        ``core_clk``. The port's own budget is on ``tck``.
-   * - top, line 218 (func, capture, bist)
+   * - top, line 233 (func, capture, bist)
      - the same paths, hold
-     - as line 217
-     - as line 217
-   * - top, line 233 (shift)
+     - as line 232
+     - as line 232
+   * - top, line 248 (shift)
      - from every register to the D pin of each of the 27,725 cells with
        an SI pin, hold
      - ``scan_en`` selects SI at these cells while shifting, so nothing on
@@ -434,7 +480,7 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        other 18 meet hold from their registers at every corner, the
        closest being ``u_core_reset_to_fabric.stage2_n`` at +21.2 ps at the
        fast corner (run top-signoff-8).
-   * - top, line 257 (func, capture, bist, flow)
+   * - top, line 272 (func, capture, bist, flow)
      - from the other functional clocks to the SI pins of each clock's
        registers, bounded at one shift period
      - Where a chain changes domain, the flip-flop after the lockup latch
@@ -443,11 +489,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - SE reads 0 in func, capture and bist (first fact), so no SI value is
        captured. The flow and shift mode time the same wires on
        ``shift_clk``.
-   * - top, line 258 (func, capture, bist, flow)
+   * - top, line 273 (func, capture, bist, flow)
      - the same paths, hold
-     - as line 257
-     - as line 257
-   * - top, line 267 (flow)
+     - as line 272
+     - as line 272
+   * - top, line 282 (flow)
      - from ``u_tap.test_mode`` to every register input, bounded at one core
        period
      - Test mode changes only through the TAP while the core is idle. The
@@ -468,11 +514,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        With the case analysis lifted, all 41 paths meet hold at the fast
        corner on the final layout, the closest being the register's own D
        pin at +71.2 ps (run top-signoff-8).
-   * - top, line 268 (flow)
+   * - top, line 283 (flow)
      - the same paths, hold
-     - as line 267
-     - as line 267
-   * - top, lines 293 and 297 (func, capture, bist, flow, only without
+     - as line 282
+     - as line 282
+   * - top, lines 308 and 312 (func, capture, bist, flow, only without
        the tile's timing views)
      - from top registers to the tiles' data inputs and from the tiles'
        outputs to top registers, bounded at 35% of the core period

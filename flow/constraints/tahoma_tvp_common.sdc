@@ -133,7 +133,7 @@ set scan_out_budget [expr {0.20 * $shift_period}]
 set_output_delay {*}$scan_outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 if {$mode eq "shift"} {
-    set other_inputs [concat $s_axis_inputs $m_axis_inputs $ahb_inputs $jtag_inputs]
+    set other_inputs [concat $s_axis_inputs $m_axis_inputs $ahb_inputs $jtag_inputs [get_ports core_rst_n]]
     set other_outputs [concat $s_axis_outputs $m_axis_outputs $ahb_outputs $jtag_outputs]
     set_input_delay {*}$scan_outside -max $shift_budget $other_inputs
     set_input_delay {*}$scan_outside -min 0 $other_inputs
@@ -146,9 +146,8 @@ if {$mode eq "shift"} {
 # budgets. While shifting, the fabric registers that drive the AHB read
 # data are clocked about 100 ps ahead of shift_clk's mean arrival, and
 # without this their outputs missed hold by 19.6 ps at the fast corner
-# (top-route-5). Only the minimum is added: the reset's bound to the stream
-# outputs is one core period in the flow, which a maximum of 40% of the
-# shift period would overrun.
+# (top-route-5). Only the minimum is added, since the functional maximum
+# is the tighter one.
 if {$mode eq "flow"} {
     set other_outputs [concat $s_axis_outputs $m_axis_outputs $ahb_outputs $jtag_outputs]
     set_output_delay {*}$scan_outside -min 0 -add_delay $other_outputs
@@ -166,15 +165,31 @@ if {$mode in {func capture bist}} {
 }
 
 # core and fabric resets
-# Both are asserted asynchronously and released through a synchronizer in
-# every domain that they reach, and core_rst_n also gates the stream
-# handshakes at the ports. The bound keeps their paths to registers and to
-# those two ports within one period of the fastest clock.
+# The chip's reset controller asserts and releases core_rst_n on a core_clk
+# edge, and the reset gates s_axis_tready and m_axis_tvalid at the ports,
+# so those two paths are timed as stream I/O. The controller sits in the
+# display core's part of the chip with the warper, so the reset takes the
+# warper's 272 ps. Inside the top that leaves 82 ps to s_axis_tready and
+# 116 ps to m_axis_tvalid.
+set core_reset [get_ports core_rst_n]
+set core_reset_budget 272
+if {$functional} {
+    set_input_delay {*}$core_outside -max $core_reset_budget $core_reset
+    set_input_delay {*}$core_outside -min 0 $core_reset
+}
+
+# Every domain releases both resets through its own synchronizer, and the
+# fabric and TAP domains see the core reset's assertion at any instant.
+# The bounds keep the paths to registers within one period of the fastest
+# clock inside the top. A bound counts from the port's input delay, so the
+# core reset's adds its budget.
 set reset_bound [expr {$functional ? $core_period : $shift_period}]
+set core_reset_bound [expr {$reset_bound + ($functional ? $core_reset_budget : $shift_budget)}]
 set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
-set reset_ends [concat $register_inputs [get_ports {s_axis_tready m_axis_tvalid}]]
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports -to $reset_ends
-set_false_path -hold -from $reset_ports ;# an asynchronous assertion has no hold relation
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports fabric_rst_n] -to $register_inputs
+set_false_path -hold -from [get_ports fabric_rst_n] ;# an asynchronous assertion has no hold relation
+set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset -to $register_inputs
+set_false_path -hold -from $core_reset -to $register_inputs ;# synchronized in every domain
 
 # A synchronizer that the reset clears passes the assertion on at once, and
 # what it drives is then held in reset too. The flow times through clear
