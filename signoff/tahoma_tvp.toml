@@ -182,6 +182,15 @@ input_ns = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the core reset comes from the warper's side of the chip on core_clk and
+# takes the output stream's budget
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.272]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
