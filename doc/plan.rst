@@ -346,44 +346,61 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        specification (Top-level ports) gives the scan ports the shift
        clock alone. Shift mode times these paths at 20% of the shift
        period.
-   * - top, lines 189 and 191 (every mode)
-     - from ``fabric_rst_n`` and ``core_rst_n`` to register data and clear
-       pins, bounded at one core period (one shift period in shift), plus
-       the port's input delay for ``core_rst_n``
-     - Every domain releases both resets through its own synchronizer, and
-       the fabric and TAP domains see the core reset's assertion at any
-       instant. The bound keeps the assertion within one cycle of the
-       fastest clock that it reaches. A bound counts from the port's input
-       delay, so the core reset's adds its budget.
-     - With test mode off the ports reach the clear pins of the
-       ``tvp_reset_sync`` stages, and ``core_rst_n`` also gates the stream
-       handshakes (``core_rst_n_raw`` in ``u_stream_in`` and
-       ``u_stream_out``). The registers behind those gates
-       (``u_fill_seq.input_done`` and ``state``, ``u_stream_out.offered``,
-       ``entry_full``, ``data_side`` and ``send_side``) are in their
-       synchronous reset from the third core edge after the port falls to
-       the sixth after it rises (interface specification, Resets), so the
-       raw level moves their D pins only as the reset asserts, which the
-       reset then overrides. The release
-       leaves ``stage2_n`` on a clock edge and is timed as a register path
-       and as recovery and removal at the stages. The paths from
-       ``core_rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` are not
+   * - top, line 187 (every mode)
+     - from ``fabric_rst_n`` to register data and clear pins, bounded at
+       one core period (one shift period in shift)
+     - The reset asserts asynchronously. The bound keeps the assertion
+       within one cycle of the fastest clock that it reaches.
+     - The port carries no clock. With test mode off it reaches only the
+       clear pins of the ``tvp_reset_sync`` stages. The release leaves
+       ``stage2_n`` on a clock edge and is timed as a register path and as
+       recovery and removal at the stages.
+   * - top, line 188 (every mode)
+     - the same port, hold
+     - as line 187
+     - An unclocked port has no hold relation. Removal at the synchronizer
+       stages stays timed.
+   * - top, line 198 (every mode)
+     - from ``core_rst_n`` to register data and clear pins, bounded at one
+       core period (one shift period in shift) after the port's arrival,
+       which is its budget after the clock's mean arrival
+     - The fabric and TAP domains see the core reset's assertion at any
+       instant, and every domain releases it through its own
+       synchronizer. The bound keeps the assertion within one cycle of
+       the fastest clock that it reaches.
+     - With test mode off the port reaches the clear pins of the
+       ``tvp_reset_sync`` stages and gates the stream handshakes
+       (``core_rst_n_raw`` in ``u_stream_in`` and ``u_stream_out``). The
+       registers behind those gates (``u_fill_seq.input_done`` and
+       ``state``, ``u_stream_out.offered``, ``entry_full``, ``data_side``
+       and ``send_side``) are in their synchronous reset from the third
+       core edge after the port falls to the sixth after it rises
+       (interface specification, Resets), so the raw level moves their D
+       pins only as the reset asserts, which the reset then overrides.
+       The paths to ``s_axis_tready`` and ``m_axis_tvalid`` are not
        bounded. They are timed as stream I/O (see Port budgets).
-   * - top, line 190 (every mode)
-     - from ``fabric_rst_n``, hold
-     - An asynchronous assertion has no hold relation.
-     - The port carries no clock. Removal at the synchronizer stages stays
-       timed.
-   * - top, line 192 (every mode)
-     - from ``core_rst_n`` to register data and clear pins, hold
-     - The fabric and TAP synchronizers take the assertion at any phase of
-       their clocks, and in the core domain it only starts a reset.
+   * - top, line 199 (every mode)
+     - the same paths, hold
+     - as line 198
      - Into ``fabric_clk`` and ``tck`` it is a crossing. In the core domain
-       a hold miss lets a gated register of line 191 take the reset's value
-       one edge early, which is the same as a reset that comes one cycle
-       sooner. The paths to ``s_axis_tready`` and ``m_axis_tvalid`` keep
-       their hold check against the streams' minimum of 0.
-   * - top, line 199 (flow)
+       a hold miss lets a gated register of line 198 take the reset's
+       value one edge early, which is the same as a reset that comes one
+       cycle sooner. The paths to ``s_axis_tready`` and ``m_axis_tvalid``
+       keep their hold check against the streams' minimum of 0.
+   * - top, line 206 (capture, flow)
+     - from ``core_rst_n`` to the AHB outputs, bounded at line 198's bound
+       beyond the AHB budget
+     - In test mode ``u_core_reset_to_fabric`` passes the port straight to
+       ``CORE_IN_RESET``, which reaches ``ahb_hrdata[3]`` with no
+       register. The tester holds the resets still while it captures.
+     - The path exists only with test mode on, which func and bist hold
+       off by case analysis. In capture the port resets are held still,
+       as the sign-off configuration's crossing list also states.
+   * - top, line 207 (capture, flow)
+     - the same paths, hold
+     - as line 206
+     - as line 206
+   * - top, line 215 (flow)
      - from the reset ports through the outputs of every ``stage1_n`` and
        ``stage2_n``
      - The flow times the clear arcs of these flip-flops, which sign-off
@@ -391,7 +408,7 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - Such a path is the assertion passing through a synchronizer that it
        clears, and every register that it reaches is put in reset by the
        same assertion. The release starts on a clock edge at ``stage2_n``.
-   * - top, line 210 (func, capture, bist)
+   * - top, line 226 (func, capture, bist)
      - into the first stage of every ``tvp_sync``, bounded at one core
        period: ``u_ahb_regs.u_ack_sync`` (``stat_ack``, ``cfg_wanted``,
        ``cfg_ack`` from the core), ``u_ahb_regs.u_core_end.u_req_sync``
@@ -403,11 +420,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - Every path into these pins starts in another clock domain (the
        timer's start points, run top-signoff-8), and ``stage1`` feeds only
        ``stage2``.
-   * - top, line 211 (func, capture, bist)
+   * - top, line 227 (func, capture, bist)
      - the same pins, hold
      - The synchronizer takes any arrival.
-     - as line 210
-   * - top, line 215 (func, capture, bist)
+     - as line 226
+   * - top, line 231 (func, capture, bist)
      - from ``u_ahb_regs.cfg_*`` (``cfg_req``, ``cfg_req_commit``,
        ``cfg_req_start``, ``cfg_phase``, ``cfg_threshold``, ``cfg_decay``,
        ``cfg_luma_weight``, ``cfg_depth_weight``) to ``core_clk``, bounded
@@ -422,12 +439,12 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        ``take``, which needs ``cfg_offer`` from ``CFG_OFFER`` after that.
        The payload can change again only after ``cfg_ack_sync`` has fallen,
        which the core allows only after it has seen ``cfg_req`` low.
-       ``cfg_req`` itself reaches only ``u_req_sync`` (line 210).
-   * - top, line 216 (func, capture, bist)
+       ``cfg_req`` itself reaches only ``u_req_sync`` (line 226).
+   * - top, line 232 (func, capture, bist)
      - the same paths, hold
-     - as line 215
-     - as line 215
-   * - top, line 220 (func, capture, bist)
+     - as line 231
+     - as line 231
+   * - top, line 236 (func, capture, bist)
      - from ``u_ahb_regs.u_core_end.snap_*`` to ``fabric_clk``, bounded at
        one core period
      - Status payload, held while the fabric's request is up.
@@ -436,11 +453,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        and ``stat_ack_sync`` are high, two fabric edges later, and drops
        ``stat_req`` then. ``stat_capture`` needs ``stat_ack`` low and a new
        request, so the snapshot holds until the fabric has taken it.
-   * - top, line 221 (func, capture, bist)
+   * - top, line 237 (func, capture, bist)
      - the same paths, hold
-     - as line 220
-     - as line 220
-   * - top, line 225 (func, capture, bist)
+     - as line 236
+     - as line 236
+   * - top, line 241 (func, capture, bist)
      - from ``u_mbist.bist_fail`` to ``tck``, bounded at one core period
      - Fail bits, stable while ``bist_done`` is high.
      - ``bist_fail`` loads in the edge that sets ``bist_done`` (``DRAIN``
@@ -451,22 +468,22 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        ``core_in_reset_tck``. That reset reaches the TAP asynchronously
        through ``u_core_reset_to_tck``, before the core's registered reset
        clears ``bist_fail``.
-   * - top, line 226 (func, capture, bist)
+   * - top, line 242 (func, capture, bist)
      - the same paths, hold
-     - as line 225
-     - as line 225
-   * - top, line 232 (func, capture, bist)
+     - as line 241
+     - as line 241
+   * - top, line 248 (func, capture, bist)
      - from ``jtag_trst_n`` to ``core_clk``, bounded at the TAP budget plus
        one core period
      - TRST also resets the core's end of the BIST handshake.
      - It reaches the core only at the clear pins of ``u_trst_to_core``'s
        stages, asserts asynchronously and is released by them on
        ``core_clk``. The port's own budget is on ``tck``.
-   * - top, line 233 (func, capture, bist)
+   * - top, line 249 (func, capture, bist)
      - the same paths, hold
-     - as line 232
-     - as line 232
-   * - top, line 248 (shift)
+     - as line 248
+     - as line 248
+   * - top, line 264 (shift)
      - from every register to the D pin of each of the 27,725 cells with
        an SI pin, hold
      - ``scan_en`` selects SI at these cells while shifting, so nothing on
@@ -480,7 +497,7 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        other 18 meet hold from their registers at every corner, the
        closest being ``u_core_reset_to_fabric.stage2_n`` at +21.2 ps at the
        fast corner (run top-signoff-8).
-   * - top, line 272 (func, capture, bist, flow)
+   * - top, line 288 (func, capture, bist, flow)
      - from the other functional clocks to the SI pins of each clock's
        registers, bounded at one shift period
      - Where a chain changes domain, the flip-flop after the lockup latch
@@ -489,11 +506,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - SE reads 0 in func, capture and bist (first fact), so no SI value is
        captured. The flow and shift mode time the same wires on
        ``shift_clk``.
-   * - top, line 273 (func, capture, bist, flow)
+   * - top, line 289 (func, capture, bist, flow)
      - the same paths, hold
-     - as line 272
-     - as line 272
-   * - top, line 282 (flow)
+     - as line 288
+     - as line 288
+   * - top, line 298 (flow)
      - from ``u_tap.test_mode`` to every register input, bounded at one core
        period
      - Test mode changes only through the TAP while the core is idle. The
@@ -514,11 +531,11 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        With the case analysis lifted, all 41 paths meet hold at the fast
        corner on the final layout, the closest being the register's own D
        pin at +71.2 ps (run top-signoff-8).
-   * - top, line 283 (flow)
+   * - top, line 299 (flow)
      - the same paths, hold
-     - as line 282
-     - as line 282
-   * - top, lines 308 and 312 (func, capture, bist, flow, only without
+     - as line 298
+     - as line 298
+   * - top, lines 324 and 328 (func, capture, bist, flow, only without
        the tile's timing views)
      - from top registers to the tiles' data inputs and from the tiles'
        outputs to top registers, bounded at 35% of the core period

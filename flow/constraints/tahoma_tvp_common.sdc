@@ -181,15 +181,31 @@ if {$functional} {
 # Every domain releases both resets through its own synchronizer, and the
 # fabric and TAP domains see the core reset's assertion at any instant.
 # The bounds keep the paths to registers within one period of the fastest
-# clock inside the top. A bound counts from the port's input delay, so the
-# core reset's adds its budget.
+# clock inside the top.
 set reset_bound [expr {$functional ? $core_period : $shift_period}]
-set core_reset_bound [expr {$reset_bound + ($functional ? $core_reset_budget : $shift_budget)}]
 set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports fabric_rst_n] -to $register_inputs
 set_false_path -hold -from [get_ports fabric_rst_n] ;# an asynchronous assertion has no hold relation
+
+# A bound counts from the port's arrival, which the input delay puts after
+# the clock's mean arrival at the registers, so the core reset's bound adds
+# its budget and that arrival (the latest corner's in a session of several).
+set core_reset_clock [expr {$functional ? "core_clk" : "shift_clk"}]
+if {[catch {mean_clock_arrival $core_reset_clock} core_reset_arrival]} {
+    set core_reset_arrival [tcl::mathfunc::max {*}[lmap corner $::env(CORNERS) {mean_clock_arrival $core_reset_clock $corner}]]
+}
+set core_reset_bound [expr {$reset_bound + ($functional ? $core_reset_budget : $shift_budget) + $core_reset_arrival}]
 set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset -to $register_inputs
 set_false_path -hold -from $core_reset -to $register_inputs ;# synchronized in every domain
+
+# In test mode the core reset bypasses its synchronizer into the fabric and
+# reaches CORE_IN_RESET in the read data without a register. The tester
+# holds the resets still while it captures, so the path keeps only the
+# same bound beyond the AHB budget.
+if {$mode in {capture flow}} {
+    set_max_delay [expr {$core_reset_bound + 1250}] -ignore_clock_latency -from $core_reset -to $ahb_outputs
+    set_false_path -hold -from $core_reset -to $ahb_outputs ;# held still in test mode
+}
 
 # A synchronizer that the reset clears passes the assertion on at once, and
 # what it drives is then held in reset too. The flow times through clear
