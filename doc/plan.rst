@@ -230,6 +230,14 @@ from the 660 ps that the period leaves after the setup uncertainty:
      - 272 + 272 ps
      - 116 ps
 
+The two paths do not fit. Each needs the input buffer, the AND gate and
+an output buffer, about 75 ps at the slow corner even with the gate at its
+pin, and both budgets count from one reference register whose clock path
+takes 5% on-chip variation late at launch and early at capture, which no
+path from pin to pin gets back (about 38 ps at a mean arrival of 376 ps).
+On the routed top of run top-reset-1 they read -76.5 ps and -70.3 ps, and
+``signoff/pending`` lists them.
+
 Crossings
 ---------
 

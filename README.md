@@ -49,6 +49,11 @@ release's contents and limits.
   (the router finishes clean), and the global router's setup estimate of
   -11.8 ps on the band's output paths, which extraction puts at +18.6 ps
   or more (runs/top-route-16.rst).
+- Since release 1.0, `core_rst_n` has a 272 ps budget against `core_clk`
+  (design plan, Port budgets), and its paths to `s_axis_tready` and
+  `m_axis_tvalid` miss it by 76.5 ps and 70.3 ps on a routed build of the
+  release 1.0 flow (runs/top-reset-1.rst). Both stand in
+  `signoff/pending`, and no sign-off run has judged them yet.
 - The project's own checks on the final netlists of both levels
   (top-checks-12): all pass. Flat timing across the
   hierarchy in all four modes at both corners (worst setup +15.1 ps,
