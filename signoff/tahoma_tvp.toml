@@ -227,7 +227,7 @@ reason = "the state register only ever holds one of the eleven named states"
 [[coverage.exclude]]
 module = "tvp_mbist"
 text = ["default: state <= IDLE;"]
-reason = "the state register only ever holds one of the five named states"
+reason = "the state register only ever holds one of the six named states"
 
 [[coverage.exclude]]
 module = "tvp_lane"
