@@ -183,9 +183,10 @@ checks-ir:
 checks-reset-sweep:
 	sh tests/unit/reset_sweep.sh $(CHECKS_WORK)/reset_sweep
 
-# The core reset's copies in the fabric and TCK domains change only at a rising
-# edge of their own clock, whatever the phase of core_rst_n. A timing window
-# can't be simulated, so this is what stands for the crossing in the RTL.
+# The core reset's copies in the fabric and TCK domains, and the fabric reset's
+# and TRST's copies in the core domain, change only at a rising edge of their own
+# clock, whatever the phase of the reset. A timing window can't be simulated, so
+# this is what stands for the crossing in the RTL.
 CHECKS_RESET_COPIES = sh tests/unit/reset_copies.sh $(1) "$(call UNIT_BENCH,tvp_core_reset_copies_tb,$(1)/files.f)"
 
 checks-reset-copies:
@@ -232,6 +233,8 @@ checks-selftest:
 	    tests/cases/tile_clock_gate_open.sed)
 	$(call checks_expect,1,reset_copy_bypass,$(call CHECKS_RESET_COPIES,$(CHECKS_WORK)/selftest/reset_copies) \
 	    tests/cases/reset_copy_bypass.sed)
+	$(call checks_expect,1,fabric_reset_copy_bypass,$(call CHECKS_RESET_COPIES,$(CHECKS_WORK)/selftest/fabric_reset_copies) \
+	    tests/cases/fabric_reset_copy_bypass.sed)
 	@echo "SELFTEST all cases behaved as expected"
 
 # The full reset sweep's bad cases take about five minutes each, so they
