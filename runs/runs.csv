@@ -113,3 +113,5 @@ top-land-14,2026-12-27,tahoma_tvp,route,-0.0815,-3.3870,-0.0048,767,675,,"as -13
 top-land-15,2026-12-27,tahoma_tvp,route,-0.1126,,-0.0053,2545,808,,"as -14 with 65% of M2 and 30% of M3 in hand: more overflow, 808 violations; dropped; see top-land-1.rst"
 top-land-16,2026-12-27,tahoma_tvp,final,-0.0132,-0.0325,0.0031,767,0,,"as -14 with a second call of the detailed router: route closed (0 violations); extracted setup -13.2 ps on the fallback and the projection's multiplies, hold +3.1 ps; 86,870 um2; commit 92193c0; see top-land-1.rst"
 top-signoff-12,2026-12-27,tahoma_tvp,final,-0.0038,-0.0038,-0.0345,767,0,,"signoff --only parasitics,slack,clocks,electrical on top-land-16 (commit 92193c0): parasitics pass; slack 90 of 96 (setup -3.8 ps on one fallback endpoint, shift-mode removal -34.5 ps on jtag_trst_n into the core reset synchronizer); electrical 20 of 25 (2 slew pins at 0.343 ns, 4 scan_out ports without a buffer); clocks 37 of 38 (shift port skew 0.259 ns against 0.25); see top-signoff-12.rst"
+top-mutants-1,2026-12-27,tahoma_tvp,,,,,,,,"sign-off lock design bench coverage mutants on main at 7575d80 (-j 4): bench and coverage pass; mutants all 25 of 30 (83.3%, fail), control 16 of 20; nine survivors that change no port, bank 7's write_from_update not set aside; see top-mutants-1.rst"
+top-mutants-2,2026-12-27,tahoma_tvp,,,,,,,,"the same on the RTL of top-mutants-1 (--out build/so_mut -j 4): mutants pass, all 26 of 30 (86.7%) with bank 7's write_from_update set aside by the RAM rule, control 16 of 20 (80%); lines 99.87%, branches 99.24%; see top-mutants-1.rst"
