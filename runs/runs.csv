@@ -116,3 +116,8 @@ top-signoff-12,2026-12-27,tahoma_tvp,final,-0.0038,-0.0038,-0.0345,767,0,,"signo
 top-reset-1,2026-12-27,tahoma_tvp,route,-0.0874,-23.7638,0.0077,4,0,,"release 1.0 flow on 4 threads with core_rst_n at 272 ps against core_clk and no lift of the stop on unrouted nets: 0 open nets, 0 router violations; extracted core_rst_n to s_axis_tready -76.5 ps and to m_axis_tvalid -70.3 ps (listed); see top-reset-1.rst"
 top-mutants-1,2026-12-27,tahoma_tvp,,,,,,,,"sign-off lock design bench coverage mutants on main at 7575d80 (-j 4): bench and coverage pass; mutants all 25 of 30 (83.3%, fail), control 16 of 20; nine survivors that change no port, bank 7's write_from_update not set aside; see top-mutants-1.rst"
 top-mutants-2,2026-12-27,tahoma_tvp,,,,,,,,"the same on the RTL of top-mutants-1 (--out build/so_mut -j 4): mutants pass, all 26 of 30 (86.7%) with bank 7's write_from_update set aside by the RAM rule, control 16 of 20 (80%); lines 99.87%, branches 99.24%; see top-mutants-1.rst"
+top-route-17,2026-12-27,tahoma_tvp,final,-0.0459,-3.6778,-0.0014,1,0,,"first layout of the mended top RTL (24-entry skid, 58 top chains) on release 1.0's floorplan settings: die 247.37 x 395.82 um from the larger netlist; the projection went to the spine's north end, 300 um from the input stream, and 228 of 261 failing endpoints run from u_stream_in.beat_data into its products; see top-route-17.rst"
+top-route-18,2026-12-27,tahoma_tvp,route,0.0020,0.0,0.0089,25,0,,"top-route-17 with the projection held in the band beside the input stream during global placement: -281.0 ps after placement, +6.8 ps after the tree, +2.0 ps at global routing after repair with 25 tracks over, no router violation; taken into the flow; see top-route-18.rst"
+top-route-19,2026-12-27,tahoma_tvp,route,0.0023,0.0,0.0091,1,24,,"top-route-17's netlist with the projection free and TOP_UTILIZATION 53 (die 251.37 x 402.30 um): +12.6 ps placed, +3.8 ps after the tree, +2.3 ps at global routing, router stopped at 24 violations; not taken for the die area; see top-route-18.rst"
+top-route-20,2026-12-27,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"the flow with the projection in the band and core_rst_n's 272 ps budget: final -111.4 ps on the listed core reset port paths, -56.0 ps on a projection path with 58 ps of clock skew and -38.0 ps on 139 skid reads into the output words (read_select's tree to 448 read gates, entries spread up the spine); 53 tracks over, no router violation, no open net; see top-route-18.rst"
+top-route-21,2026-12-27,tahoma_tvp,cts,-0.1297,-19.2906,0.0100,,,,"top-route-20 with each lane's skid entries held 100 um above the band in the spine's middle: -508.5 ps placed, -129.7 ps after the tree (output handshake -113.3 ps, projection -101.1 ps); stopped; see top-route-18.rst"
