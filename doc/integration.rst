@@ -239,7 +239,9 @@ The chip asserts and releases ``core_rst_n`` on a ``core_clk`` edge (see
 Ports and budgets), and may assert ``fabric_rst_n`` and ``jtag_trst_n`` at
 any instant. Inside the block every domain takes the core and fabric
 resets through its own two-flop synchronizer, which passes the assertion
-at once and the release on its own clock. The TAP's state machine,
+at once and the release on its own clock, and a domain other than the
+reset's own acts on it only through a further two-flop copy on its clock,
+so that all its registers see the assertion at the same edge. The TAP's state machine,
 instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and TDO register take
 ``jtag_trst_n`` directly, for both assertion and release. The minimum low
 times are those of the Tahoma-TVP interface specification, section

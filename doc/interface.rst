@@ -697,15 +697,18 @@ Resets
      - 64 ns
      - the TAP, the tck end of the BIST handshakes and the core's end of them
 
-Every reset is asserted asynchronously and released through a two-flop
-synchronizer in each domain that uses it; the TAP's own state uses
-``jtag_trst_n`` directly. The first access after a reset is therefore the
-AHB address phase sampled at the third rising edge of ``fabric_clk`` after
-``fabric_rst_n`` rises, and the TMS value sampled at the first rising edge
-of ``jtag_tck`` after ``jtag_trst_n`` rises. Neither port waits for a core
-reset, and an AHB access in the first fabric cycle after ``core_rst_n``
-rises completes like any other. The minimum times cover three cycles of the
-slowest clock that the reset must reach.
+``core_rst_n`` is asserted and released in step with ``core_clk`` (see the
+integration notes, Ports and budgets), while ``fabric_rst_n`` and
+``jtag_trst_n`` can be asserted at any instant. Each reset is released
+through a two-flop synchronizer in each domain that uses it, and a domain
+acts on another domain's reset only through a copy on its own clock. The
+TAP's own state uses ``jtag_trst_n`` directly. The first access after a
+reset is therefore the AHB address phase sampled at the third rising edge of
+``fabric_clk`` after ``fabric_rst_n`` rises, and the TMS value sampled at
+the first rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises. Neither
+port waits for a core reset, and an AHB access in the first fabric cycle
+after ``core_rst_n`` rises completes like any other. The minimum times cover
+three cycles of the slowest clock that the reset must reach.
 
 Inside the core the synchronized reset is distributed through three register
 stages (a root, one branch per tile group and per band, and one leaf per unit
