@@ -121,3 +121,4 @@ top-route-18,2026-12-27,tahoma_tvp,route,0.0020,0.0,0.0089,25,0,,"top-route-17 w
 top-route-19,2026-12-27,tahoma_tvp,route,0.0023,0.0,0.0091,1,24,,"top-route-17's netlist with the projection free and TOP_UTILIZATION 53 (die 251.37 x 402.30 um): +12.6 ps placed, +3.8 ps after the tree, +2.3 ps at global routing, router stopped at 24 violations; not taken for the die area; see top-route-18.rst"
 top-route-20,2026-12-27,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"the flow with the projection in the band and core_rst_n's 272 ps budget: final -111.4 ps on the listed core reset port paths, -56.0 ps on a projection path with 58 ps of clock skew and -38.0 ps on 139 skid reads into the output words (read_select's tree to 448 read gates, entries spread up the spine); 53 tracks over, no router violation, no open net; see top-route-18.rst"
 top-route-21,2026-12-27,tahoma_tvp,cts,-0.1297,-19.2906,0.0100,,,,"top-route-20 with each lane's skid entries held 100 um above the band in the spine's middle: -508.5 ps placed, -129.7 ps after the tree (output handshake -113.3 ps, projection -101.1 ps); stopped; see top-route-18.rst"
+top-mutants-3,2026-12-27,tahoma_tvp,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants (-j 3) on the RTL with each lane's read select copy (9fd4964): bench 16 of 16, coverage 9 of 9; mutants all 25 of 30 (83.3%, under 85%) with the same five survivors as top-mutants-1, bank 7's write_from_update not set aside this time; control 16 of 20; listed in signoff/pending"
