@@ -374,24 +374,11 @@ module tvp_stream_out
                    : skid_empty ? column_data[k]
                    : head;
 
-    // Each lane steps its own copy of the read select beside its entries.
-    // A single copy loaded the read gates of all 16 lanes, and its buffer
-    // tree left the read into the output words 38 ps short (top-route-20).
-    logic [SKID_DEPTH-1:0] lane_read_select;
-
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        lane_read_select <= SKID_DEPTH'(1);
-      end else if (pop) begin
-        lane_read_select <= {lane_read_select[SKID_DEPTH-2:0], lane_read_select[SKID_DEPTH-1]};
-      end
-    end
-
     // oldest entry, by the one-hot read select
     always_comb begin
       head = '0;
       for (int e = 0; e < SKID_DEPTH; e++) begin
-        head = head | (entry[e] & {OUT_LANE_BITS{lane_read_select[e]}});
+        head = head | (entry[e] & {OUT_LANE_BITS{read_select[e]}});
       end
     end
 
@@ -448,12 +435,6 @@ module tvp_stream_out
   // from a random start the reset tree holds no reset for its first edges.
   skid_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)
                                   !(push && !pop && (skid_count == HELD_BITS'(SKID_DEPTH))));
-
-  // Every lane's copy of the read select steps with the control's own
-  for (genvar k = 0; k < ROWS; k++) begin : g_read_select_check
-    read_select_copy: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)
-                                       g_skid[k].lane_read_select == read_select);
-  end
 
   // The tiles run in step, so their results arrive together
   tiles_agree: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)

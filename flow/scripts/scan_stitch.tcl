@@ -307,32 +307,15 @@ if {[info exists ::env(SCAN_ENABLE_FANOUT)] && $::env(SCAN_ENABLE_FANOUT) ne ""}
     set fanout $::env(SCAN_ENABLE_FANOUT)
     set port_net [[$block findBTerm scan_en] getNet]
 
-    # The tree starts behind the port's own buffer, where the flow put one,
-    # or behind the first kept buffer along the port's path of single
-    # buffers. A level can keep the enable's nets from timing-driven
-    # placement's buffering, and they are released here.
-    set chain {}
-    set net $port_net
-    $net setDoNotTouch 0
-    while {1} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} { lappend loads $iterm }
-        }
-        if {[llength $loads] != 1} break
-        set buffer [[lindex $loads 0] getInst]
-        if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-        }
-        $net setDoNotTouch 0
-        lappend chain [list $buffer $net]
-        if {[$buffer isDoNotTouch]} break
+    # the tree starts behind the port's own buffer, where the flow put one
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
     }
-    if {[llength $chain] && [[lindex $chain end 0] isDoNotTouch]} {
-        set port_net [lindex $chain end 1]
-    } elseif {[llength $chain]} {
-        set port_net [lindex $chain 0 1]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} { set port_net [$iterm getNet] }
+        }
     }
 
     # loads through the buffers below, which are taken out
@@ -346,7 +329,7 @@ if {[info exists ::env(SCAN_ENABLE_FANOUT)] && $::env(SCAN_ENABLE_FANOUT) ne ""}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 lappend old_buffers $inst
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

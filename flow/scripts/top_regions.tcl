@@ -160,22 +160,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The scan stitch builds scan_en's tree after global placement. Left
-# open, timing-driven placement buffered the enable's 33,000 loads itself,
-# and in one run a buffer of its tree stood before the port's kept buffer,
-# which the stitch then tried to remove. The enable's nets are kept from
-# buffering until the stitch takes them over.
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-$scan_enable_net setDoNotTouch 1
-foreach iterm [$scan_enable_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$iterm getInst] isDoNotTouch]} {
-            [$output getNet] setDoNotTouch 1
-        }
-    }
-}
-
 # A gate that drives the band's cells on a small net, and no cell of
 # another part of it, joins that part (TOP_BAND_GATES rounds): the output
 # muxes and the output words' input muxes first, then gates that the band

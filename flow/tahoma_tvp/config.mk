@@ -156,13 +156,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_droute.tcl
-# The flow's repair at global routing is off, and top_post_grt.tcl repairs
-# setup and hold alone there. On a layout that overflowed the stock repair
+# The repair at global routing is on again. On a layout that overflowed it
 # took every detour for a long wire and added 91,000 buffers (top-route-1),
-# and with the 24-entry skid it added 183,044 on a layout with 6 tracks
-# over (top-route-22).
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_post_grt.tcl
+# and it was skipped for top-route-2.
 
 # the final report's drop analysis needs a resistance on M8 and M9, which
 # the platform leaves without one, and its extraction refuses a layout
@@ -172,5 +168,5 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl
 FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(MACRO_PLACEMENT_TCL) $(PRE_TAPCELL_TCL) $(PDN_TCL)
 PLACE_SCRIPTS = $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl $(PRE_REPAIR_TIMING_POST_PLACE_TCL)
 CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_DIR)/flow/scripts/post_cts.tcl $(PROJECT_DIR)/flow/scripts/top_pdn_north.tcl $(PROJECT_DIR)/flow/tvp_fill_tile/clock_tree.tcl
-ROUTE_SCRIPTS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+ROUTE_SCRIPTS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 FINAL_SCRIPTS = $(PRE_FINAL_REPORT_TCL)
