@@ -3,7 +3,7 @@ Tahoma-TVP test modes
 
 Tahoma-TVP is built for full scan and memory BIST, both reached through its
 IEEE 1149.1 TAP, which stands in the chip's daisy chain behind the chip's
-TAP. All but 25 of the block's flip-flops sit in 105 scan chains that shift
+TAP. All but 25 of the block's flip-flops sit in 114 scan chains that shift
 at 200 MHz. The 32 register-file macros are not scanned. A March C-
 controller tests them at the core clock, and the TAP starts it and reads
 its result. This note gives the chip's test team what it needs to drive
@@ -169,7 +169,7 @@ Scan chains
 
 Chains are stitched by placement, so their lengths and the places of the
 lockup latches come from the layout. The figures below are those of
-top-route-16 and tile-route-7. The scan chain definitions in the hand-off
+top-route-26 and tile-route-7. The scan chain definitions in the hand-off
 list every chain's cells in order.
 
 .. list-table::
@@ -180,21 +180,22 @@ list every chain's cells in order.
      - flip-flops a chain
      - clock domains
      - lockup latches
-   * - top's own, 0 to 48
-     - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 48
-     - 565 to 569
-     - ``core_clk``, and in chains 20 to 31 also ``fabric_clk``, in
-       chains 26 and 27 also ``tck``
-     - one before each ``scan_out``, and 14 inside chains 20 to 31 at
-       the domain changes
+   * - top's own, 0 to 57
+     - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 57
+     - 566 to 571
+     - ``core_clk``, and in the chains that pass the AHB registers and
+       the TAP also ``fabric_clk`` or ``tck`` (the scan chain definitions
+       give each cell's clock)
+     - one before each ``scan_out``, and 23 inside chains at the domain
+       changes
    * - tile ``t`` (0 to 7), chain ``c`` (0 to 6)
-     - ``scan_in[49 + 7t + c]``, ``scan_out[49 + 7t + c]``
+     - ``scan_in[58 + 7t + c]``, ``scan_out[58 + 7t + c]``
      - 560 or 561
      - ``core_clk``
      - one before each of the tile's scan outputs
 
-That makes 105 chains with 59,117 flip-flops, and the longest has 569. A
-full load therefore takes 569 shift cycles (2.85 us at 200 MHz), and the
+That makes 114 chains with 64,233 flip-flops, and the longest has 571. A
+full load therefore takes 571 shift cycles (2.86 us at 200 MHz), and the
 unload of one pattern overlaps the load of the next. The 25 flip-flops
 outside the chains are the TAP's state (4), instruction (4), ``TEST_MODE``,
 ``MBIST_CTRL`` and TDO registers and the 14 stages of the seven reset

@@ -122,3 +122,7 @@ top-route-19,2026-12-27,tahoma_tvp,route,0.0023,0.0,0.0091,1,24,,"top-route-17's
 top-route-20,2026-12-27,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"the flow with the projection in the band and core_rst_n's 272 ps budget: final -111.4 ps on the listed core reset port paths, -56.0 ps on a projection path with 58 ps of clock skew and -38.0 ps on 139 skid reads into the output words (read_select's tree to 448 read gates, entries spread up the spine); 53 tracks over, no router violation, no open net; see top-route-18.rst"
 top-route-21,2026-12-27,tahoma_tvp,cts,-0.1297,-19.2906,0.0100,,,,"top-route-20 with each lane's skid entries held 100 um above the band in the spine's middle: -508.5 ps placed, -129.7 ps after the tree (output handshake -113.3 ps, projection -101.1 ps); stopped; see top-route-18.rst"
 top-mutants-3,2026-12-27,tahoma_tvp,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants (-j 3) on the RTL with each lane's read select copy (9fd4964): bench 16 of 16, coverage 9 of 9; mutants all 25 of 30 (83.3%, under 85%) with the same five survivors as top-mutants-1, bank 7's write_from_update not set aside this time; control 16 of 20; listed in signoff/pending"
+top-route-22,2026-12-27,tahoma_tvp,route,,,,6,,,"each lane's read select copy (9fd4964) and scan_en's nets held from placement's buffering (e2d1458): the stitch reached all 33,657 enable loads, but the repair at global routing flagged 68,508 long wires and added 183,044 buffers (21.8% of the area); stopped in detailed routing; see top-route-22.rst"
+top-route-23,2026-12-27,tahoma_tvp,final,-0.1283,-0.3565,0.0076,6,347,,"top-route-22 with the flow's repair at global routing off and a hook repairing setup and hold there: -114.1 ps at global routing (core reset ports), router stopped at 347 violations, mostly M6 along the east tiles' west edges; see top-route-22.rst"
+top-route-24,2026-12-27,tahoma_tvp,route,-0.1141,-0.6716,0.0093,6,347,,"top-route-23 with a second router call: 347 violations left, the count no longer falling; a scripted reroute of the 244 nets in them ended with 584; see top-route-22.rst"
+top-route-25,2026-12-27,tahoma_tvp,final,-0.0824,-0.1720,,59,205,,"read select copies and the stitch's kept-buffer fix, scan_en's nets free in placement, the flow's repair at global routing (7,666 long wires, 11,952 buffers) and a second router call: final -82.4 ps, nearly all on the core reset's ports, but 205 router violations; not taken; see top-route-22.rst"
