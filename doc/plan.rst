@@ -891,8 +891,8 @@ estimates, and nothing was added or removed to move them.
      - 3,924
    * - top, own cells
      - 28,000
-     - 78,580
-     - 27,750
+     - 86,498
+     - 32,862
 
 ``LANES_PER_TILE`` stays at 2, the upper end of its range, which is the
 setting nearest 38,000 cells a tile. The tile is small because each lane's
@@ -900,8 +900,8 @@ filter needs only nine 4 x 11 multiplies per component and one
 normalization multiply. The top is large because every flip-flop carries a
 synchronous reset (ASAP7 has no scan flip-flop with an asynchronous one),
 each of the 32 banks holds its read-modify-write pipeline with forwarding
-(about 1,200 cells a bank), and the output keeps 13 beats of 448 bits for
-the stall round trip. Both stay within the sign-off's bound of 1.5 times
+(about 1,200 cells a bank), and the output keeps 24 beats of 448 bits for
+the stall round trip and the restart. Both stay within the sign-off's bound of 1.5 times
 the specification's cell figure.
 
 The top's utilization is counted on the final netlist's area, and the
@@ -977,8 +977,9 @@ Scan
 
 Chains are at most 600 flip-flops and the tester shifts one length at both
 levels. The tile's 3,924 flip-flops make 7 chains of about 560, and the
-top's 27,750 make 49 chains of about 566, so ``SCAN_CHAINS_TILE`` is 7 and
-``SCAN_CHAINS_TOP_OWN`` 49, and the top has 105 scan inputs and outputs.
+top's 32,841 scan flip-flops make 58 chains of about 566, so
+``SCAN_CHAINS_TILE`` is 7 and ``SCAN_CHAINS_TOP_OWN`` 58, and the top has
+114 scan inputs and outputs.
 Each tile chain ends in a lockup latch at its scan-out port, and a top chain
 that changes clock domain has one at the change. The TAP's state machine,
 instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and ``jtag_tdo``
