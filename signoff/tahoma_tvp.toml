@@ -210,8 +210,8 @@ load_ff = 5
 # from the floorplan (flow/scripts/bump_sources.py), and make check-bump-sources
 # compares. Each bump, on a 50 um checkerboard, lands with a 16 um pad on every
 # M9 strap of its net that lies wholly under it, with a point every 3.5 um.
-sources.VDD = [["M9", 14.080, 10.510], ["M9", 14.080, 14.010], ["M9", 14.080, 17.510], ["M9", 14.080, 21.010], ["M9", 14.080, 24.510], ["M9", 20.080, 10.510], ["M9", 20.080, 14.010], ["M9", 20.080, 17.510], ["M9", 20.080, 21.010], ["M9", 20.080, 24.510], ["M9", 26.080, 10.510], ["M9", 26.080, 14.010], ["M9", 26.080, 17.510], ["M9", 26.080, 21.010], ["M9", 26.080, 24.510], ["M9", 14.080, 110.510], ["M9", 14.080, 114.010], ["M9", 14.080, 117.510], ["M9", 14.080, 121.010], ["M9", 14.080, 124.510], ["M9", 20.080, 110.510], ["M9", 20.080, 114.010], ["M9", 20.080, 117.510], ["M9", 20.080, 121.010], ["M9", 20.080, 124.510], ["M9", 26.080, 110.510], ["M9", 26.080, 114.010], ["M9", 26.080, 117.510], ["M9", 26.080, 121.010], ["M9", 26.080, 124.510], ["M9", 14.080, 210.510], ["M9", 14.080, 214.010], ["M9", 14.080, 217.510], ["M9", 14.080, 221.010], ["M9", 14.080, 224.510], ["M9", 20.080, 210.510], ["M9", 20.080, 214.010], ["M9", 20.080, 217.510], ["M9", 20.080, 221.010], ["M9", 20.080, 224.510], ["M9", 26.080, 210.510], ["M9", 26.080, 214.010], ["M9", 26.080, 217.510], ["M9", 26.080, 221.010], ["M9", 26.080, 224.510], ["M9", 14.080, 310.510], ["M9", 14.080, 314.010], ["M9", 14.080, 317.510], ["M9", 14.080, 321.010], ["M9", 14.080, 324.510], ["M9", 20.080, 310.510], ["M9", 20.080, 314.010], ["M9", 20.080, 317.510], ["M9", 20.080, 321.010], ["M9", 20.080, 324.510], ["M9", 26.080, 310.510], ["M9", 26.080, 314.010], ["M9", 26.080, 317.510], ["M9", 26.080, 321.010], ["M9", 26.080, 324.510], ["M9", 68.080, 60.510], ["M9", 68.080, 64.010], ["M9", 68.080, 67.510], ["M9", 68.080, 71.010], ["M9", 68.080, 74.510], ["M9", 74.080, 60.510], ["M9", 74.080, 64.010], ["M9", 74.080, 67.510], ["M9", 74.080, 71.010], ["M9", 74.080, 74.510], ["M9", 68.080, 160.510], ["M9", 68.080, 164.010], ["M9", 68.080, 167.510], ["M9", 68.080, 171.010], ["M9", 68.080, 174.510], ["M9", 74.080, 160.510], ["M9", 74.080, 164.010], ["M9", 74.080, 167.510], ["M9", 74.080, 171.010], ["M9", 74.080, 174.510], ["M9", 68.080, 260.510], ["M9", 68.080, 264.010], ["M9", 68.080, 267.510], ["M9", 68.080, 271.010], ["M9", 68.080, 274.510], ["M9", 74.080, 260.510], ["M9", 74.080, 264.010], ["M9", 74.080, 267.510], ["M9", 74.080, 271.010], ["M9", 74.080, 274.510], ["M9", 68.080, 360.510], ["M9", 68.080, 364.010], ["M9", 68.080, 367.510], ["M9", 68.080, 371.010], ["M9", 68.080, 374.510], ["M9", 74.080, 360.510], ["M9", 74.080, 364.010], ["M9", 74.080, 367.510], ["M9", 74.080, 371.010], ["M9", 74.080, 374.510], ["M9", 116.080, 10.510], ["M9", 116.080, 14.010], ["M9", 116.080, 17.510], ["M9", 116.080, 21.010], ["M9", 116.080, 24.510], ["M9", 122.080, 10.510], ["M9", 122.080, 14.010], ["M9", 122.080, 17.510], ["M9", 122.080, 21.010], ["M9", 122.080, 24.510], ["M9", 116.080, 110.510], ["M9", 116.080, 114.010], ["M9", 116.080, 117.510], ["M9", 116.080, 121.010], ["M9", 116.080, 124.510], ["M9", 122.080, 110.510], ["M9", 122.080, 114.010], ["M9", 122.080, 117.510], ["M9", 122.080, 121.010], ["M9", 122.080, 124.510], ["M9", 116.080, 210.510], ["M9", 116.080, 214.010], ["M9", 116.080, 217.510], ["M9", 116.080, 221.010], ["M9", 116.080, 224.510], ["M9", 122.080, 210.510], ["M9", 122.080, 214.010], ["M9", 122.080, 217.510], ["M9", 122.080, 221.010], ["M9", 122.080, 224.510], ["M9", 116.080, 310.510], ["M9", 116.080, 314.010], ["M9", 116.080, 317.510], ["M9", 116.080, 321.010], ["M9", 116.080, 324.510], ["M9", 122.080, 310.510], ["M9", 122.080, 314.010], ["M9", 122.080, 317.510], ["M9", 122.080, 321.010], ["M9", 122.080, 324.510], ["M9", 164.080, 60.510], ["M9", 164.080, 64.010], ["M9", 164.080, 67.510], ["M9", 164.080, 71.010], ["M9", 164.080, 74.510], ["M9", 170.080, 60.510], ["M9", 170.080, 64.010], ["M9", 170.080, 67.510], ["M9", 170.080, 71.010], ["M9", 170.080, 74.510], ["M9", 176.080, 60.510], ["M9", 176.080, 64.010], ["M9", 176.080, 67.510], ["M9", 176.080, 71.010], ["M9", 176.080, 74.510], ["M9", 164.080, 160.510], ["M9", 164.080, 164.010], ["M9", 164.080, 167.510], ["M9", 164.080, 171.010], ["M9", 164.080, 174.510], ["M9", 170.080, 160.510], ["M9", 170.080, 164.010], ["M9", 170.080, 167.510], ["M9", 170.080, 171.010], ["M9", 170.080, 174.510], ["M9", 176.080, 160.510], ["M9", 176.080, 164.010], ["M9", 176.080, 167.510], ["M9", 176.080, 171.010], ["M9", 176.080, 174.510], ["M9", 164.080, 260.510], ["M9", 164.080, 264.010], ["M9", 164.080, 267.510], ["M9", 164.080, 271.010], ["M9", 164.080, 274.510], ["M9", 170.080, 260.510], ["M9", 170.080, 264.010], ["M9", 170.080, 267.510], ["M9", 170.080, 271.010], ["M9", 170.080, 274.510], ["M9", 176.080, 260.510], ["M9", 176.080, 264.010], ["M9", 176.080, 267.510], ["M9", 176.080, 271.010], ["M9", 176.080, 274.510], ["M9", 164.080, 360.510], ["M9", 164.080, 364.010], ["M9", 164.080, 367.510], ["M9", 164.080, 371.010], ["M9", 164.080, 374.510], ["M9", 170.080, 360.510], ["M9", 170.080, 364.010], ["M9", 170.080, 367.510], ["M9", 170.080, 371.010], ["M9", 170.080, 374.510], ["M9", 176.080, 360.510], ["M9", 176.080, 364.010], ["M9", 176.080, 367.510], ["M9", 176.080, 371.010], ["M9", 176.080, 374.510], ["M9", 218.080, 10.510], ["M9", 218.080, 14.010], ["M9", 218.080, 17.510], ["M9", 218.080, 21.010], ["M9", 218.080, 24.510], ["M9", 224.080, 10.510], ["M9", 224.080, 14.010], ["M9", 224.080, 17.510], ["M9", 224.080, 21.010], ["M9", 224.080, 24.510], ["M9", 218.080, 110.510], ["M9", 218.080, 114.010], ["M9", 218.080, 117.510], ["M9", 218.080, 121.010], ["M9", 218.080, 124.510], ["M9", 224.080, 110.510], ["M9", 224.080, 114.010], ["M9", 224.080, 117.510], ["M9", 224.080, 121.010], ["M9", 224.080, 124.510], ["M9", 218.080, 210.510], ["M9", 218.080, 214.010], ["M9", 218.080, 217.510], ["M9", 218.080, 221.010], ["M9", 218.080, 224.510], ["M9", 224.080, 210.510], ["M9", 224.080, 214.010], ["M9", 224.080, 217.510], ["M9", 224.080, 221.010], ["M9", 224.080, 224.510], ["M9", 218.080, 310.510], ["M9", 218.080, 314.010], ["M9", 218.080, 317.510], ["M9", 218.080, 321.010], ["M9", 218.080, 324.510], ["M9", 224.080, 310.510], ["M9", 224.080, 314.010], ["M9", 224.080, 317.510], ["M9", 224.080, 321.010], ["M9", 224.080, 324.510]]
-sources.VSS = [["M9", 17.080, 60.510], ["M9", 17.080, 64.010], ["M9", 17.080, 67.510], ["M9", 17.080, 71.010], ["M9", 17.080, 74.510], ["M9", 23.080, 60.510], ["M9", 23.080, 64.010], ["M9", 23.080, 67.510], ["M9", 23.080, 71.010], ["M9", 23.080, 74.510], ["M9", 17.080, 160.510], ["M9", 17.080, 164.010], ["M9", 17.080, 167.510], ["M9", 17.080, 171.010], ["M9", 17.080, 174.510], ["M9", 23.080, 160.510], ["M9", 23.080, 164.010], ["M9", 23.080, 167.510], ["M9", 23.080, 171.010], ["M9", 23.080, 174.510], ["M9", 17.080, 260.510], ["M9", 17.080, 264.010], ["M9", 17.080, 267.510], ["M9", 17.080, 271.010], ["M9", 17.080, 274.510], ["M9", 23.080, 260.510], ["M9", 23.080, 264.010], ["M9", 23.080, 267.510], ["M9", 23.080, 271.010], ["M9", 23.080, 274.510], ["M9", 17.080, 360.510], ["M9", 17.080, 364.010], ["M9", 17.080, 367.510], ["M9", 17.080, 371.010], ["M9", 17.080, 374.510], ["M9", 23.080, 360.510], ["M9", 23.080, 364.010], ["M9", 23.080, 367.510], ["M9", 23.080, 371.010], ["M9", 23.080, 374.510], ["M9", 65.080, 10.510], ["M9", 65.080, 14.010], ["M9", 65.080, 17.510], ["M9", 65.080, 21.010], ["M9", 65.080, 24.510], ["M9", 71.080, 10.510], ["M9", 71.080, 14.010], ["M9", 71.080, 17.510], ["M9", 71.080, 21.010], ["M9", 71.080, 24.510], ["M9", 77.080, 10.510], ["M9", 77.080, 14.010], ["M9", 77.080, 17.510], ["M9", 77.080, 21.010], ["M9", 77.080, 24.510], ["M9", 65.080, 110.510], ["M9", 65.080, 114.010], ["M9", 65.080, 117.510], ["M9", 65.080, 121.010], ["M9", 65.080, 124.510], ["M9", 71.080, 110.510], ["M9", 71.080, 114.010], ["M9", 71.080, 117.510], ["M9", 71.080, 121.010], ["M9", 71.080, 124.510], ["M9", 77.080, 110.510], ["M9", 77.080, 114.010], ["M9", 77.080, 117.510], ["M9", 77.080, 121.010], ["M9", 77.080, 124.510], ["M9", 65.080, 210.510], ["M9", 65.080, 214.010], ["M9", 65.080, 217.510], ["M9", 65.080, 221.010], ["M9", 65.080, 224.510], ["M9", 71.080, 210.510], ["M9", 71.080, 214.010], ["M9", 71.080, 217.510], ["M9", 71.080, 221.010], ["M9", 71.080, 224.510], ["M9", 77.080, 210.510], ["M9", 77.080, 214.010], ["M9", 77.080, 217.510], ["M9", 77.080, 221.010], ["M9", 77.080, 224.510], ["M9", 65.080, 310.510], ["M9", 65.080, 314.010], ["M9", 65.080, 317.510], ["M9", 65.080, 321.010], ["M9", 65.080, 324.510], ["M9", 71.080, 310.510], ["M9", 71.080, 314.010], ["M9", 71.080, 317.510], ["M9", 71.080, 321.010], ["M9", 71.080, 324.510], ["M9", 77.080, 310.510], ["M9", 77.080, 314.010], ["M9", 77.080, 317.510], ["M9", 77.080, 321.010], ["M9", 77.080, 324.510], ["M9", 119.080, 60.510], ["M9", 119.080, 64.010], ["M9", 119.080, 67.510], ["M9", 119.080, 71.010], ["M9", 119.080, 74.510], ["M9", 125.080, 60.510], ["M9", 125.080, 64.010], ["M9", 125.080, 67.510], ["M9", 125.080, 71.010], ["M9", 125.080, 74.510], ["M9", 119.080, 160.510], ["M9", 119.080, 164.010], ["M9", 119.080, 167.510], ["M9", 119.080, 171.010], ["M9", 119.080, 174.510], ["M9", 125.080, 160.510], ["M9", 125.080, 164.010], ["M9", 125.080, 167.510], ["M9", 125.080, 171.010], ["M9", 125.080, 174.510], ["M9", 119.080, 260.510], ["M9", 119.080, 264.010], ["M9", 119.080, 267.510], ["M9", 119.080, 271.010], ["M9", 119.080, 274.510], ["M9", 125.080, 260.510], ["M9", 125.080, 264.010], ["M9", 125.080, 267.510], ["M9", 125.080, 271.010], ["M9", 125.080, 274.510], ["M9", 119.080, 360.510], ["M9", 119.080, 364.010], ["M9", 119.080, 367.510], ["M9", 119.080, 371.010], ["M9", 119.080, 374.510], ["M9", 125.080, 360.510], ["M9", 125.080, 364.010], ["M9", 125.080, 367.510], ["M9", 125.080, 371.010], ["M9", 125.080, 374.510], ["M9", 167.080, 10.510], ["M9", 167.080, 14.010], ["M9", 167.080, 17.510], ["M9", 167.080, 21.010], ["M9", 167.080, 24.510], ["M9", 173.080, 10.510], ["M9", 173.080, 14.010], ["M9", 173.080, 17.510], ["M9", 173.080, 21.010], ["M9", 173.080, 24.510], ["M9", 167.080, 110.510], ["M9", 167.080, 114.010], ["M9", 167.080, 117.510], ["M9", 167.080, 121.010], ["M9", 167.080, 124.510], ["M9", 173.080, 110.510], ["M9", 173.080, 114.010], ["M9", 173.080, 117.510], ["M9", 173.080, 121.010], ["M9", 173.080, 124.510], ["M9", 167.080, 210.510], ["M9", 167.080, 214.010], ["M9", 167.080, 217.510], ["M9", 167.080, 221.010], ["M9", 167.080, 224.510], ["M9", 173.080, 210.510], ["M9", 173.080, 214.010], ["M9", 173.080, 217.510], ["M9", 173.080, 221.010], ["M9", 173.080, 224.510], ["M9", 167.080, 310.510], ["M9", 167.080, 314.010], ["M9", 167.080, 317.510], ["M9", 167.080, 321.010], ["M9", 167.080, 324.510], ["M9", 173.080, 310.510], ["M9", 173.080, 314.010], ["M9", 173.080, 317.510], ["M9", 173.080, 321.010], ["M9", 173.080, 324.510], ["M9", 215.080, 60.510], ["M9", 215.080, 64.010], ["M9", 215.080, 67.510], ["M9", 215.080, 71.010], ["M9", 215.080, 74.510], ["M9", 221.080, 60.510], ["M9", 221.080, 64.010], ["M9", 221.080, 67.510], ["M9", 221.080, 71.010], ["M9", 221.080, 74.510], ["M9", 227.080, 60.510], ["M9", 227.080, 64.010], ["M9", 227.080, 67.510], ["M9", 227.080, 71.010], ["M9", 227.080, 74.510], ["M9", 215.080, 160.510], ["M9", 215.080, 164.010], ["M9", 215.080, 167.510], ["M9", 215.080, 171.010], ["M9", 215.080, 174.510], ["M9", 221.080, 160.510], ["M9", 221.080, 164.010], ["M9", 221.080, 167.510], ["M9", 221.080, 171.010], ["M9", 221.080, 174.510], ["M9", 227.080, 160.510], ["M9", 227.080, 164.010], ["M9", 227.080, 167.510], ["M9", 227.080, 171.010], ["M9", 227.080, 174.510], ["M9", 215.080, 260.510], ["M9", 215.080, 264.010], ["M9", 215.080, 267.510], ["M9", 215.080, 271.010], ["M9", 215.080, 274.510], ["M9", 221.080, 260.510], ["M9", 221.080, 264.010], ["M9", 221.080, 267.510], ["M9", 221.080, 271.010], ["M9", 221.080, 274.510], ["M9", 227.080, 260.510], ["M9", 227.080, 264.010], ["M9", 227.080, 267.510], ["M9", 227.080, 271.010], ["M9", 227.080, 274.510], ["M9", 215.080, 360.510], ["M9", 215.080, 364.010], ["M9", 215.080, 367.510], ["M9", 215.080, 371.010], ["M9", 215.080, 374.510], ["M9", 221.080, 360.510], ["M9", 221.080, 364.010], ["M9", 221.080, 367.510], ["M9", 221.080, 371.010], ["M9", 221.080, 374.510], ["M9", 227.080, 360.510], ["M9", 227.080, 364.010], ["M9", 227.080, 367.510], ["M9", 227.080, 371.010], ["M9", 227.080, 374.510]]
+sources.VDD = [["M9", 20.080, 15.910], ["M9", 20.080, 19.410], ["M9", 20.080, 22.910], ["M9", 20.080, 26.410], ["M9", 20.080, 29.910], ["M9", 26.080, 15.910], ["M9", 26.080, 19.410], ["M9", 26.080, 22.910], ["M9", 26.080, 26.410], ["M9", 26.080, 29.910], ["M9", 20.080, 115.910], ["M9", 20.080, 119.410], ["M9", 20.080, 122.910], ["M9", 20.080, 126.410], ["M9", 20.080, 129.910], ["M9", 26.080, 115.910], ["M9", 26.080, 119.410], ["M9", 26.080, 122.910], ["M9", 26.080, 126.410], ["M9", 26.080, 129.910], ["M9", 20.080, 215.910], ["M9", 20.080, 219.410], ["M9", 20.080, 222.910], ["M9", 20.080, 226.410], ["M9", 20.080, 229.910], ["M9", 26.080, 215.910], ["M9", 26.080, 219.410], ["M9", 26.080, 222.910], ["M9", 26.080, 226.410], ["M9", 26.080, 229.910], ["M9", 20.080, 315.910], ["M9", 20.080, 319.410], ["M9", 20.080, 322.910], ["M9", 20.080, 326.410], ["M9", 20.080, 329.910], ["M9", 26.080, 315.910], ["M9", 26.080, 319.410], ["M9", 26.080, 322.910], ["M9", 26.080, 326.410], ["M9", 26.080, 329.910], ["M9", 68.080, 65.910], ["M9", 68.080, 69.410], ["M9", 68.080, 72.910], ["M9", 68.080, 76.410], ["M9", 68.080, 79.910], ["M9", 74.080, 65.910], ["M9", 74.080, 69.410], ["M9", 74.080, 72.910], ["M9", 74.080, 76.410], ["M9", 74.080, 79.910], ["M9", 80.080, 65.910], ["M9", 80.080, 69.410], ["M9", 80.080, 72.910], ["M9", 80.080, 76.410], ["M9", 80.080, 79.910], ["M9", 68.080, 165.910], ["M9", 68.080, 169.410], ["M9", 68.080, 172.910], ["M9", 68.080, 176.410], ["M9", 68.080, 179.910], ["M9", 74.080, 165.910], ["M9", 74.080, 169.410], ["M9", 74.080, 172.910], ["M9", 74.080, 176.410], ["M9", 74.080, 179.910], ["M9", 80.080, 165.910], ["M9", 80.080, 169.410], ["M9", 80.080, 172.910], ["M9", 80.080, 176.410], ["M9", 80.080, 179.910], ["M9", 68.080, 265.910], ["M9", 68.080, 269.410], ["M9", 68.080, 272.910], ["M9", 68.080, 276.410], ["M9", 68.080, 279.910], ["M9", 74.080, 265.910], ["M9", 74.080, 269.410], ["M9", 74.080, 272.910], ["M9", 74.080, 276.410], ["M9", 74.080, 279.910], ["M9", 80.080, 265.910], ["M9", 80.080, 269.410], ["M9", 80.080, 272.910], ["M9", 80.080, 276.410], ["M9", 80.080, 279.910], ["M9", 68.080, 365.910], ["M9", 68.080, 369.410], ["M9", 68.080, 372.910], ["M9", 68.080, 376.410], ["M9", 68.080, 379.910], ["M9", 74.080, 365.910], ["M9", 74.080, 369.410], ["M9", 74.080, 372.910], ["M9", 74.080, 376.410], ["M9", 74.080, 379.910], ["M9", 80.080, 365.910], ["M9", 80.080, 369.410], ["M9", 80.080, 372.910], ["M9", 80.080, 376.410], ["M9", 80.080, 379.910], ["M9", 122.080, 15.910], ["M9", 122.080, 19.410], ["M9", 122.080, 22.910], ["M9", 122.080, 26.410], ["M9", 122.080, 29.910], ["M9", 128.080, 15.910], ["M9", 128.080, 19.410], ["M9", 128.080, 22.910], ["M9", 128.080, 26.410], ["M9", 128.080, 29.910], ["M9", 122.080, 115.910], ["M9", 122.080, 119.410], ["M9", 122.080, 122.910], ["M9", 122.080, 126.410], ["M9", 122.080, 129.910], ["M9", 128.080, 115.910], ["M9", 128.080, 119.410], ["M9", 128.080, 122.910], ["M9", 128.080, 126.410], ["M9", 128.080, 129.910], ["M9", 122.080, 215.910], ["M9", 122.080, 219.410], ["M9", 122.080, 222.910], ["M9", 122.080, 226.410], ["M9", 122.080, 229.910], ["M9", 128.080, 215.910], ["M9", 128.080, 219.410], ["M9", 128.080, 222.910], ["M9", 128.080, 226.410], ["M9", 128.080, 229.910], ["M9", 122.080, 315.910], ["M9", 122.080, 319.410], ["M9", 122.080, 322.910], ["M9", 122.080, 326.410], ["M9", 122.080, 329.910], ["M9", 128.080, 315.910], ["M9", 128.080, 319.410], ["M9", 128.080, 322.910], ["M9", 128.080, 326.410], ["M9", 128.080, 329.910], ["M9", 170.080, 65.910], ["M9", 170.080, 69.410], ["M9", 170.080, 72.910], ["M9", 170.080, 76.410], ["M9", 170.080, 79.910], ["M9", 176.080, 65.910], ["M9", 176.080, 69.410], ["M9", 176.080, 72.910], ["M9", 176.080, 76.410], ["M9", 176.080, 79.910], ["M9", 170.080, 165.910], ["M9", 170.080, 169.410], ["M9", 170.080, 172.910], ["M9", 170.080, 176.410], ["M9", 170.080, 179.910], ["M9", 176.080, 165.910], ["M9", 176.080, 169.410], ["M9", 176.080, 172.910], ["M9", 176.080, 176.410], ["M9", 176.080, 179.910], ["M9", 170.080, 265.910], ["M9", 170.080, 269.410], ["M9", 170.080, 272.910], ["M9", 170.080, 276.410], ["M9", 170.080, 279.910], ["M9", 176.080, 265.910], ["M9", 176.080, 269.410], ["M9", 176.080, 272.910], ["M9", 176.080, 276.410], ["M9", 176.080, 279.910], ["M9", 170.080, 365.910], ["M9", 170.080, 369.410], ["M9", 170.080, 372.910], ["M9", 170.080, 376.410], ["M9", 170.080, 379.910], ["M9", 176.080, 365.910], ["M9", 176.080, 369.410], ["M9", 176.080, 372.910], ["M9", 176.080, 376.410], ["M9", 176.080, 379.910], ["M9", 218.080, 15.910], ["M9", 218.080, 19.410], ["M9", 218.080, 22.910], ["M9", 218.080, 26.410], ["M9", 218.080, 29.910], ["M9", 224.080, 15.910], ["M9", 224.080, 19.410], ["M9", 224.080, 22.910], ["M9", 224.080, 26.410], ["M9", 224.080, 29.910], ["M9", 230.080, 15.910], ["M9", 230.080, 19.410], ["M9", 230.080, 22.910], ["M9", 230.080, 26.410], ["M9", 230.080, 29.910], ["M9", 218.080, 115.910], ["M9", 218.080, 119.410], ["M9", 218.080, 122.910], ["M9", 218.080, 126.410], ["M9", 218.080, 129.910], ["M9", 224.080, 115.910], ["M9", 224.080, 119.410], ["M9", 224.080, 122.910], ["M9", 224.080, 126.410], ["M9", 224.080, 129.910], ["M9", 230.080, 115.910], ["M9", 230.080, 119.410], ["M9", 230.080, 122.910], ["M9", 230.080, 126.410], ["M9", 230.080, 129.910], ["M9", 218.080, 215.910], ["M9", 218.080, 219.410], ["M9", 218.080, 222.910], ["M9", 218.080, 226.410], ["M9", 218.080, 229.910], ["M9", 224.080, 215.910], ["M9", 224.080, 219.410], ["M9", 224.080, 222.910], ["M9", 224.080, 226.410], ["M9", 224.080, 229.910], ["M9", 230.080, 215.910], ["M9", 230.080, 219.410], ["M9", 230.080, 222.910], ["M9", 230.080, 226.410], ["M9", 230.080, 229.910], ["M9", 218.080, 315.910], ["M9", 218.080, 319.410], ["M9", 218.080, 322.910], ["M9", 218.080, 326.410], ["M9", 218.080, 329.910], ["M9", 224.080, 315.910], ["M9", 224.080, 319.410], ["M9", 224.080, 322.910], ["M9", 224.080, 326.410], ["M9", 224.080, 329.910], ["M9", 230.080, 315.910], ["M9", 230.080, 319.410], ["M9", 230.080, 322.910], ["M9", 230.080, 326.410], ["M9", 230.080, 329.910]]
+sources.VSS = [["M9", 17.080, 65.910], ["M9", 17.080, 69.410], ["M9", 17.080, 72.910], ["M9", 17.080, 76.410], ["M9", 17.080, 79.910], ["M9", 23.080, 65.910], ["M9", 23.080, 69.410], ["M9", 23.080, 72.910], ["M9", 23.080, 76.410], ["M9", 23.080, 79.910], ["M9", 29.080, 65.910], ["M9", 29.080, 69.410], ["M9", 29.080, 72.910], ["M9", 29.080, 76.410], ["M9", 29.080, 79.910], ["M9", 17.080, 165.910], ["M9", 17.080, 169.410], ["M9", 17.080, 172.910], ["M9", 17.080, 176.410], ["M9", 17.080, 179.910], ["M9", 23.080, 165.910], ["M9", 23.080, 169.410], ["M9", 23.080, 172.910], ["M9", 23.080, 176.410], ["M9", 23.080, 179.910], ["M9", 29.080, 165.910], ["M9", 29.080, 169.410], ["M9", 29.080, 172.910], ["M9", 29.080, 176.410], ["M9", 29.080, 179.910], ["M9", 17.080, 265.910], ["M9", 17.080, 269.410], ["M9", 17.080, 272.910], ["M9", 17.080, 276.410], ["M9", 17.080, 279.910], ["M9", 23.080, 265.910], ["M9", 23.080, 269.410], ["M9", 23.080, 272.910], ["M9", 23.080, 276.410], ["M9", 23.080, 279.910], ["M9", 29.080, 265.910], ["M9", 29.080, 269.410], ["M9", 29.080, 272.910], ["M9", 29.080, 276.410], ["M9", 29.080, 279.910], ["M9", 17.080, 365.910], ["M9", 17.080, 369.410], ["M9", 17.080, 372.910], ["M9", 17.080, 376.410], ["M9", 17.080, 379.910], ["M9", 23.080, 365.910], ["M9", 23.080, 369.410], ["M9", 23.080, 372.910], ["M9", 23.080, 376.410], ["M9", 23.080, 379.910], ["M9", 29.080, 365.910], ["M9", 29.080, 369.410], ["M9", 29.080, 372.910], ["M9", 29.080, 376.410], ["M9", 29.080, 379.910], ["M9", 71.080, 15.910], ["M9", 71.080, 19.410], ["M9", 71.080, 22.910], ["M9", 71.080, 26.410], ["M9", 71.080, 29.910], ["M9", 77.080, 15.910], ["M9", 77.080, 19.410], ["M9", 77.080, 22.910], ["M9", 77.080, 26.410], ["M9", 77.080, 29.910], ["M9", 71.080, 115.910], ["M9", 71.080, 119.410], ["M9", 71.080, 122.910], ["M9", 71.080, 126.410], ["M9", 71.080, 129.910], ["M9", 77.080, 115.910], ["M9", 77.080, 119.410], ["M9", 77.080, 122.910], ["M9", 77.080, 126.410], ["M9", 77.080, 129.910], ["M9", 71.080, 215.910], ["M9", 71.080, 219.410], ["M9", 71.080, 222.910], ["M9", 71.080, 226.410], ["M9", 71.080, 229.910], ["M9", 77.080, 215.910], ["M9", 77.080, 219.410], ["M9", 77.080, 222.910], ["M9", 77.080, 226.410], ["M9", 77.080, 229.910], ["M9", 71.080, 315.910], ["M9", 71.080, 319.410], ["M9", 71.080, 322.910], ["M9", 71.080, 326.410], ["M9", 71.080, 329.910], ["M9", 77.080, 315.910], ["M9", 77.080, 319.410], ["M9", 77.080, 322.910], ["M9", 77.080, 326.410], ["M9", 77.080, 329.910], ["M9", 119.080, 65.910], ["M9", 119.080, 69.410], ["M9", 119.080, 72.910], ["M9", 119.080, 76.410], ["M9", 119.080, 79.910], ["M9", 125.080, 65.910], ["M9", 125.080, 69.410], ["M9", 125.080, 72.910], ["M9", 125.080, 76.410], ["M9", 125.080, 79.910], ["M9", 119.080, 165.910], ["M9", 119.080, 169.410], ["M9", 119.080, 172.910], ["M9", 119.080, 176.410], ["M9", 119.080, 179.910], ["M9", 125.080, 165.910], ["M9", 125.080, 169.410], ["M9", 125.080, 172.910], ["M9", 125.080, 176.410], ["M9", 125.080, 179.910], ["M9", 119.080, 265.910], ["M9", 119.080, 269.410], ["M9", 119.080, 272.910], ["M9", 119.080, 276.410], ["M9", 119.080, 279.910], ["M9", 125.080, 265.910], ["M9", 125.080, 269.410], ["M9", 125.080, 272.910], ["M9", 125.080, 276.410], ["M9", 125.080, 279.910], ["M9", 119.080, 365.910], ["M9", 119.080, 369.410], ["M9", 119.080, 372.910], ["M9", 119.080, 376.410], ["M9", 119.080, 379.910], ["M9", 125.080, 365.910], ["M9", 125.080, 369.410], ["M9", 125.080, 372.910], ["M9", 125.080, 376.410], ["M9", 125.080, 379.910], ["M9", 167.080, 15.910], ["M9", 167.080, 19.410], ["M9", 167.080, 22.910], ["M9", 167.080, 26.410], ["M9", 167.080, 29.910], ["M9", 173.080, 15.910], ["M9", 173.080, 19.410], ["M9", 173.080, 22.910], ["M9", 173.080, 26.410], ["M9", 173.080, 29.910], ["M9", 179.080, 15.910], ["M9", 179.080, 19.410], ["M9", 179.080, 22.910], ["M9", 179.080, 26.410], ["M9", 179.080, 29.910], ["M9", 167.080, 115.910], ["M9", 167.080, 119.410], ["M9", 167.080, 122.910], ["M9", 167.080, 126.410], ["M9", 167.080, 129.910], ["M9", 173.080, 115.910], ["M9", 173.080, 119.410], ["M9", 173.080, 122.910], ["M9", 173.080, 126.410], ["M9", 173.080, 129.910], ["M9", 179.080, 115.910], ["M9", 179.080, 119.410], ["M9", 179.080, 122.910], ["M9", 179.080, 126.410], ["M9", 179.080, 129.910], ["M9", 167.080, 215.910], ["M9", 167.080, 219.410], ["M9", 167.080, 222.910], ["M9", 167.080, 226.410], ["M9", 167.080, 229.910], ["M9", 173.080, 215.910], ["M9", 173.080, 219.410], ["M9", 173.080, 222.910], ["M9", 173.080, 226.410], ["M9", 173.080, 229.910], ["M9", 179.080, 215.910], ["M9", 179.080, 219.410], ["M9", 179.080, 222.910], ["M9", 179.080, 226.410], ["M9", 179.080, 229.910], ["M9", 167.080, 315.910], ["M9", 167.080, 319.410], ["M9", 167.080, 322.910], ["M9", 167.080, 326.410], ["M9", 167.080, 329.910], ["M9", 173.080, 315.910], ["M9", 173.080, 319.410], ["M9", 173.080, 322.910], ["M9", 173.080, 326.410], ["M9", 173.080, 329.910], ["M9", 179.080, 315.910], ["M9", 179.080, 319.410], ["M9", 179.080, 322.910], ["M9", 179.080, 326.410], ["M9", 179.080, 329.910], ["M9", 221.080, 65.910], ["M9", 221.080, 69.410], ["M9", 221.080, 72.910], ["M9", 221.080, 76.410], ["M9", 221.080, 79.910], ["M9", 227.080, 65.910], ["M9", 227.080, 69.410], ["M9", 227.080, 72.910], ["M9", 227.080, 76.410], ["M9", 227.080, 79.910], ["M9", 221.080, 165.910], ["M9", 221.080, 169.410], ["M9", 221.080, 172.910], ["M9", 221.080, 176.410], ["M9", 221.080, 179.910], ["M9", 227.080, 165.910], ["M9", 227.080, 169.410], ["M9", 227.080, 172.910], ["M9", 227.080, 176.410], ["M9", 227.080, 179.910], ["M9", 221.080, 265.910], ["M9", 221.080, 269.410], ["M9", 221.080, 272.910], ["M9", 221.080, 276.410], ["M9", 221.080, 279.910], ["M9", 227.080, 265.910], ["M9", 227.080, 269.410], ["M9", 227.080, 272.910], ["M9", 227.080, 276.410], ["M9", 227.080, 279.910], ["M9", 221.080, 365.910], ["M9", 221.080, 369.410], ["M9", 221.080, 372.910], ["M9", 221.080, 376.410], ["M9", 221.080, 379.910], ["M9", 227.080, 365.910], ["M9", 227.080, 369.410], ["M9", 227.080, 372.910], ["M9", 227.080, 376.410], ["M9", 227.080, 379.910]]
 
 # coverage points that no input reaches
 [[coverage.exclude]]
