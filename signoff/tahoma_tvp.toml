@@ -112,20 +112,20 @@ reason = "the reset forces s_axis_tready and m_axis_tvalid low at the pins at on
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_core_reset_to_fabric.stage1_n", "u_core_reset_to_fabric.stage2_n", "u_core_reset_to_tck.stage1_n", "u_core_reset_to_tck.stage2_n", "core_rst"]
-reason = "asserted at once and released through a synchronizer in each domain that it reaches"
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_core_reset_to_fabric.stage1_n", "u_core_reset_to_fabric.stage2_n", "u_core_reset_to_tck.stage1_n", "u_core_reset_to_tck.stage2_n", "core_rst", "u_core_reset_fabric_sync.stage1", "u_core_reset_tck_sync.stage1"]
+reason = "asserted at once and released through a synchronizer in each domain that it reaches; the fabric and TCK domains then take it through a two-flop copy on their own clock, whose first stage sees the assertion at any instant"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_fabric_reset_sync.stage1_n", "u_fabric_reset_sync.stage2_n", "u_fabric_reset_to_core.stage1_n", "u_fabric_reset_to_core.stage2_n"]
-reason = "asserted at once and released through a synchronizer in each domain that it reaches"
+to = ["u_fabric_reset_sync.stage1_n", "u_fabric_reset_sync.stage2_n", "u_fabric_reset_to_core.stage1_n", "u_fabric_reset_to_core.stage2_n", "u_fabric_reset_core_sync.stage1"]
+reason = "asserted at once and released through a synchronizer in each domain that it reaches; the core then takes it through a two-flop copy on core_clk, whose first stage sees the assertion at any instant"
 
 [[crossing]]
 scheme = "reset"
 from = ["jtag_trst_n"]
-to = ["u_trst_to_core.stage1_n", "u_trst_to_core.stage2_n"]
-reason = "TRST resets the core's end of the BIST handshake through the core's own synchronizer"
+to = ["u_trst_to_core.stage1_n", "u_trst_to_core.stage2_n", "u_trst_core_sync.stage1"]
+reason = "TRST resets the core's end of the BIST handshake through the core's own synchronizer and a two-flop copy on core_clk, whose first stage sees the assertion at any instant"
 
 [[crossing]]
 scheme = "synchroniser"
