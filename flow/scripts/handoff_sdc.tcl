@@ -4,6 +4,9 @@
 read_db $::env(HANDOFF_ODB)
 
 define_corners slow fast
+# the top's core reset bound takes the latest corner's arrival when several
+# are loaded, and names them as the flow does
+set ::env(CORNERS) {slow fast}
 foreach lib $::env(HANDOFF_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(HANDOFF_FAST_LIBS) { read_liberty -corner fast $lib }
 read_spef $::env(HANDOFF_SPEF)
