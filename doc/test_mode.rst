@@ -105,8 +105,10 @@ Test registers
      - bit ``m + 2`` is set when macro ``m`` failed, and all read 0
        while ``done`` is 0
 
-``MBIST_STATUS`` is captured, not stored in the TAP. ``done`` and the fail
-bits stay until the next BIST request or core reset. Macro ``m`` holds
+``MBIST_STATUS`` is captured, not stored in the TAP. ``done`` stays 1
+until the core takes the next BIST request or is reset. The fail bits
+change only when a run ends and are kept through a core reset, but they
+read 0 while ``done`` is 0. Macro ``m`` holds
 words of row ``m div 2`` for the columns of parity ``m mod 2``, sits in
 the spine beside tile ``m div 4``, and is the instance
 ``g_bank[m].u_bank.u_ram.u_macro``.
@@ -221,25 +223,25 @@ scan inputs are timed at 40% of the period and the scan outputs at 20%:
   and is valid from 4.0 ns after a rising edge up to the next one. The
   tester strobes it there.
 
-In shift mode the top has +774.8 ps of setup slack at the slow corner and
-+7.5 ps of hold at the fast corner (top-signoff-11). The tile has
+In shift mode the top has +774.8 ps [[FIGURE]] of setup slack at the slow
+corner and +7.5 ps [[FIGURE]] of hold at the fast corner (top-signoff-11
+[[FIGURE]]). The tile has
 +430.8 ps and +8.8 ps (tile-signoff-14). The clock gates take
 ``scan_en`` as their test enable, so every gated clock runs while
 shifting.
 
 Sign-off times the shift clock as one source that reaches the three clock
 ports at the same instant. The chains cross from one port's tree to
-another's only through a lockup latch, at the 14 crossings inside chains
-20 to 31 (``core_clk`` to ``fabric_clk``, and in chains 26 and 27 also
-``fabric_clk`` to ``jtag_tck``). The latch passes its data while its clock
+another's only through a lockup latch, at the 23 crossings inside chains
+20 to 31 [[FIGURE]] (``core_clk`` to ``fabric_clk``, and in chains 26 and 27
+[[FIGURE]] also ``fabric_clk`` to ``jtag_tck``). The latch passes its data while its clock
 is low, so the flip-flop after it has about half a shift period of margin
 either way. We timed the flat design in shift mode with each port moved
 early and late against the other two, and with the three spread apart in
 every order, and searched for the largest offset at which setup at the
 slow corner and hold at the fast corner still pass between registers,
 with the mode's uncertainty. The search stops at 2.5 ns, half the shift
-period. On the release layout it gave these offsets (run
-top-shift-skew-1):
+period. It gave these offsets (run top-shift-skew-1 [[FIGURE]]):
 
 .. list-table::
    :header-rows: 1
@@ -250,28 +252,29 @@ top-shift-skew-1):
      - early, setup
      - early, hold
    * - ``core_clk``
-     - 2.136 ns
-     - 2.5 ns or more
-     - 2.5 ns or more
-     - 2.5 ns or more
+     - 2.136 ns [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
    * - ``fabric_clk``
-     - 1.998 ns
-     - 2.5 ns or more
-     - 2.136 ns
-     - 2.5 ns or more
+     - 1.998 ns [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
+     - 2.136 ns [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
    * - ``jtag_tck``
-     - 2.5 ns or more
-     - 2.5 ns or more
-     - 1.998 ns
-     - 2.5 ns or more
+     - 2.5 ns or more [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
+     - 1.998 ns [[FIGURE]]
+     - 2.5 ns or more [[FIGURE]]
 
 The closest crossing is the one from ``fabric_clk`` to ``jtag_tck`` in
-chain 27, from the lockup latch ``scan_lockup_27_10`` to
-``u_tap.bist_req``, which misses setup once ``fabric_clk`` runs more than
-1.998 ns behind ``jtag_tck``. Next comes the crossing from ``core_clk`` to
-``fabric_clk`` in chain 29 (``scan_lockup_29_12`` to
-``u_ahb_regs.cfg_depth_weight[18]``). With the three ports spread apart,
-the weakest order gives the same 1.998 ns. Hold is never the limit, since
+chain 27 [[FIGURE]], from the lockup latch ``scan_lockup_27_10`` [[FIGURE]]
+to ``u_tap.bist_req``, which misses setup once ``fabric_clk`` runs more
+than 1.998 ns [[FIGURE]] behind ``jtag_tck``. Next comes the crossing from
+``core_clk`` to ``fabric_clk`` in chain 29 [[FIGURE]]
+(``scan_lockup_29_12`` to ``u_ahb_regs.cfg_depth_weight[18]``
+[[FIGURE]]). With the three ports spread apart, the weakest order gives the
+same 1.998 ns [[FIGURE]]. Hold is never the limit, since
 up to 2.5 ns the worst hold path stays inside the ``core_clk`` tree.
 
 The chip must keep the three clock ports within 1.0 ns of each other while
@@ -281,11 +284,12 @@ that tolerates less.
 
 The scan ports' budgets refer to the ``core_clk`` tree, so moving
 ``fabric_clk`` or ``jtag_tck`` also moves the scan outputs of chains 20 to
-31, whose last latch sits on those trees, against the tester's strobe.
-Within 1.0 ns they still meet their budgets. ``scan_out[27]``, whose last
-latch is on ``jtag_tck``, keeps its setup until ``jtag_tck`` runs
-1.137 ns behind ``core_clk``, ``scan_out[25]`` until ``fabric_clk`` runs
-1.428 ns behind, and every scan output keeps its hold up to 2.444 ns.
+31 [[FIGURE]], whose last latch sits on those trees, against the tester's
+strobe. Within 1.0 ns they still meet their budgets. ``scan_out[27]``
+[[FIGURE]], whose last latch is on ``jtag_tck``, keeps its setup until
+``jtag_tck`` runs 1.137 ns [[FIGURE]] behind ``core_clk``,
+``scan_out[25]`` [[FIGURE]] until ``fabric_clk`` runs 1.428 ns [[FIGURE]]
+behind, and every scan output keeps its hold up to 2.444 ns [[FIGURE]].
 
 While shifting, the tester must hold these still:
 
@@ -320,9 +324,9 @@ At-speed capture
 
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
-0.680 ns, 2.5 ns and 20 ns, and the top meets it with +20.1 ps of setup
-at the slow corner and +7.5 ps of hold at the fast corner
-(top-signoff-11). The tile meets +15.1 ps and +8.8 ps (tile-signoff-14). A pattern runs as
+0.680 ns, 2.5 ns and 20 ns, and the top meets it with +20.1 ps [[FIGURE]]
+of setup at the slow corner and +7.5 ps [[FIGURE]] of hold at the fast
+corner (top-signoff-11 [[FIGURE]]). The tile meets +15.1 ps and +8.8 ps (tile-signoff-14). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because
@@ -361,6 +365,8 @@ A run is made as follows, in the functional mode with ``core_rst_n`` and
 #. Load ``0011`` (``MBIST_CTRL``), shift a 1 into the data register and
    pass Update-DR.
 #. Stay in Run-Test/Idle for at least 32 TCK cycles, or poll ``done``.
+   The 32 cycles hold when no tile is on its way to the output. Otherwise
+   the run waits for that tile's last beat, so ``done`` must be polled.
 #. Load ``0100`` (``MBIST_STATUS``) and shift out its 34 bits.
 
 .. list-table::
@@ -370,8 +376,8 @@ A run is made as follows, in the functional mode with ``core_rst_n`` and
      - core cycles
      - TCK cycles
    * - request to the core: one TCK edge, the core's two-flop
-       synchronizer and the accepting edge
-     - about 33
+       synchronizer and the taking edge
+     - 32 or 33
      -
    * - run: 4 to start, 6 elements of 128, 5 gaps of 4, 11 to drain
      - 803 (546 ns)
@@ -416,10 +422,11 @@ A BIST request stops the input at once, and ``s_axis_tready`` stays low
 until the banks have been cleared after the run. A frame tile that has not
 finished its left-to-right pass is abandoned. A tile past that point is
 sent whole first, with every beat and ``m_axis_tlast``, so the run waits as
-long as the warper holds ``m_axis_tready`` low, and begins at the third
+long as the warper holds ``m_axis_tready`` low, and begins at the second
 core edge after the edge that accepts the tile's last beat. With the output
-idle the run begins as the request is taken, as in the table above. The core then returns to where it
-was before a tile, and runs again if it had been started. A request that
+idle the run begins as the request is taken, as in the table above. The
+core then returns to where it was before a tile, and runs again if it had
+been started. A request that
 waits through a core reset runs once after it. TRST or Test-Logic-Reset
 drops a request that the core has not taken, and a run already taken
 finishes.
@@ -433,15 +440,15 @@ What has been run
    * - check
      - result
      - run
-   * - scan shift through all 105 chains of the final netlists, with
+   * - scan shift through all 114 chains of the final netlists, with
        ``TEST_MODE`` set through the TAP and checked in every shift cycle
-     - 62,998 bits compared, no mismatch
-     - top-checks-12
+     - 62,998 bits [[FIGURE]] compared, no mismatch [[FIGURE]]
+     - top-checks-12 [[FIGURE]]
    * - BIST through the TAP on both levels' final netlists (the
        testbench's ``tap`` run)
-     - passes (top-checks-12); fails as expected with the stuck macro
-       model (top-checks-10)
-     - top-checks-12
+     - passes (top-checks-12 [[FIGURE]]); fails as expected with the
+       stuck macro model (top-checks-10 [[FIGURE]])
+     - top-checks-12 [[FIGURE]]
    * - TAP instructions, ``TEST_MODE`` and BIST requests on the RTL,
        with resets swept over the BIST handshake
      - pass
@@ -455,8 +462,8 @@ What has been run
      - the short simulation described in Memory BIST
    * - shift-mode setup and hold of the flat final netlists with the
        clock ports moved apart
-     - 1.998 ns tolerated, see Shift timing
-     - top-shift-skew-1
+     - 1.998 ns [[FIGURE]] tolerated, see Shift timing
+     - top-shift-skew-1 [[FIGURE]]
 
 No scan pattern has been generated and no capture has been simulated, so
 there is no fault coverage figure yet. The skew between the three clock
