@@ -10,12 +10,13 @@ which holds eight placed copies of the hardened fill tile ``tvp_fill_tile``.
 The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
-This page describes release 1.0 (commit 52c8148). The block is not
-signed off. The tile passes its whole sign-off run (tile-signoff-14). The
-top's whole run (top-signoff-11) ends open on two items: sign-off's own
-static drop, which counts each macro at about six times the
-specification's power, and the die-area goal (see Open items). Every
-layout figure on this page names the run that it comes from.
+The block is not signed off. The tile passes its whole sign-off run
+(tile-signoff-14). The top is laid out in run top-route-26, and its whole
+sign-off run (top-signoff-11 [[FIGURE]]) ends open on two items
+[[FIGURE]]: sign-off's own static drop, which counts each macro at about
+six times the specification's power, and the die-area goal (see Open
+items). Every layout figure on this page names the run that it comes
+from.
 
 Outline
 -------
@@ -37,22 +38,22 @@ Floorplan, derives these sizes.
      - size
      - run
    * - die
-     - 240.57 x 385.02 um (92,624 um2)
-     - top-route-16
+     - 247.32 x 395.82 um (97,894 um2)
+     - top-route-26
    * - fill tile
      - 60.05 x 85.86 um, pins on the east edge (M4 and M6), supply pins on M6
      - tile-route-7
    * - tiles' lower-left corners
-     - x = 1.08 um (west) and 179.44 um (east), y = 33.98, 122.11, 210.05
-       and 298.18 um
-     - top-route-16
+     - x = 1.08 um [[FIGURE]] (west) and 179.44 um [[FIGURE]] (east),
+       y = 33.98, 122.11, 210.05 and 298.18 um [[FIGURE]]
+     - top-route-16 [[FIGURE]]
    * - spine, band, channels
-     - 118.31 um wide, 30.78 um tall, 2.08 to 2.27 um
-     - top-route-16
+     - 125.06 um wide, 41.58 um tall, 2.16 um
+     - top-route-26
 
-The 923 signal pins sit on M5 on the south edge, 0.24 um apart. Each bus
-keeps its bit order from west to east. In top-route-16 the groups lie as
-follows (x of the first and last pin):
+The 941 signal pins sit on M5 on the south edge, 0.24 um [[FIGURE]]
+apart. Each bus keeps its bit order from west to east. In top-route-16
+[[FIGURE]] the groups lie as follows (x of the first and last pin):
 
 .. list-table::
    :header-rows: 1
@@ -60,19 +61,19 @@ follows (x of the first and last pin):
    * - group
      - x
    * - ``m_axis_tdata[223:0]`` (lanes 0 to 7)
-     - 4.38 to 57.90 um
+     - 4.38 to 57.90 um [[FIGURE]]
    * - ``s_axis_*``, then ``ahb_*``
-     - 63.76 to 124.00 um
+     - 63.76 to 124.00 um [[FIGURE]]
    * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tck``, ``jtag_trst_n``
-     - 124.24 to 125.20 um
+     - 124.24 to 125.20 um [[FIGURE]]
    * - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
-     - 125.44 to 126.16 um
-   * - ``scan_en``, ``scan_in[104:0]``, ``scan_out[104:0]``
-     - 126.40 to 176.80 um
+     - 125.44 to 126.16 um [[FIGURE]]
+   * - ``scan_en``, ``scan_in[113:0]``, ``scan_out[113:0]``
+     - 126.40 to 176.80 um [[FIGURE]]
    * - ``m_axis_tdata[447:224]`` (lanes 8 to 15)
-     - 182.36 to 235.88 um
+     - 182.36 to 235.88 um [[FIGURE]]
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
-     - 236.12 to 236.60 um
+     - 236.12 to 236.60 um [[FIGURE]]
 
 The top routes signals up to M7. M8 and M9 carry only power, and the
 supply pins are the M9 straps (see Supply).
@@ -123,12 +124,12 @@ each output.
      - 10 ns each way
      - 2.0 ns each way
    * - scan enable and scan inputs
-     - ``scan_en``, ``scan_in[104:0]``
+     - ``scan_en``, ``scan_in[113:0]``
      - ``shift_clk``
      - ``scan_en`` held at 0, ``scan_in`` held still
      - 2.0 ns
    * - scan outputs
-     - ``scan_out[104:0]``
+     - ``scan_out[113:0]``
      - ``shift_clk``
      - not read
      - 1.0 ns
@@ -161,7 +162,8 @@ reset controller, so that it is asserted and released in step with
 logic, with no register, so neither stream transfers at the first
 ``core_clk`` edge at which the reset is low. These two paths run from pin to
 pin within one cycle, and they are timed with the core reset's budget
-above and the streams' output budgets. ``ahb_hreadyout`` is tied high and
+above and the streams' output budgets. They do not fit inside the top
+(see Open items). ``ahb_hreadyout`` is tied high and
 ``ahb_hresp`` low.
 
 Clocks
@@ -179,25 +181,26 @@ Clocks
      - ``core_clk``
      - 0.680 ns (1.47 GHz)
      - func, capture, bist
-     - 376 ps and 228 ps
+     - 376 ps and 228 ps [[FIGURE]]
    * - ``fabric_clk``
      - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - func, capture, bist
-     - 207 ps and 120 ps
+     - 207 ps and 120 ps [[FIGURE]]
    * - ``tck``
      - ``jtag_tck``
      - 20 ns (50 MHz)
      - func, capture, bist
-     - 185 ps and 114 ps
+     - 185 ps and 114 ps [[FIGURE]]
    * - ``shift_clk``
      - all three clock ports
      - 5.0 ns (200 MHz)
      - shift
-     - 373 ps and 227 ps
+     - 373 ps and 227 ps [[FIGURE]]
 
 The insertion figures are sign-off's mean clock arrival at the top's
-registers in top-signoff-11. The Liberty views carry them in their arcs.
+registers in top-signoff-11 [[FIGURE]]. The Liberty views carry them in
+their arcs.
 In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
 (tile-signoff-14).
 
@@ -237,11 +240,12 @@ Resets
 
 The chip asserts and releases ``core_rst_n`` on a ``core_clk`` edge (see
 Ports and budgets), and may assert ``fabric_rst_n`` and ``jtag_trst_n`` at
-any instant. Inside the block every domain takes the core and fabric
-resets through its own two-flop synchronizer, which passes the assertion
-at once and the release on its own clock, and a domain other than the
-reset's own acts on it only through a further two-flop copy on its clock,
-so that all its registers see the assertion at the same edge. The TAP's state machine,
+any instant. Inside the block each domain that a reset reaches takes it
+through a two-flop synchronizer on its own clock, which passes the
+assertion at once and the release on that clock. The fabric and TAP
+domains take the core reset, and the core domain takes the fabric reset
+and TRST, through a further two-flop copy on their own clock, so that all
+the domain's registers see the assertion at the same edge. The TAP's state machine,
 instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and TDO register take
 ``jtag_trst_n`` directly, for both assertion and release. The minimum low
 times are those of the Tahoma-TVP interface specification, section
@@ -290,11 +294,11 @@ Supply
 ------
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
-both directions. In top-route-16 the array has 5 columns of 8 rows centred
-on the die (20 bumps a net), with the first VDD bump at (20.1, 17.5) um.
+both directions. In top-route-26 the array has 5 columns of 8 rows centred
+on the die (20 bumps a net), with the first VDD bump at (23.7, 22.9) um.
 Under them M9 and M8 form a mesh of both nets, 2 um straps 1 um apart, so
 that each net has a strap every 6 um on both layers. The M9 straps (40 a
-net) are the block's supply pins. M7 straps (0.544 um, a pair every
+net [[FIGURE]]) are the block's supply pins. M7 straps (0.544 um, a pair every
 10.8 um) land on the tiles' M6 straps and feed the top's M5 and M6 straps
 and its M1 and M2 rails, and over the spine a 0.288 um M7 strap stands
 halfway between each two pairs. The top's M5 pairs stand every 2.7 um and
@@ -327,25 +331,25 @@ each macro counted at 1.6 mW.
      - tile-signoff-14
    * - top
      - 1.6%
-     - 2.44% on VDD (17.1 mV), 2.52% on VSS (17.6 mV)
+     - 2.44% on VDD (17.1 mV), 2.52% on VSS (17.6 mV) [[FIGURE]]
      - sign-off's static analysis of the top, fed at points on the M9
        straps under each 16 um bump pad and counting each tile at its
        own power, with each macro at about 9.7 mW
-     - top-signoff-11
+     - top-signoff-11 [[FIGURE]]
    * - top, at 1.6 mW a macro
      - 1.6%
-     - 1.44% on VDD, 1.51% on VSS
+     - 1.44% on VDD, 1.51% on VSS [[FIGURE]]
      - the project's check ``make checks-ir``: the router's static
        analysis of the final database at 1.6 mW a macro, with sign-off's
        instance powers for every other cell
-     - top-checks-12
+     - top-checks-12 [[FIGURE]]
 
 Sign-off takes 0.7 V as the supply for its percentages. It adds the
 specification's 1.6 mW a macro to the power of the macro's own Liberty
 view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
-about 9.7 mW. With the tile's 0.34%, the project's estimate gives 2.23% and
-2.30% at 1.25 times the power, within the 3% limit, and sign-off's figure
-3.5% and 3.6%.
+about 9.7 mW. With the tile's 0.34%, the project's estimate gives 2.23%
+and 2.30% [[FIGURE]] at 1.25 times the power, within the 3% limit, and
+sign-off's figure 3.5% and 3.6% [[FIGURE]].
 
 Test access
 -----------
@@ -471,32 +475,41 @@ top.
      - target
      - run
    * - static IR drop, sign-off's figure
-     - 2.44% on VDD and 2.52% on VSS with each macro at about 9.7 mW (a
-       fault of the command, see Supply); the project's estimate at
-       1.6 mW a macro passes (1.44% and 1.51%, top-checks-12)
+     - 2.44% on VDD and 2.52% on VSS [[FIGURE]] with each macro at about
+       9.7 mW (a fault of the command, see Supply); the project's estimate
+       at 1.6 mW a macro passes (1.44% and 1.51% [[FIGURE]], top-checks-12
+       [[FIGURE]])
      - 1.6%
-     - top-signoff-11
+     - top-signoff-11 [[FIGURE]]
    * - die area
-     - 92,624 um2 (240.57 x 385.02 um)
+     - 97,894 um2 (247.32 x 395.82 um)
      - 87,650 um2
-     - top-signoff-11, top-floorplan-1
+     - top-route-26, top-floorplan-1
    * - utilization of the top's free area
-     - 53.1%
+     - 53.1% [[FIGURE]]
      - 62%
-     - top-route-16
+     - top-route-16 [[FIGURE]]
+   * - core reset to ``s_axis_tready`` and ``m_axis_tvalid``
+     - -76.5 ps and -70.3 ps [[FIGURE]] setup in func, capture and bist,
+       since the 272 ps budget and the streams' output budgets leave 82 ps
+       and 116 ps for three cells from pin to pin
+     - 0
+     - top-reset-1 [[FIGURE]]
    * - global-route overflow
-     - 9 tracks over, detailed routing clean
+     - 53 tracks over, detailed routing clean
      - 0
-     - top-route-16
+     - top-route-26
    * - setup at the global router's estimate
-     - -11.8 ps on the band's output paths, +18.6 ps or more extracted
+     - -125.1 ps (TNS -16.0 ns); extracted, -76.5 ps [[FIGURE]] on the
+       core reset's ports and every other path [[FIGURE]]
      - 0
-     - top-route-16
+     - top-route-26
 
 The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
 then missed by about 100 ps (top-place-14), so the top was set at 56%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). The top's sign-off run top-signoff-11 passes
-slack in every mode and corner, and the project's flat timing of the top
-with every tile passes too (top-checks-12).
+routing (top-floorplan-1). The top's sign-off run top-signoff-11
+[[FIGURE]] passes slack in every mode and corner [[FIGURE]], and the
+project's flat timing of the top with every tile passes too (top-checks-12
+[[FIGURE]]).
