@@ -234,9 +234,9 @@ The two paths do not fit. Each needs the input buffer, the AND gate and
 an output buffer, about 75 ps at the slow corner even with the gate at its
 pin, and both budgets count from one reference register whose clock path
 takes 5% on-chip variation late at launch and early at capture, which no
-path from pin to pin gets back (about 38 ps at a mean arrival of 376 ps).
-On the routed top of run top-reset-1 they read -76.5 ps and -70.3 ps, and
-``signoff/pending`` lists them.
+path from pin to pin gets back (about 38 ps at a mean arrival of 376 ps
+[[FIGURE]]). On the routed top of run top-reset-1 they read -76.5 ps and
+-70.3 ps [[FIGURE]], and ``signoff/pending`` lists them.
 
 Crossings
 ---------
@@ -255,8 +255,10 @@ chip asserts ``core_rst_n`` on a ``core_clk`` edge (see Port budgets), but
 the fabric and TAP domains still see that assertion at any instant of
 their clocks, and ``fabric_rst_n`` and ``jtag_trst_n`` are asserted
 asynchronously. A reset of either end of a handshake resets both ends,
-each side taking the other's reset through its own synchronizer, and the
-core acts only on a request that rises after both sides are out of reset.
+each side taking the other's reset through its own synchronizer and then a
+two-flop copy on its own clock (``tvp_sync``), so that every register of
+the side sees the assertion at the same edge. The core acts only on a
+request that rises after both sides are out of reset.
 All flip-flops other than the reset synchronizers and the TAP use a
 synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
 reset. In test mode the reset synchronizers pass the port reset straight
@@ -277,24 +279,24 @@ between clocks the proof is the handshake or synchronizer that makes the
 timing of the arrival irrelevant.
 
 Three facts of the final layout are used more than once. They were read
-with the timer on top-route-10 after its ECO and on the tile's final layout
-(run top-signoff-8):
+with the timer on top-route-10 [[FIGURE]] after its ECO and on the tile's
+final layout (run top-signoff-8 [[FIGURE]]):
 
 - Under each mode's case analysis, the SE pin of every one of the top's
-  27,725 scan flip-flops reads 1 in shift and 0 in func, capture and bist,
+  32,841 scan flip-flops reads 1 in shift and 0 in func, capture and bist,
   and the same holds for the tile's 3,924 under the tile's modes.
   ``scan_en`` reaches every one of them unchanged, and the top drives each
   tile's ``scan_en`` from its own port.
 - The flip-flops without an SI pin are the TAP's ``state``,
   ``instruction``, ``test_mode``, ``mbist_ctrl`` and ``jtag_tdo`` (11) and
   the two stages of the seven ``tvp_reset_sync`` instances (14). With the
-  63 lockup latches they are the only registers whose D pin stays timed
-  while shifting.
+  top's 81 lockup latches they are the only registers whose D pin stays
+  timed while shifting.
 - The scan shift bench (``tb/scan/tvp_scan_shift_tb.sv``, run by
-  ``make checks-scan``) shifts a random stream through all 105 chains of
+  ``make checks-scan``) shifts a random stream through all 114 chains of
   the final netlists, each output repeating its input after exactly the
-  chain's length, with test mode checked in every cycle (run top-checks-10:
-  60,583 bits, no mismatch). A scan flip-flop that took D while shifting
+  chain's length, with test mode checked in every cycle (run top-checks-10
+  [[FIGURE]]: 60,583 bits [[FIGURE]], no mismatch). A scan flip-flop that took D while shifting
   would break its chain.
 
 .. list-table::
@@ -421,13 +423,19 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        period: ``u_ahb_regs.u_ack_sync`` (``stat_ack``, ``cfg_wanted``,
        ``cfg_ack`` from the core), ``u_ahb_regs.u_core_end.u_req_sync``
        (``stat_req``, ``cfg_req`` from the fabric), ``u_tap.u_status_sync``
-       (``bist_done``, ``bist_ack`` from the core) and
-       ``u_mbist.u_request_sync`` (``bist_req`` from ``tck``)
+       (``bist_done``, ``bist_ack`` from the core),
+       ``u_mbist.u_request_sync`` (``bist_req`` from ``tck``), and the
+       copies of another domain's reset (``u_core_reset_fabric_sync``,
+       ``u_core_reset_tck_sync``, ``u_fabric_reset_core_sync`` and
+       ``u_trst_core_sync``)
      - First stage of a two-flop synchronizer. The bound keeps the bits of
        a word together and leaves the second stage its settling time.
-     - Every path into these pins starts in another clock domain (the
-       timer's start points, run top-signoff-8), and ``stage1`` feeds only
-       ``stage2``.
+     - Every path into the handshakes' pins starts in another clock
+       domain (the timer's start points, run top-signoff-8), and
+       ``stage1`` feeds only ``stage2``. A reset copy takes the reset
+       port's assertion at any instant and its release from the same
+       domain's ``stage2_n``, where a hold miss only moves the release by
+       one edge.
    * - top, line 227 (func, capture, bist)
      - the same pins, hold
      - The synchronizer takes any arrival.
@@ -468,14 +476,12 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
    * - top, line 241 (func, capture, bist)
      - from ``u_mbist.bist_fail`` to ``tck``, bounded at one core period
      - Fail bits, stable while ``bist_done`` is high.
-     - ``bist_fail`` loads in the edge that sets ``bist_done`` (``DRAIN``
-       with ``wait_count`` 0) and changes next at the end of the next run
-       (at least 768 cycles) or on a core reset. The TAP takes it only
-       through ``status_fail``, gated by ``status_done``, which rises two
-       ``tck`` edges after ``bist_done`` and falls with
-       ``core_in_reset_tck``. That reset reaches the TAP asynchronously
-       through ``u_core_reset_to_tck``, before the core's registered reset
-       clears ``bist_fail``.
+     - ``bist_fail`` has no reset. It loads only in the edge that sets
+       ``bist_done`` (``DRAIN`` with ``wait_count`` 0), so it changes next
+       at the end of the next run (at least 768 cycles) and a core reset
+       leaves it as it is. The TAP takes it only through ``status_fail``,
+       gated by ``status_done``, which rises two ``tck`` edges after
+       ``bist_done`` and falls with ``core_in_reset_tck``.
    * - top, line 242 (func, capture, bist)
      - the same paths, hold
      - as line 241
@@ -492,19 +498,20 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
      - as line 248
      - as line 248
    * - top, line 264 (shift)
-     - from every register to the D pin of each of the 27,725 cells with
+     - from every register to the D pin of each of the 32,841 cells with
        an SI pin, hold
      - ``scan_en`` selects SI at these cells while shifting, so nothing on
        their D pins is captured. All clocks are ``shift_clk`` then, and the
        functional crossings would otherwise be held to the skew between
        the trees.
-     - SE reads 1 at all 27,725 in shift (first fact), and the scan shift
+     - SE reads 1 at all 32,841 in shift (first fact), and the scan shift
        bench moves every chain intact (third fact). The 25 flip-flops
        without SI and the lockup latches keep their hold checks (second
        fact). Of the 25, the seven ``stage1_n`` have D tied high, and the
        other 18 meet hold from their registers at every corner, the
-       closest being ``u_core_reset_to_fabric.stage2_n`` at +21.2 ps at the
-       fast corner (run top-signoff-8).
+       closest being ``u_core_reset_to_fabric.stage2_n`` [[FIGURE]] at
+       +21.2 ps [[FIGURE]] at the fast corner (run top-signoff-8
+       [[FIGURE]]).
    * - top, line 288 (func, capture, bist, flow)
      - from the other functional clocks to the SI pins of each clock's
        registers, bounded at one shift period
@@ -525,20 +532,22 @@ with the timer on top-route-10 after its ECO and on the tile's final layout
        sign-off modes hold it by case analysis.
      - Test mode reaches only the TAP and the test-mode select of the seven
        reset synchronizers. Into ``core_clk`` and ``fabric_clk`` it is a
-       crossing. Inside ``tck`` it reaches 41 register inputs:
+       crossing. Inside ``tck`` it reaches 41 [[FIGURE]] register inputs:
        ``dr_shift[0]`` and ``jtag_tdo``, which load it only in Capture-DR,
-       ``ir_shift``, ``dr_shift`` and ``bist_req`` through ``tck_rst`` and
-       ``core_in_reset_tck``, whose select inputs agree except in the two
-       edges after their reset rises, and its own D pin. The assertion
+       ``ir_shift``, ``dr_shift`` and ``bist_req`` through ``tck_rst``, the
+       first stage of ``u_core_reset_tck_sync`` through
+       ``u_core_reset_to_tck`` (the two synchronizers' select inputs agree
+       except in the two edges after their reset rises), and its own D
+       pin. The assertion
        ``test_mode_change_unseen`` in ``tb/unit/tvp_tap_tb.sv`` checks at
        every change of test mode that the TAP was not in Capture-DR and
        that ``u_tck_reset_sync``'s two inputs agreed. The bench does not
        drive ``core_rst_n``, so a change within two edges of a core reset's
        release is not covered. It can move ``core_in_reset_tck`` by those
        edges, which only shifts the edge at which ``bist_req`` may rise.
-       With the case analysis lifted, all 41 paths meet hold at the fast
+       With the case analysis lifted, all 41 [[FIGURE]] paths meet hold at the fast
        corner on the final layout, the closest being the register's own D
-       pin at +71.2 ps (run top-signoff-8).
+       pin at +71.2 ps [[FIGURE]] (run top-signoff-8 [[FIGURE]]).
    * - top, line 299 (flow)
      - the same paths, hold
      - as line 298
@@ -570,8 +579,8 @@ Floorplan
 ---------
 
 The die is a portrait rectangle of 1:1.6 with the short edge to the south,
-where the frame warper and the fabric sit. A band about 15 um tall along the
-south edge holds the stream registers, the projection, the output registers
+where the frame warper and the fabric sit. A band along the south edge
+holds the stream registers, the projection, the output registers
 with the vertical fallback, the AHB registers and the TAP. A vertical spine
 rises from the middle of the band to the north edge. Four tiles stack on each
 side of it with their port edge facing it: the western tiles ``t0`` (south)
@@ -615,10 +624,11 @@ outline of at most 87,650 um2. With that outline the band was 20.25 um
 tall, and the band and the spine's south end could hold either the output
 stream's skid storage or the projection near the pins, never both: the one
 left out went up the spine and its paths missed by about 100 ps (run
-top-place-14). The share is now 56%, which makes the band 30.78 um tall and
-the spine 6.5 um wider, and the placed top stands at 53.1% (top-route-10),
-below the target. The outline of the current layout is 240.57 x 385.02 um
-(92,624 um2), over the outline's goal.
+top-place-14). The share is now 56%. With the current netlist that makes
+the band 41.58 um tall and the spine 125.06 um wide, and the outline
+247.32 x 395.82 um (97,894 um2, top-route-26), over the outline's goal.
+The placed top stands at 53.1% [[FIGURE]] (top-route-10 [[FIGURE]]),
+below the target.
 
 Since every micron of tile height takes four from the band, the outline
 was tried again with a shorter, wider tile of the same area (66.15 x 77.76
@@ -638,7 +648,7 @@ The width is the larger of this and what the spine's contents need. The
 height left over after the margins, the planned band and the four tiles is
 shared by the four channels up to their limit, and any rest goes to the
 band. The channels carry wires only, so their limit is their least width
-(2.16 um) and the band takes the rest. For example, the current netlist has
+(2.16 um) and the band takes the rest. For example, release 1.0's netlist has
 19,767 um2 of own cells with the scan swap and growth, and the macros take
 8,989 um2, so the free area must be 46,380 um2. With eight tiles of 5,225
 um2 the die holds 88,184 um2, which gives a width of 234.76 um at 1:1.6,
@@ -681,7 +691,11 @@ pulled the banks' gates into the middle, and every bank signal crossed the
 far macro column on M6, the only horizontal layer over a macro. The input
 stream's registers and the fill sequencer, whose state takes
 ``s_axis_tvalid`` from its pin, are held in the band under the spine,
-because the input budget leaves no time for a trip up the spine. Each
+because the input budget leaves no time for a trip up the spine. The
+projection is held there beside them (``TOP_BAND_UNITS``), since its
+products take the beat from the input registers in one cycle. Left free,
+it went up the spine past the 24-entry skid, and those paths missed by up
+to 45.9 ps. Each
 lane's two output words and their selects are held in the band under the
 tiles on their lane's side, and the handshake's registers under the east
 tiles, for the same reason at the outputs. The ports' buffers join the part
@@ -905,9 +919,9 @@ the stall round trip and the restart. Both stay within the sign-off's bound of 1
 the specification's cell figure.
 
 The top's utilization is counted on the final netlist's area, and the
-netlist grows well past synthesis. From 78,540 synthesized cells the top
-comes to 130,056 in the final netlist of top-route-10 after its ECO, and
-9,124 taps and end caps stand in the layout besides (counted by name on
+netlist grows well past synthesis. In release 1.0, from 78,540 synthesized
+cells the top came to 130,056 in the final netlist of top-route-10 after
+its ECO, and 9,124 taps and end caps stood in the layout besides (counted by name on
 the final DEF of make-signoff-1):
 
 .. list-table::
@@ -946,7 +960,7 @@ the final DEF of make-signoff-1):
      - 266
 
 Synthesis gave 13,184 um2 and the scan swap 2,021 um2 more. The final
-netlist holds 19,762 um2, 4,557 um2 (30%) over the swapped netlist: the
+netlist held 19,762 um2, 4,557 um2 (30%) over the swapped netlist: the
 added cells take 4,881 um2, of which repair has 69% and hold buffers 18%,
 and sizing took 324 um2 off the synthesized logic. The floorplan allows
 30% for it (``TOP_GROWTH``).
@@ -979,8 +993,9 @@ Chains are at most 600 flip-flops and the tester shifts one length at both
 levels. The tile's 3,924 flip-flops make 7 chains of about 560, and the
 top's 32,841 scan flip-flops make 58 chains of about 566, so
 ``SCAN_CHAINS_TILE`` is 7 and ``SCAN_CHAINS_TOP_OWN`` 58, and the top has
-114 scan inputs and outputs.
-Each tile chain ends in a lockup latch at its scan-out port, and a top chain
+114 scan inputs and outputs. The top's own chains take ports 0 to 57, and
+chain ``c`` of tile ``t`` takes ``scan_in[58 + 7t + c]`` and
+``scan_out[58 + 7t + c]``. Each tile chain ends in a lockup latch at its scan-out port, and a top chain
 that changes clock domain has one at the change. The TAP's state machine,
 instruction register, ``TEST_MODE``, ``MBIST_CTRL`` and ``jtag_tdo``
 registers and the reset synchronizers' flip-flops stay out of the chains.
@@ -990,7 +1005,7 @@ Power
 
 Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
 both directions, so each net has 20 of the 40 bumps (5 columns of 8, centred
-on the 240.57 x 385.02 um die). Under them M9 and M8 form a mesh of both
+on the 247.32 x 395.82 um die). Under them M9 and M8 form a mesh of both
 nets: 2 um straps, 1 um apart, so each net has a 2 um strap every 6 um on
 both layers. That is the widest strap the kit allows (2 um) with its 1 um
 spacing to a long neighbour, and a 16 um bump pad lands on two or three
