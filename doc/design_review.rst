@@ -64,8 +64,10 @@ First review
        retired by the source and lost; ``m_axis_tvalid`` likewise.
      - serious
      - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the raw reset
-       at the port, timed as a reset path.
-     - ``reset_core``
+       at the port. ``core_rst_n`` is asserted in step with ``core_clk``
+       with a 272 ps budget, so both paths are timed as stream I/O.
+     - ``reset_core``; sign-off's setup at the two ports, listed as a miss
+       in ``signoff/pending``
    * - R5
      - Converging motion put all four records of a beat into one bank at
        four different words, and a one-cycle hold lost two of them.
