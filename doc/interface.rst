@@ -663,22 +663,22 @@ Memory BIST
 At the rated clocks the core takes a BIST request at the 32nd or 33rd core
 edge after the edge that leaves Update-DR (one TCK edge, the core's two-flop
 synchronizer and the taking edge), and ``s_axis_tready`` is low from then
-until the banks have been cleared after the run. A frame tile that has not yet finished its
-left-to-right pass (one in projection, in the projection drain or in that
-pass) is abandoned at once and gives no output. A tile that has finished it
-is sent whole, every beat and ``m_axis_tlast`` included, at whatever pace
-``m_axis_tready`` allows, and so are the last beats of an earlier tile. The
-run begins at the second core edge after the edge that accepts the last
-such beat, and at the taking edge when there is none. An offered beat thus always stays
-valid until it is taken. During the run, all 32 macros run March C- in
-parallel at the core clock (w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0
-down; r0), with all-zero and all-one words, and ``m_axis_tvalid`` stays
-low. Each bank compares its own read data and keeps a sticky fail bit. When
-the run ends, ``done`` is set, the banks are cleared, and the core returns
-to where it was before a tile (running if it had been started). ``done``
-stays 1 until the core takes the next request or is reset. The fail bits
-change only as ``done`` rises and are kept through a core reset, but
-``MBIST_STATUS`` shows them only while ``done`` is 1.
+until the banks have been cleared after the run. A frame tile that has not
+yet finished its left-to-right pass (one in projection, in the projection
+drain or in that pass) is abandoned at once and gives no output. A tile that
+has finished it is sent whole, every beat and ``m_axis_tlast`` included, at
+whatever pace ``m_axis_tready`` allows, and so are the last beats of an
+earlier tile. The run begins at the second core edge after the edge that
+accepts the last such beat, and at the taking edge when there is none. An
+offered beat thus always stays valid until it is taken. During the run, all
+32 macros run March C- in parallel at the core clock (w0 up; r0 w1 up; r1 w0
+up; r0 w1 down; r1 w0 down; r0), with all-zero and all-one words, and
+``m_axis_tvalid`` stays low. Each bank compares its own read data and keeps
+a sticky fail bit. When the run ends, ``done`` is set, the banks are
+cleared, and the core returns to where it was before a tile (running if it
+had been started). ``done`` stays 1 until the core takes the next request or
+is reset. The fail bits change only as ``done`` rises and are kept through a
+core reset, but ``MBIST_STATUS`` shows them only while ``done`` is 1.
 
 Resets
 ------
