@@ -127,4 +127,4 @@ top-route-23,2026-12-27,tahoma_tvp,final,-0.1283,-0.3565,0.0076,6,347,,"top-rout
 top-route-24,2026-12-27,tahoma_tvp,route,-0.1141,-0.6716,0.0093,6,347,,"top-route-23 with a second router call: 347 violations left, the count no longer falling; a scripted reroute of the 244 nets in them ended with 584; see top-route-22.rst"
 top-route-25,2026-12-27,tahoma_tvp,final,-0.0824,-0.1720,,59,205,,"read select copies and the stitch's kept-buffer fix, scan_en's nets free in placement, the flow's repair at global routing (7,666 long wires, 11,952 buffers) and a second router call: final -82.4 ps, nearly all on the core reset's ports, but 205 router violations; not taken; see top-route-22.rst"
 top-route-26,2026-12-27,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"top-route-20's flow and RTL again (74abe2f), on 8 threads from an empty build: the same placement and route; global route -125.1 ps (core reset ports), 53 tracks over, no router violation, no open net; final -111.4 ps on the core reset's ports, -56.0 ps on a projection path with 58 ps of clock skew and -38.0 ps on the skid's reads, hold +8.9 ps; die 247.32 x 395.82 um; the layout that sign-off judges; see top-route-22.rst"
-tile-signoff-16,2026-12-27,tvp_fill_tile,final,,,,,,,"signoff run (1.6d, -j 4) on the tile rebuilt from its unchanged RTL on a new machine (the same placement as tile-route-7), with the top's current bench: SIGNOFF PASS, 30 passed"
+tile-signoff-16,2026-12-27,tvp_fill_tile,final,,,,,,,"signoff run (1.6d, -j 4) on the tile rebuilt from its unchanged RTL on a new machine (the same placement as tile-route-7), with the top's bench on the top RTL of 9fd4964 (each lane's read select copy, since taken out): SIGNOFF PASS, 30 passed; not run again on the final top RTL"
