@@ -128,3 +128,5 @@ top-route-24,2026-12-27,tahoma_tvp,route,-0.1141,-0.6716,0.0093,6,347,,"top-rout
 top-route-25,2026-12-27,tahoma_tvp,final,-0.0824,-0.1720,,59,205,,"read select copies and the stitch's kept-buffer fix, scan_en's nets free in placement, the flow's repair at global routing (7,666 long wires, 11,952 buffers) and a second router call: final -82.4 ps, nearly all on the core reset's ports, but 205 router violations; not taken; see top-route-22.rst"
 top-route-26,2026-12-27,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"top-route-20's flow and RTL again (74abe2f), on 8 threads from an empty build: the same placement and route; global route -125.1 ps (core reset ports), 53 tracks over, no router violation, no open net; final -111.4 ps on the core reset's ports, -56.0 ps on a projection path with 58 ps of clock skew and -38.0 ps on the skid's reads, hold +8.9 ps; die 247.32 x 395.82 um; the layout that sign-off judges; see top-route-22.rst"
 tile-signoff-16,2026-12-27,tvp_fill_tile,final,,,,,,,"signoff run (1.6d, -j 4) on the tile rebuilt from its unchanged RTL on a new machine (the same placement as tile-route-7), with the top's bench on the top RTL of 9fd4964 (each lane's read select copy, since taken out): SIGNOFF PASS, 30 passed; not run again on the final top RTL"
+tile-signoff-17,2026-12-27,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run (1.6d, -j 3) on the tile of tile-signoff-16 with the top's bench on the final top RTL (74abe2f): SIGNOFF PASS, 30 passed; setup +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%, mutants 96.7%"
+top-checks-13,2026-12-28,both,final,,,,,,,"make checks-cell-mix checks-scan checks-xcheck checks-bist on top-route-26 (the netlists of top-signoff-13's layout folder) and tile-signoff-17's tile: hold buffers tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,848.9 um2), SLVT tile 7.9%, top 16.2%; scan shift through 114 chains, longest 571, 68,805 bits and 1,612,850 cell values compared, no mismatch, test mode held; no control output unknown after the resets (5,883 samples, RTL and netlists); BIST through the TAP on the netlists passes; both levels' last netlists EQUIVALENT to their RTL (make equiv)"
