@@ -44,16 +44,16 @@ Floorplan, derives these sizes.
      - 60.05 x 85.86 um, pins on the east edge (M4 and M6), supply pins on M6
      - tile-route-7
    * - tiles' lower-left corners
-     - x = 1.08 um [[FIGURE]] (west) and 179.44 um [[FIGURE]] (east),
-       y = 33.98, 122.11, 210.05 and 298.18 um [[FIGURE]]
-     - top-route-16 [[FIGURE]]
+     - x = 1.08 um (west) and 186.19 um (east, mirrored),
+       y = 44.93, 132.86, 220.99 and 308.93 um
+     - top-route-26
    * - spine, band, channels
      - 125.06 um wide, 41.58 um tall, 2.16 um
      - top-route-26
 
-The 941 signal pins sit on M5 on the south edge, 0.24 um [[FIGURE]]
-apart. Each bus keeps its bit order from west to east. In top-route-16
-[[FIGURE]] the groups lie as follows (x of the first and last pin):
+The 941 signal pins sit on M5 on the south edge, 0.24 um apart. Each bus
+keeps its bit order from west to east. In top-route-26 the groups lie as
+follows (x of the first and last pin):
 
 .. list-table::
    :header-rows: 1
@@ -61,19 +61,19 @@ apart. Each bus keeps its bit order from west to east. In top-route-16
    * - group
      - x
    * - ``m_axis_tdata[223:0]`` (lanes 0 to 7)
-     - 4.38 to 57.90 um [[FIGURE]]
+     - 4.38 to 57.90 um
    * - ``s_axis_*``, then ``ahb_*``
-     - 63.76 to 124.00 um [[FIGURE]]
+     - 65.00 to 125.24 um
    * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tck``, ``jtag_trst_n``
-     - 124.24 to 125.20 um [[FIGURE]]
+     - 125.48 to 126.44 um
    * - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
-     - 125.44 to 126.16 um [[FIGURE]]
+     - 126.68 to 127.40 um
    * - ``scan_en``, ``scan_in[113:0]``, ``scan_out[113:0]``
-     - 126.40 to 176.80 um [[FIGURE]]
+     - 127.64 to 182.36 um
    * - ``m_axis_tdata[447:224]`` (lanes 8 to 15)
-     - 182.36 to 235.88 um [[FIGURE]]
+     - 189.08 to 242.60 um
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
-     - 236.12 to 236.60 um [[FIGURE]]
+     - 242.84 to 243.32 um
 
 The top routes signals up to M7. M8 and M9 carry only power, and the
 supply pins are the M9 straps (see Supply).
@@ -297,8 +297,8 @@ Bumps sit on a 50 um array over the whole die, VDD and VSS alternating in
 both directions. In top-route-26 the array has 5 columns of 8 rows centred
 on the die (20 bumps a net), with the first VDD bump at (23.7, 22.9) um.
 Under them M9 and M8 form a mesh of both nets, 2 um straps 1 um apart, so
-that each net has a strap every 6 um on both layers. The M9 straps (40 a
-net [[FIGURE]]) are the block's supply pins. M7 straps (0.544 um, a pair every
+that each net has a strap every 6 um on both layers. The M9 straps (41 a
+net in top-route-26) are the block's supply pins. M7 straps (0.544 um, a pair every
 10.8 um) land on the tiles' M6 straps and feed the top's M5 and M6 straps
 and its M1 and M2 rails, and over the spine a 0.288 um M7 strap stands
 halfway between each two pairs. The top's M5 pairs stand every 2.7 um and
