@@ -278,9 +278,10 @@ proof from the netlist or an assertion that a testbench runs. For a path
 between clocks the proof is the handshake or synchronizer that makes the
 timing of the arrival irrelevant.
 
-Three facts of the final layout are used more than once. They were read
-with the timer on top-route-10 [[FIGURE]] after its ECO and on the tile's
-final layout (run top-signoff-8 [[FIGURE]]):
+Three facts of the final layout are used more than once. The first two
+were read with the timer on release 1.0's layout (top-route-10 after its
+ECO, run top-signoff-8) and on the tile's final layout, and have not been
+read again on top-route-26; the counts below are top-route-26's:
 
 - Under each mode's case analysis, the SE pin of every one of the top's
   32,841 scan flip-flops reads 1 in shift and 0 in func, capture and bist,
@@ -295,9 +296,9 @@ final layout (run top-signoff-8 [[FIGURE]]):
 - The scan shift bench (``tb/scan/tvp_scan_shift_tb.sv``, run by
   ``make checks-scan``) shifts a random stream through all 114 chains of
   the final netlists, each output repeating its input after exactly the
-  chain's length, with test mode checked in every cycle (run top-checks-10
-  [[FIGURE]]: 60,583 bits [[FIGURE]], no mismatch). A scan flip-flop that took D while shifting
-  would break its chain.
+  chain's length, with test mode checked in every cycle (run top-checks-13
+  on top-route-26: 68,805 bits, no mismatch). A scan flip-flop that took
+  D while shifting would break its chain.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +510,9 @@ final layout (run top-signoff-8 [[FIGURE]]):
        without SI and the lockup latches keep their hold checks (second
        fact). Of the 25, the seven ``stage1_n`` have D tied high, and the
        other 18 meet hold from their registers at every corner, the
-       closest being ``u_core_reset_to_fabric.stage2_n`` [[FIGURE]] at
-       +21.2 ps [[FIGURE]] at the fast corner (run top-signoff-8
-       [[FIGURE]]).
+       closest being ``u_core_reset_to_fabric.stage2_n`` at +21.2 ps at
+       the fast corner on release 1.0's layout (run top-signoff-8), not
+       read again on top-route-26.
    * - top, line 288 (func, capture, bist, flow)
      - from the other functional clocks to the SI pins of each clock's
        registers, bounded at one shift period
@@ -532,7 +533,7 @@ final layout (run top-signoff-8 [[FIGURE]]):
        sign-off modes hold it by case analysis.
      - Test mode reaches only the TAP and the test-mode select of the seven
        reset synchronizers. Into ``core_clk`` and ``fabric_clk`` it is a
-       crossing. Inside ``tck`` it reaches 41 [[FIGURE]] register inputs:
+       crossing. Inside ``tck`` it reaches these register inputs:
        ``dr_shift[0]`` and ``jtag_tdo``, which load it only in Capture-DR,
        ``ir_shift``, ``dr_shift`` and ``bist_req`` through ``tck_rst``, the
        first stage of ``u_core_reset_tck_sync`` through
@@ -545,9 +546,10 @@ final layout (run top-signoff-8 [[FIGURE]]):
        drive ``core_rst_n``, so a change within two edges of a core reset's
        release is not covered. It can move ``core_in_reset_tck`` by those
        edges, which only shifts the edge at which ``bist_req`` may rise.
-       With the case analysis lifted, all 41 [[FIGURE]] paths meet hold at the fast
-       corner on the final layout, the closest being the register's own D
-       pin at +71.2 ps [[FIGURE]] (run top-signoff-8 [[FIGURE]]).
+       With the case analysis lifted, all 41 such paths of release 1.0's
+       layout met hold at the fast corner, the closest being the
+       register's own D pin at +71.2 ps (run top-signoff-8); top-route-26
+       has not been read this way.
    * - top, line 299 (flow)
      - the same paths, hold
      - as line 298
