@@ -17,88 +17,32 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 ## Status
 
 **Not signed off.** The sign-off command `signoff` judges the design, and
-only SIGNOFF PASS at every level is signed off. Every figure below comes
-from commit 52c8148 (release 1.0), built and judged by one `make signoff`
-in a clean checkout with an empty build folder (run make-signoff-2), and
-the runs named beside it. Later commits change records and documents,
-and the testbench's full reset-sweep mode, which now also takes the BIST
-request's core cycle 0 (top-sweep-3); the bench's sign-off runs print the
-same lines as at 52c8148 (top-bench-3). doc/release_notes.rst gives the
-release's contents and limits.
+only SIGNOFF PASS at every level is signed off. The figures below come
+from the top's RTL and flow at commit 74abe2f, laid out from an empty
+build as run top-route-26 and judged by top-signoff-13, with the tile of
+tile-signoff-17 and the own checks of top-checks-13; runs/runs.csv has
+every run. No `make signoff` from a clean checkout has been run on this
+state.
 
-- The fill tile gives SIGNOFF PASS (tile-signoff-14, 29 checks), and
-  SIGNOFF PASS against the release bars as well (tile-release-1, 30
-  checks).
-- The top gives SIGNOFF OPEN (top-signoff-11): 29 checks pass, slack in
-  every mode and corner among them (96 of 96, setup +20.1 ps, hold
-  +7.5 ps), and two are open, each listed in `signoff/pending`:
-  - `ir`: sign-off's static drop reads 2.44% on VDD and 2.52% on VSS
-    against 1.6%. Sign-off adds the specification's 1.6 mW a macro to the
-    fake macro view's own Liberty power (about 7.95 mW) and has no key
-    that replaces it, so each macro counts about 9.7 mW. This is listed as
-    a fault of the command (a `tool:` row), and the project's
-    `make checks-ir` stands in for it at 1.6 mW a macro: 1.44% on VDD and
-    1.51% on VSS against 1.6% (top-checks-12).
-  - `goals`: the outline is 240.57 x 385.02 um (92,624 um2) against the
-    specification's 87,650 um2 at 62% utilization. Ten floorplans on that
-    outline, with a shorter tile that signs off on its own, were judged
-    at global routing and none reached detailed routing
-    (runs/top-floorplan-1.rst), so the 56% floorplan is carried forward.
-    The placed top stands at 53.1%.
-- The flow's own open items at the top: 9 tracks of global-route overflow
-  (the router finishes clean), and the global router's setup estimate of
-  -11.8 ps on the band's output paths, which extraction puts at +18.6 ps
-  or more (runs/top-route-16.rst).
-- Since release 1.0, `core_rst_n` has a 272 ps budget against `core_clk`
-  (design plan, Port budgets), and its paths to `s_axis_tready` and
-  `m_axis_tvalid` miss it by 76.5 ps and 70.3 ps on a routed build of the
-  release 1.0 flow (runs/top-reset-1.rst). Both stand in
-  `signoff/pending`, and no sign-off run has judged them yet.
-- The project's own checks on the final netlists of both levels
-  (top-checks-12): all pass. Flat timing across the
-  hierarchy in all four modes at both corners (worst setup +15.1 ps,
-  hold +7.5 ps), skew and clock-tree slew, the hold-buffer and SLVT
-  share, the scan shift through all 105 chains, the four-state reset
-  check, BIST through the TAP and the drop estimate; both levels' last
-  netlists are proved equal to their RTL.
-- `signoff run --release` gives SIGNOFF PASS on the tile (tile-release-1)
-  and SIGNOFF FAIL on the top (top-release-1), which fails on exactly the
-  two open items above, with 30 checks passing.
-- RTL freeze is at commit 917e98d; no RTL has changed since in the
-  flow that this repository builds.
+Since release 1.0 (52c8148, doc/release_notes.rst) the top's RTL has
+changed where its behaviour broke the interface specification:
 
-### Release 1.1, in progress
+- an output stall costs exactly its length (a skid of 24 entries, from 13);
+- a BIST request lets a tile whose output is under way finish whole, with
+  `m_axis_tlast`, and abandons at once a tile that has not finished its
+  left-to-right pass;
+- each `COMMIT` carries the registers as they were at its own write;
+- a `COMMIT` taken with beat 0 applies to every record of that tile;
+- each domain acts on another domain's reset only through a copy on its
+  own clock;
+- `core_rst_n` is asserted in step with `core_clk` and has a 272 ps budget
+  against it, and CI fails on an open net or on a listed flow row that
+  reads worse than its figure.
 
-Release 1.1 turns the top to a landscape outline at the specification's
-area (plan, Floorplan of release 1.1). Its flow is at commit 92193c0, and
-the repository's flow still builds release 1.0 above.
+The top then has 58 scan chains of its own (114 in all), and the
+projection is held in the band beside the input stream during placement.
 
-![The landscape top](doc/images/tahoma_tvp_landscape.png)
-
-*The landscape top after routing (run top-land-16): the eight tiles in one row along the north edge, and under them the spine's macros and bank columns and the band with the pins.*
-
-- The tile for it (44.388 x 114.48 um, every port on the south edge)
-  gives SIGNOFF PASS on its own, with a drop of 0.41% (tile-signoff-15).
-- The top (372.82 x 233.01 um, 86,870 um2 against 87,650) routes clean,
-  and its final stage reads setup -13.2 ps and hold +3.1 ps extracted
-  (top-land-16), short on the fallback across the die and on four paths
-  of the projection. Sign-off's timing checks on it (top-signoff-12) find
-  one setup endpoint 3.8 ps short on the fallback, two shift-mode removal
-  paths of `jtag_trst_n` 34.5 ps short, two pins 23 ps over the slew
-  limit, four scan outputs without a port buffer and a shift-mode port
-  skew of 0.259 ns against 0.25 ns. It has had no ECO
-  and no whole sign-off run. Its grid reads
-  0.89% on both nets after the clock tree at 1.6 mW a macro (top-grid-3).
-- The scatter bus's last stage serves pairs of neighboring tiles in that
-  flow (an RTL change with the reason in top-land-4); the top's design and
-  bench checks pass on it.
-
-Work since release 1.0 that this repository's flow uses: the hand-off
-manifest judges the checkout as it was before `make signoff` began, so a
-clean checkout gives "tree clean" (handoff-3), and `make checks` times the
-skew between the three clock ports that the scan chains tolerate in shift
-mode (1.998 ns, against the 1.0 ns that the test-mode note asks of the
-chip, top-shift-skew-1).
+STATUS_ITEMS
 
 ## Targets and results
 
