@@ -1,6 +1,11 @@
 # Tahoma-TVP top level
 include = "signoff/tahoma_tvp.limits.toml"
 design = "design.json"
+# The mutation check's analysis of a mutant on a macro's idle pins ran out
+# of time on a loaded machine in some runs and not in others (top-mutants-1
+# to -3, top-signoff-13), which moved the figure between 25 and 26 of 30;
+# at this size every tool gets three times its time.
+patience = 3
 
 # bank macros, simulated by our model with the pins of their LEF
 [[macro]]
