@@ -11,11 +11,12 @@ The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
 The block is not signed off. The tile passes its whole sign-off run
-(tile-signoff-14). The top is laid out in run top-route-26, and its whole
-sign-off run (top-signoff-11 [[FIGURE]]) ends open on two items
-[[FIGURE]]: sign-off's own static drop, which counts each macro at about
-six times the specification's power, and the die-area goal (see Open
-items). Every layout figure on this page names the run that it comes
+(tile-signoff-17). The top is laid out in run top-route-26, and its whole
+sign-off run (top-signoff-13) fails on setup inside the top and on the
+core reset's paths to the stream handshakes, two scan outputs without a
+port buffer and the synthesized cell count, besides sign-off's own static
+drop, which counts each macro at about six times the specification's
+power, and the die-area goal (see Open items). Every layout figure on this page names the run that it comes
 from.
 
 Outline
@@ -181,28 +182,28 @@ Clocks
      - ``core_clk``
      - 0.680 ns (1.47 GHz)
      - func, capture, bist
-     - 376 ps and 228 ps [[FIGURE]]
+     - 401 ps and 247 ps
    * - ``fabric_clk``
      - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - func, capture, bist
-     - 207 ps and 120 ps [[FIGURE]]
+     - 244 ps and 143 ps
    * - ``tck``
      - ``jtag_tck``
      - 20 ns (50 MHz)
      - func, capture, bist
-     - 185 ps and 114 ps [[FIGURE]]
+     - 212 ps and 141 ps
    * - ``shift_clk``
      - all three clock ports
      - 5.0 ns (200 MHz)
      - shift
-     - 373 ps and 227 ps [[FIGURE]]
+     - 398 ps and 245 ps
 
 The insertion figures are sign-off's mean clock arrival at the top's
-registers in top-signoff-11 [[FIGURE]]. The Liberty views carry them in
+registers in top-signoff-13. The Liberty views carry them in
 their arcs.
 In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
-(tile-signoff-14).
+(tile-signoff-17).
 
 The three functional clocks are asynchronous to each other and may run in
 any phase. The core clock's period must not exceed the fabric clock's.
@@ -328,28 +329,29 @@ each macro counted at 1.6 mW.
      - 0.34% (2.4 mV)
      - sign-off's static analysis of the tile alone, fed at its M6
        supply pins, at 12.18 mW over the workload's fill phase
-     - tile-signoff-14
+     - tile-signoff-17
    * - top
      - 1.6%
-     - 2.44% on VDD (17.1 mV), 2.52% on VSS (17.6 mV) [[FIGURE]]
+     - 2.22% on VDD (15.5 mV), 2.53% on VSS (17.7 mV)
      - sign-off's static analysis of the top, fed at points on the M9
        straps under each 16 um bump pad and counting each tile at its
        own power, with each macro at about 9.7 mW
-     - top-signoff-11 [[FIGURE]]
+     - top-signoff-13
    * - top, at 1.6 mW a macro
      - 1.6%
-     - 1.44% on VDD, 1.51% on VSS [[FIGURE]]
+     - 1.44% on VDD, 1.51% on VSS on release 1.0's layout; not run on
+       top-route-26
      - the project's check ``make checks-ir``: the router's static
        analysis of the final database at 1.6 mW a macro, with sign-off's
        instance powers for every other cell
-     - top-checks-12 [[FIGURE]]
+     - top-checks-12
 
 Sign-off takes 0.7 V as the supply for its percentages. It adds the
 specification's 1.6 mW a macro to the power of the macro's own Liberty
 view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
-about 9.7 mW. With the tile's 0.34%, the project's estimate gives 2.23%
-and 2.30% [[FIGURE]] at 1.25 times the power, within the 3% limit, and
-sign-off's figure 3.5% and 3.6% [[FIGURE]].
+about 9.7 mW. On release 1.0's layout, with the tile's 0.34%, the
+project's estimate gave 2.23% and 2.30% at 1.25 times the power, within
+the 3% limit; on top-route-26 sign-off's figure gives 3.2% and 3.6%.
 
 Test access
 -----------
@@ -475,33 +477,34 @@ top.
      - target
      - run
    * - static IR drop, sign-off's figure
-     - 2.44% on VDD and 2.52% on VSS [[FIGURE]] with each macro at about
-       9.7 mW (a fault of the command, see Supply); the project's estimate
-       at 1.6 mW a macro passes (1.44% and 1.51% [[FIGURE]], top-checks-12
-       [[FIGURE]])
+     - 2.22% on VDD and 2.53% on VSS with each macro at about 9.7 mW (a
+       fault of the command, see Supply); the project's estimate at
+       1.6 mW a macro passed on release 1.0's layout (1.44% and 1.51%,
+       top-checks-12) and has not been run on top-route-26
      - 1.6%
-     - top-signoff-11 [[FIGURE]]
+     - top-signoff-13
    * - die area
      - 97,894 um2 (247.32 x 395.82 um)
      - 87,650 um2
      - top-route-26, top-floorplan-1
    * - utilization of the top's free area
-     - 53.1% [[FIGURE]]
+     - 53.1%
      - 62%
-     - top-route-16 [[FIGURE]]
+     - top-route-26
    * - core reset to ``s_axis_tready`` and ``m_axis_tvalid``
-     - -76.5 ps and -70.3 ps [[FIGURE]] setup in func, capture and bist,
-       since the 272 ps budget and the streams' output budgets leave 82 ps
-       and 116 ps for three cells from pin to pin
+     - -57.6 ps setup at the slow corner in func, capture and bist (-21.9
+       ps typical, -2.1 ps fast), since the 272 ps budget and the streams'
+       output budgets leave 82 ps and 116 ps for three cells from pin to
+       pin
      - 0
-     - top-reset-1 [[FIGURE]]
+     - top-signoff-13
    * - global-route overflow
      - 53 tracks over, detailed routing clean
      - 0
      - top-route-26
    * - setup at the global router's estimate
-     - -125.1 ps (TNS -16.0 ns); extracted, -76.5 ps [[FIGURE]] on the
-       core reset's ports and every other path [[FIGURE]]
+     - -125.1 ps (TNS -16.0 ns); in sign-off, -57.6 ps on the core
+       reset's ports and -46.4 ps inside the top (100 endpoints)
      - 0
      - top-route-26
 
@@ -509,7 +512,8 @@ The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
 then missed by about 100 ps (top-place-14), so the top was set at 56%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). The top's sign-off run top-signoff-11
-[[FIGURE]] passes slack in every mode and corner [[FIGURE]], and the
-project's flat timing of the top with every tile passes too (top-checks-12
-[[FIGURE]]).
+routing (top-floorplan-1). The top's sign-off run top-signoff-13 misses
+setup by 46.4 ps inside the top, on a projection path whose registers'
+clocks arrive about 58 ps apart and on the skid's reads, with no ECO run
+yet, and the project's flat timing of the top with every tile (func, slow
+corner, top-checks-13) misses by 57.65 ps on the core reset's port path.

@@ -234,9 +234,11 @@ The two paths do not fit. Each needs the input buffer, the AND gate and
 an output buffer, about 75 ps at the slow corner even with the gate at its
 pin, and both budgets count from one reference register whose clock path
 takes 5% on-chip variation late at launch and early at capture, which no
-path from pin to pin gets back (about 38 ps at a mean arrival of 376 ps
-[[FIGURE]]). On the routed top of run top-reset-1 they read -76.5 ps and
--70.3 ps [[FIGURE]], and ``signoff/pending`` lists them.
+path from pin to pin gets back (about 40 ps at the mean arrival of 401 ps
+in top-signoff-13). Sign-off reads -57.6 ps on the path to
+``s_axis_tready`` at the slow corner on top-route-26 (top-signoff-13; the
+router's extraction on top-reset-1 read -76.5 ps and -70.3 ps), and
+``signoff/pending`` lists them.
 
 Crossings
 ---------
@@ -629,7 +631,7 @@ left out went up the spine and its paths missed by about 100 ps (run
 top-place-14). The share is now 56%. With the current netlist that makes
 the band 41.58 um tall and the spine 125.06 um wide, and the outline
 247.32 x 395.82 um (97,894 um2, top-route-26), over the outline's goal.
-The placed top stands at 53.1% [[FIGURE]] (top-route-10 [[FIGURE]]),
+The placed top stands at 53.1% (top-route-26),
 below the target.
 
 Since every micron of tile height takes four from the band, the outline

@@ -223,10 +223,9 @@ scan inputs are timed at 40% of the period and the scan outputs at 20%:
   and is valid from 4.0 ns after a rising edge up to the next one. The
   tester strobes it there.
 
-In shift mode the top has +774.8 ps [[FIGURE]] of setup slack at the slow
-corner and +7.5 ps [[FIGURE]] of hold at the fast corner (top-signoff-11
-[[FIGURE]]). The tile has
-+430.8 ps and +8.8 ps (tile-signoff-14). The clock gates take
+In shift mode the top has +628.3 ps of setup slack at the slow corner and
++8.7 ps of hold at the fast corner (top-signoff-13). The tile has
++430.8 ps and +8.8 ps (tile-signoff-17). The clock gates take
 ``scan_en`` as their test enable, so every gated clock runs while
 shifting.
 
@@ -326,9 +325,9 @@ At-speed capture
 
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
-0.680 ns, 2.5 ns and 20 ns, and the top meets it with +20.1 ps [[FIGURE]]
-of setup at the slow corner and +7.5 ps [[FIGURE]] of hold at the fast
-corner (top-signoff-11 [[FIGURE]]). The tile meets +15.1 ps and +8.8 ps (tile-signoff-14). A pattern runs as
+0.680 ns, 2.5 ns and 20 ns. The top meets hold with +8.7 ps at the fast
+corner and misses setup by 46.4 ps at the slow corner inside the top
+(top-signoff-13, a listed miss). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because

@@ -12,7 +12,7 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 
 ![The routed top](doc/images/tahoma_tvp.png)
 
-*The top after routing (run top-route-16): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge with the stream registers and the output stage under their pins. `make picture LEVEL=tahoma_tvp` draws it.*
+*The top after routing (run top-route-26): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge with the stream registers, the projection and the output stage under their pins. `make picture LEVEL=tahoma_tvp` draws it.*
 
 ## Status
 
@@ -42,25 +42,67 @@ changed where its behaviour broke the interface specification:
 The top then has 58 scan chains of its own (114 in all), and the
 projection is held in the band beside the input stream during placement.
 
-STATUS_ITEMS
+- The fill tile gives SIGNOFF PASS (tile-signoff-17, 30 checks: setup
+  +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%), on the layout of
+  release 1.0 rebuilt from its unchanged RTL.
+- The top's whole sign-off run (top-signoff-13) ends with these misses,
+  each listed in `signoff/pending` with its cause:
+  - `slack`: setup -46.4 ps at the slow corner on a projection path whose
+    registers' clocks arrive about 58 ps apart, with 100 endpoints missing
+    (the skid's reads among them); and -57.6 ps on `core_rst_n` to
+    `s_axis_tready`, which the reset's 272 ps budget and the stream's
+    output budget leave 82 ps from pin to pin. No ECO has been run on this
+    layout yet.
+  - `electrical`: two scan outputs (`scan_out[43]`, `scan_out[45]`) meet
+    their lockup latches with no port buffer; the ECO stage adds them.
+  - `size`: 86,046 synthesized cells against 84,000, with the 24-entry
+    skid that the stall rule needs.
+  - `ir` (a `tool:` row): sign-off's static drop reads 2.22% on VDD and
+    2.53% on VSS, counting each macro at its Liberty power plus 1.6 mW
+    (about 9.7 mW) where the specification counts 1.6 mW; `make checks-ir`
+    stands in and has not been run on this layout.
+  - `mutants`: 26 of 30 over all modules caught in this run against 85%,
+    but the check failed on the row that listed its earlier 25 of 30; the
+    row is gone and the configuration gives the check more time (patience
+    3), not yet run again.
+  - The run's clock, SDC, constraint, exception, fault and goal checks
+    had not ended when these figures were committed; runs/top-signoff-13.rst
+    gives what had.
+  The rest that ended passes, among them the bench on the RTL and the netlists,
+  coverage, crossings, equivalence, LVS, DRC and the parasitics.
+- The project's own checks on top-route-26 (top-checks-13): the hold-buffer
+  share (top 4.11%) and SLVT share (16.2%), the scan shift through all 114
+  chains (68,805 bits, no mismatch), the four-state reset check and BIST
+  through the TAP on the netlists pass, and both levels' last netlists are
+  proved equal to their RTL. Flat timing in func at the slow corner misses
+  by -57.65 ps on the same core reset path (hold +22.41 ps); the other
+  modes and corners of flat timing, the clock skew and slew script, the
+  shift skew and the drop estimate have not been run on this layout.
+- The outline is 247.32 x 395.82 um (97,894 um2) against the
+  specification's 87,650 um2, sized at 56% from the larger netlist (a
+  listed miss), and the placed top stands at 53.1%.
+- The flow's own open items at the top: 53 tracks of global-route overflow
+  (the router finishes clean, with no open net) and the global router's
+  setup estimate of -125.1 ps on the core reset's port paths.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top +20.1 ps setup, +7.5 ps hold, in every mode and corner (96 of 96) | tile-signoff-14, top-signoff-11 |
-| flat timing across the hierarchy | no negative slack in any mode or corner | setup +15.1 ps (slow), hold +7.5 ps (fast); in shift +774.1 ps and +8.8 ps | top-checks-12 (own check) |
+| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top -46.4 ps setup inside the top and -57.6 ps on the core reset's port path (both listed misses), +8.7 ps hold; in shift +628.3 ps and +8.7 ps | tile-signoff-17, top-signoff-13 |
+| flat timing across the hierarchy | no negative slack in any mode or corner | func at the slow corner: setup -57.65 ps (the core reset's port path, listed), hold +22.41 ps; other modes and corners not run | top-checks-13 (own check) |
 | fill and smoothing of a frame tile | at most 560 cycles | 543 to 544; `FILL_OUTPUT_CYCLES` is 543, and the figure adds the issue cycles of multi-record beats still queued when beat 1023 is accepted, which one of the four tiles has (interface, Frame-tile sequence and timing) | bench workload |
-| clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); flat core_clk 44.8 ps slow, 28.0 ps fast; in each tile 8.2 ps (own clock script) | tile-signoff-14, top-checks-12 (own check) |
-| hold buffers | under 7% of cell area | tile 1.96%, top 3.67% (9,361 cells, 730.8 of 19,895.4 um2) | top-checks-12 (own check) |
-| SLVT share | at most 35% of cells | tile 7.9%, top 17.8% | top-checks-12 (own check) |
-| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-16 |
-| outline | 1.6:1 at the specification's 87,650 um2 | 240.57 x 385.02 um, 92,624 um2 (a listed miss), 923 pins on the south edge in the planned order | top-signoff-11, top-floorplan-1 |
-| channels between tiles | at most 12 um | 2.08 to 2.27 um | top-route-16 |
-| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); top 1.44% on VDD and 1.51% on VSS at 1.6 mW a macro (own check), both levels at 1.25 times 2.23% and 2.30%; sign-off's own top figure 2.44% on VDD and 2.52% on VSS at about 9.7 mW a macro (a tool row) | tile-signoff-14, top-checks-12, top-signoff-11 |
-| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 49 of 565 to 569 (spread 0.7%) | top-route-16 |
-| BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 105 chains (62,998 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-12 |
-| cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | 315,023 as placed: the top's 130,079 and eight tiles of 23,118 in the final layouts; in synthesis tile 21,094 and top 78,540 | top-signoff-11, tile-signoff-14 |
+| output stall | costs its own length | L cycles for L = 1 to 40 at beats 10, 100 and 200, no gap after it; one cycle in 16 low gives 273 cycles | bench backpressure |
+| clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); the flat skew script not run on top-route-26 | tile-signoff-17 |
+| hold buffers | under 7% of cell area | tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,848.9 um2) | top-checks-13 (own check) |
+| SLVT share | at most 35% of cells | tile 7.9%, top 16.2% | top-checks-13 (own check) |
+| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-signoff-13 |
+| outline | 1.6:1 at the specification's 87,650 um2 | 247.32 x 395.82 um, 97,894 um2 (a listed miss), 941 pins on the south edge in the planned order | top-route-26 |
+| channels between tiles | at most 12 um | 2.16 um | top-route-26 |
+| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); sign-off's own top figure 2.22% on VDD and 2.53% on VSS at about 9.7 mW a macro (a tool row); the own estimate at 1.6 mW a macro not run on top-route-26 | tile-signoff-17, top-signoff-13 |
+| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 58 of 566 to 571 (spread 0.9%) | top-route-26 |
+| BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 114 chains (68,805 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-13 |
+| cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | 331,466 as placed: the top's 146,522 and eight tiles of 23,118 in the final layouts; in synthesis tile 21,094 and top 86,498 | top-signoff-13, tile-signoff-17 |
 
 Figures name the run that made them; runs/runs.csv has every run and
 runs/*.rst the records of the runs that decided something.
