@@ -400,20 +400,7 @@ read again on top-route-26; the counts below are top-route-26's:
        value one edge early, which is the same as a reset that comes one
        cycle sooner. The paths to ``s_axis_tready`` and ``m_axis_tvalid``
        keep their hold check against the streams' minimum of 0.
-   * - top, line 206 (capture, flow)
-     - from ``core_rst_n`` to the AHB outputs, bounded at line 198's bound
-       beyond the AHB budget
-     - In test mode ``u_core_reset_to_fabric`` passes the port straight to
-       ``CORE_IN_RESET``, which reaches ``ahb_hrdata[3]`` with no
-       register. The tester holds the resets still while it captures.
-     - The path exists only with test mode on, which func and bist hold
-       off by case analysis. In capture the port resets are held still,
-       as the sign-off configuration's crossing list also states.
-   * - top, line 207 (capture, flow)
-     - the same paths, hold
-     - as line 206
-     - as line 206
-   * - top, line 215 (flow)
+   * - top, line 206 (flow)
      - from the reset ports through the outputs of every ``stage1_n`` and
        ``stage2_n``
      - The flow times the clear arcs of these flip-flops, which sign-off
@@ -421,7 +408,7 @@ read again on top-route-26; the counts below are top-route-26's:
      - Such a path is the assertion passing through a synchronizer that it
        clears, and every register that it reaches is put in reset by the
        same assertion. The release starts on a clock edge at ``stage2_n``.
-   * - top, line 226 (func, capture, bist)
+   * - top, line 217 (func, capture, bist)
      - into the first stage of every ``tvp_sync``, bounded at one core
        period: ``u_ahb_regs.u_ack_sync`` (``stat_ack``, ``cfg_wanted``,
        ``cfg_ack`` from the core), ``u_ahb_regs.u_core_end.u_req_sync``
@@ -439,11 +426,11 @@ read again on top-route-26; the counts below are top-route-26's:
        port's assertion at any instant and its release from the same
        domain's ``stage2_n``, where a hold miss only moves the release by
        one edge.
-   * - top, line 227 (func, capture, bist)
+   * - top, line 218 (func, capture, bist)
      - the same pins, hold
      - The synchronizer takes any arrival.
-     - as line 226
-   * - top, line 231 (func, capture, bist)
+     - as line 217
+   * - top, line 222 (func, capture, bist)
      - from ``u_ahb_regs.cfg_*`` (``cfg_req``, ``cfg_req_commit``,
        ``cfg_req_start``, ``cfg_phase``, ``cfg_threshold``, ``cfg_decay``,
        ``cfg_luma_weight``, ``cfg_depth_weight``) to ``core_clk``, bounded
@@ -458,12 +445,12 @@ read again on top-route-26; the counts below are top-route-26's:
        ``take``, which needs ``cfg_offer`` from ``CFG_OFFER`` after that.
        The payload can change again only after ``cfg_ack_sync`` has fallen,
        which the core allows only after it has seen ``cfg_req`` low.
-       ``cfg_req`` itself reaches only ``u_req_sync`` (line 226).
-   * - top, line 232 (func, capture, bist)
+       ``cfg_req`` itself reaches only ``u_req_sync`` (line 217).
+   * - top, line 223 (func, capture, bist)
      - the same paths, hold
-     - as line 231
-     - as line 231
-   * - top, line 236 (func, capture, bist)
+     - as line 222
+     - as line 222
+   * - top, line 227 (func, capture, bist)
      - from ``u_ahb_regs.u_core_end.snap_*`` to ``fabric_clk``, bounded at
        one core period
      - Status payload, held while the fabric's request is up.
@@ -472,11 +459,11 @@ read again on top-route-26; the counts below are top-route-26's:
        and ``stat_ack_sync`` are high, two fabric edges later, and drops
        ``stat_req`` then. ``stat_capture`` needs ``stat_ack`` low and a new
        request, so the snapshot holds until the fabric has taken it.
-   * - top, line 237 (func, capture, bist)
+   * - top, line 228 (func, capture, bist)
      - the same paths, hold
-     - as line 236
-     - as line 236
-   * - top, line 241 (func, capture, bist)
+     - as line 227
+     - as line 227
+   * - top, line 232 (func, capture, bist)
      - from ``u_mbist.bist_fail`` to ``tck``, bounded at one core period
      - Fail bits, stable while ``bist_done`` is high.
      - ``bist_fail`` has no reset. It loads only in the edge that sets
@@ -485,22 +472,22 @@ read again on top-route-26; the counts below are top-route-26's:
        leaves it as it is. The TAP takes it only through ``status_fail``,
        gated by ``status_done``, which rises two ``tck`` edges after
        ``bist_done`` and falls with ``core_in_reset_tck``.
-   * - top, line 242 (func, capture, bist)
+   * - top, line 233 (func, capture, bist)
      - the same paths, hold
-     - as line 241
-     - as line 241
-   * - top, line 248 (func, capture, bist)
+     - as line 232
+     - as line 232
+   * - top, line 239 (func, capture, bist)
      - from ``jtag_trst_n`` to ``core_clk``, bounded at the TAP budget plus
        one core period
      - TRST also resets the core's end of the BIST handshake.
      - It reaches the core only at the clear pins of ``u_trst_to_core``'s
        stages, asserts asynchronously and is released by them on
        ``core_clk``. The port's own budget is on ``tck``.
-   * - top, line 249 (func, capture, bist)
+   * - top, line 240 (func, capture, bist)
      - the same paths, hold
-     - as line 248
-     - as line 248
-   * - top, line 264 (shift)
+     - as line 239
+     - as line 239
+   * - top, line 255 (shift)
      - from every register to the D pin of each of the 32,841 cells with
        an SI pin, hold
      - ``scan_en`` selects SI at these cells while shifting, so nothing on
@@ -515,7 +502,7 @@ read again on top-route-26; the counts below are top-route-26's:
        closest being ``u_core_reset_to_fabric.stage2_n`` at +21.2 ps at
        the fast corner on release 1.0's layout (run top-signoff-8), not
        read again on top-route-26.
-   * - top, line 288 (func, capture, bist, flow)
+   * - top, line 279 (func, capture, bist, flow)
      - from the other functional clocks to the SI pins of each clock's
        registers, bounded at one shift period
      - Where a chain changes domain, the flip-flop after the lockup latch
@@ -524,11 +511,11 @@ read again on top-route-26; the counts below are top-route-26's:
      - SE reads 0 in func, capture and bist (first fact), so no SI value is
        captured. The flow and shift mode time the same wires on
        ``shift_clk``.
-   * - top, line 289 (func, capture, bist, flow)
+   * - top, line 280 (func, capture, bist, flow)
      - the same paths, hold
-     - as line 288
-     - as line 288
-   * - top, line 298 (flow)
+     - as line 279
+     - as line 279
+   * - top, line 289 (flow)
      - from ``u_tap.test_mode`` to every register input, bounded at one core
        period
      - Test mode changes only through the TAP while the core is idle. The
@@ -552,11 +539,11 @@ read again on top-route-26; the counts below are top-route-26's:
        layout met hold at the fast corner, the closest being the
        register's own D pin at +71.2 ps (run top-signoff-8); top-route-26
        has not been read this way.
-   * - top, line 299 (flow)
+   * - top, line 290 (flow)
      - the same paths, hold
-     - as line 298
-     - as line 298
-   * - top, lines 324 and 328 (func, capture, bist, flow, only without
+     - as line 289
+     - as line 289
+   * - top, lines 315 and 319 (func, capture, bist, flow, only without
        the tile's timing views)
      - from top registers to the tiles' data inputs and from the tiles'
        outputs to top registers, bounded at 35% of the core period

@@ -198,15 +198,6 @@ set core_reset_bound [expr {$reset_bound + ($functional ? $core_reset_budget : $
 set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset -to $register_inputs
 set_false_path -hold -from $core_reset -to $register_inputs ;# synchronized in every domain
 
-# In test mode the core reset bypasses its synchronizer into the fabric and
-# reaches CORE_IN_RESET in the read data without a register. The tester
-# holds the resets still while it captures, so the path keeps only the
-# same bound beyond the AHB budget.
-if {$mode in {capture flow}} {
-    set_max_delay [expr {$core_reset_bound + 1250}] -ignore_clock_latency -from $core_reset -to $ahb_outputs
-    set_false_path -hold -from $core_reset -to $ahb_outputs ;# held still in test mode
-}
-
 # A synchronizer that the reset clears passes the assertion on at once, and
 # what it drives is then held in reset too. The flow times through clear
 # arcs, which sign-off leaves out, so only the flow cuts those paths.
