@@ -130,4 +130,4 @@ top-route-26,2026-12-27,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"top-route
 tile-signoff-16,2026-12-27,tvp_fill_tile,final,,,,,,,"signoff run (1.6d, -j 4) on the tile rebuilt from its unchanged RTL on a new machine (the same placement as tile-route-7), with the top's bench on the top RTL of 9fd4964 (each lane's read select copy, since taken out): SIGNOFF PASS, 30 passed; not run again on the final top RTL"
 tile-signoff-17,2026-12-27,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run (1.6d, -j 3) on the tile of tile-signoff-16 with the top's bench on the final top RTL (74abe2f): SIGNOFF PASS, 30 passed; setup +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%, mutants 96.7%"
 top-checks-13,2026-12-28,both,final,,,,,,,"make checks-cell-mix checks-scan checks-xcheck checks-bist on top-route-26 (the netlists of top-signoff-13's layout folder) and tile-signoff-17's tile: hold buffers tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,848.9 um2), SLVT tile 7.9%, top 16.2%; scan shift through 114 chains, longest 571, 68,805 bits and 1,612,850 cell values compared, no mismatch, test mode held; no control output unknown after the resets (5,883 samples, RTL and netlists); BIST through the TAP on the netlists passes; both levels' last netlists EQUIVALENT to their RTL (make equiv)"
-top-signoff-13,2026-12-28,tahoma_tvp,final,-0.0576,,0.0087,53,0,,"signoff run (1.6d, -j 12) on top-route-26 and its hand-off views: bench 16/16, coverage, crossings 17/17, gatesim 22/22, equiv, LVS, DRC and parasitics pass; slack 84/96 (setup -46.4 ps inside the top on 100 endpoints and -57.6 ps on the core reset's port path; hold +8.7 ps; shift +628.3 ps), electrical 24/25 (scan_out[43], [45] without a port buffer), size (86,046 cells against 84,000), ir (tool row, 2.22%/2.53%), mutants (26 of 30 passed, but the row listing the earlier miss failed); clock, SDC, constraint, exception, fault and goal checks not ended when recorded; see top-signoff-13.rst"
+top-signoff-13,2026-12-28,tahoma_tvp,final,-0.0576,,0.0087,53,0,,"signoff run (1.6d, -j 12) on top-route-26 and its hand-off views: bench 16/16, coverage, crossings 17/17, gatesim 22/22, equiv, LVS, DRC and parasitics pass; slack 84/96 (setup -46.4 ps inside the top on 100 endpoints and -57.6 ps on the core reset's port path; hold +8.7 ps; shift +628.3 ps), electrical 24/25 (scan_out[43], [45] without a port buffer), size (86,046 cells against 84,000), ir (tool row, 2.22%/2.53%), mutants (26 of 30 passed, but the row listing the earlier miss failed), exceptions (two with no path), levels (the tile's older report), faults (the TCK reset bypass now covered by the copy), record (release 1.0's figures), routing (a rule session killed for memory); clocks 38/38 and SDC 40/40 pass; SIGNOFF FAIL; see top-signoff-13.rst"

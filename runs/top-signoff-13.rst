@@ -4,8 +4,11 @@ top-signoff-13: the mended top's whole sign-off
 ``signoff run signoff/tahoma_tvp.toml -j 12`` (signoff 1.6d) on
 top-route-26's layout, its hand-off views (``make handoff``, committed with
 ``make handoff-views``) and tile-signoff-16's tile report, beside the own
-checks of top-checks-13 and tile-signoff-17. The run took about 100
-minutes, the machine shared with those runs.
+checks of top-checks-13 and tile-signoff-17. The run took about 125
+minutes, the machine shared with those runs, and ended::
+
+    SIGNOFF FAIL tahoma_tvp (not signed off): 21 passed; failed: mutants, size, routing,
+    slack, electrical, exceptions, levels, faults, record; open: ir, goals
 
 Verdict lines as printed, shortened where a reason repeats a pending
 row::
@@ -49,3 +52,33 @@ is gone, and the configuration now gives the check three times its time
 The drop is the command's fault already listed: it counts each macro at
 its Liberty power plus 1.6 mW. Two scan outputs reach their chains'
 lockup latches with no port buffer; the ECO stage adds such buffers.
+
+The checks that ended last:
+
+::
+
+    ERROR routing      5 of 6 items passed
+            error rules: openroad exited with -9
+    FAIL  exceptions   2 of 3 items passed
+            fail paths: 2 of 25 exceptions match no path in any mode: set_max_delay at
+            flow/constraints/tahoma_tvp_common.sdc:206, set_false_path at ...:207
+    PASS  constrained  33 of 33 items passed
+    PASS  clocks       38 of 38 items passed
+    PASS  sdc          40 of 40 items passed
+    FAIL  levels       0 of 1 items passed
+            fail tvp_fill_tile: build/signoff/tvp_fill_tile/report.json says PASS, but changed since: rtl/tvp_stream_out.sv
+    OPEN  goals        1 of 2 items passed
+    FAIL  faults       5 of 6 items passed
+            fail tck_reset_sync_bypass: the command exited with 0 and did not print 'CHECK bist_netlist reset_core FAIL'
+    FAIL  record       9 of 19 items passed
+
+The routing rule session was killed for memory (exit -9) while the own
+checks ran beside the run; it is no finding and was not run again. The two
+exceptions were the test-mode bound from ``core_rst_n`` to the AHB read
+data, which the fabric's register copy of the core reset has removed; they
+are gone from the constraints since. The levels check read the tile's
+report of tile-signoff-16, made on the RTL with each lane's read select
+copy; ``--only levels`` with tile-signoff-17's report passes. The planted
+bypass of the TCK domain's reset synchronizer is now covered by the
+further copy behind it, so the fault must be planted at the copy. The
+recorded figures are release 1.0's.

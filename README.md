@@ -65,11 +65,21 @@ projection is held in the band beside the input stream during placement.
     but the check failed on the row that listed its earlier 25 of 30; the
     row is gone and the configuration gives the check more time (patience
     3), not yet run again.
-  - The run's clock, SDC, constraint, exception, fault and goal checks
-    had not ended when these figures were committed; runs/top-signoff-13.rst
-    gives what had.
-  The rest that ended passes, among them the bench on the RTL and the netlists,
-  coverage, crossings, equivalence, LVS, DRC and the parasitics.
+  - `faults`: the planted bypass of the core reset's synchronizer into the
+    TCK domain no longer changes behaviour, since that domain now takes
+    the reset through a further copy; the fault has to move to the copy.
+  - `exceptions`: a test-mode exception from `core_rst_n` to the AHB read
+    data matched no path; it has since been taken out of the constraints,
+    not yet judged again.
+  - `levels`: it read the tile's earlier report, made before the last RTL
+    change; run alone against tile-signoff-17's report it passes.
+  - `record`: the recorded figures are release 1.0's; a `make signoff`
+    records them anew.
+  - `routing`: one rule session was killed for memory while the own
+    checks ran beside it (an error, not a finding); it has not been run
+    again.
+  The rest passes (21 checks), among them the bench on the RTL and the netlists,
+  coverage, crossings, equivalence, LVS, DRC, the parasitics, clocks and SDC.
 - The project's own checks on top-route-26 (top-checks-13): the hold-buffer
   share (top 4.11%) and SLVT share (16.2%), the scan shift through all 114
   chains (68,805 bits, no mismatch), the four-state reset check and BIST
