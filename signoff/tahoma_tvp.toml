@@ -304,13 +304,16 @@ patch = "tests/cases/faults/tap_test_mode_code.patch"
 command = "tools/sim_netlist.sh tests/faults/tap_unit.f tb 1"
 says = "FAIL TEST_MODE set by Update-DR"
 
-# the core reset's synchronizer into the TCK domain passes the raw reset
-# in functional mode too
+# the TCK domain takes the raw core reset: its synchronizer passes the raw
+# reset in functional mode too, and the copy on TCK behind it is bypassed
+# (both of its flip-flops taken out, their two inversions cancelling)
 [[fault]]
 name = "tck_reset_sync_bypass"
 build = '''
 python3 tests/faults/plant_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v \
-    --invert 'u_core_reset_to_tck.stage2_n$_DFF_PN0_' QN 'u_core_reset_to_tck.stage2_n$_DFF_PN0_' RESETN
+    --invert 'u_core_reset_to_tck.stage2_n$_DFF_PN0_' QN 'u_core_reset_to_tck.stage2_n$_DFF_PN0_' RESETN \
+    --remove 'u_core_reset_tck_sync.stage1$_DFF_P_' D QN \
+    --remove 'u_core_reset_tck_sync.stage2$_DFF_P_' D QN
 '''
 command = '''
 python3 tests/bist/bist_netlist.py build/tahoma_tvp/orfs/results/asap7/tahoma_tvp/base/6_final.v \
