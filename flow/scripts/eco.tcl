@@ -65,8 +65,11 @@ puts "eco: $port_buffers ports buffered"
 
 # The ECO's margins are its own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN): the
 # flow's hold margin of 10 ps would add buffers on every endpoint that
-# sign-off already passes.
-repair_design
+# sign-off already passes. No repair_design here: slew and load are
+# sign-off's electrical check, and on the top's final layout its repair of
+# long wires put chains of four small buffers on 77 nets, among them the
+# skid's reads into the output words, which then missed by 184 ps where
+# they had missed by 38 (top-eco-27).
 set setup_margin [env_var_or_empty ECO_SETUP_MARGIN]
 set hold_margin [env_var_or_empty ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [expr {$setup_margin eq "" ? 0 : $setup_margin}] -verbose
