@@ -131,3 +131,8 @@ tile-signoff-16,2026-12-27,tvp_fill_tile,final,,,,,,,"signoff run (1.6d, -j 4) o
 tile-signoff-17,2026-12-27,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run (1.6d, -j 3) on the tile of tile-signoff-16 with the top's bench on the final top RTL (74abe2f): SIGNOFF PASS, 30 passed; setup +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%, mutants 96.7%"
 top-checks-13,2026-12-28,both,final,,,,,,,"make checks-cell-mix checks-scan checks-xcheck checks-bist on top-route-26 (the netlists of top-signoff-13's layout folder) and tile-signoff-17's tile: hold buffers tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,848.9 um2), SLVT tile 7.9%, top 16.2%; scan shift through 114 chains, longest 571, 68,805 bits and 1,612,850 cell values compared, no mismatch, test mode held; no control output unknown after the resets (5,883 samples, RTL and netlists); BIST through the TAP on the netlists passes; both levels' last netlists EQUIVALENT to their RTL (make equiv)"
 top-signoff-13,2026-12-28,tahoma_tvp,final,-0.0576,,0.0087,53,0,,"signoff run (1.6d, -j 12) on top-route-26 and its hand-off views: bench 16/16, coverage, crossings 17/17, gatesim 22/22, equiv, LVS, DRC and parasitics pass; slack 84/96 (setup -46.4 ps inside the top on 100 endpoints and -57.6 ps on the core reset's port path; hold +8.7 ps; shift +628.3 ps), electrical 24/25 (scan_out[43], [45] without a port buffer), size (86,046 cells against 84,000), ir (tool row, 2.22%/2.53%), mutants (26 of 30 passed, but the row listing the earlier miss failed), exceptions (two with no path), levels (the tile's older report), faults (the TCK reset bypass now covered by the copy), record (release 1.0's figures), routing (a rule session killed for memory); clocks 38/38 and SDC 40/40 pass; SIGNOFF FAIL; see top-signoff-13.rst"
+top-route-27,2026-12-28,tahoma_tvp,final,-0.1114,-1.4627,0.0089,53,0,,"make synth to final at 2a1d115 (top-route-26's RTL and flow, with the test-mode exception from core_rst_n to the AHB read data taken out of the constraints), on 8 threads in the same build: the final DEF equals top-route-26's line for line (dates aside), so top-signoff-13's extraction and report serve its ECO; global route -125.1 ps, 53 tracks over, no router violation, no open net"
+top-faults-1,2026-12-28,tahoma_tvp,final,,,,,,,"tests/faults/plant_netlist.py on a copy of top-route-26's 6_final.v (the raw core reset into the TCK synchronizer's output, and the TCK copy's two flip-flops taken out), then tests/bist/bist_netlist.py --test reset_core: BENCH FAIL with 9 errors in the BIST request sweep (MBIST_CTRL captures 1 before the request, outcome not ordered by the reset's time), in 79 s; the fault tck_reset_sync_bypass now plants this"
+top-eco-27,2026-12-28,tahoma_tvp,final,-0.1839,-8.3379,0.0089,53,0,,"make eco on top-route-27 with top-signoff-13's report and extraction, the stage as it stood (repair_design, then timing repair): two port buffers; repair_design buffered 90 long wires with chains of BUFx2 and took the skid's reads to -183.9 ps in the flow's extraction (from -38.0); not taken; the stage drops repair_design"
+top-eco-28,2026-12-28,tahoma_tvp,final,-0.1114,-1.3036,0.0089,53,0,,"make eco without repair_design: two port buffers, 30 cells resized, 87 nets routed again with no violation; flow extraction -111.4 ps on the core reset's ports and -23.3 ps inside the top (skid reads), the projection path closed; signoff --only parasitics,slack,electrical on it, stopped after the timing runs: func SS -24.7 ps on 97 skid-read endpoints plus the two reset port paths (-57.6, -43.0 ps), TT and FF only the reset ports, shift clean; rerun after -29 to the same layout (hand-off views unchanged); the layout of top-signoff-14"
+top-eco-29,2026-12-28,tahoma_tvp,final,-0.1114,-1.3307,0.0089,53,0,,"as -28 with the router's repair told to go on past the unreachable reset port paths and to price period at 20 times area: 26 cells resized, -22.6 ps inside the top, TNS -1.33 ns; the repair still stopped (further steps gained less than they cost); no gain, not taken"
