@@ -11,10 +11,11 @@ The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
 The block is not signed off. The tile passes its whole sign-off run
-(tile-signoff-17). The top is laid out in run top-route-26, and its whole
-sign-off run (top-signoff-13) fails on setup inside the top and on the
-core reset's paths to the stream handshakes, two scan outputs without a
-port buffer and the synthesized cell count, besides sign-off's own static
+(tile-signoff-17). The top is laid out in run top-route-27 (the same
+layout as top-route-26) and repaired by the ECO stage in run top-eco-28.
+Its whole sign-off run (top-signoff-14) leaves open setup inside the top
+on the output skid's reads, the core reset's paths to the stream
+handshakes and the synthesized cell count, besides sign-off's own static
 drop, which counts each macro at about six times the specification's
 power, and the die-area goal (see Open items). Every layout figure on this page names the run that it comes
 from.
@@ -200,7 +201,8 @@ Clocks
      - 398 ps and 245 ps
 
 The insertion figures are sign-off's mean clock arrival at the top's
-registers in top-signoff-13. The Liberty views carry them in
+registers in top-signoff-14 (the same as in top-signoff-13 before the
+ECO). The Liberty views carry them in
 their arcs.
 In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
 (tile-signoff-17).
@@ -493,27 +495,34 @@ top.
      - top-route-26
    * - core reset to ``s_axis_tready`` and ``m_axis_tvalid``
      - -57.6 ps setup at the slow corner in func, capture and bist (-21.9
-       ps typical, -2.1 ps fast), since the 272 ps budget and the streams'
-       output budgets leave 82 ps and 116 ps for three cells from pin to
-       pin
+       ps typical, -2.1 ps fast; -43.0 ps slow to ``m_axis_tvalid``), since
+       the 272 ps budget and the streams' output budgets leave 82 ps and
+       116 ps for three cells from pin to pin
      - 0
-     - top-signoff-13
+     - top-signoff-14
    * - global-route overflow
      - 53 tracks over, detailed routing clean
      - 0
-     - top-route-26
-   * - setup at the global router's estimate
-     - -125.1 ps (TNS -16.0 ns); in sign-off, -57.6 ps on the core
-       reset's ports and -46.4 ps inside the top (100 endpoints)
+     - top-route-27
+   * - setup inside the top
+     - -24.7 ps at the slow corner on 97 of the output skid's reads into
+       its output words, after the ECO
      - 0
-     - top-route-26
+     - top-signoff-14, top-eco-28
+   * - setup at the global router's estimate
+     - -125.1 ps (TNS -16.0 ns), on the core reset's port paths
+     - 0
+     - top-route-27
 
 The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
 then missed by about 100 ps (top-place-14), so the top was set at 56%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). The top's sign-off run top-signoff-13 misses
-setup by 46.4 ps inside the top, on a projection path whose registers'
-clocks arrive about 58 ps apart and on the skid's reads, with no ECO run
-yet, and the project's flat timing of the top with every tile (func, slow
-corner, top-checks-13) misses by 57.65 ps on the core reset's port path.
+routing (top-floorplan-1). The top's sign-off run top-signoff-14, after
+the ECO top-eco-28, misses setup by 24.7 ps inside the top on the output
+skid's reads, whose read select is clocked about 60 ps after the words'
+gated clock and reaches them over a long route across the band; the ECO
+closed the projection path that had missed by 46.4 ps (top-signoff-13).
+The project's flat timing of the top with every tile (top-checks-14)
+misses by 57.64 ps at the slow corner and 2.09 ps at the fast corner on
+the core reset's port path, and by 24.67 ps on the skid's reads.

@@ -236,8 +236,9 @@ pin, and both budgets count from one reference register whose clock path
 takes 5% on-chip variation late at launch and early at capture, which no
 path from pin to pin gets back (about 40 ps at the mean arrival of 401 ps
 in top-signoff-13). Sign-off reads -57.6 ps on the path to
-``s_axis_tready`` at the slow corner on top-route-26 (top-signoff-13; the
-router's extraction on top-reset-1 read -76.5 ps and -70.3 ps), and
+``s_axis_tready`` and -43.0 ps on the path to ``m_axis_tvalid`` at the
+slow corner on top-route-27 after its ECO (top-signoff-14; the router's
+extraction on top-reset-1 read -76.5 ps and -70.3 ps), and
 ``signoff/pending`` lists them.
 
 Crossings
@@ -298,8 +299,8 @@ read again on top-route-26; the counts below are top-route-26's:
 - The scan shift bench (``tb/scan/tvp_scan_shift_tb.sv``, run by
   ``make checks-scan``) shifts a random stream through all 114 chains of
   the final netlists, each output repeating its input after exactly the
-  chain's length, with test mode checked in every cycle (run top-checks-13
-  on top-route-26: 68,805 bits, no mismatch). A scan flip-flop that took
+  chain's length, with test mode checked in every cycle (run top-checks-14
+  on top-route-27 after its ECO: 68,805 bits, no mismatch). A scan flip-flop that took
   D while shifting would break its chain.
 
 .. list-table::

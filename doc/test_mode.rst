@@ -223,8 +223,8 @@ scan inputs are timed at 40% of the period and the scan outputs at 20%:
   and is valid from 4.0 ns after a rising edge up to the next one. The
   tester strobes it there.
 
-In shift mode the top has +628.3 ps of setup slack at the slow corner and
-+8.7 ps of hold at the fast corner (top-signoff-13). The tile has
+In shift mode the top has +628.5 ps of setup slack at the slow corner and
++8.7 ps of hold at the fast corner (top-signoff-14, after the ECO). The tile has
 +430.8 ps and +8.8 ps (tile-signoff-17). The clock gates take
 ``scan_en`` as their test enable, so every gated clock runs while
 shifting.
@@ -326,8 +326,8 @@ At-speed capture
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
 0.680 ns, 2.5 ns and 20 ns. The top meets hold with +8.7 ps at the fast
-corner and misses setup by 46.4 ps at the slow corner inside the top
-(top-signoff-13, a listed miss). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
+corner and misses setup by 24.7 ps at the slow corner inside the top, on
+the output skid's reads (top-signoff-14, a listed miss). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because
@@ -444,12 +444,12 @@ What has been run
    * - scan shift through all 114 chains of the final netlists, with
        ``TEST_MODE`` set through the TAP and checked in every shift cycle
      - 68,805 bits compared, no mismatch
-     - top-checks-13
+     - top-checks-14
    * - BIST through the TAP on both levels' final netlists (the
        testbench's ``tap`` run)
-     - passes (top-checks-13); fails as expected with the
+     - passes (top-checks-14); fails as expected with the
        stuck macro model (top-checks-10, release 1.0)
-     - top-checks-13
+     - top-checks-14
    * - TAP instructions, ``TEST_MODE`` and BIST requests on the RTL,
        with resets swept over the BIST handshake
      - pass

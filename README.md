@@ -18,11 +18,12 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 
 **Not signed off.** The sign-off command `signoff` judges the design, and
 only SIGNOFF PASS at every level is signed off. The figures below come
-from the top's RTL and flow at commit 74abe2f, laid out from an empty
-build as run top-route-26 and judged by top-signoff-13, with the tile of
-tile-signoff-17 and the own checks of top-checks-13; runs/runs.csv has
-every run. No `make signoff` from a clean checkout has been run on this
-state.
+from the top's RTL and flow at commit 74abe2f (with the constraints of
+2a1d115), laid out from an empty build as run top-route-27 (the same
+layout as top-route-26), repaired by the ECO stage in run top-eco-28 and
+judged by top-signoff-14, with the tile of tile-signoff-17 and the own
+checks of top-checks-14; runs/runs.csv has every run. No `make signoff`
+from a clean checkout has been run on this state.
 
 Since release 1.0 (52c8148, doc/release_notes.rst) the top's RTL has
 changed where its behaviour broke the interface specification:
@@ -45,49 +46,37 @@ projection is held in the band beside the input stream during placement.
 - The fill tile gives SIGNOFF PASS (tile-signoff-17, 30 checks: setup
   +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%), on the layout of
   release 1.0 rebuilt from its unchanged RTL.
-- The top's whole sign-off run (top-signoff-13) ends with these misses,
-  each listed in `signoff/pending` with its cause:
-  - `slack`: setup -46.4 ps at the slow corner on a projection path whose
-    registers' clocks arrive about 58 ps apart, with 100 endpoints missing
-    (the skid's reads among them); and -57.6 ps on `core_rst_n` to
-    `s_axis_tready`, which the reset's 272 ps budget and the stream's
-    output budget leave 82 ps from pin to pin. No ECO has been run on this
-    layout yet.
-  - `electrical`: two scan outputs (`scan_out[43]`, `scan_out[45]`) meet
-    their lockup latches with no port buffer; the ECO stage adds them.
+- The top's whole sign-off run after the ECO (top-signoff-14) passes 25
+  checks, among them the bench on the RTL and the netlists, coverage,
+  crossings, equivalence, mutants (86.7%), LVS, DRC, routing, parasitics,
+  exceptions, clocks and SDC. These stay open, each listed in
+  `signoff/pending` with its cause:
+  - `slack`: setup -24.7 ps at the slow corner on 97 of the skid's reads
+    into the output words, whose read select is clocked about 60 ps after
+    the words' gated clock; and -57.6 ps on `core_rst_n` to
+    `s_axis_tready` (-43.0 ps to `m_axis_tvalid`), which the reset's
+    272 ps budget and the streams' output budgets leave 82 ps and 116 ps
+    from pin to pin. Hold is +8.7 ps and shift setup +628.5 ps. The ECO
+    closed a projection path that had missed by 46.4 ps (top-signoff-13)
+    and took the skid's reads from -38 ps; three attempts at those reads
+    have left them short (runs/top-eco-28.rst).
   - `size`: 86,046 synthesized cells against 84,000, with the 24-entry
     skid that the stall rule needs.
   - `ir` (a `tool:` row): sign-off's static drop reads 2.22% on VDD and
     2.53% on VSS, counting each macro at its Liberty power plus 1.6 mW
-    (about 9.7 mW) where the specification counts 1.6 mW; `make checks-ir`
-    stands in and has not been run on this layout.
-  - `mutants`: 26 of 30 over all modules caught in this run against 85%,
-    but the check failed on the row that listed its earlier 25 of 30; the
-    row is gone and the configuration gives the check more time (patience
-    3), not yet run again.
-  - `faults`: the planted bypass of the core reset's synchronizer into the
-    TCK domain no longer changes behaviour, since that domain now takes
-    the reset through a further copy; the fault has to move to the copy.
-  - `exceptions`: a test-mode exception from `core_rst_n` to the AHB read
-    data matched no path; it has since been taken out of the constraints,
-    not yet judged again.
-  - `levels`: it read the tile's earlier report, made before the last RTL
-    change; run alone against tile-signoff-17's report it passes.
-  - `record`: the recorded figures are release 1.0's; a `make signoff`
-    records them anew.
-  - `routing`: one rule session was killed for memory while the own
-    checks ran beside it (an error, not a finding); it has not been run
-    again.
-  The rest passes (21 checks), among them the bench on the RTL and the netlists,
-  coverage, crossings, equivalence, LVS, DRC, the parasitics, clocks and SDC.
-- The project's own checks on top-route-26 (top-checks-13): the hold-buffer
-  share (top 4.11%) and SLVT share (16.2%), the scan shift through all 114
-  chains (68,805 bits, no mismatch), the four-state reset check and BIST
-  through the TAP on the netlists pass, and both levels' last netlists are
-  proved equal to their RTL. Flat timing in func at the slow corner misses
-  by -57.65 ps on the same core reset path (hold +22.41 ps); the other
-  modes and corners of flat timing, the clock skew and slew script, the
-  shift skew and the drop estimate have not been run on this layout.
+    (about 9.7 mW) where the specification counts 1.6 mW; tried again in
+    this run with signoff 1.6d, unchanged. `make checks-ir` stands in.
+  - `goals`: the die area, 97,894 um2 against 87,650 um2.
+  The run's verdict is SIGNOFF FAIL, because three checks (electrical,
+  faults, record) failed on pending rows that the run showed no longer
+  needed: the ECO added the two missing port buffers, the planted TCK
+  reset fault, now planted at the new copy, is caught, and the run
+  recorded the mended top's figures in runs/signoff.csv. The rows are
+  removed; those three checks have not been run again without them.
+- The project's own checks on the layout after the ECO (top-checks-14)
+  are listed in the table below with what each found. Flat timing misses
+  on the same core reset path (-57.64 ps slow, -2.09 ps fast) and on the
+  skid's reads (-24.67 ps), and passes in shift mode.
 - The outline is 247.32 x 395.82 um (97,894 um2) against the
   specification's 87,650 um2, sized at 56% from the larger netlist (a
   listed miss), and the placed top stands at 53.1%.
@@ -99,20 +88,20 @@ projection is held in the band beside the input stream during placement.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top -46.4 ps setup inside the top and -57.6 ps on the core reset's port path (both listed misses), +8.7 ps hold; in shift +628.3 ps and +8.7 ps | tile-signoff-17, top-signoff-13 |
-| flat timing across the hierarchy | no negative slack in any mode or corner | func at the slow corner: setup -57.65 ps (the core reset's port path, listed), hold +22.41 ps; other modes and corners not run | top-checks-13 (own check) |
+| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top -24.7 ps setup inside the top on the skid's reads and -57.6 ps on the core reset's port path (both listed misses), +8.7 ps hold; in shift +628.5 ps and +8.7 ps | tile-signoff-17, top-signoff-14 |
+| flat timing across the hierarchy | no negative slack in any mode or corner | func, capture and bist: setup -57.64 ps slow and -2.09 ps fast on the core reset's port path, -24.67 ps on the skid's reads (listed), hold +22.41 ps slow and +8.68 ps fast; shift: +625.07 ps and +9.05 ps | top-checks-14 (own check) |
 | fill and smoothing of a frame tile | at most 560 cycles | 543 to 544; `FILL_OUTPUT_CYCLES` is 543, and the figure adds the issue cycles of multi-record beats still queued when beat 1023 is accepted, which one of the four tiles has (interface, Frame-tile sequence and timing) | bench workload |
 | output stall | costs its own length | L cycles for L = 1 to 40 at beats 10, 100 and 200, no gap after it; one cycle in 16 low gives 273 cycles | bench backpressure |
-| clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); the flat skew script not run on top-route-26 | tile-signoff-17 |
-| hold buffers | under 7% of cell area | tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,848.9 um2) | top-checks-13 (own check) |
-| SLVT share | at most 35% of cells | tile 7.9%, top 16.2% | top-checks-13 (own check) |
-| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-signoff-13 |
+| clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); the flat script: core_clk 8.20 ps inside each tile and 33.89 ps across the hierarchy at the slow corner (22.05 ps fast), fabric_clk 5.58 ps, TCK 3.61 ps | tile-signoff-17, top-checks-14 |
+| hold buffers | under 7% of cell area | tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,850.1 um2) | top-checks-14 (own check) |
+| SLVT share | at most 35% of cells | tile 7.9%, top 16.2% | top-checks-14 (own check) |
+| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-27 |
 | outline | 1.6:1 at the specification's 87,650 um2 | 247.32 x 395.82 um, 97,894 um2 (a listed miss), 941 pins on the south edge in the planned order | top-route-26 |
 | channels between tiles | at most 12 um | 2.16 um | top-route-26 |
 | static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); sign-off's own top figure 2.22% on VDD and 2.53% on VSS at about 9.7 mW a macro (a tool row); the own estimate at 1.6 mW a macro not run on top-route-26 | tile-signoff-17, top-signoff-13 |
 | scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 58 of 566 to 571 (spread 0.9%) | top-route-26 |
-| BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 114 chains (68,805 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-13 |
-| cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | 331,466 as placed: the top's 146,522 and eight tiles of 23,118 in the final layouts; in synthesis tile 21,094 and top 86,498 | top-signoff-13, tile-signoff-17 |
+| BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 114 chains (68,805 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-14 |
+| cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | 331,468 as placed: the top's 146,524 after the ECO and eight tiles of 23,118 in the final layouts; in synthesis tile 21,094 and top 86,317 (86,046 buffers and ties aside) | top-checks-14, top-signoff-14, tile-signoff-17 |
 
 Figures name the run that made them; runs/runs.csv has every run and
 runs/*.rst the records of the runs that decided something.
