@@ -338,22 +338,25 @@ each macro counted at 1.6 mW.
      - sign-off's static analysis of the top, fed at points on the M9
        straps under each 16 um bump pad and counting each tile at its
        own power, with each macro at about 9.7 mW
-     - top-signoff-13
+     - top-signoff-14
    * - top, at 1.6 mW a macro
      - 1.6%
-     - 1.44% on VDD, 1.51% on VSS on release 1.0's layout; not run on
-       top-route-26
+     - 1.41% on VDD (9.84 mV), 1.25% on VSS (8.77 mV) on top-route-27
+       after its ECO; 1.44% and 1.51% on release 1.0's layout
+       (top-checks-12)
      - the project's check ``make checks-ir``: the router's static
        analysis of the final database at 1.6 mW a macro, with sign-off's
        instance powers for every other cell
-     - top-checks-12
+     - top-checks-14
 
 Sign-off takes 0.7 V as the supply for its percentages. It adds the
 specification's 1.6 mW a macro to the power of the macro's own Liberty
 view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
 about 9.7 mW. On release 1.0's layout, with the tile's 0.34%, the
 project's estimate gave 2.23% and 2.30% at 1.25 times the power, within
-the 3% limit; on top-route-26 sign-off's figure gives 3.2% and 3.6%.
+the 3% limit. On top-route-27 after its ECO the estimate gives 2.19% and
+1.99% at 1.25 times (top-checks-14), and sign-off's figure would give
+3.2% and 3.6%.
 
 Test access
 -----------
@@ -481,10 +484,9 @@ top.
    * - static IR drop, sign-off's figure
      - 2.22% on VDD and 2.53% on VSS with each macro at about 9.7 mW (a
        fault of the command, see Supply); the project's estimate at
-       1.6 mW a macro passed on release 1.0's layout (1.44% and 1.51%,
-       top-checks-12) and has not been run on top-route-26
+       1.6 mW a macro passes (1.41% and 1.25%, top-checks-14)
      - 1.6%
-     - top-signoff-13
+     - top-signoff-14
    * - die area
      - 97,894 um2 (247.32 x 395.82 um)
      - 87,650 um2

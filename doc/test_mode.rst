@@ -240,10 +240,8 @@ early and late against the other two, and with the three spread apart in
 every order, and searched for the largest offset at which setup at the
 slow corner and hold at the fast corner still pass between registers,
 with the mode's uncertainty. The search stops at 2.5 ns, half the shift
-period. On release 1.0's layout (top-route-16, run top-shift-skew-1),
-whose 14 crossings sat in chains 20 to 31, it gave these offsets. The
-check has not yet been run on top-route-26, so the chains and latches
-named below are that layout's.
+period. On top-route-27 after its ECO (run top-checks-14) it gave these
+offsets:
 
 .. list-table::
    :header-rows: 1
@@ -254,43 +252,47 @@ named below are that layout's.
      - early, setup
      - early, hold
    * - ``core_clk``
-     - 2.136 ns
+     - 1.810 ns
      - 2.5 ns or more
      - 2.5 ns or more
      - 2.5 ns or more
    * - ``fabric_clk``
-     - 1.998 ns
+     - 1.841 ns
      - 2.5 ns or more
-     - 2.136 ns
+     - 1.914 ns
      - 2.5 ns or more
    * - ``jtag_tck``
      - 2.5 ns or more
      - 2.5 ns or more
-     - 1.998 ns
+     - 1.810 ns
      - 2.5 ns or more
 
-The closest crossing is the one from ``fabric_clk`` to ``jtag_tck`` in
-chain 27, from the lockup latch ``scan_lockup_27_10``
-to ``u_tap.bist_req``, which misses setup once ``fabric_clk`` runs more
-than 1.998 ns behind ``jtag_tck``. Next comes the crossing from
-``core_clk`` to ``fabric_clk`` in chain 29
-(``scan_lockup_29_12`` to ``u_ahb_regs.cfg_depth_weight[18]``). With the three ports spread apart, the weakest order gives the
-same 1.998 ns. Hold is never the limit, since
-up to 2.5 ns the worst hold path stays inside the ``core_clk`` tree.
+The closest crossing is the one from ``core_clk`` to ``jtag_tck`` in
+chain 57, from the lockup latch ``scan_lockup_57_23`` to the first stage
+of ``u_core_reset_tck_sync``, which misses setup once ``core_clk`` runs
+more than 1.810 ns behind ``jtag_tck``. Next come the crossing from
+``fabric_clk`` to ``jtag_tck`` in chain 33 (``scan_lockup_33_12`` to
+``u_tap.ir_shift[0]``, 1.841 ns) and the one from ``core_clk`` to
+``fabric_clk`` in chain 44 (``scan_lockup_44_22`` to the first stage of
+``u_core_reset_fabric_sync``, 1.914 ns). With the three ports spread
+apart, the weakest order gives the same 1.810 ns. Hold between registers
+is never the limit up to 2.5 ns. On release 1.0's layout (top-route-16,
+run top-shift-skew-1) the closest crossing tolerated 1.998 ns.
 
 The chip must keep the three clock ports within 1.0 ns of each other while
-shifting. That is half of what the closest crossing tolerates, and leaves
-the rest for later layouts. ``make checks-shift-skew`` fails on a layout
-that tolerates less.
+shifting. That is just over half of what the closest crossing tolerates.
+``make checks-shift-skew`` fails on a layout that tolerates less between
+registers.
 
 The scan ports' budgets refer to the ``core_clk`` tree, so moving
-``fabric_clk`` or ``jtag_tck`` also moves the scan outputs of chains 20 to
-31, whose last latch sits on those trees, against the tester's
-strobe. Within 1.0 ns they still meet their budgets. ``scan_out[27]``
-, whose last latch is on ``jtag_tck``, keeps its setup until
-``jtag_tck`` runs 1.137 ns behind ``core_clk``,
-``scan_out[25]`` until ``fabric_clk`` runs 1.428 ns
-behind, and every scan output keeps its hold up to 2.444 ns.
+``fabric_clk`` or ``jtag_tck`` also moves the scan outputs whose last
+latch sits on those trees against the tester's strobe. ``scan_out[33]``,
+whose last latch is on ``jtag_tck``, keeps its setup until ``core_clk``
+runs 1.010 ns ahead of ``jtag_tck`` (or ``jtag_tck`` 1.010 ns behind),
+``scan_out[44]`` until ``fabric_clk`` runs 1.285 ns behind, and every
+scan output keeps its hold up to 2.473 ns. The first of these is only
+10 ps more than the 1.0 ns that the chip must keep; the check judges paths
+between registers, and prints the scan ports without judging them.
 
 While shifting, the tester must hold these still:
 
@@ -463,9 +465,9 @@ What has been run
      - the short simulation described in Memory BIST
    * - shift-mode setup and hold of the flat final netlists with the
        clock ports moved apart
-     - 1.998 ns tolerated on release 1.0's layout, see Shift timing; not
-       yet run on top-route-26
-     - top-shift-skew-1
+     - 1.810 ns tolerated between registers, see Shift timing (1.998 ns
+       on release 1.0's layout, top-shift-skew-1)
+     - top-checks-14
 
 No scan pattern has been generated and no capture has been simulated, so
 there is no fault coverage figure yet. The skew between the three clock

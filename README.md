@@ -76,7 +76,9 @@ projection is held in the band beside the input stream during placement.
 - The project's own checks on the layout after the ECO (top-checks-14)
   are listed in the table below with what each found. Flat timing misses
   on the same core reset path (-57.64 ps slow, -2.09 ps fast) and on the
-  skid's reads (-24.67 ps), and passes in shift mode.
+  skid's reads (-24.67 ps), and passes in shift mode. The shift skew
+  check passes, but one scan output keeps its setup only up to 1.010 ns
+  of skew between the clock ports, 10 ps more than the chip's 1.0 ns.
 - The outline is 247.32 x 395.82 um (97,894 um2) against the
   specification's 87,650 um2, sized at 56% from the larger netlist (a
   listed miss), and the placed top stands at 53.1%.
@@ -98,8 +100,9 @@ projection is held in the band beside the input stream during placement.
 | utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-27 |
 | outline | 1.6:1 at the specification's 87,650 um2 | 247.32 x 395.82 um, 97,894 um2 (a listed miss), 941 pins on the south edge in the planned order | top-route-26 |
 | channels between tiles | at most 12 um | 2.16 um | top-route-26 |
-| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); sign-off's own top figure 2.22% on VDD and 2.53% on VSS at about 9.7 mW a macro (a tool row); the own estimate at 1.6 mW a macro not run on top-route-26 | tile-signoff-17, top-signoff-13 |
+| static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); sign-off's own top figure 2.22% on VDD and 2.53% on VSS at about 9.7 mW a macro (a tool row); the own estimate at 1.6 mW a macro: top 1.41% on VDD and 1.25% on VSS, both levels at 1.25 times 2.19% and 1.99% | tile-signoff-17, top-signoff-14, top-checks-14 |
 | scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 58 of 566 to 571 (spread 0.9%) | top-route-26 |
+| clock ports' skew while shifting | the chain crossings tolerate more than the 1.0 ns that the chip keeps | 1.810 ns between registers (setup, slow corner), hold 2.5 ns or more; the scan outputs, printed but not judged, keep setup to 1.010 ns (`scan_out[33]`) | top-checks-14 (own check) |
 | BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 114 chains (68,805 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-14 |
 | cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | 331,468 as placed: the top's 146,524 after the ECO and eight tiles of 23,118 in the final layouts; in synthesis tile 21,094 and top 86,317 (86,046 buffers and ties aside) | top-checks-14, top-signoff-14, tile-signoff-17 |
 
