@@ -129,6 +129,12 @@ Yosys, OpenROAD and the sign-off command `signoff`.
 | `make equiv LEVEL=tahoma_tvp` | the level's last netlist proved equal to its RTL |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO, `signoff run` at each level, the own checks and the equivalence proofs |
 
+The ECO stage adds port buffers where a port meets logic and repairs
+timing on sign-off's parasitics. Release 1.0's ECO ran the stage as it
+stands at 52c8148, which also ran a design repair; that repair no longer
+runs, since on the mended top it cost the skid's reads 146 ps
+(runs/top-eco-28.rst).
+
 Each stage is redone only when the content of its inputs changes. build/ is
 a working folder and is never committed. The views that chip integration
 reads are committed in views/ (views/README.rst).
