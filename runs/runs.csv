@@ -140,3 +140,4 @@ top-signoff-14,2026-12-28,tahoma_tvp,final,-0.0576,-0.7741,0.0087,53,0,22850.1,"
 top-checks-14,2026-12-28,both,final,-0.0576,,0.0087,,,22850.1,"make checks-flat checks-clock checks-shift-skew checks-cell-mix checks-scan checks-xcheck checks-bist checks-ir and make equiv on top-route-27 after top-eco-28 (top-signoff-14's layout folder and parasitics) with tile-signoff-17's tile, beside top-signoff-14: flat setup -57.64 ps slow and -2.09 ps fast in func, capture and bist on the core reset's port path (listed), -24.67 ps on the skid's reads (listed), hold +22.41/+8.68 ps, shift +625.07/+9.05 ps; clock script passes in every mode and corner (core_clk 33.89 ps across the hierarchy, 8.20 ps in a tile); shift skew 1.810 ns between registers, scan_out[33] to 1.010 ns; hold buffers 4.11%, SLVT 16.16%; scan shift 114 chains, 68,805 bits, no mismatch; xcheck 5,883 samples, none unknown; BIST through the TAP passes; drop at 1.6 mW a macro 1.41%/1.25%, 2.19%/1.99% with the tile at 1.25 times; top netlist EQUIVALENT"
 ci-4,2026-12-28,both,,,,,,,,".ci/run (make ci) in a clean clone of 4848943 with an empty HOME, beside top-signoff-15 and the own checks: CI PASS in about 46 minutes; later commits change the README, documents, run records and signoff/pending only"
 top-signoff-16,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only faults (1.6d, -j 4) on the layout of top-signoff-14 without the pending row of the TCK reset fault: PASS, 6 of 6 faults caught (176 s)"
+top-signoff-15,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only electrical,faults (1.6d, -j 6) on the layout of top-signoff-14 without the pending rows of the port buffers and the TCK reset fault: electrical PASS 25 of 25 (port buffers pass), faults PASS 6 of 6; 92 minutes"

@@ -48,7 +48,9 @@ are no longer needed: the ECO added the two port buffers, the TCK reset
 fault now planted at the copy is caught, and ``--record`` wrote the mended
 top's figures. The rows are removed (signoff/pending); the three checks
 were not run again without them in this run. The faults check alone,
-without its row, passes with 6 of 6 faults caught (top-signoff-16). The ECO closed the projection path
+without its row, passes with 6 of 6 faults caught (top-signoff-16), and
+electrical and faults together without their rows pass with 25 of 25
+items and 6 of 6 faults (top-signoff-15). Record has not been run again. The ECO closed the projection path
 (-46.4 ps in top-signoff-13) and took the skid's reads from -38 ps to
 -24.7 ps; those reads and the core reset's port paths are what stays of
 slack (runs/top-eco-28.rst).

@@ -72,8 +72,9 @@ projection is held in the band beside the input stream during placement.
   needed: the ECO added the two missing port buffers, the planted TCK
   reset fault, now planted at the new copy, is caught, and the run
   recorded the mended top's figures in runs/signoff.csv. The rows are
-  removed. Without its row the faults check passes alone (top-signoff-16,
-  6 of 6); electrical and record have not been run again without theirs.
+  removed. Without their rows electrical passes 25 of 25 and faults 6 of 6
+  (top-signoff-15, top-signoff-16); record has not been run again
+  without its row.
 - The project's own checks on the layout after the ECO (top-checks-14)
   are listed in the table below with what each found. Flat timing misses
   on the same core reset path (-57.64 ps slow, -2.09 ps fast) and on the
