@@ -181,10 +181,12 @@ module tahoma_tvp
     .data_out (tap_in_reset_core)
   );
 
-  // Input stream. A BIST request stops the input at once, and the run also
-  // resets the slave, so the rest of an abandoned tile is counted from beat
-  // 0 and ends as a short tile. Ready is masked from the request's first
-  // cycle, because the slave's registered ready falls only at the next edge.
+  // Input stream. A BIST request stops the input at once and holds the
+  // slave in reset until the run ends, so the beats in its buffer are not
+  // projected, and the rest of an abandoned tile is counted from beat 0 and
+  // ends as a short tile. Ready is masked from the request's first cycle,
+  // because the slave's registered ready falls only at the next edge, and
+  // the reset keeps the slave from taking a beat at that edge.
   logic                    stream_rst;
   logic                    stream_ready;
   logic                    bist_stop;
@@ -198,7 +200,7 @@ module tahoma_tvp
   logic                    beat_discard;
   logic                    beat_ready;
 
-  assign stream_rst = control_rst | bist_busy;
+  assign stream_rst = control_rst | bist_stop;
   assign s_axis_tready = stream_ready & ~bist_stop;
 
   tvp_stream_in u_stream_in (

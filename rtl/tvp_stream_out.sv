@@ -38,28 +38,30 @@ module tvp_stream_out
   localparam int GROUP_LANES = ROWS / LANE_GROUPS;
   localparam int INDEX_BITS = $clog2(ROWS);
 
-  // Skid sizing. The stall register is loaded at edge X once the beats held
-  // and arriving reach STALL_LEVEL, counted from registered state alone, so
-  // at most STALL_LEVEL beats are held after X. The sequencer pauses the slot
-  // of that cycle and sends seq_stall through BANK_READ_LATENCY - 1 registers
-  // and our tile input stage, so the tiles sample it at X + BANK_READ_LATENCY
-  // + 2 and freeze from the next edge on. A result that a tile loads up to
-  // that sampling edge still comes through the transport, the lane register,
-  // the select register and the store, the last one at X + ROUND_TRIP. So at
-  // most STALL_LEVEL + ROUND_TRIP beats are held, two of them in the output
-  // entries, and we add one entry of margin.
+  // Skid sizing. The stall register loaded at edge X decides whether the
+  // tiles give a result that reaches the store at X + ROUND_TRIP + 1: the
+  // sequencer pauses the slot of that cycle and sends seq_stall through
+  // BANK_READ_LATENCY - 1 registers and our tile input stage, so the tiles
+  // sample it at X + BANK_READ_LATENCY + 2, and a result that a tile loads
+  // at that edge still comes through the transport, the lane register, the
+  // select register and the store. So the stores of the next ROUND_TRIP
+  // edges are already decided, and at most as many as the stall was low in
+  // the last ROUND_TRIP cycles. We count those open cycles and raise the
+  // stall once the beats held, arriving and still open reach STALL_LEVEL,
+  // which bounds the beats ever held to STALL_LEVEL.
   //
-  // The stall falls once fewer than STALL_LEVEL beats are held, and the
-  // first result of the restarted pass arrives a round trip later. With
-  // STALL_LEVEL at ROUND_TRIP + 3, the ROUND_TRIP + 2 beats still held then
-  // last through that round trip at full rate, so the output has no gap and
-  // a stall of the output costs exactly its own length. A round trip of 11
-  // gives a level of 14 and 24 skid entries.
+  // With tready high, two beats are held and a round trip is open, so the
+  // level is the round trip plus three. After a long stall, the stall falls
+  // as soon as one beat leaves, and the STALL_LEVEL - 1 beats still held
+  // last through the round trip until the restarted pass arrives, so the
+  // output has no gap and a stall costs exactly its own length. Two of the
+  // held beats sit in the output entries and the skid holds the rest, plus
+  // one entry of margin: a round trip of 11 gives 13 entries.
   localparam int ROUND_TRIP = BANK_READ_LATENCY + 2 + TRANSPORT_STAGES + 3;
   localparam int STALL_LEVEL = ROUND_TRIP + 3;
   localparam int SKID_MARGIN = 1;
-  localparam int SKID_DEPTH = STALL_LEVEL + ROUND_TRIP + SKID_MARGIN - 2;
-  localparam int HELD_BITS = $clog2(SKID_DEPTH + 4);
+  localparam int SKID_DEPTH = STALL_LEVEL - 2 + SKID_MARGIN;
+  localparam int HELD_BITS = $clog2(STALL_LEVEL + ROUND_TRIP + 1);
 
   // Reset leaves. core_rst comes from a branch of the top's reset tree, one
   // stage ahead of the other units' resets, and we retime one leaf for each
@@ -237,6 +239,9 @@ module tvp_stream_out
   logic [HELD_BITS-1:0] skid_count;
   logic [HELD_BITS-1:0] skid_count_next;
   logic [HELD_BITS-1:0] held_bound;
+  logic [ROUND_TRIP-1:0] stall_line;
+  logic [HELD_BITS-1:0] open_count;
+  logic                 stall_next;
 
   assign send = offered & m_axis_tready & core_rst_n_raw;
   assign skid_empty = (skid_count == '0);
@@ -255,6 +260,7 @@ module tvp_stream_out
     end
     held_bound = skid_count + HELD_BITS'(entry_full[0]) + HELD_BITS'(entry_full[1])
                + HELD_BITS'(column_beat);
+    stall_next = (held_bound + open_count >= HELD_BITS'(STALL_LEVEL));
   end
 
   always_comb begin
@@ -289,6 +295,8 @@ module tvp_stream_out
       read_select <= SKID_DEPTH'(1);
       skid_count <= '0;
       stall <= 1'b0;
+      stall_line <= '1;
+      open_count <= '0;
     end else begin
       if (refill) begin
         fill_side <= ~fill_side;
@@ -300,7 +308,9 @@ module tvp_stream_out
         read_select <= {read_select[SKID_DEPTH-2:0], read_select[SKID_DEPTH-1]};
       end
       skid_count <= skid_count_next;
-      stall <= (held_bound >= HELD_BITS'(STALL_LEVEL));
+      stall <= stall_next;
+      stall_line <= {stall_line[ROUND_TRIP-2:0], stall_next};
+      open_count <= open_count + HELD_BITS'(!stall_next) - HELD_BITS'(!stall_line[ROUND_TRIP-1]);
     end
   end
 
@@ -431,8 +441,11 @@ module tvp_stream_out
   // The raw reset level gates valid, so no beat leaves on the reset edge
   assign m_axis_tvalid = offered & core_rst_n_raw;
 
-  // The sizing above must hold. Both checks wait for the raw reset, because
+  // The sizing above must hold. The checks wait for the raw reset, because
   // from a random start the reset tree holds no reset for its first edges.
+  held_limit: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)
+                               held_bound <= HELD_BITS'(STALL_LEVEL));
+
   skid_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n_raw || control_rst !== 1'b0)
                                   !(push && !pop && (skid_count == HELD_BITS'(SKID_DEPTH))));
 

@@ -211,10 +211,23 @@ module tvp_tap
       test_mode <= dr_shift[0];
   end
 
-  // BIST request, pending until the core acknowledges it
+  // BIST request, pending until the core acknowledges it. A core reset
+  // voids an acknowledge that is still in the synchronizer, but reaches
+  // core_in_reset_tck only two edges after it falls, and the acknowledge
+  // can pass one edge earlier. So the request counts as taken only once the
+  // acknowledge has been seen at two edges in a row with the core out of
+  // reset.
+  logic ack_seen;
   logic request_taken;
 
-  assign request_taken = bist_req && bist_ack_sync;
+  always_ff @(posedge jtag_tck) begin
+    if (tck_rst || core_in_reset_tck)
+      ack_seen <= 1'b0;
+    else
+      ack_seen <= bist_ack_sync;
+  end
+
+  assign request_taken = bist_req && bist_ack_sync && ack_seen && !core_in_reset_tck;
 
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
