@@ -57,9 +57,9 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
 # could hold either the output stream's skid storage or the projection: the
 # other went up the spine and its paths missed by about 100 ps (top-place-14).
 # At 56% the band grew and the spine widened, and the 13-entry skid and the
-# projection both fitted at the south end. The 24-entry skid takes that room
-# again, so the projection now joins the band (TOP_BAND_UNITS).
-export TOP_UTILIZATION = 56
+# projection both fitted at the south end. At 57% the die stays under
+# release 1.0's, whose netlist was about 500 cells smaller.
+export TOP_UTILIZATION = 57
 export TOP_GROWTH = 30
 export TOP_ASPECT = 1.6
 export TOP_MARGIN = 1.08
@@ -104,11 +104,7 @@ export TOP_M6_NORTH_DEPTH = 35
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_regions.tcl
 export TOP_REGION_GATES = 3
 export TOP_BAND_GATES = 2
-# Left free beside the 24-entry skid, the projection went to the spine's
-# north end, 300 um from the input stream's registers, and 228 endpoints
-# from beat_data into its products missed by up to 45.9 ps at the final
-# stage; held in the band it met setup at global routing (top-route-18).
-export TOP_BAND_UNITS = stream_in fill_seq project
+export TOP_BAND_UNITS = stream_in fill_seq
 # top_regions.tcl buffers the ports itself, so that the buffers can join
 # the band's regions
 export DONT_BUFFER_PORTS = 1
