@@ -347,6 +347,29 @@ module tahoma_tvp_tb;
     return tag;
   endfunction
 
+  // A tile of lines that the run has written into in_mem itself, with no expected output
+  function automatic int send_lines(input int first_line, input int length);
+    int tag;
+    tag = tags_used++;
+    tile_case_index[tag] = -1;
+    tile_entry[tag] = -1;
+    tile_alternative[tag] = -1;
+    tile_drops[tag] = 0;
+    tile_sent[tag] = length;
+    tile_accepted[tag] = 0;
+    tile_timed[tag] = 1'b0;
+    tile_lost[tag] = 1'b0;
+    tile_cut_at[tag] = 0;
+    tile_outputs[tag] = 0;
+    tile_outcome[tag] = 0;
+    tile_fill_cycles[tag] = -1;
+    for (int line = first_line; line < first_line + length; line++) begin
+      source_beat.push_back(line);
+      source_tag.push_back(tag);
+    end
+    return tag;
+  endfunction
+
   function automatic int send_tile(input int tile, input int config_index);
     return send(tile, find_entry(tile, config_index));
   endfunction
@@ -359,6 +382,10 @@ module tahoma_tvp_tb;
     return send(tile, -1, -1, discarded_drops(tile, config_index));
   endfunction
 
+  // the cycle of every accepted beat of one tile
+  int watched_tag = -1;
+  int watched_cycles [$];
+
   always @(posedge core_clk) begin : source
     bit taken;
     int tag;
@@ -366,6 +393,8 @@ module tahoma_tvp_tb;
     if (taken) begin
       tag = source_tag.pop_front();
       void'(source_beat.pop_front());
+      if (tag == watched_tag)
+        watched_cycles.push_back(cycle);
       if (tile_accepted[tag] == 0) begin
         tile_first_cycle[tag] = cycle;
         tile_first_time[tag] = $realtime;

@@ -827,8 +827,89 @@ task automatic test_reset_core();
     fail($sformatf("MBIST_STATUS is 0x%09h after the done sweep", bist_status));
   tap_request_bist();
   tap_wait_bist("BIST after the sweeps");
+
+  // core reset at set times after Update-DR, then with TCK stopped in the handshake
+  foreach (BIST_RESET_OFFSETS_NS[point])
+    bist_request_reset_step(BIST_RESET_OFFSETS_NS[point], 1'b0);
+  bist_request_reset_step(BIST_STOPPED_RESET_NS, 1'b1);
   void'(send_tile(1, RUN));
   check_counts("after the core reset sweeps");
+endtask
+
+// The core takes a request about 22 ns after the edge that leaves Update-DR, and its
+// acknowledge passes the TAP's synchronizer at the third TCK edge after that one. A core
+// reset that starts before that edge must leave the request waiting, so that it runs once
+// after the reset, and one that starts later abandons the run for good.
+localparam real BIST_RESET_OFFSETS_NS [8] = '{25.0, 37.1, 38.5, 45.0, 55.0, 59.0, 70.0, 90.0};
+localparam real BIST_ACK_PASSED_NS = 3.0 * TCK_PERIOD_NS;
+localparam real BIST_STOPPED_RESET_NS = 60.0;
+
+// Starts a core reset a quarter of a core period after the first core edge that leaves it at
+// least offset_ns after edge_ns, and returns the offset at which it fell.
+task automatic core_reset_after(input real edge_ns, input real offset_ns, output real fell_ns);
+  if (edge_ns + offset_ns - core_period_ns > $realtime)
+    wait_ns(edge_ns + offset_ns - core_period_ns - $realtime);
+  do
+    @(posedge core_clk);
+  while ($realtime + core_period_ns / 4.0 < edge_ns + offset_ns);
+  #(core_period_ns / 4.0);
+  pulse_core_reset();
+  fell_ns = core_reset_fell_ns - edge_ns;
+endtask
+
+// With tck_stopped, TCK stops low after the second edge that follows Update-DR and runs again
+// once the reset has ended, so the acknowledge that the reset voided is still in the
+// synchronizer when the TAP next looks at it.
+task automatic bist_request_reset_step(input real offset_ns, input bit tck_stopped);
+  logic [63:0] captured;
+  logic [1:0] done_pass;
+  logic waiting;
+  real update_ns;
+  real fell_ns;
+  int low_before;
+  int low_cycles;
+  int runs;
+  bit runs_again;
+  string where;
+  wait_idle_ready();
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr_to_pause(64'h1, 1, captured);
+  fork
+    jtag.update_from_pause();
+    begin
+      @(negedge jtag_tck);
+      @(negedge jtag_tck);
+      @(posedge jtag_tck);
+      @(posedge jtag_tck);
+      update_ns = $realtime;
+      if (tck_stopped) begin
+        @(posedge jtag_tck);
+        @(posedge jtag_tck);
+        tck_running = 1'b0;
+      end
+      core_reset_after(update_ns, offset_ns, fell_ns);
+      tck_running = 1'b1;
+      low_before = ready_low_cycles;
+      write_register(CTRL, START);
+    end
+  join
+  count_bist_runs(low_before, runs, low_cycles);
+  jtag.scan_ir(IR_MBIST_STATUS);
+  tap_read_done_pass(done_pass);
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr('0, 1, captured);
+  waiting = captured[0];
+
+  runs_again = tck_stopped || fell_ns < BIST_ACK_PASSED_NS;
+  where = $sformatf("BIST request with core_rst_n falling %0.2f ns after Update-DR%s", fell_ns,
+                    tck_stopped ? " and TCK stopped after two edges" : "");
+  $display("%s: runs after the reset %0d, done and pass %b, MBIST_CTRL %b", where, runs, done_pass, waiting);
+  if (runs_again && (runs != 1 || done_pass !== 2'b11 || waiting !== 1'b0))
+    fail($sformatf("%s: %0d runs, done and pass %b, MBIST_CTRL %b, expected one run, 11 and 0", where, runs,
+                   done_pass, waiting));
+  if (!runs_again && (runs != 0 || done_pass !== 2'b00 || waiting !== 1'b0))
+    fail($sformatf("%s: %0d runs, done and pass %b, MBIST_CTRL %b, expected no run, 00 and 0", where, runs,
+                   done_pass, waiting));
 endtask
 
 // fabric reset alone: a pending COMMIT is dropped while the core keeps its copies, a write
@@ -1255,6 +1336,13 @@ task automatic test_tap();
   // column 0 is sent, which covers the cycles after the pass has read column 0
   for (int lead = BIST_LEAD_MOST; lead >= 0; lead -= BIST_LEAD_STEP)
     bist_before_column0((lead / BIST_LEAD_STEP) % 4, lead);
+
+  // BIST in the projection of a tile of multi-cycle beats, with the output idle or held
+  build_cut_tiles();
+  foreach (CUT_REQUEST_BEATS[round])
+    bist_cut_round(round % CUT_TILES, CUT_REQUEST_BEATS[round], round % 4 != 3);
+  $display("BIST cut rounds with the output held: %0d with one beat waiting, %0d with two, %0d taken at an issue edge",
+           cut_held_waiting[1], cut_held_waiting[2], cut_held_at_issue);
   void'(send_tile(3, RUN));
   check_counts("after BIST");
 endtask
@@ -1303,6 +1391,234 @@ task automatic bist_before_column0(input int tile, input int lead);
   $display("BIST request left Update-DR %0d core cycles before column 0 of tile %0d was accepted",
            tile_done_cycle[tag] - left_cycle, tag);
   tap_wait_bist($sformatf("BIST %0d cycles before column 0", lead));
+endtask
+
+// Tiles that the bench builds for the BIST cut rounds. Every beat has one or two records that
+// land above the tile and two or three on one macro, so it issues over two or three cycles.
+localparam int CUT_FIRST_LINE = 8192;
+localparam int CUT_TILES = 4;
+localparam int CUT_REQUEST_BEATS [16] = '{50, 80, 115, 150, 185, 220, 255, 290, 325, 360, 395, 430, 465, 500, 520, 545};
+localparam int CUT_HELD_CYCLES = 200;
+int cut_drops [CUT_TILES][BEATS];
+int cut_held_waiting [3] = '{0, 0, 0};
+int cut_held_at_issue = 0;
+int cut_issue_cycles [CUT_TILES][BEATS];
+
+function automatic int projected_offset(input logic [10:0] vector, input int phase);
+  return (int'($signed(vector)) * phase + 4096) >>> 13;
+endfunction
+
+function automatic logic [10:0] vector_for(input int offset, input int phase);
+  return 11'($rtoi($floor(offset * 8192.0 / phase + 0.5)));
+endfunction
+
+// dropped records and issue cycles of one beat, by the projection rules
+function automatic void project_beat(input logic [159:0] data, input int beat, input int phase,
+                                     output int drops, output int cycles);
+  int row [4];
+  int column [4];
+  bit survives [4];
+  int per_macro [MACROS];
+  drops = 0;
+  cycles = 1;
+  foreach (per_macro[m])
+    per_macro[m] = 0;
+  for (int slot = 0; slot < 4; slot++) begin
+    column[slot] = beat / 4 + projected_offset(data[40 * slot +: 11], phase);
+    row[slot] = 4 * (beat % 4) + slot + projected_offset(data[40 * slot + 11 +: 11], phase);
+    survives[slot] = column[slot] >= 0 && column[slot] < COLUMNS && row[slot] >= 0 && row[slot] < ROWS;
+    if (!survives[slot])
+      drops++;
+  end
+  for (int slot = 0; slot < 4; slot++)
+    if (survives[slot]) begin
+      bit beaten;
+      int macro;
+      beaten = 1'b0;
+      for (int other = 0; other < 4; other++)
+        if (other != slot && survives[other] && row[other] == row[slot] && column[other] == column[slot]) begin
+          if (other < slot && data[40 * other + 22 +: 5] <= data[40 * slot + 22 +: 5])
+            beaten = 1'b1;
+          if (other > slot && data[40 * other + 22 +: 5] < data[40 * slot + 22 +: 5])
+            beaten = 1'b1;
+        end
+      if (!beaten) begin
+        macro = 2 * row[slot] + column[slot] % 2;
+        per_macro[macro]++;
+        if (per_macro[macro] > cycles)
+          cycles = per_macro[macro];
+      end
+    end
+endfunction
+
+// The kept records of a beat land on one row, two columns apart, so they share a macro but
+// no block. The others point 1024 quarter-pels up, which leaves the tile at this phase.
+function automatic void build_cut_tiles();
+  int phase;
+  phase = config_register(RUN, 0) & 32'hFF;
+  for (int tile = 0; tile < CUT_TILES; tile++)
+    for (int beat = 0; beat < BEATS; beat++) begin
+      logic [159:0] data;
+      logic [3:0] kept;
+      int target_row;
+      int first_column;
+      int placed;
+      do
+        kept = 4'($urandom_range(15));
+      while ($countones(kept) != 2 && $countones(kept) != 3);
+      target_row = $urandom_range(ROWS - 1);
+      first_column = beat / 4 - 2;
+      first_column = first_column < 0 ? 0 : first_column > COLUMNS - 5 ? COLUMNS - 5 : first_column;
+      placed = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [39:0] record;
+        record = '0;
+        record[26:22] = 5'($urandom_range(31));
+        record[34:27] = 8'($urandom_range(255));
+        if (kept[slot]) begin
+          record[10:0] = vector_for(first_column + 2 * placed - beat / 4, phase);
+          record[21:11] = vector_for(target_row - 4 * (beat % 4) - slot, phase);
+          placed++;
+        end else begin
+          record[10:0] = 11'($urandom_range(2047));
+          record[21:11] = 11'h400;
+        end
+        data[40 * slot +: 40] = record;
+      end
+      in_mem[CUT_FIRST_LINE + BEATS * tile + beat] = {3'b000, beat == BEATS - 1, data};
+      project_beat(data, beat, phase, cut_drops[tile][beat], cut_issue_cycles[tile][beat]);
+      if (cut_drops[tile][beat] != 4 - placed || cut_issue_cycles[tile][beat] != placed)
+        fail($sformatf("built tile %0d, beat %0d: %0d drops and %0d issue cycles, meant %0d and %0d", tile, beat,
+                       cut_drops[tile][beat], cut_issue_cycles[tile][beat], 4 - placed, placed));
+    end
+endfunction
+
+// With every beat held for at least one cycle, the port takes one beat in each issue of the
+// projection, so the gaps between accepted beats are the issue cycles of the beat a fixed
+// number of places ahead. Returns that distance, or -1 unless exactly one fits.
+function automatic int projection_lag(input int tile, input int accepted);
+  int found;
+  found = -1;
+  for (int lag = 0; lag <= 12; lag++) begin
+    bit fits;
+    fits = 1'b1;
+    for (int beat = 16; beat + 1 < accepted; beat++)
+      if (watched_cycles[beat + 1] - watched_cycles[beat] != cut_issue_cycles[tile][beat - lag])
+        fits = 1'b0;
+    if (fits && found >= 0)
+      return -1;
+    if (fits)
+      found = lag;
+  end
+  return found;
+endfunction
+
+// A BIST request taken in the projection of a built tile k+1, after tile k. With held set,
+// m_axis_tready falls with ten of tile k's output beats left and rises CUT_HELD_CYCLES after
+// the take, so the run waits for them. DROP_COUNT must grow by tile k's drops, the drops of
+// k+1's accepted beats less the one or two still waiting in the input buffer, and the drops
+// of the short tile that the rest of k+1 makes, whose last beat is not projected.
+//
+// The core takes the request at the third core edge after the TCK edge that follows
+// Update-DR. The input stops there, and the next edge still moves the front beat of the
+// buffer into the projection if the projection is not holding. So one beat waits if the
+// projection takes a beat at the take or at the next edge, and two wait otherwise.
+task automatic bist_cut_round(input int tile, input int request_beat, input bit held);
+  int before_tag;
+  int cut_tag;
+  int take_cycle;
+  int accepted;
+  int lag;
+  int last_cycle;
+  int next_issue_cycle;
+  int waiting;
+  int waiting_drops;
+  longint expected;
+  logic [31:0] drops_before;
+  logic [31:0] drops_after;
+  logic [63:0] captured;
+  string where;
+  wait_all_done();
+  wait_ns(300.0);
+  read_register(DROP_COUNT, drops_before);
+  before_tag = send_tile(tile, RUN);
+  cut_tag = send_lines(CUT_FIRST_LINE + BEATS * tile, BEATS);
+  watched_cycles.delete();
+  watched_tag = cut_tag;
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr_to_pause(64'h1, 1, captured);
+  if (held) begin
+    wait_outputs(before_tag, COLUMNS - 10);
+    sink_mode = SINK_HELD;
+  end
+  wait_accepted(cut_tag, request_beat);
+  fork
+    jtag.update_from_pause();
+    begin
+      repeat (2)
+        @(negedge jtag_tck);
+      repeat (3)
+        @(posedge jtag_tck);
+      take_cycle = cycle + 2;
+    end
+  join
+  wait_cycles(take_cycle + 2 - cycle);
+  abandon_tiles(1'b0);
+  wait_cycles(take_cycle + CUT_HELD_CYCLES - cycle);
+  sink_mode = SINK_READY;
+  tap_wait_bist($sformatf("BIST cut at beat %0d", request_beat));
+  wait_all_done();
+  watched_tag = -1;
+  wait_ns(300.0);
+  read_register(DROP_COUNT, drops_after);
+
+  // accepted beats before the take, and where the projection stood
+  accepted = 0;
+  while (accepted < watched_cycles.size() && watched_cycles[accepted] <= take_cycle)
+    accepted++;
+  where = $sformatf("BIST cut at beat %0d of a tile of multi-cycle beats, output %s", accepted,
+                    held ? "held" : "idle");
+  if (accepted < watched_cycles.size() && watched_cycles[accepted] <= take_cycle + CUT_HELD_CYCLES)
+    fail($sformatf("%s: beat %0d accepted %0d cycles after the take", where, accepted,
+                   watched_cycles[accepted] - take_cycle));
+  lag = projection_lag(tile, accepted);
+  if (lag < 0) begin
+    fail($sformatf("%s: the gaps between accepted beats do not follow their issue cycles", where));
+    return;
+  end
+  last_cycle = watched_cycles[accepted - 1];
+  next_issue_cycle = last_cycle - 1 + cut_issue_cycles[tile][accepted - 1 - lag];
+  if (take_cycle > next_issue_cycle)
+    fail($sformatf("%s: the take at cycle %0d comes after the projection's next beat at %0d", where,
+                   take_cycle, next_issue_cycle));
+  waiting = next_issue_cycle > take_cycle + 1 ? 2 : 1;
+  if (held) begin
+    cut_held_waiting[waiting]++;
+    if (next_issue_cycle == take_cycle)
+      cut_held_at_issue++;
+  end
+
+  // the short tile's beats are counted from 0 again, so they land elsewhere
+  expected = entry_word(tile_entry[before_tag], 2);
+  waiting_drops = 0;
+  for (int beat = 0; beat < accepted; beat++)
+    if (beat < accepted - waiting)
+      expected += cut_drops[tile][beat];
+    else
+      waiting_drops += cut_drops[tile][beat];
+  for (int beat = accepted; beat < BEATS - 1; beat++) begin
+    int drops;
+    int cycles;
+    project_beat(in_mem[CUT_FIRST_LINE + BEATS * tile + beat][159:0], beat - accepted,
+                 config_register(RUN, 0) & 32'hFF, drops, cycles);
+    expected += drops;
+  end
+  $display("%s: last beat accepted %0d cycles before the take, next issue %0d after it, %0d waiting with %0d records, DROP_COUNT grew by %0d, expected %0d",
+           where, take_cycle - last_cycle, next_issue_cycle - take_cycle, waiting, waiting_drops,
+           drops_after - drops_before, expected);
+  if (longint'(drops_after - drops_before) != expected)
+    fail($sformatf("%s: DROP_COUNT grew by %0d, expected %0d (waiting beats %0d, their records %0d)", where,
+                   drops_after - drops_before, expected, waiting, waiting_drops));
 endtask
 
 // short and long tiles, each followed by a normal one; the last two drop records
