@@ -11,14 +11,14 @@ The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
 The block is not signed off. The tile passes its whole sign-off run
-(tile-signoff-17). The top is laid out in run top-route-27 (the same
-layout as top-route-26) and repaired by the ECO stage in run top-eco-28.
-Its whole sign-off run (top-signoff-14) leaves open setup inside the top
-on the output skid's reads, the core reset's paths to the stream
-handshakes and the synthesized cell count, besides sign-off's own static
-drop, which counts each macro at about six times the specification's
-power, and the die-area goal (see Open items). Every layout figure on this page names the run that it comes
-from.
+(tile-signoff-17). The top is laid out in run top-route-29, and sign-off's
+parasitics, slack and electrical checks on that layout before any ECO
+(top-signoff-17) leave open setup inside the top on 20 paths into the
+projection and the core reset's paths to the stream handshakes, besides
+sign-off's own static drop, which counts each macro at about six times the
+specification's power, and the die-area goal (see Open items). The whole
+sign-off run of this layout has not been made. Every layout figure on this
+page names the run that it comes from.
 
 Outline
 -------
@@ -488,43 +488,40 @@ top.
      - 1.6%
      - top-signoff-14
    * - die area
-     - 97,894 um2 (247.32 x 395.82 um)
+     - 91,968 um2 (239.706 x 383.670 um)
      - 87,650 um2
-     - top-route-26, top-floorplan-1
+     - top-route-29, top-floorplan-1
    * - utilization of the top's free area
-     - 53.1%
+     - 54.2%
      - 62%
-     - top-route-26
+     - top-route-29
    * - core reset to ``s_axis_tready`` and ``m_axis_tvalid``
-     - -57.6 ps setup at the slow corner in func, capture and bist (-21.9
-       ps typical, -2.1 ps fast; -43.0 ps slow to ``m_axis_tvalid``), since
-       the 272 ps budget and the streams' output budgets leave 82 ps and
-       116 ps for three cells from pin to pin
+     - -50.4 ps setup at the slow corner in func, capture and bist (-15.5
+       ps typical), since the 272 ps budget and the streams' output budgets
+       leave 82 ps and 116 ps for three cells from pin to pin
      - 0
-     - top-signoff-14
+     - top-signoff-17
    * - global-route overflow
-     - 53 tracks over, detailed routing clean
+     - 12 tracks over, detailed routing clean
      - 0
-     - top-route-27
+     - top-route-29
    * - setup inside the top
-     - -24.7 ps at the slow corner on 97 of the output skid's reads into
-       its output words, after the ECO
+     - -12.35 ps at the slow corner on 20 paths from the input stream's
+       beat registers into the projection's products, before any ECO
      - 0
-     - top-signoff-14, top-eco-28
+     - top-signoff-17
    * - setup at the global router's estimate
-     - -125.1 ps (TNS -16.0 ns), on the core reset's port paths
+     - -114.7 ps, on the core reset's port paths
      - 0
-     - top-route-27
+     - top-route-29
 
 The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
-then missed by about 100 ps (top-place-14), so the top was set at 56%.
+then missed by about 100 ps (top-place-14), so the top is set at 57%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). The top's sign-off run top-signoff-14, after
-the ECO top-eco-28, misses setup by 24.7 ps inside the top on the output
-skid's reads, whose read select is clocked about 60 ps after the words'
-gated clock and reaches them over a long route across the band; the ECO
-closed the projection path that had missed by 46.4 ps (top-signoff-13).
-The project's flat timing of the top with every tile (top-checks-14)
-misses by 57.64 ps at the slow corner and 2.09 ps at the fast corner on
-the core reset's port path, and by 24.67 ps on the skid's reads.
+routing (top-floorplan-1). Before its ECO, top-route-29 misses setup by
+12.35 ps inside the top on paths from the input stream's beat registers
+into the projection's products (top-signoff-17). The ECO stage on that
+layout (top-eco-30) reads -0.2 ps on them in the flow's extraction and
+has not been judged by sign-off. The project's flat timing has not been
+run on this layout.

@@ -551,17 +551,21 @@ The core asks for a configuration after each of its resets. With no
 ordinary commit. A core reset keeps a remembered ``COMMIT``, and also turns
 a ``COMMIT`` that was on its way to the core back into a remembered one, so
 the configuration sent after the reset is the snapshot of the newest
-``COMMIT`` that was written. This holds whether or not the core had already
-taken that ``COMMIT`` before its reset.
+``COMMIT`` that was written and not yet loaded. A ``COMMIT`` counts as
+loaded once the fabric has seen the core take it, which ``CFG_PENDING``
+shows by falling. A core reset that begins less than two fabric cycles
+before the edge at which ``CFG_PENDING`` falls, or later, finds that
+``COMMIT`` loaded, and the configuration sent after the reset is then a
+newer remembered ``COMMIT`` or, with none, the registers as they are.
 
 ``CORE_IN_RESET`` follows a copy of ``core_rst_n`` on ``fabric_clk``. It is 1
 from the second rising edge of ``fabric_clk`` after ``core_rst_n`` falls and
 0 from the fourth after it rises, so a read whose data phase ends at the
 third edge after the fall reads 1, and one that ends at the fifth edge after
-the rise reads 0. ``CFG_PENDING`` rises at the third edge after the fall,
-when the core's request for a configuration has crossed, and stays 1 until
-the core has taken that configuration. A fall or rise of ``core_rst_n``
-close to an edge can take one edge more.
+the rise reads 0. A fall or rise of ``core_rst_n`` close to an edge can
+take one edge more. ``CFG_PENDING`` rises at the third or the fourth edge
+after the fall, when the core's request for a configuration has crossed,
+and stays 1 until the core has taken that configuration.
 
 ``START`` lets the core accept frame tiles; it then runs until its next
 reset. A ``START`` written while the core is in reset, or before the core
@@ -575,10 +579,12 @@ during a BIST run.
 counters, renewed by a status handshake that runs all the time (about every
 eight fabric cycles), so they can change during a tile and lag the core by
 at most ten fabric cycles.
-While the core is in reset they and ``RUNNING`` read 0, and after a core
-reset they read 0 until the core has counted something. A status transfer
-that was under way when the core reset began never delivers its values
-later.
+They and ``RUNNING`` read 0 from the third edge after ``core_rst_n`` falls,
+one edge after ``CORE_IN_RESET`` rises, so a read whose data phase ends at
+that third edge shows ``CORE_IN_RESET`` 1 with the values from before the
+reset. After a core reset they read 0 until the core has counted
+something. A status transfer that was under way when the core reset began
+never delivers its values later.
 
 A fabric reset sets the copies and ``RUNNING`` to 0. The first status
 transfer after it brings the core's values back, and it has completed ten
@@ -605,7 +611,11 @@ later discarded or abandoned. The beat whose ``tlast`` ends a short or long
 tile, and the beats that a long tile throws away, are not projected and add
 nothing. The beats still waiting in the input buffer when a BIST request
 stops the core (at most two, while a beat issues over several cycles) are
-not projected and add nothing.
+not projected and add nothing, whether the run begins at once or waits for
+the output, and no beat enters after the request stops the input. The
+edge after the core takes the request still passes the buffer's front
+beat to the projection if the projection can take a new beat then, and
+the beats behind it are the ones left waiting.
 
 Test access port
 ----------------
@@ -655,7 +665,13 @@ acknowledge has passed the TAP's two-flop synchronizer, which is two TCK
 edges after the core has taken the request. A core reset that arrives before
 then abandons any run already begun, and the request runs exactly once after
 the reset. A core reset that arrives later abandons the run for good, and
-``done`` stays 0 until the next request.
+``done`` stays 0 until the next request. ``MBIST_CTRL`` falls two TCK edges
+after the acknowledge has passed the synchronizer, so a Capture-DR from the
+fifth TCK edge after the core took the request reads 0. At the rated
+clocks the core takes the request about 22 ns after the edge that leaves
+Update-DR, the acknowledge passes at the third TCK edge after it (60 ns),
+and a core reset that begins up to about 59 ns after that edge still lets
+the request run once after the reset.
 
 Memory BIST
 -----------

@@ -616,11 +616,11 @@ outline of at most 87,650 um2. With that outline the band was 20.25 um
 tall, and the band and the spine's south end could hold either the output
 stream's skid storage or the projection near the pins, never both: the one
 left out went up the spine and its paths missed by about 100 ps (run
-top-place-14). The share is now 56%. With the current netlist that makes
-the band 41.58 um tall and the spine 125.06 um wide, and the outline
-247.32 x 395.82 um (97,894 um2, top-route-26), over the outline's goal.
-The placed top stands at 53.1% (top-route-26),
-below the target.
+top-place-14). The share is now 57%. With the current netlist that makes
+the band 29.43 um tall and the spine 117.45 um wide, and the outline
+239.706 x 383.670 um (91,968 um2, top-route-29), over the outline's goal
+and under release 1.0's 92,624 um2. The placed top stands at 54.2%
+(top-route-29), below the target.
 
 Since every micron of tile height takes four from the band, the outline
 was tried again with a shorter, wider tile of the same area (66.15 x 77.76
@@ -684,11 +684,8 @@ far macro column on M6, the only horizontal layer over a macro. The input
 stream's registers and the fill sequencer, whose state takes
 ``s_axis_tvalid`` from its pin, are held in the band under the spine,
 because the input budget leaves no time for a trip up the spine. The
-projection is held there beside them (``TOP_BAND_UNITS``), since its
-products take the beat from the input registers in one cycle. Left free,
-it went up the spine past the 24-entry skid, and those paths missed by up
-to 45.9 ps. Each
-lane's two output words and their selects are held in the band under the
+projection is left to the placer, which puts it at the spine's south end
+beside the 13-entry skid. Each lane's two output words and their selects are held in the band under the
 tiles on their lane's side, and the handshake's registers under the east
 tiles, for the same reason at the outputs. The ports' buffers join the part
 of the band under their pins, and so do the gates that drive the band's
@@ -969,14 +966,27 @@ to the tiles, the freeze, then the results in the tile's output register,
 the three transport stages and the fallback's two stages.
 
 The same round trip passes between the fall of the stall and the first
-result of the restarted pass, so the stall must rise late enough to leave a
-round trip of beats in hand. The stall therefore rises at 14 beats held
-(the round trip, the two output entries and one beat of margin), and the
-skid holds those 14 and the 11 of the round trip that follows, less the
-two output entries, plus one entry of margin: 24 entries a lane. With that
-level, a stall of the output costs exactly its own length and the output
-has no gap after it. Without the freeze the skid would have had to cover the tile's 13-cycle pipeline
-as well.
+result of the restarted pass, so the stall must fall while a round trip of
+beats is still held. The storage therefore counts credits: the beats held,
+the beat arriving, and the results still to come, which are at most the
+cycles of the last 11 in which the stall was low (a shift line and a
+count). The stall rises once these reach 14, the round trip plus the two
+beats held and the one arriving with ``m_axis_tready`` high, so a stream
+that is never held back never stalls, and no more than 14 beats are ever
+held. After a long stall nothing is in flight, 14 beats are held, and the
+stall falls as soon as one is sent. The 13 still held then last through
+the round trip until the restarted pass arrives, so a stall of the output
+costs exactly its own length and the output has no gap after it. The skid
+takes the beats that the two output entries do not, 12, plus one entry of
+margin: 13 entries a lane. Counting the beats held alone would need a
+level of 14 with a round trip on top, 24 entries. Without the freeze the
+skid would also have had to cover the tile's 13-cycle pipeline.
+
+For example, with ``m_axis_tready`` low for 5 cycles at output beat 100,
+the stall rises in the first of them, the pass pauses for about 5 slots,
+and column 0 comes exactly 5 cycles later than without the stall. In the
+top's RTL simulation this held for stalls of 1 to 30 cycles at output
+beats 5 to 254.
 
 Scan
 ----

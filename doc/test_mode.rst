@@ -327,9 +327,9 @@ At-speed capture
 
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
-0.680 ns, 2.5 ns and 20 ns. The top meets hold with +8.7 ps at the fast
-corner and misses setup by 24.7 ps at the slow corner inside the top, on
-the output skid's reads (top-signoff-14, a listed miss). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
+0.680 ns, 2.5 ns and 20 ns. Before its ECO the top meets hold with +7.5 ps
+at the fast corner and misses setup by 12.35 ps at the slow corner inside
+the top, on paths into the projection (top-signoff-17, a listed miss). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because

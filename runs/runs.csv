@@ -141,3 +141,10 @@ top-checks-14,2026-12-28,both,final,-0.0576,,0.0087,,,22850.1,"make checks-flat 
 ci-4,2026-12-28,both,,,,,,,,".ci/run (make ci) in a clean clone of 4848943 with an empty HOME, beside top-signoff-15 and the own checks: CI PASS in about 46 minutes; later commits change the README, documents, run records and signoff/pending only"
 top-signoff-16,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only faults (1.6d, -j 4) on the layout of top-signoff-14 without the pending row of the TCK reset fault: PASS, 6 of 6 faults caught (176 s)"
 top-signoff-15,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only electrical,faults (1.6d, -j 6) on the layout of top-signoff-14 without the pending rows of the port buffers and the TCK reset fault: electrical PASS 25 of 25 (port buffers pass), faults PASS 6 of 6; 92 minutes"
+top-route-28,2026-12-28,tahoma_tvp,final,-0.1286,,0.0077,305,216,,"make synth to final at 07e2772 (13-entry skid, 79,017 cells) with the flow as it stood (56%, projection held in the band), 8 threads: die 240.894 x 385.560 um (92,879 um2, over release 1.0's 92,624), 305 tracks over, 216 router violations; -128.6 ps on the core reset's ports and -83.1 ps on skid reads at the final stage; not taken; see top-route-29.rst"
+top-route-29,2026-12-28,tahoma_tvp,final,-0.1047,-0.3910,0.0075,12,0,,"make synth to final at 64144af (57%, projection left to the placer as in release 1.0), 8 threads: die 239.706 x 383.670 um (91,968 um2), 12 tracks over, no router violation, no open net; global route -114.7 ps on the core reset's ports; final -104.7 ps on them and -16.8 ps on beat_data into the projection's products, hold +7.5 ps; placed utilization 54.2%, 58 chains of 480 to 485; the layout that sign-off judges; see top-route-29.rst"
+top-route-30,2026-12-28,tahoma_tvp,route,,,,,370,,"as top-route-29 but with the projection held in the band, 6 threads in a scratch worktree: the router left 370 violations and unrouted nets, and the route stage stopped; not taken"
+top-signoff-17,2026-12-28,tahoma_tvp,final,-0.0504,,0.0075,,,,"signoff run --only parasitics,slack,electrical (1.6d, -j 12) on top-route-29 before any ECO, 63 minutes: parasitics and electrical (25/25) pass; slack 87/96: setup -12.35 ps on 20 endpoints from u_stream_in.beat_data into u_project.product_* in func, capture and bist at SS, -50.4 ps SS and -15.5 ps TT on core_rst_n to s_axis_tready; the skid's reads meet; hold +7.5 ps"
+top-signoff-18,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only size,goals (1.6d) on 64144af: size passes its limit at 78,977 synthesized cells against 84,000 and fails only on the pending row, since removed; goals could not run without the other checks' figures"
+top-eco-30,2026-12-28,tahoma_tvp,final,-0.1048,,0.0075,,,,"make eco on top-route-29 with top-signoff-17's report and extraction: no port buffer needed, 83 cells resized, 263 nets routed again; flow extraction -104.8 ps on the core reset's ports and -0.2 ps on the projection paths (from -16.8 ps); no sign-off run on it"
+top-bench-25,2026-12-28,tahoma_tvp,rtl,,,,,,,the top bench's 11 runs (seed 1) at b2226b7's bench: on the RTL of bef5251 reset_core fails with 5 errors (a BIST request lost at a core reset 38.6 to 59.0 ns after Update-DR and with TCK stopped) and tap with 12 (DROP_COUNT over in every held BIST cut round); on 07e2772 all 11 pass; output stalls of 1 to 30 cycles at output beats 5 to 254 (a scratch copy of the bench) cost exactly their length with the 13-entry skid

@@ -12,26 +12,32 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 
 ![The routed top](doc/images/tahoma_tvp.png)
 
-*The top after routing (run top-route-26): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge with the stream registers, the projection and the output stage under their pins. `make picture LEVEL=tahoma_tvp` draws it.*
+*The top after routing in an earlier layout (run top-route-26, with the 24-entry skid): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge with the stream registers and the output stage under their pins. `make picture LEVEL=tahoma_tvp` draws it.*
 
 ## Status
 
 **Not signed off.** The sign-off command `signoff` judges the design, and
-only SIGNOFF PASS at every level is signed off. The figures below come
-from the top's RTL and flow at commit 74abe2f (with the constraints of
-2a1d115), laid out from an empty build as run top-route-27 (the same
-layout as top-route-26), repaired by the ECO stage in run top-eco-28 and
-judged by top-signoff-14, with the tile of tile-signoff-17 and the own
-checks of top-checks-14; runs/runs.csv has every run. No `make signoff`
-from a clean checkout has been run on this state.
+only SIGNOFF PASS at every level is signed off. The top's RTL at 07e2772
+and flow at 64144af were laid out from synthesis as run top-route-29
+(239.706 x 383.670 um), and sign-off's parasitics, slack and electrical
+checks ran on that layout before any ECO (top-signoff-17). No whole
+sign-off run, no hand-off views and none of the project's own checks on
+the final netlists have been run on this layout yet, so the figures of the
+table below that name earlier runs describe the earlier layout
+(top-route-27 after top-eco-28, with the 24-entry skid). runs/runs.csv has
+every run.
 
 Since release 1.0 (52c8148, doc/release_notes.rst) the top's RTL has
 changed where its behaviour broke the interface specification:
 
-- an output stall costs exactly its length (a skid of 24 entries, from 13);
+- an output stall costs exactly its length; the stall counts the results
+  still open in the round trip, so the skid keeps 13 entries;
 - a BIST request lets a tile whose output is under way finish whole, with
   `m_axis_tlast`, and abandons at once a tile that has not finished its
-  left-to-right pass;
+  left-to-right pass; the input stays in reset from the request's take,
+  so no beat enters while the run waits for the output;
+- a BIST request that waits through a core reset runs once after it,
+  also with TCK stopped through the reset;
 - each `COMMIT` carries the registers as they were at its own write;
 - a `COMMIT` taken with beat 0 applies to every record of that tile;
 - each domain acts on another domain's reset only through a copy on its
@@ -40,73 +46,52 @@ changed where its behaviour broke the interface specification:
   against it, and CI fails on an open net or on a listed flow row that
   reads worse than its figure.
 
-The top then has 58 scan chains of its own (114 in all), and the
-projection is held in the band beside the input stream during placement.
+The top has 58 scan chains of its own (114 in all).
 
 - The fill tile gives SIGNOFF PASS (tile-signoff-17, 30 checks: setup
   +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%), on the layout of
   release 1.0 rebuilt from its unchanged RTL.
-- The top's whole sign-off run after the ECO (top-signoff-14) passes 25
-  checks, among them the bench on the RTL and the netlists, coverage,
-  crossings, equivalence, mutants (86.7%), LVS, DRC, routing, parasitics,
-  exceptions, clocks and SDC. These stay open, each listed in
-  `signoff/pending` with its cause:
-  - `slack`: setup -24.7 ps at the slow corner on 97 of the skid's reads
-    into the output words, whose read select is clocked about 60 ps after
-    the words' gated clock; and -57.6 ps on `core_rst_n` to
-    `s_axis_tready` (-43.0 ps to `m_axis_tvalid`), which the reset's
-    272 ps budget and the streams' output budgets leave 82 ps and 116 ps
-    from pin to pin. Hold is +8.7 ps and shift setup +628.5 ps. The ECO
-    closed a projection path that had missed by 46.4 ps (top-signoff-13)
-    and took the skid's reads from -38 ps; three attempts at those reads
-    have left them short (runs/top-eco-28.rst).
-  - `size`: 86,046 synthesized cells against 84,000, with the 24-entry
-    skid that the stall rule needs.
-  - `ir` (a `tool:` row): sign-off's static drop reads 2.22% on VDD and
-    2.53% on VSS, counting each macro at its Liberty power plus 1.6 mW
-    (about 9.7 mW) where the specification counts 1.6 mW; tried again in
-    this run with signoff 1.6d, unchanged. `make checks-ir` stands in.
-  - `goals`: the die area, 97,894 um2 against 87,650 um2.
-  The run's verdict is SIGNOFF FAIL, because three checks (electrical,
-  faults, record) failed on pending rows that the run showed no longer
-  needed: the ECO added the two missing port buffers, the planted TCK
-  reset fault, now planted at the new copy, is caught, and the run
-  recorded the mended top's figures in runs/signoff.csv. The rows are
-  removed. Without their rows electrical passes 25 of 25 and faults 6 of 6
-  (top-signoff-15, top-signoff-16); record has not been run again
-  without its row.
-- The project's own checks on the layout after the ECO (top-checks-14)
-  are listed in the table below with what each found. Flat timing misses
-  on the same core reset path (-57.64 ps slow, -2.09 ps fast) and on the
-  skid's reads (-24.67 ps), and passes in shift mode. The shift skew
-  check passes, but one scan output keeps its setup only up to 1.010 ns
-  of skew between the clock ports, 10 ps more than the chip's 1.0 ns.
-- The outline is 247.32 x 395.82 um (97,894 um2) against the
-  specification's 87,650 um2, sized at 56% from the larger netlist (a
-  listed miss), and the placed top stands at 53.1%.
-- The flow's own open items at the top: 53 tracks of global-route overflow
-  (the router finishes clean, with no open net) and the global router's
-  setup estimate of -125.1 ps on the core reset's port paths.
+- top-route-29 routes with no router violation and no open net, 12 tracks
+  over at global routing. On it sign-off's parasitics and electrical (25
+  of 25) pass, and slack stays open, each miss listed in `signoff/pending`:
+  - setup -12.35 ps at the slow corner on 20 paths from the input
+    stream's beat registers into the projection's products; the skid's
+    reads meet;
+  - -50.4 ps on `core_rst_n` to `s_axis_tready` (with `m_axis_tvalid`),
+    which the reset's 272 ps budget and the streams' output budgets leave
+    82 ps and 116 ps from pin to pin;
+  - hold +7.5 ps.
+- The ECO stage on that layout (top-eco-30) resized 83 cells and reads
+  -0.2 ps on the projection paths in the flow's extraction; it has had no
+  sign-off run.
+- Sign-off's size check passes at 78,977 synthesized cells (buffers and
+  ties aside) against 84,000 (top-signoff-18).
+- The outline is 91,968 um2 against the specification's 87,650 um2 (a
+  listed miss, release 1.0 stood at 92,624 um2), sized at 57% from the
+  netlist, and the placed top stands at 54.2%.
+- `ir` stays a `tool:` row: sign-off counts each macro at its Liberty power
+  plus 1.6 mW where the specification counts 1.6 mW; `make checks-ir`
+  stands in. It has not been run again on this layout.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top -24.7 ps setup inside the top on the skid's reads and -57.6 ps on the core reset's port path (both listed misses), +8.7 ps hold; in shift +628.5 ps and +8.7 ps | tile-signoff-17, top-signoff-14 |
+| core clock at the slow corner, 5% OCV | 0.680 ns | tile +15.1 ps setup, +8.8 ps hold; top before its ECO -12.35 ps setup on 20 projection paths and -50.4 ps on the core reset's port path (both listed misses), +7.5 ps hold | tile-signoff-17, top-signoff-17 |
 | flat timing across the hierarchy | no negative slack in any mode or corner | func, capture and bist: setup -57.64 ps slow and -2.09 ps fast on the core reset's port path, -24.67 ps on the skid's reads (listed), hold +22.41 ps slow and +8.68 ps fast; shift: +625.07 ps and +9.05 ps | top-checks-14 (own check) |
 | fill and smoothing of a frame tile | at most 560 cycles | 543 to 544; `FILL_OUTPUT_CYCLES` is 543, and the figure adds the issue cycles of multi-record beats still queued when beat 1023 is accepted, which one of the four tiles has (interface, Frame-tile sequence and timing) | bench workload |
-| output stall | costs its own length | L cycles for L = 1 to 40 at beats 10, 100 and 200, no gap after it; one cycle in 16 low gives 273 cycles | bench backpressure |
+| output stall | costs its own length | L cycles for L = 1 to 40 at beats 10, 100 and 200, no gap after it; one cycle in 16 low gives 273 cycles (13-entry skid) | bench backpressure |
 | clock skew in a tile / across the hierarchy | 60 ps / 120 ps | tile 29.3 ps (sign-off); the flat script: core_clk 8.20 ps inside each tile and 33.89 ps across the hierarchy at the slow corner (22.05 ps fast), fabric_clk 5.58 ps, TCK 3.61 ps | tile-signoff-17, top-checks-14 |
 | hold buffers | under 7% of cell area | tile 1.96%, top 4.11% (12,143 cells, 939.2 of 22,850.1 um2) | top-checks-14 (own check) |
 | SLVT share | at most 35% of cells | tile 7.9%, top 16.2% | top-checks-14 (own check) |
-| utilization | 70% tile, 62% top | tile 69% placed, top 53.1% placed (a listed miss) | tile-route-7, top-route-27 |
-| outline | 1.6:1 at the specification's 87,650 um2 | 247.32 x 395.82 um, 97,894 um2 (a listed miss), 941 pins on the south edge in the planned order | top-route-26 |
+| utilization | 70% tile, 62% top | tile 69% placed, top 54.2% placed (a listed miss) | tile-route-7, top-route-29 |
+| outline | 1.6:1 at the specification's 87,650 um2 | 239.706 x 383.670 um, 91,968 um2 (a listed miss), 941 pins on the south edge in the planned order | top-route-29 |
 | channels between tiles | at most 12 um | 2.16 um | top-route-26 |
 | static IR drop at the fill phase's power | 0.8% tile, 1.6% top, 3% for both at 1.25 times | tile 0.34% (sign-off); sign-off's own top figure 2.22% on VDD and 2.53% on VSS at about 9.7 mW a macro (a tool row); the own estimate at 1.6 mW a macro: top 1.41% on VDD and 1.25% on VSS, both levels at 1.25 times 2.19% and 1.99% | tile-signoff-17, top-signoff-14, top-checks-14 |
-| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 58 of 566 to 571 (spread 0.9%) | top-route-26 |
+| scan chains | at most 600, within 2%, one length | tile 7 of 560 to 561, top 58 of 480 to 485 (spread 1.0%) | top-route-29 |
 | clock ports' skew while shifting | the chain crossings tolerate more than the 1.0 ns that the chip keeps | 1.810 ns between registers (setup, slow corner), hold 2.5 ns or more; the scan outputs, printed but not judged, keep setup to 1.010 ns (`scan_out[33]`) | top-checks-14 (own check) |
 | BIST through the TAP, four-state reset, scan shift | pass on the final netlists | pass: scan shift through all 114 chains (68,805 bits, no mismatch), BIST on 32 macros read through the TAP, no control output unknown (5,883 samples) | top-checks-14 |
-| cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | 331,468 as placed: the top's 146,524 after the ECO and eight tiles of 23,118 in the final layouts; in synthesis tile 21,094 and top 86,317 (86,046 buffers and ties aside) | top-checks-14, top-signoff-14, tile-signoff-17 |
+| cells | about 330,000 as placed (38,000 a tile, 28,000 at the top) | in synthesis tile 21,094 and top 79,017 (78,977 buffers and ties aside, within sign-off's 84,000); as placed 331,468 on the earlier layout (top 146,524 after its ECO, eight tiles of 23,118), not counted on top-route-29 | tile-signoff-17, top-route-29, top-signoff-18, top-checks-14 |
 
 Figures name the run that made them; runs/runs.csv has every run and
 runs/*.rst the records of the runs that decided something.
