@@ -20,9 +20,10 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 only SIGNOFF PASS at every level is signed off. The top's RTL at 07e2772
 and flow at 64144af were laid out from synthesis as run top-route-29
 (239.706 x 383.670 um), and sign-off's parasitics, slack and electrical
-checks ran on that layout before any ECO (top-signoff-17). No whole
-sign-off run, no hand-off views and none of the project's own checks on
-the final netlists have been run on this layout yet, so the figures of the
+checks ran on that layout before any ECO (top-signoff-17). The views in
+views/ come from that layout after the ECO stage (top-eco-30). No whole
+sign-off run and none of the project's own checks on the final netlists
+have been run on it yet, so the figures of the
 table below that name earlier runs describe the earlier layout
 (top-route-27 after top-eco-28, with the 24-entry skid). runs/runs.csv has
 every run.
