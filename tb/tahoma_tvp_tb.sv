@@ -325,16 +325,15 @@ module tahoma_tvp_tb;
     return tag;
   endfunction
 
-  // A tile of one beat, the last of a case tile, whose tlast makes it short: it is discarded
-  // and counted in ERROR_COUNT.
-  function automatic int send_one_beat(input int tile);
+  // a tag for a tile with no expected output
+  function automatic int unscored_tag(input int case_index, input int sent);
     int tag;
     tag = tags_used++;
-    tile_case_index[tag] = tile;
+    tile_case_index[tag] = case_index;
     tile_entry[tag] = -1;
     tile_alternative[tag] = -1;
     tile_drops[tag] = 0;
-    tile_sent[tag] = 1;
+    tile_sent[tag] = sent;
     tile_accepted[tag] = 0;
     tile_timed[tag] = 1'b0;
     tile_lost[tag] = 1'b0;
@@ -342,6 +341,14 @@ module tahoma_tvp_tb;
     tile_outputs[tag] = 0;
     tile_outcome[tag] = 0;
     tile_fill_cycles[tag] = -1;
+    return tag;
+  endfunction
+
+  // A tile of one beat, the last of a case tile, whose tlast makes it short: it is discarded
+  // and counted in ERROR_COUNT.
+  function automatic int send_one_beat(input int tile);
+    int tag;
+    tag = unscored_tag(tile, 1);
     source_beat.push_back(tile_start(tile) + tile_length(tile) - 1);
     source_tag.push_back(tag);
     return tag;
@@ -350,19 +357,7 @@ module tahoma_tvp_tb;
   // A tile of lines that the run has written into in_mem itself, with no expected output
   function automatic int send_lines(input int first_line, input int length);
     int tag;
-    tag = tags_used++;
-    tile_case_index[tag] = -1;
-    tile_entry[tag] = -1;
-    tile_alternative[tag] = -1;
-    tile_drops[tag] = 0;
-    tile_sent[tag] = length;
-    tile_accepted[tag] = 0;
-    tile_timed[tag] = 1'b0;
-    tile_lost[tag] = 1'b0;
-    tile_cut_at[tag] = 0;
-    tile_outputs[tag] = 0;
-    tile_outcome[tag] = 0;
-    tile_fill_cycles[tag] = -1;
+    tag = unscored_tag(-1, length);
     for (int line = first_line; line < first_line + length; line++) begin
       source_beat.push_back(line);
       source_tag.push_back(tag);
