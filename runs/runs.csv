@@ -148,3 +148,4 @@ top-signoff-17,2026-12-28,tahoma_tvp,final,-0.0504,,0.0075,,,,"signoff run --onl
 top-signoff-18,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only size,goals (1.6d) on 64144af: size passes its limit at 78,977 synthesized cells against 84,000 and fails only on the pending row, since removed; goals could not run without the other checks' figures"
 top-eco-30,2026-12-28,tahoma_tvp,final,-0.1048,,0.0075,,,,"make eco on top-route-29 with top-signoff-17's report and extraction: no port buffer needed, 83 cells resized, 263 nets routed again; flow extraction -104.8 ps on the core reset's ports and -0.2 ps on the projection paths (from -16.8 ps); no sign-off run on it"
 top-bench-25,2026-12-28,tahoma_tvp,rtl,,,,,,,the top bench's 11 runs (seed 1) at b2226b7's bench: on the RTL of bef5251 reset_core fails with 5 errors (a BIST request lost at a core reset 38.6 to 59.0 ns after Update-DR and with TCK stopped) and tap with 12 (DROP_COUNT over in every held BIST cut round); on 07e2772 all 11 pass; output stalls of 1 to 30 cycles at output beats 5 to 254 (a scratch copy of the bench) cost exactly their length with the 13-entry skid
+top-signoff-19,2026-12-28,tahoma_tvp,rtl,,,,,,,"signoff run --only bench (1.6d, -j 4) at 559484c: bench PASS 16 of 16 items, the new reset_core and tap checks included, 121 s"
