@@ -832,6 +832,11 @@ task automatic test_reset_core();
   foreach (BIST_RESET_OFFSETS_NS[point])
     bist_request_reset_step(BIST_RESET_OFFSETS_NS[point], 1'b0);
   bist_request_reset_step(BIST_STOPPED_RESET_NS, 1'b1);
+
+  // request sent by the first TCK edge after a core reset
+  bist_take_to_ready(run_cycles);
+  for (int take = TAKE_AFTER_RESET_FIRST; take <= TAKE_AFTER_RESET_LAST; take++)
+    bist_request_after_reset(take, run_cycles);
   void'(send_tile(1, RUN));
   check_counts("after the core reset sweeps");
 endtask
@@ -910,6 +915,117 @@ task automatic bist_request_reset_step(input real offset_ns, input bit tck_stopp
   if (!runs_again && (runs != 0 || done_pass !== 2'b00 || waiting !== 1'b0))
     fail($sformatf("%s: %0d runs, done and pass %b, MBIST_CTRL %b, expected no run, 00 and 0", where, runs,
                    done_pass, waiting));
+endtask
+
+// A BIST request whose TCK stops between Update-DR and the next edge waits through a core
+// reset, and the first TCK edge after the release sends it. The core takes it at the third
+// core edge after that TCK edge, placed here at core edge k after the release, from the edge
+// after the one at which the core registers start to run. No tile is under way, so the run
+// begins at the take and s_axis_tready must rise as many cycles after it as after a take
+// with the core idle.
+//
+// TMS is high from the second TCK edge after the restart, so the TAP reaches Test-Logic-Reset
+// and sends nothing more. Without it the TAP, which sees the core's reset only after the
+// restart, sends the request again, and the RTL runs it a second time.
+localparam int TAKE_AFTER_RESET_FIRST = 7;
+localparam int TAKE_AFTER_RESET_LAST = 9;
+localparam real TCK_STOP_NS = 100.0;
+
+// the core edge after which s_axis_tready is first seen high, sampled at falling edges
+task automatic ready_rise_edge(input int limit, output int edge_index);
+  int begun;
+  begun = cycle;
+  do begin
+    @(negedge core_clk);
+    if (cycle - begun > limit)
+      give_up("s_axis_tready after a BIST run");
+  end while (s_axis_tready !== 1'b1);
+  edge_index = cycle;
+endtask
+
+// A request with the core idle: s_axis_tready falls at the third core edge after the TCK
+// edge that follows Update-DR, and the cycles from there to its rise are returned.
+task automatic bist_take_to_ready(output int cycles);
+  logic [63:0] captured;
+  int take;
+  int rise;
+  wait_idle_ready();
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr_to_pause(64'h1, 1, captured);
+  jtag.update_from_pause();
+  @(posedge jtag_tck);
+  @(posedge jtag_tck);
+  take = cycle + 3;
+  while (cycle < take - 1)
+    @(negedge core_clk);
+  if (s_axis_tready !== 1'b1)
+    fail("BIST with the core idle: s_axis_tready fell before the third core edge after the request");
+  @(negedge core_clk);
+  if (s_axis_tready !== 1'b0)
+    fail("BIST with the core idle: s_axis_tready is still high after the third core edge after the request");
+  ready_rise_edge(4000, rise);
+  cycles = rise - take;
+  tap_wait_bist("BIST take with the core idle");
+  $display("a BIST run taken with the core idle holds s_axis_tready low for %0d core cycles from the take", cycles);
+endtask
+
+task automatic bist_request_after_reset(input int take_edge, input int idle_cycles);
+  logic [63:0] captured;
+  logic [1:0] done_pass;
+  string where;
+  real restart_ns;
+  real edge_ns;
+  int released_after;
+  int take;
+  int rise;
+  int low_before;
+  int low_cycles;
+  int runs;
+  where = $sformatf("BIST request sent by the first TCK edge after a core reset, taken at core edge %0d", take_edge);
+  wait_idle_ready();
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr_to_pause(64'h1, 1, captured);
+  jtag.update_from_pause();
+  @(posedge jtag_tck);
+  tck_running = 1'b0;
+  restart_ns = $realtime + TCK_STOP_NS;
+
+  // reset released just after the core edge k - 3 edges before the restart
+  edge_ns = core_period_ns / 2.0 + core_period_ns * $floor((restart_ns - core_period_ns / 2.0) / core_period_ns);
+  edge_ns -= core_period_ns * (take_edge - 3);
+  low_before = ready_low_cycles;
+  clear_of_edges();
+  core_rst_n = 1'b0;
+  write_register(CTRL, START);
+  if (edge_ns - $realtime < CORE_RESET_NS)
+    fail($sformatf("%s: the core reset would be shorter than its minimum", where));
+  wait_ns(edge_ns + core_period_ns / 4.0 - $realtime);
+  clear_of_edges();
+  released_after = cycle;
+  core_rst_n = 1'b1;
+
+  wait_ns(restart_ns - 2.0 - $realtime);
+  tck_running = 1'b1;
+  @(posedge jtag_tck);
+  take = cycle + 3;
+  if (take - released_after != take_edge)
+    fail($sformatf("%s: the request reaches core edge %0d instead", where, take - released_after));
+  jtag.to_reset_then_idle();
+
+  ready_rise_edge(4000, rise);
+  if (rise - take != idle_cycles)
+    fail($sformatf("%s: s_axis_tready rose %0d cycles after the take, %0d with the core idle", where,
+                   rise - take, idle_cycles));
+  count_bist_runs(low_before, runs, low_cycles);
+  jtag.scan_ir(IR_MBIST_STATUS);
+  tap_read_done_pass(done_pass);
+  jtag.scan_ir(IR_MBIST_CTRL);
+  jtag.scan_dr('0, 1, captured);
+  $display("%s: s_axis_tready rose %0d cycles after the take, %0d runs, done and pass %b, MBIST_CTRL %b", where,
+           rise - take, runs, done_pass, captured[0]);
+  if (runs != 1 || done_pass !== 2'b11 || captured[0] !== 1'b0)
+    fail($sformatf("%s: %0d runs, done and pass %b, MBIST_CTRL %b, expected one run, 11 and 0", where, runs,
+                   done_pass, captured[0]));
 endtask
 
 // fabric reset alone: a pending COMMIT is dropped while the core keeps its copies, a write
