@@ -215,8 +215,8 @@ load_ff = 5
 # from the floorplan (flow/scripts/bump_sources.py), and make check-bump-sources
 # compares. Each bump, on a 50 um checkerboard, lands with a 16 um pad on every
 # M9 strap of its net that lies wholly under it, with a point every 3.5 um.
-sources.VDD = [["M9", 20.080, 15.910], ["M9", 20.080, 19.410], ["M9", 20.080, 22.910], ["M9", 20.080, 26.410], ["M9", 20.080, 29.910], ["M9", 26.080, 15.910], ["M9", 26.080, 19.410], ["M9", 26.080, 22.910], ["M9", 26.080, 26.410], ["M9", 26.080, 29.910], ["M9", 20.080, 115.910], ["M9", 20.080, 119.410], ["M9", 20.080, 122.910], ["M9", 20.080, 126.410], ["M9", 20.080, 129.910], ["M9", 26.080, 115.910], ["M9", 26.080, 119.410], ["M9", 26.080, 122.910], ["M9", 26.080, 126.410], ["M9", 26.080, 129.910], ["M9", 20.080, 215.910], ["M9", 20.080, 219.410], ["M9", 20.080, 222.910], ["M9", 20.080, 226.410], ["M9", 20.080, 229.910], ["M9", 26.080, 215.910], ["M9", 26.080, 219.410], ["M9", 26.080, 222.910], ["M9", 26.080, 226.410], ["M9", 26.080, 229.910], ["M9", 20.080, 315.910], ["M9", 20.080, 319.410], ["M9", 20.080, 322.910], ["M9", 20.080, 326.410], ["M9", 20.080, 329.910], ["M9", 26.080, 315.910], ["M9", 26.080, 319.410], ["M9", 26.080, 322.910], ["M9", 26.080, 326.410], ["M9", 26.080, 329.910], ["M9", 68.080, 65.910], ["M9", 68.080, 69.410], ["M9", 68.080, 72.910], ["M9", 68.080, 76.410], ["M9", 68.080, 79.910], ["M9", 74.080, 65.910], ["M9", 74.080, 69.410], ["M9", 74.080, 72.910], ["M9", 74.080, 76.410], ["M9", 74.080, 79.910], ["M9", 80.080, 65.910], ["M9", 80.080, 69.410], ["M9", 80.080, 72.910], ["M9", 80.080, 76.410], ["M9", 80.080, 79.910], ["M9", 68.080, 165.910], ["M9", 68.080, 169.410], ["M9", 68.080, 172.910], ["M9", 68.080, 176.410], ["M9", 68.080, 179.910], ["M9", 74.080, 165.910], ["M9", 74.080, 169.410], ["M9", 74.080, 172.910], ["M9", 74.080, 176.410], ["M9", 74.080, 179.910], ["M9", 80.080, 165.910], ["M9", 80.080, 169.410], ["M9", 80.080, 172.910], ["M9", 80.080, 176.410], ["M9", 80.080, 179.910], ["M9", 68.080, 265.910], ["M9", 68.080, 269.410], ["M9", 68.080, 272.910], ["M9", 68.080, 276.410], ["M9", 68.080, 279.910], ["M9", 74.080, 265.910], ["M9", 74.080, 269.410], ["M9", 74.080, 272.910], ["M9", 74.080, 276.410], ["M9", 74.080, 279.910], ["M9", 80.080, 265.910], ["M9", 80.080, 269.410], ["M9", 80.080, 272.910], ["M9", 80.080, 276.410], ["M9", 80.080, 279.910], ["M9", 68.080, 365.910], ["M9", 68.080, 369.410], ["M9", 68.080, 372.910], ["M9", 68.080, 376.410], ["M9", 68.080, 379.910], ["M9", 74.080, 365.910], ["M9", 74.080, 369.410], ["M9", 74.080, 372.910], ["M9", 74.080, 376.410], ["M9", 74.080, 379.910], ["M9", 80.080, 365.910], ["M9", 80.080, 369.410], ["M9", 80.080, 372.910], ["M9", 80.080, 376.410], ["M9", 80.080, 379.910], ["M9", 122.080, 15.910], ["M9", 122.080, 19.410], ["M9", 122.080, 22.910], ["M9", 122.080, 26.410], ["M9", 122.080, 29.910], ["M9", 128.080, 15.910], ["M9", 128.080, 19.410], ["M9", 128.080, 22.910], ["M9", 128.080, 26.410], ["M9", 128.080, 29.910], ["M9", 122.080, 115.910], ["M9", 122.080, 119.410], ["M9", 122.080, 122.910], ["M9", 122.080, 126.410], ["M9", 122.080, 129.910], ["M9", 128.080, 115.910], ["M9", 128.080, 119.410], ["M9", 128.080, 122.910], ["M9", 128.080, 126.410], ["M9", 128.080, 129.910], ["M9", 122.080, 215.910], ["M9", 122.080, 219.410], ["M9", 122.080, 222.910], ["M9", 122.080, 226.410], ["M9", 122.080, 229.910], ["M9", 128.080, 215.910], ["M9", 128.080, 219.410], ["M9", 128.080, 222.910], ["M9", 128.080, 226.410], ["M9", 128.080, 229.910], ["M9", 122.080, 315.910], ["M9", 122.080, 319.410], ["M9", 122.080, 322.910], ["M9", 122.080, 326.410], ["M9", 122.080, 329.910], ["M9", 128.080, 315.910], ["M9", 128.080, 319.410], ["M9", 128.080, 322.910], ["M9", 128.080, 326.410], ["M9", 128.080, 329.910], ["M9", 170.080, 65.910], ["M9", 170.080, 69.410], ["M9", 170.080, 72.910], ["M9", 170.080, 76.410], ["M9", 170.080, 79.910], ["M9", 176.080, 65.910], ["M9", 176.080, 69.410], ["M9", 176.080, 72.910], ["M9", 176.080, 76.410], ["M9", 176.080, 79.910], ["M9", 170.080, 165.910], ["M9", 170.080, 169.410], ["M9", 170.080, 172.910], ["M9", 170.080, 176.410], ["M9", 170.080, 179.910], ["M9", 176.080, 165.910], ["M9", 176.080, 169.410], ["M9", 176.080, 172.910], ["M9", 176.080, 176.410], ["M9", 176.080, 179.910], ["M9", 170.080, 265.910], ["M9", 170.080, 269.410], ["M9", 170.080, 272.910], ["M9", 170.080, 276.410], ["M9", 170.080, 279.910], ["M9", 176.080, 265.910], ["M9", 176.080, 269.410], ["M9", 176.080, 272.910], ["M9", 176.080, 276.410], ["M9", 176.080, 279.910], ["M9", 170.080, 365.910], ["M9", 170.080, 369.410], ["M9", 170.080, 372.910], ["M9", 170.080, 376.410], ["M9", 170.080, 379.910], ["M9", 176.080, 365.910], ["M9", 176.080, 369.410], ["M9", 176.080, 372.910], ["M9", 176.080, 376.410], ["M9", 176.080, 379.910], ["M9", 218.080, 15.910], ["M9", 218.080, 19.410], ["M9", 218.080, 22.910], ["M9", 218.080, 26.410], ["M9", 218.080, 29.910], ["M9", 224.080, 15.910], ["M9", 224.080, 19.410], ["M9", 224.080, 22.910], ["M9", 224.080, 26.410], ["M9", 224.080, 29.910], ["M9", 230.080, 15.910], ["M9", 230.080, 19.410], ["M9", 230.080, 22.910], ["M9", 230.080, 26.410], ["M9", 230.080, 29.910], ["M9", 218.080, 115.910], ["M9", 218.080, 119.410], ["M9", 218.080, 122.910], ["M9", 218.080, 126.410], ["M9", 218.080, 129.910], ["M9", 224.080, 115.910], ["M9", 224.080, 119.410], ["M9", 224.080, 122.910], ["M9", 224.080, 126.410], ["M9", 224.080, 129.910], ["M9", 230.080, 115.910], ["M9", 230.080, 119.410], ["M9", 230.080, 122.910], ["M9", 230.080, 126.410], ["M9", 230.080, 129.910], ["M9", 218.080, 215.910], ["M9", 218.080, 219.410], ["M9", 218.080, 222.910], ["M9", 218.080, 226.410], ["M9", 218.080, 229.910], ["M9", 224.080, 215.910], ["M9", 224.080, 219.410], ["M9", 224.080, 222.910], ["M9", 224.080, 226.410], ["M9", 224.080, 229.910], ["M9", 230.080, 215.910], ["M9", 230.080, 219.410], ["M9", 230.080, 222.910], ["M9", 230.080, 226.410], ["M9", 230.080, 229.910], ["M9", 218.080, 315.910], ["M9", 218.080, 319.410], ["M9", 218.080, 322.910], ["M9", 218.080, 326.410], ["M9", 218.080, 329.910], ["M9", 224.080, 315.910], ["M9", 224.080, 319.410], ["M9", 224.080, 322.910], ["M9", 224.080, 326.410], ["M9", 224.080, 329.910], ["M9", 230.080, 315.910], ["M9", 230.080, 319.410], ["M9", 230.080, 322.910], ["M9", 230.080, 326.410], ["M9", 230.080, 329.910]]
-sources.VSS = [["M9", 17.080, 65.910], ["M9", 17.080, 69.410], ["M9", 17.080, 72.910], ["M9", 17.080, 76.410], ["M9", 17.080, 79.910], ["M9", 23.080, 65.910], ["M9", 23.080, 69.410], ["M9", 23.080, 72.910], ["M9", 23.080, 76.410], ["M9", 23.080, 79.910], ["M9", 29.080, 65.910], ["M9", 29.080, 69.410], ["M9", 29.080, 72.910], ["M9", 29.080, 76.410], ["M9", 29.080, 79.910], ["M9", 17.080, 165.910], ["M9", 17.080, 169.410], ["M9", 17.080, 172.910], ["M9", 17.080, 176.410], ["M9", 17.080, 179.910], ["M9", 23.080, 165.910], ["M9", 23.080, 169.410], ["M9", 23.080, 172.910], ["M9", 23.080, 176.410], ["M9", 23.080, 179.910], ["M9", 29.080, 165.910], ["M9", 29.080, 169.410], ["M9", 29.080, 172.910], ["M9", 29.080, 176.410], ["M9", 29.080, 179.910], ["M9", 17.080, 265.910], ["M9", 17.080, 269.410], ["M9", 17.080, 272.910], ["M9", 17.080, 276.410], ["M9", 17.080, 279.910], ["M9", 23.080, 265.910], ["M9", 23.080, 269.410], ["M9", 23.080, 272.910], ["M9", 23.080, 276.410], ["M9", 23.080, 279.910], ["M9", 29.080, 265.910], ["M9", 29.080, 269.410], ["M9", 29.080, 272.910], ["M9", 29.080, 276.410], ["M9", 29.080, 279.910], ["M9", 17.080, 365.910], ["M9", 17.080, 369.410], ["M9", 17.080, 372.910], ["M9", 17.080, 376.410], ["M9", 17.080, 379.910], ["M9", 23.080, 365.910], ["M9", 23.080, 369.410], ["M9", 23.080, 372.910], ["M9", 23.080, 376.410], ["M9", 23.080, 379.910], ["M9", 29.080, 365.910], ["M9", 29.080, 369.410], ["M9", 29.080, 372.910], ["M9", 29.080, 376.410], ["M9", 29.080, 379.910], ["M9", 71.080, 15.910], ["M9", 71.080, 19.410], ["M9", 71.080, 22.910], ["M9", 71.080, 26.410], ["M9", 71.080, 29.910], ["M9", 77.080, 15.910], ["M9", 77.080, 19.410], ["M9", 77.080, 22.910], ["M9", 77.080, 26.410], ["M9", 77.080, 29.910], ["M9", 71.080, 115.910], ["M9", 71.080, 119.410], ["M9", 71.080, 122.910], ["M9", 71.080, 126.410], ["M9", 71.080, 129.910], ["M9", 77.080, 115.910], ["M9", 77.080, 119.410], ["M9", 77.080, 122.910], ["M9", 77.080, 126.410], ["M9", 77.080, 129.910], ["M9", 71.080, 215.910], ["M9", 71.080, 219.410], ["M9", 71.080, 222.910], ["M9", 71.080, 226.410], ["M9", 71.080, 229.910], ["M9", 77.080, 215.910], ["M9", 77.080, 219.410], ["M9", 77.080, 222.910], ["M9", 77.080, 226.410], ["M9", 77.080, 229.910], ["M9", 71.080, 315.910], ["M9", 71.080, 319.410], ["M9", 71.080, 322.910], ["M9", 71.080, 326.410], ["M9", 71.080, 329.910], ["M9", 77.080, 315.910], ["M9", 77.080, 319.410], ["M9", 77.080, 322.910], ["M9", 77.080, 326.410], ["M9", 77.080, 329.910], ["M9", 119.080, 65.910], ["M9", 119.080, 69.410], ["M9", 119.080, 72.910], ["M9", 119.080, 76.410], ["M9", 119.080, 79.910], ["M9", 125.080, 65.910], ["M9", 125.080, 69.410], ["M9", 125.080, 72.910], ["M9", 125.080, 76.410], ["M9", 125.080, 79.910], ["M9", 119.080, 165.910], ["M9", 119.080, 169.410], ["M9", 119.080, 172.910], ["M9", 119.080, 176.410], ["M9", 119.080, 179.910], ["M9", 125.080, 165.910], ["M9", 125.080, 169.410], ["M9", 125.080, 172.910], ["M9", 125.080, 176.410], ["M9", 125.080, 179.910], ["M9", 119.080, 265.910], ["M9", 119.080, 269.410], ["M9", 119.080, 272.910], ["M9", 119.080, 276.410], ["M9", 119.080, 279.910], ["M9", 125.080, 265.910], ["M9", 125.080, 269.410], ["M9", 125.080, 272.910], ["M9", 125.080, 276.410], ["M9", 125.080, 279.910], ["M9", 119.080, 365.910], ["M9", 119.080, 369.410], ["M9", 119.080, 372.910], ["M9", 119.080, 376.410], ["M9", 119.080, 379.910], ["M9", 125.080, 365.910], ["M9", 125.080, 369.410], ["M9", 125.080, 372.910], ["M9", 125.080, 376.410], ["M9", 125.080, 379.910], ["M9", 167.080, 15.910], ["M9", 167.080, 19.410], ["M9", 167.080, 22.910], ["M9", 167.080, 26.410], ["M9", 167.080, 29.910], ["M9", 173.080, 15.910], ["M9", 173.080, 19.410], ["M9", 173.080, 22.910], ["M9", 173.080, 26.410], ["M9", 173.080, 29.910], ["M9", 179.080, 15.910], ["M9", 179.080, 19.410], ["M9", 179.080, 22.910], ["M9", 179.080, 26.410], ["M9", 179.080, 29.910], ["M9", 167.080, 115.910], ["M9", 167.080, 119.410], ["M9", 167.080, 122.910], ["M9", 167.080, 126.410], ["M9", 167.080, 129.910], ["M9", 173.080, 115.910], ["M9", 173.080, 119.410], ["M9", 173.080, 122.910], ["M9", 173.080, 126.410], ["M9", 173.080, 129.910], ["M9", 179.080, 115.910], ["M9", 179.080, 119.410], ["M9", 179.080, 122.910], ["M9", 179.080, 126.410], ["M9", 179.080, 129.910], ["M9", 167.080, 215.910], ["M9", 167.080, 219.410], ["M9", 167.080, 222.910], ["M9", 167.080, 226.410], ["M9", 167.080, 229.910], ["M9", 173.080, 215.910], ["M9", 173.080, 219.410], ["M9", 173.080, 222.910], ["M9", 173.080, 226.410], ["M9", 173.080, 229.910], ["M9", 179.080, 215.910], ["M9", 179.080, 219.410], ["M9", 179.080, 222.910], ["M9", 179.080, 226.410], ["M9", 179.080, 229.910], ["M9", 167.080, 315.910], ["M9", 167.080, 319.410], ["M9", 167.080, 322.910], ["M9", 167.080, 326.410], ["M9", 167.080, 329.910], ["M9", 173.080, 315.910], ["M9", 173.080, 319.410], ["M9", 173.080, 322.910], ["M9", 173.080, 326.410], ["M9", 173.080, 329.910], ["M9", 179.080, 315.910], ["M9", 179.080, 319.410], ["M9", 179.080, 322.910], ["M9", 179.080, 326.410], ["M9", 179.080, 329.910], ["M9", 221.080, 65.910], ["M9", 221.080, 69.410], ["M9", 221.080, 72.910], ["M9", 221.080, 76.410], ["M9", 221.080, 79.910], ["M9", 227.080, 65.910], ["M9", 227.080, 69.410], ["M9", 227.080, 72.910], ["M9", 227.080, 76.410], ["M9", 227.080, 79.910], ["M9", 221.080, 165.910], ["M9", 221.080, 169.410], ["M9", 221.080, 172.910], ["M9", 221.080, 176.410], ["M9", 221.080, 179.910], ["M9", 227.080, 165.910], ["M9", 227.080, 169.410], ["M9", 227.080, 172.910], ["M9", 227.080, 176.410], ["M9", 227.080, 179.910], ["M9", 221.080, 265.910], ["M9", 221.080, 269.410], ["M9", 221.080, 272.910], ["M9", 221.080, 276.410], ["M9", 221.080, 279.910], ["M9", 227.080, 265.910], ["M9", 227.080, 269.410], ["M9", 227.080, 272.910], ["M9", 227.080, 276.410], ["M9", 227.080, 279.910], ["M9", 221.080, 365.910], ["M9", 221.080, 369.410], ["M9", 221.080, 372.910], ["M9", 221.080, 376.410], ["M9", 221.080, 379.910], ["M9", 227.080, 365.910], ["M9", 227.080, 369.410], ["M9", 227.080, 372.910], ["M9", 227.080, 376.410], ["M9", 227.080, 379.910]]
+sources.VDD = [["M9", 14.080, 9.840], ["M9", 14.080, 13.340], ["M9", 14.080, 16.840], ["M9", 14.080, 20.340], ["M9", 14.080, 23.840], ["M9", 20.080, 9.840], ["M9", 20.080, 13.340], ["M9", 20.080, 16.840], ["M9", 20.080, 20.340], ["M9", 20.080, 23.840], ["M9", 26.080, 9.840], ["M9", 26.080, 13.340], ["M9", 26.080, 16.840], ["M9", 26.080, 20.340], ["M9", 26.080, 23.840], ["M9", 14.080, 109.840], ["M9", 14.080, 113.340], ["M9", 14.080, 116.840], ["M9", 14.080, 120.340], ["M9", 14.080, 123.840], ["M9", 20.080, 109.840], ["M9", 20.080, 113.340], ["M9", 20.080, 116.840], ["M9", 20.080, 120.340], ["M9", 20.080, 123.840], ["M9", 26.080, 109.840], ["M9", 26.080, 113.340], ["M9", 26.080, 116.840], ["M9", 26.080, 120.340], ["M9", 26.080, 123.840], ["M9", 14.080, 209.840], ["M9", 14.080, 213.340], ["M9", 14.080, 216.840], ["M9", 14.080, 220.340], ["M9", 14.080, 223.840], ["M9", 20.080, 209.840], ["M9", 20.080, 213.340], ["M9", 20.080, 216.840], ["M9", 20.080, 220.340], ["M9", 20.080, 223.840], ["M9", 26.080, 209.840], ["M9", 26.080, 213.340], ["M9", 26.080, 216.840], ["M9", 26.080, 220.340], ["M9", 26.080, 223.840], ["M9", 14.080, 309.840], ["M9", 14.080, 313.340], ["M9", 14.080, 316.840], ["M9", 14.080, 320.340], ["M9", 14.080, 323.840], ["M9", 20.080, 309.840], ["M9", 20.080, 313.340], ["M9", 20.080, 316.840], ["M9", 20.080, 320.340], ["M9", 20.080, 323.840], ["M9", 26.080, 309.840], ["M9", 26.080, 313.340], ["M9", 26.080, 316.840], ["M9", 26.080, 320.340], ["M9", 26.080, 323.840], ["M9", 68.080, 59.840], ["M9", 68.080, 63.340], ["M9", 68.080, 66.840], ["M9", 68.080, 70.340], ["M9", 68.080, 73.840], ["M9", 74.080, 59.840], ["M9", 74.080, 63.340], ["M9", 74.080, 66.840], ["M9", 74.080, 70.340], ["M9", 74.080, 73.840], ["M9", 68.080, 159.840], ["M9", 68.080, 163.340], ["M9", 68.080, 166.840], ["M9", 68.080, 170.340], ["M9", 68.080, 173.840], ["M9", 74.080, 159.840], ["M9", 74.080, 163.340], ["M9", 74.080, 166.840], ["M9", 74.080, 170.340], ["M9", 74.080, 173.840], ["M9", 68.080, 259.840], ["M9", 68.080, 263.340], ["M9", 68.080, 266.840], ["M9", 68.080, 270.340], ["M9", 68.080, 273.840], ["M9", 74.080, 259.840], ["M9", 74.080, 263.340], ["M9", 74.080, 266.840], ["M9", 74.080, 270.340], ["M9", 74.080, 273.840], ["M9", 68.080, 359.840], ["M9", 68.080, 363.340], ["M9", 68.080, 366.840], ["M9", 68.080, 370.340], ["M9", 68.080, 373.840], ["M9", 74.080, 359.840], ["M9", 74.080, 363.340], ["M9", 74.080, 366.840], ["M9", 74.080, 370.340], ["M9", 74.080, 373.840], ["M9", 116.080, 9.840], ["M9", 116.080, 13.340], ["M9", 116.080, 16.840], ["M9", 116.080, 20.340], ["M9", 116.080, 23.840], ["M9", 122.080, 9.840], ["M9", 122.080, 13.340], ["M9", 122.080, 16.840], ["M9", 122.080, 20.340], ["M9", 122.080, 23.840], ["M9", 116.080, 109.840], ["M9", 116.080, 113.340], ["M9", 116.080, 116.840], ["M9", 116.080, 120.340], ["M9", 116.080, 123.840], ["M9", 122.080, 109.840], ["M9", 122.080, 113.340], ["M9", 122.080, 116.840], ["M9", 122.080, 120.340], ["M9", 122.080, 123.840], ["M9", 116.080, 209.840], ["M9", 116.080, 213.340], ["M9", 116.080, 216.840], ["M9", 116.080, 220.340], ["M9", 116.080, 223.840], ["M9", 122.080, 209.840], ["M9", 122.080, 213.340], ["M9", 122.080, 216.840], ["M9", 122.080, 220.340], ["M9", 122.080, 223.840], ["M9", 116.080, 309.840], ["M9", 116.080, 313.340], ["M9", 116.080, 316.840], ["M9", 116.080, 320.340], ["M9", 116.080, 323.840], ["M9", 122.080, 309.840], ["M9", 122.080, 313.340], ["M9", 122.080, 316.840], ["M9", 122.080, 320.340], ["M9", 122.080, 323.840], ["M9", 164.080, 59.840], ["M9", 164.080, 63.340], ["M9", 164.080, 66.840], ["M9", 164.080, 70.340], ["M9", 164.080, 73.840], ["M9", 170.080, 59.840], ["M9", 170.080, 63.340], ["M9", 170.080, 66.840], ["M9", 170.080, 70.340], ["M9", 170.080, 73.840], ["M9", 176.080, 59.840], ["M9", 176.080, 63.340], ["M9", 176.080, 66.840], ["M9", 176.080, 70.340], ["M9", 176.080, 73.840], ["M9", 164.080, 159.840], ["M9", 164.080, 163.340], ["M9", 164.080, 166.840], ["M9", 164.080, 170.340], ["M9", 164.080, 173.840], ["M9", 170.080, 159.840], ["M9", 170.080, 163.340], ["M9", 170.080, 166.840], ["M9", 170.080, 170.340], ["M9", 170.080, 173.840], ["M9", 176.080, 159.840], ["M9", 176.080, 163.340], ["M9", 176.080, 166.840], ["M9", 176.080, 170.340], ["M9", 176.080, 173.840], ["M9", 164.080, 259.840], ["M9", 164.080, 263.340], ["M9", 164.080, 266.840], ["M9", 164.080, 270.340], ["M9", 164.080, 273.840], ["M9", 170.080, 259.840], ["M9", 170.080, 263.340], ["M9", 170.080, 266.840], ["M9", 170.080, 270.340], ["M9", 170.080, 273.840], ["M9", 176.080, 259.840], ["M9", 176.080, 263.340], ["M9", 176.080, 266.840], ["M9", 176.080, 270.340], ["M9", 176.080, 273.840], ["M9", 164.080, 359.840], ["M9", 164.080, 363.340], ["M9", 164.080, 366.840], ["M9", 164.080, 370.340], ["M9", 164.080, 373.840], ["M9", 170.080, 359.840], ["M9", 170.080, 363.340], ["M9", 170.080, 366.840], ["M9", 170.080, 370.340], ["M9", 170.080, 373.840], ["M9", 176.080, 359.840], ["M9", 176.080, 363.340], ["M9", 176.080, 366.840], ["M9", 176.080, 370.340], ["M9", 176.080, 373.840], ["M9", 218.080, 9.840], ["M9", 218.080, 13.340], ["M9", 218.080, 16.840], ["M9", 218.080, 20.340], ["M9", 218.080, 23.840], ["M9", 224.080, 9.840], ["M9", 224.080, 13.340], ["M9", 224.080, 16.840], ["M9", 224.080, 20.340], ["M9", 224.080, 23.840], ["M9", 218.080, 109.840], ["M9", 218.080, 113.340], ["M9", 218.080, 116.840], ["M9", 218.080, 120.340], ["M9", 218.080, 123.840], ["M9", 224.080, 109.840], ["M9", 224.080, 113.340], ["M9", 224.080, 116.840], ["M9", 224.080, 120.340], ["M9", 224.080, 123.840], ["M9", 218.080, 209.840], ["M9", 218.080, 213.340], ["M9", 218.080, 216.840], ["M9", 218.080, 220.340], ["M9", 218.080, 223.840], ["M9", 224.080, 209.840], ["M9", 224.080, 213.340], ["M9", 224.080, 216.840], ["M9", 224.080, 220.340], ["M9", 224.080, 223.840], ["M9", 218.080, 309.840], ["M9", 218.080, 313.340], ["M9", 218.080, 316.840], ["M9", 218.080, 320.340], ["M9", 218.080, 323.840], ["M9", 224.080, 309.840], ["M9", 224.080, 313.340], ["M9", 224.080, 316.840], ["M9", 224.080, 320.340], ["M9", 224.080, 323.840]]
+sources.VSS = [["M9", 17.080, 59.840], ["M9", 17.080, 63.340], ["M9", 17.080, 66.840], ["M9", 17.080, 70.340], ["M9", 17.080, 73.840], ["M9", 23.080, 59.840], ["M9", 23.080, 63.340], ["M9", 23.080, 66.840], ["M9", 23.080, 70.340], ["M9", 23.080, 73.840], ["M9", 17.080, 159.840], ["M9", 17.080, 163.340], ["M9", 17.080, 166.840], ["M9", 17.080, 170.340], ["M9", 17.080, 173.840], ["M9", 23.080, 159.840], ["M9", 23.080, 163.340], ["M9", 23.080, 166.840], ["M9", 23.080, 170.340], ["M9", 23.080, 173.840], ["M9", 17.080, 259.840], ["M9", 17.080, 263.340], ["M9", 17.080, 266.840], ["M9", 17.080, 270.340], ["M9", 17.080, 273.840], ["M9", 23.080, 259.840], ["M9", 23.080, 263.340], ["M9", 23.080, 266.840], ["M9", 23.080, 270.340], ["M9", 23.080, 273.840], ["M9", 17.080, 359.840], ["M9", 17.080, 363.340], ["M9", 17.080, 366.840], ["M9", 17.080, 370.340], ["M9", 17.080, 373.840], ["M9", 23.080, 359.840], ["M9", 23.080, 363.340], ["M9", 23.080, 366.840], ["M9", 23.080, 370.340], ["M9", 23.080, 373.840], ["M9", 65.080, 9.840], ["M9", 65.080, 13.340], ["M9", 65.080, 16.840], ["M9", 65.080, 20.340], ["M9", 65.080, 23.840], ["M9", 71.080, 9.840], ["M9", 71.080, 13.340], ["M9", 71.080, 16.840], ["M9", 71.080, 20.340], ["M9", 71.080, 23.840], ["M9", 65.080, 109.840], ["M9", 65.080, 113.340], ["M9", 65.080, 116.840], ["M9", 65.080, 120.340], ["M9", 65.080, 123.840], ["M9", 71.080, 109.840], ["M9", 71.080, 113.340], ["M9", 71.080, 116.840], ["M9", 71.080, 120.340], ["M9", 71.080, 123.840], ["M9", 65.080, 209.840], ["M9", 65.080, 213.340], ["M9", 65.080, 216.840], ["M9", 65.080, 220.340], ["M9", 65.080, 223.840], ["M9", 71.080, 209.840], ["M9", 71.080, 213.340], ["M9", 71.080, 216.840], ["M9", 71.080, 220.340], ["M9", 71.080, 223.840], ["M9", 65.080, 309.840], ["M9", 65.080, 313.340], ["M9", 65.080, 316.840], ["M9", 65.080, 320.340], ["M9", 65.080, 323.840], ["M9", 71.080, 309.840], ["M9", 71.080, 313.340], ["M9", 71.080, 316.840], ["M9", 71.080, 320.340], ["M9", 71.080, 323.840], ["M9", 113.080, 59.840], ["M9", 113.080, 63.340], ["M9", 113.080, 66.840], ["M9", 113.080, 70.340], ["M9", 113.080, 73.840], ["M9", 119.080, 59.840], ["M9", 119.080, 63.340], ["M9", 119.080, 66.840], ["M9", 119.080, 70.340], ["M9", 119.080, 73.840], ["M9", 125.080, 59.840], ["M9", 125.080, 63.340], ["M9", 125.080, 66.840], ["M9", 125.080, 70.340], ["M9", 125.080, 73.840], ["M9", 113.080, 159.840], ["M9", 113.080, 163.340], ["M9", 113.080, 166.840], ["M9", 113.080, 170.340], ["M9", 113.080, 173.840], ["M9", 119.080, 159.840], ["M9", 119.080, 163.340], ["M9", 119.080, 166.840], ["M9", 119.080, 170.340], ["M9", 119.080, 173.840], ["M9", 125.080, 159.840], ["M9", 125.080, 163.340], ["M9", 125.080, 166.840], ["M9", 125.080, 170.340], ["M9", 125.080, 173.840], ["M9", 113.080, 259.840], ["M9", 113.080, 263.340], ["M9", 113.080, 266.840], ["M9", 113.080, 270.340], ["M9", 113.080, 273.840], ["M9", 119.080, 259.840], ["M9", 119.080, 263.340], ["M9", 119.080, 266.840], ["M9", 119.080, 270.340], ["M9", 119.080, 273.840], ["M9", 125.080, 259.840], ["M9", 125.080, 263.340], ["M9", 125.080, 266.840], ["M9", 125.080, 270.340], ["M9", 125.080, 273.840], ["M9", 113.080, 359.840], ["M9", 113.080, 363.340], ["M9", 113.080, 366.840], ["M9", 113.080, 370.340], ["M9", 113.080, 373.840], ["M9", 119.080, 359.840], ["M9", 119.080, 363.340], ["M9", 119.080, 366.840], ["M9", 119.080, 370.340], ["M9", 119.080, 373.840], ["M9", 125.080, 359.840], ["M9", 125.080, 363.340], ["M9", 125.080, 366.840], ["M9", 125.080, 370.340], ["M9", 125.080, 373.840], ["M9", 167.080, 9.840], ["M9", 167.080, 13.340], ["M9", 167.080, 16.840], ["M9", 167.080, 20.340], ["M9", 167.080, 23.840], ["M9", 173.080, 9.840], ["M9", 173.080, 13.340], ["M9", 173.080, 16.840], ["M9", 173.080, 20.340], ["M9", 173.080, 23.840], ["M9", 167.080, 109.840], ["M9", 167.080, 113.340], ["M9", 167.080, 116.840], ["M9", 167.080, 120.340], ["M9", 167.080, 123.840], ["M9", 173.080, 109.840], ["M9", 173.080, 113.340], ["M9", 173.080, 116.840], ["M9", 173.080, 120.340], ["M9", 173.080, 123.840], ["M9", 167.080, 209.840], ["M9", 167.080, 213.340], ["M9", 167.080, 216.840], ["M9", 167.080, 220.340], ["M9", 167.080, 223.840], ["M9", 173.080, 209.840], ["M9", 173.080, 213.340], ["M9", 173.080, 216.840], ["M9", 173.080, 220.340], ["M9", 173.080, 223.840], ["M9", 167.080, 309.840], ["M9", 167.080, 313.340], ["M9", 167.080, 316.840], ["M9", 167.080, 320.340], ["M9", 167.080, 323.840], ["M9", 173.080, 309.840], ["M9", 173.080, 313.340], ["M9", 173.080, 316.840], ["M9", 173.080, 320.340], ["M9", 173.080, 323.840], ["M9", 215.080, 59.840], ["M9", 215.080, 63.340], ["M9", 215.080, 66.840], ["M9", 215.080, 70.340], ["M9", 215.080, 73.840], ["M9", 221.080, 59.840], ["M9", 221.080, 63.340], ["M9", 221.080, 66.840], ["M9", 221.080, 70.340], ["M9", 221.080, 73.840], ["M9", 215.080, 159.840], ["M9", 215.080, 163.340], ["M9", 215.080, 166.840], ["M9", 215.080, 170.340], ["M9", 215.080, 173.840], ["M9", 221.080, 159.840], ["M9", 221.080, 163.340], ["M9", 221.080, 166.840], ["M9", 221.080, 170.340], ["M9", 221.080, 173.840], ["M9", 215.080, 259.840], ["M9", 215.080, 263.340], ["M9", 215.080, 266.840], ["M9", 215.080, 270.340], ["M9", 215.080, 273.840], ["M9", 221.080, 259.840], ["M9", 221.080, 263.340], ["M9", 221.080, 266.840], ["M9", 221.080, 270.340], ["M9", 221.080, 273.840], ["M9", 215.080, 359.840], ["M9", 215.080, 363.340], ["M9", 215.080, 366.840], ["M9", 215.080, 370.340], ["M9", 215.080, 373.840], ["M9", 221.080, 359.840], ["M9", 221.080, 363.340], ["M9", 221.080, 366.840], ["M9", 221.080, 370.340], ["M9", 221.080, 373.840]]
 
 # coverage points that no input reaches
 [[coverage.exclude]]
