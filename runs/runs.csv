@@ -149,3 +149,7 @@ top-signoff-18,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only size,goals 
 top-eco-30,2026-12-28,tahoma_tvp,final,-0.1048,,0.0075,,,,"make eco on top-route-29 with top-signoff-17's report and extraction: no port buffer needed, 83 cells resized, 263 nets routed again; flow extraction -104.8 ps on the core reset's ports and -0.2 ps on the projection paths (from -16.8 ps); no sign-off run on it"
 top-bench-25,2026-12-28,tahoma_tvp,rtl,,,,,,,the top bench's 11 runs (seed 1) at b2226b7's bench: on the RTL of bef5251 reset_core fails with 5 errors (a BIST request lost at a core reset 38.6 to 59.0 ns after Update-DR and with TCK stopped) and tap with 12 (DROP_COUNT over in every held BIST cut round); on 07e2772 all 11 pass; output stalls of 1 to 30 cycles at output beats 5 to 254 (a scratch copy of the bench) cost exactly their length with the 13-entry skid
 top-signoff-19,2026-12-28,tahoma_tvp,rtl,,,,,,,"signoff run --only bench (1.6d, -j 4) at 559484c: bench PASS 16 of 16 items, the new reset_core and tap checks included, 121 s"
+ci-5,2026-12-28,both,,,,,,,,"the project's CI on b414eae (make ci from a clean checkout): failed; check-bump-sources found signoff/tahoma_tvp.toml's power sources still those of the earlier floorplan, and sign-off's mutants check caught 25 of the 30 mutants over all modules (83.3%, at least 85%) and 16 of 20 in control logic after the RTL edits of 07e2772 moved the draw; both answered in 012f21b and 0ae7963"
+top-mutants-4,2026-12-28,tahoma_tvp,rtl,,,,,,,"signoff run --only bench,mutants (1.6d, -j 3) at 012f21b's bench in a scratch worktree: bench 16 of 16, mutants PASS, 26 of 30 over all modules (86.7%) and 16 of 20 in control logic (80%); the transport_valid reset mutant is caught by reset_core's BIST request just after a core reset; see tb/README.rst, Mutants"
+top-signoff-20,2026-12-28,tahoma_tvp,final,,,,,,,"whole signoff run (1.6d, -j 10) on top-route-29 after top-eco-30 at b414eae's bench with 0ae7963's power sources: killed by the machine's out-of-memory handler after 4136 s while three flat timing sessions of the own checks ran beside it; up to then size, placement, design, structure, grid, bench (16/16), coverage, equiv, crossings, rtl, macros, power, lvs and gatesim (22/22) passed and ir was open on its tool row (2.44% VDD, 2.58% VSS); not used for sign-off"
+top-checks-15,2026-12-28,both,final,-0.0504,,0.0075,,,20225.3,"make -k -j3 checks CHECKS_TOP_OUT=build/signoff/top_full31 (top-signoff-20's layout folder and parasitics, top-route-29 after top-eco-30) with tile-signoff-17's tile, and make equiv LEVEL=tahoma_tvp: flat setup -50.44 ps slow in func, capture and bist on core_rst_n to s_axis_tready (listed), +3.93 ps fast, the worst path inside the top +10.18 ps slow (AHB registers into the fill sequencer), the projection paths met; hold +22.09 ps slow and +7.49 ps fast; shift +571.24/+885.94 ps; clock script passes in every mode and corner (core_clk 38.43 ps across the hierarchy slow, 27.27 ps fast, 8.20 ps in a tile; fabric_clk 2.07 ps; TCK 4.21 ps); shift skew 1.907 ns between registers, the scan outputs to 0.931 ns (printed, not judged); hold buffers 4.87% (12,461 cells), SLVT 17.17% of 134,445 top cells; scan shift 114 chains, 71,469 bits, no mismatch; xcheck 5,883 samples, none unknown; BIST through the TAP passes; drop at 1.6 mW a macro 1.47%/1.20%, 2.27%/1.92% with the tile at 1.25 times; top netlist EQUIVALENT (two steps, by way of synthesis); make exits 2 on the flat setup miss alone"
