@@ -11,14 +11,12 @@ The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
 The block is not signed off. The tile passes its whole sign-off run
-(tile-signoff-17). The top is laid out in run top-route-29, and sign-off's
-parasitics, slack and electrical checks on that layout before any ECO
-(top-signoff-17) leave open setup inside the top on 20 paths into the
-projection and the core reset's paths to the stream handshakes, besides
-sign-off's own static drop, which counts each macro at about six times the
-specification's power, and the die-area goal (see Open items). The whole
-sign-off run of this layout has not been made. Every layout figure on this
-page names the run that it comes from.
+(tile-signoff-17). The top is laid out in run top-route-29 and repaired by
+the ECO stage (top-eco-30). Its whole sign-off run (top-signoff-21) leaves
+open the core reset's paths to the stream handshakes, sign-off's own
+static drop, which counts each macro at about six times the
+specification's power, and the die-area goal (see Open items). Every
+layout figure on this page names the run that it comes from.
 
 Outline
 -------
@@ -201,9 +199,12 @@ Clocks
      - 398 ps and 245 ps
 
 The insertion figures are sign-off's mean clock arrival at the top's
-registers in top-signoff-14 (the same as in top-signoff-13 before the
-ECO). The Liberty views carry them in
-their arcs.
+registers in top-signoff-14, on the earlier layout (top-route-27). On
+top-route-29 after its ECO, sign-off's clocks check gives the mean arrival
+at the port registers alone: ``core_clk`` 368 ps and 232 ps,
+``fabric_clk`` 219 ps and 127 ps, ``tck`` 184 ps and 114 ps, and
+``shift_clk`` 365 ps and 230 ps (top-signoff-21). The Liberty views carry
+the insertion in their arcs.
 In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
 (tile-signoff-17).
 
@@ -334,29 +335,29 @@ each macro counted at 1.6 mW.
      - tile-signoff-17
    * - top
      - 1.6%
-     - 2.22% on VDD (15.5 mV), 2.53% on VSS (17.7 mV)
+     - 2.44% on VDD (17.1 mV), 2.58% on VSS (18.0 mV)
      - sign-off's static analysis of the top, fed at points on the M9
        straps under each 16 um bump pad and counting each tile at its
        own power, with each macro at about 9.7 mW
-     - top-signoff-14
+     - top-signoff-21
    * - top, at 1.6 mW a macro
      - 1.6%
-     - 1.41% on VDD (9.84 mV), 1.25% on VSS (8.77 mV) on top-route-27
-       after its ECO; 1.44% and 1.51% on release 1.0's layout
-       (top-checks-12)
+     - 1.47% on VDD (10.29 mV), 1.20% on VSS (8.41 mV) on top-route-29
+       after its ECO; 1.41% and 1.25% on top-route-27 (top-checks-14),
+       1.44% and 1.51% on release 1.0's layout (top-checks-12)
      - the project's check ``make checks-ir``: the router's static
        analysis of the final database at 1.6 mW a macro, with sign-off's
        instance powers for every other cell
-     - top-checks-14
+     - top-checks-15
 
 Sign-off takes 0.7 V as the supply for its percentages. It adds the
 specification's 1.6 mW a macro to the power of the macro's own Liberty
 view (about 7.95 mW at 1.47 GHz), so its top figure counts each macro at
 about 9.7 mW. On release 1.0's layout, with the tile's 0.34%, the
 project's estimate gave 2.23% and 2.30% at 1.25 times the power, within
-the 3% limit. On top-route-27 after its ECO the estimate gives 2.19% and
-1.99% at 1.25 times (top-checks-14), and sign-off's figure would give
-3.2% and 3.6%.
+the 3% limit. On top-route-29 after its ECO the estimate gives 2.27% and
+1.92% at 1.25 times (top-checks-15), and sign-off's figure would give
+about 3.5% and 3.6%.
 
 Test access
 -----------
@@ -482,11 +483,11 @@ top.
      - target
      - run
    * - static IR drop, sign-off's figure
-     - 2.22% on VDD and 2.53% on VSS with each macro at about 9.7 mW (a
+     - 2.44% on VDD and 2.58% on VSS with each macro at about 9.7 mW (a
        fault of the command, see Supply); the project's estimate at
-       1.6 mW a macro passes (1.41% and 1.25%, top-checks-14)
+       1.6 mW a macro passes (1.47% and 1.20%, top-checks-15)
      - 1.6%
-     - top-signoff-14
+     - top-signoff-21
    * - die area
      - 91,968 um2 (239.706 x 383.670 um)
      - 87,650 um2
@@ -500,16 +501,11 @@ top.
        ps typical), since the 272 ps budget and the streams' output budgets
        leave 82 ps and 116 ps for three cells from pin to pin
      - 0
-     - top-signoff-17
+     - top-signoff-17, top-signoff-21
    * - global-route overflow
      - 12 tracks over, detailed routing clean
      - 0
      - top-route-29
-   * - setup inside the top
-     - -12.35 ps at the slow corner on 20 paths from the input stream's
-       beat registers into the projection's products, before any ECO
-     - 0
-     - top-signoff-17
    * - setup at the global router's estimate
      - -114.7 ps, on the core reset's port paths
      - 0
@@ -519,9 +515,10 @@ The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
 then missed by about 100 ps (top-place-14), so the top is set at 57%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). Before its ECO, top-route-29 misses setup by
+routing (top-floorplan-1). Before its ECO, top-route-29 missed setup by
 12.35 ps inside the top on paths from the input stream's beat registers
-into the projection's products (top-signoff-17). The ECO stage on that
-layout (top-eco-30) reads -0.2 ps on them in the flow's extraction and
-has not been judged by sign-off. The project's flat timing has not been
-run on this layout.
+into the projection's products (top-signoff-17). The ECO stage (top-eco-30)
+resized cells on them, and sign-off then finds every path inside the top
+met, with +6.8 ps at the slow corner (top-signoff-21). The project's flat
+timing across the hierarchy agrees, with the core reset's port path as
+its only miss (top-checks-15).

@@ -238,8 +238,9 @@ path from pin to pin gets back (about 40 ps at the mean arrival of 401 ps
 in top-signoff-13). Sign-off reads -57.6 ps on the path to
 ``s_axis_tready`` and -43.0 ps on the path to ``m_axis_tvalid`` at the
 slow corner on top-route-27 after its ECO (top-signoff-14; the router's
-extraction on top-reset-1 read -76.5 ps and -70.3 ps), and
-``signoff/pending`` lists them.
+extraction on top-reset-1 read -76.5 ps and -70.3 ps). On top-route-29
+after its ECO it reads -50.4 ps on the path to ``s_axis_tready``
+(top-signoff-21), and ``signoff/pending`` lists them.
 
 Crossings
 ---------
@@ -299,8 +300,8 @@ read again on top-route-26; the counts below are top-route-26's:
 - The scan shift bench (``tb/scan/tvp_scan_shift_tb.sv``, run by
   ``make checks-scan``) shifts a random stream through all 114 chains of
   the final netlists, each output repeating its input after exactly the
-  chain's length, with test mode checked in every cycle (run top-checks-14
-  on top-route-27 after its ECO: 68,805 bits, no mismatch). A scan flip-flop that took
+  chain's length, with test mode checked in every cycle (run top-checks-15
+  on top-route-29 after its ECO: 71,469 bits, no mismatch). A scan flip-flop that took
   D while shifting would break its chain.
 
 .. list-table::

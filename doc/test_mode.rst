@@ -223,8 +223,8 @@ scan inputs are timed at 40% of the period and the scan outputs at 20%:
   and is valid from 4.0 ns after a rising edge up to the next one. The
   tester strobes it there.
 
-In shift mode the top has +628.5 ps of setup slack at the slow corner and
-+8.7 ps of hold at the fast corner (top-signoff-14, after the ECO). The tile has
+In shift mode the top has +1,592.1 ps of setup slack at the slow corner and
++7.5 ps of hold at the fast corner (top-signoff-21, after the ECO). The tile has
 +430.8 ps and +8.8 ps (tile-signoff-17). The clock gates take
 ``scan_en`` as their test enable, so every gated clock runs while
 shifting.
@@ -240,7 +240,7 @@ early and late against the other two, and with the three spread apart in
 every order, and searched for the largest offset at which setup at the
 slow corner and hold at the fast corner still pass between registers,
 with the mode's uncertainty. The search stops at 2.5 ns, half the shift
-period. On top-route-27 after its ECO (run top-checks-14) it gave these
+period. On top-route-29 after its ECO (run top-checks-15) it gave these
 offsets:
 
 .. list-table::
@@ -252,47 +252,51 @@ offsets:
      - early, setup
      - early, hold
    * - ``core_clk``
-     - 1.810 ns
+     - 2.113 ns
      - 2.5 ns or more
      - 2.5 ns or more
      - 2.5 ns or more
    * - ``fabric_clk``
-     - 1.841 ns
+     - 1.907 ns
      - 2.5 ns or more
-     - 1.914 ns
+     - 2.113 ns
      - 2.5 ns or more
    * - ``jtag_tck``
      - 2.5 ns or more
      - 2.5 ns or more
-     - 1.810 ns
+     - 1.907 ns
      - 2.5 ns or more
 
-The closest crossing is the one from ``core_clk`` to ``jtag_tck`` in
-chain 57, from the lockup latch ``scan_lockup_57_23`` to the first stage
-of ``u_core_reset_tck_sync``, which misses setup once ``core_clk`` runs
-more than 1.810 ns behind ``jtag_tck``. Next come the crossing from
-``fabric_clk`` to ``jtag_tck`` in chain 33 (``scan_lockup_33_12`` to
-``u_tap.ir_shift[0]``, 1.841 ns) and the one from ``core_clk`` to
-``fabric_clk`` in chain 44 (``scan_lockup_44_22`` to the first stage of
-``u_core_reset_fabric_sync``, 1.914 ns). With the three ports spread
-apart, the weakest order gives the same 1.810 ns. Hold between registers
-is never the limit up to 2.5 ns. On release 1.0's layout (top-route-16,
-run top-shift-skew-1) the closest crossing tolerated 1.998 ns.
+The closest crossing is the one from ``fabric_clk`` to ``jtag_tck`` in
+chain 33, from the lockup latch ``scan_lockup_33_18`` to
+``u_tap.dr_shift[1]``, which misses setup once ``fabric_clk`` runs more
+than 1.907 ns behind ``jtag_tck``. Next comes the crossing from
+``core_clk`` to ``fabric_clk`` in chain 42 (``scan_lockup_42_24`` to the
+first stage of ``u_core_reset_fabric_sync``, 2.113 ns). With the three
+ports spread apart, the weakest order gives the same 1.907 ns. Hold
+between registers is never the limit up to 2.5 ns. On the earlier layout
+(top-route-27, run top-checks-14) the closest crossing tolerated 1.810 ns,
+and on release 1.0's layout (top-route-16, run top-shift-skew-1) 1.998 ns.
 
 The chip must keep the three clock ports within 1.0 ns of each other while
-shifting. That is just over half of what the closest crossing tolerates.
+shifting. That is about half of what the closest crossing tolerates.
 ``make checks-shift-skew`` fails on a layout that tolerates less between
 registers.
 
 The scan ports' budgets refer to the ``core_clk`` tree, so moving
 ``fabric_clk`` or ``jtag_tck`` also moves the scan outputs whose last
-latch sits on those trees against the tester's strobe. ``scan_out[33]``,
-whose last latch is on ``jtag_tck``, keeps its setup until ``core_clk``
-runs 1.010 ns ahead of ``jtag_tck`` (or ``jtag_tck`` 1.010 ns behind),
-``scan_out[44]`` until ``fabric_clk`` runs 1.285 ns behind, and every
-scan output keeps its hold up to 2.473 ns. The first of these is only
-10 ps more than the 1.0 ns that the chip must keep; the check judges paths
-between registers, and prints the scan ports without judging them.
+latch sits on those trees against the tester's strobe. ``scan_out[32]``,
+whose last latch is on ``jtag_tck``, keeps its setup only until
+``core_clk`` runs 0.931 ns ahead of ``jtag_tck`` (or ``jtag_tck`` 0.931 ns
+behind), ``scan_out[20]`` until ``fabric_clk`` runs 1.404 ns behind, and
+every scan output keeps its hold up to 2.445 ns (top-checks-15). The first
+of these is 69 ps less than the 1.0 ns that the chip keeps, so with
+``jtag_tck`` a full 1.0 ns behind ``core_clk`` the tester would strobe
+``scan_out[32]`` too early. This is an open weakness of the layout: the
+check judges paths between registers and prints the scan ports without
+judging them, so it passes. On the earlier layout the same output kept
+1.010 ns (top-checks-14). The tester can avoid it by keeping ``jtag_tck``
+within 0.93 ns behind ``core_clk``, or by strobing the outputs later.
 
 While shifting, the tester must hold these still:
 
@@ -327,9 +331,10 @@ At-speed capture
 
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
-0.680 ns, 2.5 ns and 20 ns. Before its ECO the top meets hold with +7.5 ps
-at the fast corner and misses setup by 12.35 ps at the slow corner inside
-the top, on paths into the projection (top-signoff-17, a listed miss). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
+0.680 ns, 2.5 ns and 20 ns. After its ECO the top meets hold with +7.5 ps
+at the fast corner and setup with +6.8 ps at the slow corner, apart from
+the core reset's port paths, a listed miss of every mode but shift
+(top-signoff-21). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because
@@ -445,13 +450,13 @@ What has been run
      - run
    * - scan shift through all 114 chains of the final netlists, with
        ``TEST_MODE`` set through the TAP and checked in every shift cycle
-     - 68,805 bits compared, no mismatch
-     - top-checks-14
+     - 71,469 bits compared, no mismatch
+     - top-checks-15
    * - BIST through the TAP on both levels' final netlists (the
        testbench's ``tap`` run)
-     - passes (top-checks-14); fails as expected with the
+     - passes (top-checks-15); fails as expected with the
        stuck macro model (top-checks-10, release 1.0)
-     - top-checks-14
+     - top-checks-15
    * - TAP instructions, ``TEST_MODE`` and BIST requests on the RTL,
        with resets swept over the BIST handshake
      - pass
@@ -465,9 +470,10 @@ What has been run
      - the short simulation described in Memory BIST
    * - shift-mode setup and hold of the flat final netlists with the
        clock ports moved apart
-     - 1.810 ns tolerated between registers, see Shift timing (1.998 ns
-       on release 1.0's layout, top-shift-skew-1)
-     - top-checks-14
+     - 1.907 ns tolerated between registers, 0.931 ns at ``scan_out[32]``
+       (not judged, an open weakness), see Shift timing (1.998 ns
+       between registers on release 1.0's layout, top-shift-skew-1)
+     - top-checks-15
 
 No scan pattern has been generated and no capture has been simulated, so
 there is no fault coverage figure yet. The skew between the three clock
