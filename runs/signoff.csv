@@ -17,8 +17,8 @@ tahoma_tvp,synth_cells,78977
 tahoma_tvp,timed_endpoints,251849
 tahoma_tvp,wire_length_um,1.44691e+06
 tvp_fill_tile,bench_fill_cycles,544
-tvp_fill_tile,bench_fill_end_ns,3896.74
-tvp_fill_tile,bench_fill_start_ns,3526.82
+tvp_fill_tile,bench_fill_end_ns,3901.5
+tvp_fill_tile,bench_fill_start_ns,3531.58
 tvp_fill_tile,bench_project_cycles,1268
 tvp_fill_tile,cell_area_um2,3457.33
 tvp_fill_tile,core_area_um2,4845.23

@@ -56,6 +56,9 @@ shift_clk      365 ps      230 ps
 
 The shift clock's port skew is 181 ps against 250 ps.
 
-Not run again in this run: slack without the removed rows, and levels with
-tile-signoff-18's report. Those two were run alone afterwards (see
-runs/runs.csv, top-signoff-22 and top-signoff-23).
+Afterwards the tile's whole run passed on the present RTL
+(tile-signoff-18), and the top's levels check alone passed with that
+report (top-signoff-23). A run of parasitics and slack without the removed
+rows (top-signoff-22) was stopped after a few minutes to free the machine
+for CI, so slack has not been judged again without them, and no whole run
+has been made after these changes.

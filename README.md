@@ -25,8 +25,10 @@ leaves the core reset's port paths, sign-off's own static drop and the
 die-area goal open, each a row of `signoff/pending`. It failed two checks
 on bookkeeping alone: three pending rows of setup inside the top that the
 ECO made needless (removed), and the tile's report, which predates the
-top's RTL that its bench runs. Both were run again alone afterwards (see
-below). The project's own checks ran on the same netlists (top-checks-15).
+top's RTL that its bench runs. The tile's whole run was made again and
+passes, and the top's levels check alone then passes (tile-signoff-18,
+top-signoff-23). Slack without the removed rows and a whole top run after
+these two changes have not been made. The project's own checks ran on the same netlists (top-checks-15).
 The views in views/ come from this layout. runs/runs.csv has every run.
 
 Since release 1.0 (52c8148, doc/release_notes.rst) the top's RTL has
@@ -52,7 +54,10 @@ The top has 58 scan chains of its own (114 in all).
 
 - The fill tile gives SIGNOFF PASS (tile-signoff-17, 30 checks: setup
   +15.1 ps, hold +8.8 ps, skew 29.3 ps, drop 0.34%), on the layout of
-  release 1.0 rebuilt from its unchanged RTL. TILE_RERUN_LINE
+  release 1.0 rebuilt from its unchanged RTL. The tile's run uses the top's
+  bench on the top's RTL, so it was made again on the present RTL and
+  passes with the same figures (tile-signoff-18, 29 checks, mutants 29 of
+  30); with that report the top's levels check passes (top-signoff-23).
 - top-route-29 routes with no router violation and no open net, 12 tracks
   over at global routing. After its ECO, sign-off's routing, DRC, LVS,
   parasitics, electrical (25 of 25), clocks, bench (16 of 16), gatesim,
