@@ -153,6 +153,6 @@ ci-5,2026-12-28,both,,,,,,,,"the project's CI on b414eae (make ci from a clean c
 top-mutants-4,2026-12-28,tahoma_tvp,rtl,,,,,,,"signoff run --only bench,mutants (1.6d, -j 3) at 012f21b's bench in a scratch worktree: bench 16 of 16, mutants PASS, 26 of 30 over all modules (86.7%) and 16 of 20 in control logic (80%); the transport_valid reset mutant is caught by reset_core's BIST request just after a core reset; see tb/README.rst, Mutants"
 top-signoff-20,2026-12-28,tahoma_tvp,final,,,,,,,"whole signoff run (1.6d, -j 10) on top-route-29 after top-eco-30 at b414eae's bench with 0ae7963's power sources: killed by the machine's out-of-memory handler after 4136 s while three flat timing sessions of the own checks ran beside it; up to then size, placement, design, structure, grid, bench (16/16), coverage, equiv, crossings, rtl, macros, power, lvs and gatesim (22/22) passed and ir was open on its tool row (2.44% VDD, 2.58% VSS); not used for sign-off"
 top-checks-15,2026-12-28,both,final,-0.0504,,0.0075,,,20225.3,"make -k -j3 checks CHECKS_TOP_OUT=build/signoff/top_full31 (top-signoff-20's layout folder and parasitics, top-route-29 after top-eco-30) with tile-signoff-17's tile, and make equiv LEVEL=tahoma_tvp: flat setup -50.44 ps slow in func, capture and bist on core_rst_n to s_axis_tready (listed), +3.93 ps fast, the worst path inside the top +10.18 ps slow (AHB registers into the fill sequencer), the projection paths met; hold +22.09 ps slow and +7.49 ps fast; shift +571.24/+885.94 ps; clock script passes in every mode and corner (core_clk 38.43 ps across the hierarchy slow, 27.27 ps fast, 8.20 ps in a tile; fabric_clk 2.07 ps; TCK 4.21 ps); shift skew 1.907 ns between registers, the scan outputs to 0.931 ns (printed, not judged); hold buffers 4.87% (12,461 cells), SLVT 17.17% of 134,445 top cells; scan shift 114 chains, 71,469 bits, no mismatch; xcheck 5,883 samples, none unknown; BIST through the TAP passes; drop at 1.6 mW a macro 1.47%/1.20%, 2.27%/1.92% with the tile at 1.25 times; top netlist EQUIVALENT (two steps, by way of synthesis); make exits 2 on the flat setup miss alone"
-tile-signoff-18,2026-12-28,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run (1.6d, -j 5, --record) on the tile of tile-signoff-17 at 4ba6337, whose top bench runs the top's RTL of 07e2772 and the bench of 012f21b: SIGNOFF PASS, 29 passed; setup +15.1 ps, hold +8.8 ps, drop 0.34%, mutants 96.7% (29 of 30) and 90% in control logic; run because top-signoff-21's levels check found tile-signoff-17's report older than the top's RTL"
+tile-signoff-18,2026-12-28,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run (1.6d, -j 5, --record) on the tile of tile-signoff-17 at 0ae7963, whose top bench runs the top's RTL of 07e2772 and the bench of 012f21b: SIGNOFF PASS, 29 passed; setup +15.1 ps, hold +8.8 ps, drop 0.34%, mutants 96.7% (29 of 30) and 90% in control logic; run because top-signoff-21's levels check found tile-signoff-17's report older than the top's RTL"
 top-signoff-22,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only parasitics,slack (1.6d, -j 9) on the layout of top-signoff-21 without the three removed slack rows: stopped during extraction, after about 20 minutes, to give the machine to the local CI run ci-6; no result"
 top-signoff-23,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only levels (1.6d) with tile-signoff-18's report: levels PASS (the tile's report is newer than every file it records)"
