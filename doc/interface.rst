@@ -673,6 +673,14 @@ Update-DR, the acknowledge passes at the third TCK edge after it (60 ns),
 and a core reset that begins up to about 59 ns after that edge still lets
 the request run once after the reset.
 
+One case breaks the single run. If TCK stops after the edge that leaves
+Update-DR and starts again only after a core reset, the first TCK edge
+sends the request into the core, the TAP then sees the core's reset and
+drops the request, and sends it again, so the core runs BIST twice
+(``s_axis_tready`` low for 1,737 core cycles at the rated clocks instead
+of 933). This is an open weakness of the present RTL. Taking the TAP to
+Test-Logic-Reset right after the restart avoids the second run.
+
 Memory BIST
 -----------
 
