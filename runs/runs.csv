@@ -156,3 +156,4 @@ top-checks-15,2026-12-28,both,final,-0.0504,,0.0075,,,20225.3,"make -k -j3 check
 tile-signoff-18,2026-12-28,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"signoff run (1.6d, -j 5, --record) on the tile of tile-signoff-17 at 0ae7963, whose top bench runs the top's RTL of 07e2772 and the bench of 012f21b: SIGNOFF PASS, 29 passed; setup +15.1 ps, hold +8.8 ps, drop 0.34%, mutants 96.7% (29 of 30) and 90% in control logic; run because top-signoff-21's levels check found tile-signoff-17's report older than the top's RTL"
 top-signoff-22,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only parasitics,slack (1.6d, -j 9) on the layout of top-signoff-21 without the three removed slack rows: stopped during extraction, after about 20 minutes, to give the machine to the local CI run ci-6; no result"
 top-signoff-23,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only levels (1.6d) with tile-signoff-18's report: levels PASS (the tile's report is newer than every file it records)"
+ci-6,2026-12-28,both,,,,,,,,".ci/run (make ci) in a clean clone of 4c23405 with an empty HOME, beside tile-signoff-18 and top-signoff-24: CI PASS in 51 minutes; check-bump-sources passes, the top bench's mutants 26 of 30 and 16 of 20; later commits change the README, documents and run records only"
