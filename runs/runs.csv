@@ -157,3 +157,4 @@ tile-signoff-18,2026-12-28,tvp_fill_tile,final,0.0151,0.0,0.0088,0,0,3457.3,"sig
 top-signoff-22,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only parasitics,slack (1.6d, -j 9) on the layout of top-signoff-21 without the three removed slack rows: stopped during extraction, after about 20 minutes, to give the machine to the local CI run ci-6; no result"
 top-signoff-23,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only levels (1.6d) with tile-signoff-18's report: levels PASS (the tile's report is newer than every file it records)"
 ci-6,2026-12-28,both,,,,,,,,".ci/run (make ci) in a clean clone of 4c23405 with an empty HOME, beside tile-signoff-18 and top-signoff-24: CI PASS in 51 minutes; check-bump-sources passes, the top bench's mutants 26 of 30 and 16 of 20; later commits change the README, documents and run records only"
+top-signoff-24,2026-12-28,tahoma_tvp,final,,,,,,,"signoff run --only parasitics,slack (1.6d, -j 4) on the layout of top-signoff-21 without the three removed slack rows, beside the local CI ci-6: extraction and all twelve timing sessions ran, and the run was stopped 14 minutes after the last session ended, before it printed a verdict, to land within the session; no result"

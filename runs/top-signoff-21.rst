@@ -60,5 +60,6 @@ Afterwards the tile's whole run passed on the present RTL
 (tile-signoff-18), and the top's levels check alone passed with that
 report (top-signoff-23). A run of parasitics and slack without the removed
 rows (top-signoff-22) was stopped after a few minutes to free the machine
-for CI, so slack has not been judged again without them, and no whole run
-has been made after these changes.
+for CI, and a second one beside CI (top-signoff-24) was stopped before
+its verdict, so slack has not been judged again without them, and no whole
+run has been made after these changes.

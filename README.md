@@ -27,8 +27,9 @@ on bookkeeping alone: three pending rows of setup inside the top that the
 ECO made needless (removed), and the tile's report, which predates the
 top's RTL that its bench runs. The tile's whole run was made again and
 passes, and the top's levels check alone then passes (tile-signoff-18,
-top-signoff-23). Slack without the removed rows and a whole top run after
-these two changes have not been made. The project's own checks ran on the same netlists (top-checks-15).
+top-signoff-23). Slack was not judged again without the removed rows (the
+run top-signoff-24 was stopped before its verdict), and no whole top run
+has been made after these two changes. Local CI passes (ci-6). The project's own checks ran on the same netlists (top-checks-15).
 The views in views/ come from this layout. runs/runs.csv has every run.
 
 Since release 1.0 (52c8148, doc/release_notes.rst) the top's RTL has
