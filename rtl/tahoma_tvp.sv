@@ -412,6 +412,7 @@ module tahoma_tvp
     .jtag_tdi          (jtag_tdi),
     .jtag_tdo          (jtag_tdo),
     .test_mode         (test_mode),
+    .core_reset_caught_tck (core_reset_caught_tck),
     .core_in_reset_tck (core_in_reset_tck),
     .bist_req          (bist_req),
     .bist_ack          (bist_ack),

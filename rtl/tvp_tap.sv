@@ -16,6 +16,7 @@ module tvp_tap
   output logic              test_mode,
 
   // BIST handshake and status
+  input  logic              core_reset_caught_tck,
   input  logic              core_in_reset_tck,
   output logic              bist_req,
   input  logic              bist_ack,
@@ -241,9 +242,16 @@ module tvp_tap
   end
 
   // A core reset drops the request and leaves MBIST_CTRL set, so the
-  // request is sent again once the core is out of reset.
-  always_ff @(posedge jtag_tck) begin
-    if (tck_rst || core_in_reset_tck)
+  // request is sent again once the core is out of reset. The request is
+  // cleared at the instant the core reset falls, through the TCK domain's
+  // reset synchronizer, and held low until the TCK copy of the reset has
+  // risen and fallen again. So a reset that comes while TCK is stopped
+  // keeps the request low from the first edge after TCK starts again, and
+  // the request is sent once, after the TAP has seen the reset.
+  always_ff @(posedge jtag_tck or posedge core_reset_caught_tck) begin
+    if (core_reset_caught_tck)
+      bist_req <= 1'b0;
+    else if (tck_rst || core_in_reset_tck)
       bist_req <= 1'b0;
     else if (state == TEST_LOGIC_RESET)
       bist_req <= 1'b0;
