@@ -673,13 +673,12 @@ Update-DR, the acknowledge passes at the third TCK edge after it (60 ns),
 and a core reset that begins up to about 59 ns after that edge still lets
 the request run once after the reset.
 
-One case breaks the single run. If TCK stops after the edge that leaves
-Update-DR and starts again only after a core reset, the first TCK edge
-sends the request into the core, the TAP then sees the core's reset and
-drops the request, and sends it again, so the core runs BIST twice
-(``s_axis_tready`` low for 1,737 core cycles at the rated clocks instead
-of 933). This is an open weakness of the present RTL. Taking the TAP to
-Test-Logic-Reset right after the restart avoids the second run.
+The TAP clears a waiting request at the instant ``core_rst_n`` falls, also
+while TCK is stopped, and sends it again at the fifth TCK edge after
+``core_rst_n`` rises, once its two-flop copy of the core reset has risen and
+fallen again. A request whose TCK stops after Update-DR and starts again
+only after a core reset is therefore sent once, at the fifth TCK edge after
+the restart, and runs once.
 
 Memory BIST
 -----------

@@ -526,8 +526,9 @@ read again on top-route-26; the counts below are top-route-26's:
        reset synchronizers. Into ``core_clk`` and ``fabric_clk`` it is a
        crossing. Inside ``tck`` it reaches these register inputs:
        ``dr_shift[0]`` and ``jtag_tdo``, which load it only in Capture-DR,
-       ``ir_shift``, ``dr_shift`` and ``bist_req`` through ``tck_rst``, the
-       first stage of ``u_core_reset_tck_sync`` through
+       ``ir_shift``, ``dr_shift``, ``request_sent`` and ``bist_req`` through
+       ``tck_rst``, the first stage of ``u_core_reset_tck_sync`` and the
+       asynchronous clear of ``bist_req`` through
        ``u_core_reset_to_tck`` (the two synchronizers' select inputs agree
        except in the two edges after their reset rises), and its own D
        pin. The assertion

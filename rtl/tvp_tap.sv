@@ -219,6 +219,7 @@ module tvp_tap
   // acknowledge has been seen at two edges in a row with the core out of
   // reset.
   logic ack_seen;
+  logic request_sent;
   logic request_taken;
 
   always_ff @(posedge jtag_tck) begin
@@ -228,7 +229,7 @@ module tvp_tap
       ack_seen <= bist_ack_sync;
   end
 
-  assign request_taken = bist_req && bist_ack_sync && ack_seen && !core_in_reset_tck;
+  assign request_taken = request_sent && bist_ack_sync && ack_seen && !core_in_reset_tck;
 
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
@@ -242,12 +243,23 @@ module tvp_tap
   end
 
   // A core reset drops the request and leaves MBIST_CTRL set, so the
-  // request is sent again once the core is out of reset. The request is
-  // cleared at the instant the core reset falls, through the TCK domain's
-  // reset synchronizer, and held low until the TCK copy of the reset has
-  // risen and fallen again. So a reset that comes while TCK is stopped
-  // keeps the request low from the first edge after TCK starts again, and
-  // the request is sent once, after the TAP has seen the reset.
+  // request is sent again once the core is out of reset.
+  always_ff @(posedge jtag_tck) begin
+    if (tck_rst || core_in_reset_tck)
+      request_sent <= 1'b0;
+    else if (state == TEST_LOGIC_RESET)
+      request_sent <= 1'b0;
+    else if (request_taken)
+      request_sent <= 1'b0;
+    else if (mbist_ctrl && !bist_ack_sync)
+      request_sent <= 1'b1;
+  end
+
+  // The copy that goes to the core is also cleared at the instant the core
+  // reset falls, through the TCK domain's reset synchronizer, and held low
+  // until the TCK copy of the reset has risen and fallen again. A reset
+  // that comes while TCK is stopped then keeps the request from the core
+  // until the TAP has seen the reset, so it is sent once, after it.
   always_ff @(posedge jtag_tck or posedge core_reset_caught_tck) begin
     if (core_reset_caught_tck)
       bist_req <= 1'b0;

@@ -833,10 +833,10 @@ task automatic test_reset_core();
     bist_request_reset_step(BIST_RESET_OFFSETS_NS[point], 1'b0);
   bist_request_reset_step(BIST_STOPPED_RESET_NS, 1'b1);
 
-  // request sent by the first TCK edge after a core reset
+  // request waiting with TCK stopped through a core reset
   bist_take_to_ready(run_cycles);
-  for (int take = TAKE_AFTER_RESET_FIRST; take <= TAKE_AFTER_RESET_LAST; take++)
-    bist_request_after_reset(take, run_cycles);
+  foreach (RELEASE_BEFORE_RESTART[position])
+    bist_request_after_reset(RELEASE_BEFORE_RESTART[position], run_cycles);
   void'(send_tile(1, RUN));
   check_counts("after the core reset sweeps");
 endtask
@@ -917,19 +917,18 @@ task automatic bist_request_reset_step(input real offset_ns, input bit tck_stopp
                    done_pass, waiting));
 endtask
 
-// A BIST request whose TCK stops between Update-DR and the next edge waits through a core
-// reset, and the first TCK edge after the release sends it. The core takes it at the third
-// core edge after that TCK edge, placed here at core edge k after the release, from the edge
-// after the one at which the core registers start to run. No tile is under way, so the run
-// begins at the take and s_axis_tready must rise as many cycles after it as after a take
-// with the core idle.
+// A BIST request whose TCK stops after the edge that leaves Update-DR waits through a core
+// reset. The TAP clears it as core_rst_n falls and sends it at the fifth TCK edge after the
+// restart, and the core takes it at the third core edge after that. TMS stays low, so the
+// TAP stays in Run-Test/Idle.
 //
-// TMS is high from the second TCK edge after the restart, so the TAP reaches Test-Logic-Reset
-// and sends nothing more. Without it the TAP, which sees the core's reset only after the
-// restart, sends the request again, and the RTL runs it a second time.
-localparam int TAKE_AFTER_RESET_FIRST = 7;
-localparam int TAKE_AFTER_RESET_LAST = 9;
+// The release comes n core edges ahead of the restart. At n = 4 a request sent by the first
+// TCK edge after the restart would be taken at core edge 7, the first that can take one.
+// The take comes before s_axis_tready rises after the reset at n = 4 and 24, and after it at
+// n = 48. The reset's minimum length allows n up to 51.
+localparam int RELEASE_BEFORE_RESTART [3] = '{4, 24, 48};
 localparam real TCK_STOP_NS = 100.0;
+localparam int SEND_EDGE_AFTER_RESTART = 5;
 
 // the core edge after which s_axis_tready is first seen high, sampled at falling edges
 task automatic ready_rise_edge(input int limit, output int edge_index);
@@ -969,19 +968,21 @@ task automatic bist_take_to_ready(output int cycles);
   $display("a BIST run taken with the core idle holds s_axis_tready low for %0d core cycles from the take", cycles);
 endtask
 
-task automatic bist_request_after_reset(input int take_edge, input int idle_cycles);
+task automatic bist_request_after_reset(input int release_edges, input int idle_cycles);
   logic [63:0] captured;
   logic [1:0] done_pass;
+  logic ready_before;
   string where;
   real restart_ns;
   real edge_ns;
+  real fell_ns;
   int released_after;
   int take;
   int rise;
   int low_before;
   int low_cycles;
   int runs;
-  where = $sformatf("BIST request sent by the first TCK edge after a core reset, taken at core edge %0d", take_edge);
+  where = $sformatf("BIST request with core_rst_n released %0d core edges before TCK restarts", release_edges);
   wait_idle_ready();
   jtag.scan_ir(IR_MBIST_CTRL);
   jtag.scan_dr_to_pause(64'h1, 1, captured);
@@ -990,39 +991,48 @@ task automatic bist_request_after_reset(input int take_edge, input int idle_cycl
   tck_running = 1'b0;
   restart_ns = $realtime + TCK_STOP_NS;
 
-  // reset released just after the core edge k - 3 edges before the restart
+  // reset released just after core edge n before the restart
   edge_ns = core_period_ns / 2.0 + core_period_ns * $floor((restart_ns - core_period_ns / 2.0) / core_period_ns);
-  edge_ns -= core_period_ns * (take_edge - 3);
+  edge_ns -= core_period_ns * release_edges;
   low_before = ready_low_cycles;
   clear_of_edges();
   core_rst_n = 1'b0;
+  fell_ns = $realtime;
   write_register(CTRL, START);
-  if (edge_ns - $realtime < CORE_RESET_NS)
+  if (edge_ns + core_period_ns / 4.0 - fell_ns < CORE_RESET_NS)
     fail($sformatf("%s: the core reset would be shorter than its minimum", where));
   wait_ns(edge_ns + core_period_ns / 4.0 - $realtime);
   clear_of_edges();
   released_after = cycle;
   core_rst_n = 1'b1;
 
+  // Taken at the third core edge after the fifth TCK edge. If s_axis_tready has not risen
+  // since the reset, it must have stayed low since the release, and its rise dates the take.
   wait_ns(restart_ns - 2.0 - $realtime);
   tck_running = 1'b1;
-  @(posedge jtag_tck);
+  repeat (SEND_EDGE_AFTER_RESTART)
+    @(posedge jtag_tck);
   take = cycle + 3;
-  if (take - released_after != take_edge)
-    fail($sformatf("%s: the request reaches core edge %0d instead", where, take - released_after));
-  jtag.to_reset_then_idle();
-
+  while (cycle < take - 1)
+    @(negedge core_clk);
+  ready_before = s_axis_tready;
+  if (ready_before !== 1'b1 && ready_low_cycles - low_before != take - 1 - released_after)
+    fail($sformatf("%s: s_axis_tready fell before the third core edge after the fifth TCK edge", where));
+  @(negedge core_clk);
+  if (s_axis_tready !== 1'b0)
+    fail($sformatf("%s: s_axis_tready is still high after the third core edge after the fifth TCK edge", where));
   ready_rise_edge(4000, rise);
   if (rise - take != idle_cycles)
     fail($sformatf("%s: s_axis_tready rose %0d cycles after the take, %0d with the core idle", where,
                    rise - take, idle_cycles));
+
   count_bist_runs(low_before, runs, low_cycles);
   jtag.scan_ir(IR_MBIST_STATUS);
   tap_read_done_pass(done_pass);
   jtag.scan_ir(IR_MBIST_CTRL);
   jtag.scan_dr('0, 1, captured);
-  $display("%s: s_axis_tready rose %0d cycles after the take, %0d runs, done and pass %b, MBIST_CTRL %b", where,
-           rise - take, runs, done_pass, captured[0]);
+  $display("%s: taken at core edge %0d after the release, s_axis_tready %b before the take and rising %0d cycles after it, %0d runs, done and pass %b, MBIST_CTRL %b",
+           where, take - released_after, ready_before, rise - take, runs, done_pass, captured[0]);
   if (runs != 1 || done_pass !== 2'b11 || captured[0] !== 1'b0)
     fail($sformatf("%s: %0d runs, done and pass %b, MBIST_CTRL %b, expected one run, 11 and 0", where, runs,
                    done_pass, captured[0]));

@@ -13,6 +13,7 @@ module tb;
   logic jtag_tdo;
   logic test_mode;
   logic tck_rst;
+  logic core_reset_caught_tck = 1'b0;
   logic core_in_reset_tck = 1'b0;
   logic bist_req;
   logic bist_ack;
