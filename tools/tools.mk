@@ -34,5 +34,8 @@ RUN_SIM = $(SIM_EXE) sim
 UNIT_BENCH = $(RUN_SIM) --seed 1 --top $(1) -f $(2)
 RUN_EQUIV = $(EQUIV_EXE) --config
 
+# the ECO stage's repair settings (tools/eco_settings.tcl)
+ECO_TOOL_VARS = ECO_TOOL_SETTINGS=$(abspath tools/eco_settings.tcl)
+
 # tool versions, for the run records
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
