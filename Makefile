@@ -266,7 +266,8 @@ views: $(BUILD)/place/done.stamp $(VIEW_AFTER)
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_SLOW_CORNER ?= SS
 SIGNOFF_FAST_CORNER ?= FF
-ECO_INPUTS := $(BUILD)/final/done.stamp $(SIGNOFF_OUT)/report.json flow/scripts/eco.tcl flow/scripts/signoff_misses.py
+ECO_INPUTS := $(BUILD)/final/done.stamp $(SIGNOFF_OUT)/report.json flow/scripts/eco.tcl flow/scripts/signoff_misses.py \
+    tools/eco_settings.tcl
 
 # The ECO's repair margins, in ps. Setup keeps 10: the project's flat
 # timing, whose mean clock arrival for the port budgets takes in the tiles'
@@ -293,7 +294,7 @@ $(BUILD)/eco/done.stamp: $(BUILD)/eco/inputs.sha1
 	if grep -q '^miss ' $(BUILD)/eco/misses.txt; then \
 	    test -f $(RESULTS)/6_eco_start.odb || { cp $(RESULTS)/6_final.odb $(RESULTS)/6_eco_start.odb && \
 	        cp $(RESULTS)/6_final.sdc $(RESULTS)/6_eco_start.sdc; } || exit 1; \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) $(ECO_TOOL_VARS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	        ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_SLOW_CORNER).spef) \
 	        ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_FAST_CORNER).spef) \
 	        > $(BUILD)/eco/flow.log 2>&1 || { tail -30 $(BUILD)/eco/flow.log; exit 1; }; \

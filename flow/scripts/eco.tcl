@@ -70,6 +70,11 @@ puts "eco: $port_buffers ports buffered"
 # long wires put chains of four small buffers on 77 nets, among them the
 # skid's reads into the output words, which then missed by 184 ps where
 # they had missed by 38 (top-eco-27).
+# the router's own repair settings for the ECO
+set tool_settings [env_var_or_empty ECO_TOOL_SETTINGS]
+if {$tool_settings ne ""} {
+    source $tool_settings
+}
 set setup_margin [env_var_or_empty ECO_SETUP_MARGIN]
 set hold_margin [env_var_or_empty ECO_HOLD_MARGIN]
 repair_timing -setup -setup_margin [expr {$setup_margin eq "" ? 0 : $setup_margin}] -verbose
