@@ -81,12 +81,6 @@ The top has 58 scan chains of its own (114 in all).
   plus 1.6 mW where the specification counts 1.6 mW (2.44% and 2.58% in
   top-signoff-21); `make checks-ir` stands in and passes at 1.47% and
   1.20%.
-- Open design weakness: a memory BIST request whose TCK stops between
-  Update-DR and the next edge and starts again after a core reset runs
-  twice (`s_axis_tready` low for 1,737 core cycles instead of 933), where
-  the interface specification allows one run. The bench shows it and
-  avoids it by taking the TAP to Test-Logic-Reset (tb/README.rst, BIST
-  request just after a core reset); the RTL is unchanged.
 - Open layout weakness: while shifting, `scan_out[32]`, whose last lockup
   latch is on `jtag_tck`, keeps its setup at the tester's strobe only
   while `jtag_tck` runs at most 0.931 ns behind `core_clk`, against the
