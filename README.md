@@ -12,7 +12,7 @@ level (`tahoma_tvp`) with eight copies of one hardened fill tile
 
 ![The routed top](doc/images/tahoma_tvp.png)
 
-*The top after routing and its ECO (runs top-route-29 and top-eco-30): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge with the stream registers and the output stage under their pins. `make picture LEVEL=tahoma_tvp` draws it.*
+*The top after routing and its ECO (runs top-route-31 and top-eco-31): eight tiles beside the spine, whose wires cover the macros and the bank strips, and the band along the south edge with the stream registers and the output stage under their pins. `make picture LEVEL=tahoma_tvp` draws it.*
 
 ## Status
 
