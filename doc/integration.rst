@@ -11,12 +11,15 @@ The chip sees only the top. The tile's views are handed over as well,
 because the top's netlist and parasitics refer to it.
 
 The block is not signed off. The tile passes its whole sign-off run
-(tile-signoff-17). The top is laid out in run top-route-29 and repaired by
-the ECO stage (top-eco-30). Its whole sign-off run (top-signoff-21) leaves
-open the core reset's paths to the stream handshakes, sign-off's own
-static drop, which counts each macro at about six times the
-specification's power, and the die-area goal (see Open items). Every
-layout figure on this page names the run that it comes from.
+(tile-signoff-19). The top is laid out in run top-route-31 and repaired by
+the ECO stage (top-eco-31). Its whole sign-off run (top-signoff-26) leaves
+setup open on the projection's first stage and the skid's reads (-42.8 ps
+at the slow corner), and on the core reset's paths to the stream
+handshakes, besides sign-off's own static drop, which counts each macro
+at about six times the specification's power, and the die-area goal (see
+Open items). Every layout figure on this page names the run that it comes
+from; figures named by top-route-29 come from the layout before the
+TAP's request copy and have not been read again on top-route-31.
 
 Outline
 -------
@@ -515,10 +518,12 @@ The die and utilization rows share one cause. At 62% the band was 20.25 um
 tall and held either the output skid storage or the projection, whose paths
 then missed by about 100 ps (top-place-14), so the top is set at 57%.
 Floorplans on the 62% outline with a shorter tile did not pass global
-routing (top-floorplan-1). Before its ECO, top-route-29 missed setup by
-12.35 ps inside the top on paths from the input stream's beat registers
-into the projection's products (top-signoff-17). The ECO stage (top-eco-30)
-resized cells on them, and sign-off then finds every path inside the top
-met, with +6.8 ps at the slow corner (top-signoff-21). The project's flat
-timing across the hierarchy agrees, with the core reset's port path as
-its only miss (top-checks-15).
+routing (top-floorplan-1). The paths from the input stream's beat
+registers into the projection's products cross about 280 um of the spine,
+since the product registers stand 240 to 320 um north of the band. On
+top-route-29 they missed by 12.35 ps before its ECO (top-signoff-17) and
+met after it (+6.8 ps, top-signoff-21). On top-route-31, from the present
+RTL, they miss by 62.5 ps before its ECO (top-signoff-25) and by 42.8 ps
+after it, with the skid's reads behind them (top-signoff-26). The
+project's flat timing across the hierarchy agrees (-42.81 ps,
+top-checks-16).

@@ -238,9 +238,9 @@ path from pin to pin gets back (about 40 ps at the mean arrival of 401 ps
 in top-signoff-13). Sign-off reads -57.6 ps on the path to
 ``s_axis_tready`` and -43.0 ps on the path to ``m_axis_tvalid`` at the
 slow corner on top-route-27 after its ECO (top-signoff-14; the router's
-extraction on top-reset-1 read -76.5 ps and -70.3 ps). On top-route-29
-after its ECO it reads -50.4 ps on the path to ``s_axis_tready``
-(top-signoff-21), and ``signoff/pending`` lists them.
+extraction on top-reset-1 read -76.5 ps and -70.3 ps). On top-route-31
+after its ECO it reads -55.3 ps on the path to ``s_axis_tready``
+(top-signoff-26), and ``signoff/pending`` lists them.
 
 Crossings
 ---------
@@ -620,9 +620,9 @@ stream's skid storage or the projection near the pins, never both: the one
 left out went up the spine and its paths missed by about 100 ps (run
 top-place-14). The share is now 57%. With the current netlist that makes
 the band 29.43 um tall and the spine 117.45 um wide, and the outline
-239.706 x 383.670 um (91,968 um2, top-route-29), over the outline's goal
-and under release 1.0's 92,624 um2. The placed top stands at 54.2%
-(top-route-29), below the target.
+239.760 x 383.670 um (91,988 um2, top-route-31), over the outline's goal
+and under release 1.0's 92,624 um2. The placed top stands at 54.4%
+(top-route-31), below the target.
 
 Since every micron of tile height takes four from the band, the outline
 was tried again with a shorter, wider tile of the same area (66.15 x 77.76
