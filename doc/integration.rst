@@ -203,10 +203,10 @@ Clocks
 
 The insertion figures are sign-off's mean clock arrival at the top's
 registers in top-signoff-14, on the earlier layout (top-route-27). On
-top-route-29 after its ECO, sign-off's clocks check gives the mean arrival
-at the port registers alone: ``core_clk`` 368 ps and 232 ps,
-``fabric_clk`` 219 ps and 127 ps, ``tck`` 184 ps and 114 ps, and
-``shift_clk`` 365 ps and 230 ps (top-signoff-21). The Liberty views carry
+top-route-31 after its ECO, sign-off's clocks check gives the mean arrival
+at the port registers alone: ``core_clk`` 387 ps and 237 ps,
+``fabric_clk`` 207 ps and 119 ps, ``tck`` 191 ps and 118 ps, and
+``shift_clk`` 383 ps and 235 ps (top-signoff-26). The Liberty views carry
 the insertion in their arcs.
 In the tile, ``core_clk`` arrives 184 ps and 110 ps after the tile's pin
 (tile-signoff-17).

@@ -223,8 +223,8 @@ scan inputs are timed at 40% of the period and the scan outputs at 20%:
   and is valid from 4.0 ns after a rising edge up to the next one. The
   tester strobes it there.
 
-In shift mode the top has +1,592.1 ps of setup slack at the slow corner and
-+7.5 ps of hold at the fast corner (top-signoff-21, after the ECO). The tile has
+In shift mode the top has +723.6 ps of setup slack at the slow corner and
++5.0 ps of hold at the fast corner (top-signoff-26, after the ECO). The tile has
 +430.8 ps and +8.8 ps (tile-signoff-17). The clock gates take
 ``scan_en`` as their test enable, so every gated clock runs while
 shifting.
@@ -241,7 +241,7 @@ every order, and searched for the largest offset at which setup at the
 slow corner and hold at the fast corner still pass between registers,
 with the mode's uncertainty. The search stops at 2.5 ns, half the shift
 period. On top-route-29 after its ECO (run top-checks-15) it gave these
-offsets:
+offsets. It has not been run on top-route-31, the present layout:
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +331,11 @@ At-speed capture
 
 Capture uses the functional clocks at their own periods, with
 ``TEST_MODE`` at 1 and ``scan_en`` at 0. Sign-off times this mode at
-0.680 ns, 2.5 ns and 20 ns. After its ECO the top meets hold with +7.5 ps
-at the fast corner and setup with +6.8 ps at the slow corner, apart from
-the core reset's port paths, a listed miss of every mode but shift
-(top-signoff-21). The tile meets +15.1 ps and +8.8 ps (tile-signoff-17). A pattern runs as
+0.680 ns, 2.5 ns and 20 ns. After its ECO the top meets hold with +6.2 ps
+at the fast corner. Setup misses by 42.8 ps at the slow corner on the
+projection's first stage and the skid's reads, and on the core reset's
+port paths, both listed misses of every mode but shift (top-signoff-26).
+The tile meets +15.1 ps and +8.8 ps (tile-signoff-19). A pattern runs as
 follows:
 
 #. After the last shift edge, ``scan_en`` falls within 2.0 ns. Because

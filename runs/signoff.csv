@@ -3,19 +3,19 @@ tahoma_tvp,bench_fill_cycles,544
 tahoma_tvp,bench_fill_end_ns,3901.5
 tahoma_tvp,bench_fill_start_ns,3531.58
 tahoma_tvp,bench_project_cycles,1268
-tahoma_tvp,cell_area_um2,20225.3
-tahoma_tvp,core_area_um2,90626.2
-tahoma_tvp,die_area_um2,91968
-tahoma_tvp,excepted_endpoints,31535
+tahoma_tvp,cell_area_um2,20087.2
+tahoma_tvp,core_area_um2,90646.8
+tahoma_tvp,die_area_um2,91988.7
+tahoma_tvp,excepted_endpoints,31543
 tahoma_tvp,exceptions,23
-tahoma_tvp,hold_slack_ns,0.007491
-tahoma_tvp,max_delays_ns,25.0454
+tahoma_tvp,hold_slack_ns,0.005031
+tahoma_tvp,max_delays_ns,25.0828
 tahoma_tvp,period_ns,0.68
-tahoma_tvp,power_mw,496.623
-tahoma_tvp,setup_slack_ns,-0.050442
-tahoma_tvp,synth_cells,78977
-tahoma_tvp,timed_endpoints,251849
-tahoma_tvp,wire_length_um,1.44691e+06
+tahoma_tvp,power_mw,497.261
+tahoma_tvp,setup_slack_ns,-0.055297
+tahoma_tvp,synth_cells,79139
+tahoma_tvp,timed_endpoints,251857
+tahoma_tvp,wire_length_um,1.45149e+06
 tvp_fill_tile,bench_fill_cycles,544
 tvp_fill_tile,bench_fill_end_ns,3901.5
 tvp_fill_tile,bench_fill_start_ns,3531.58
