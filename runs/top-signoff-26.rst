@@ -67,7 +67,17 @@ bank 7's mutant on the macro's idle pins (survivor 28) ran out of time on
 the loaded machine, as in top-mutants-1 to -3, and with the
 ``transport_valid`` mutant now a survivor (tb/README.rst, Mutants) there
 is no margin left for it. In top-mutants-5, on the same RTL and bench, the
-analysis finished and the check passed at 26 of 30. The configuration now
-gives every tool five times its time (``patience = 5``).
+analysis finished and the check passed at 26 of 30.
 
-Both changes are judged by top-signoff-27 (``--only crossings,mutants``).
+top-signoff-27 (``--only crossings,mutants``, with ``patience = 5``) judged
+both changes and failed both. A ``reset`` entry takes every register that
+it names as a synchronizer stage, and ``u_tap.bist_req`` feeds the core's
+synchronizer and itself::
+
+    fail reset/core_rst_n: core_rst_n to u_tap.bist_req: stage 1 of 2 (u_tap.bist_req)
+         must feed one flip-flop of its own clock and nothing else
+
+The register now has an entry of scheme ``other`` with its reason, which
+no run has judged yet. Mutants again caught 25 of 30 with five times the
+time, so the time-out is not the cause; ``patience`` is back at 3 and the
+bar is a listed miss (``tahoma_tvp:mutants:all``).

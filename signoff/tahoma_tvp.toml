@@ -3,9 +3,9 @@ include = "signoff/tahoma_tvp.limits.toml"
 design = "design.json"
 # The mutation check's analysis of a mutant on a macro's idle pins ran out
 # of time on a loaded machine in some runs and not in others (top-mutants-1
-# to -3, top-signoff-13, top-signoff-26), which moved the figure between 25
-# and 26 of 30; at this size every tool gets five times its time.
-patience = 5
+# to -3, top-signoff-13), which moved the figure between 25 and 26 of 30;
+# at this size every tool gets three times its time.
+patience = 3
 
 # bank macros, simulated by our model with the pins of their LEF
 [[macro]]
@@ -117,8 +117,14 @@ reason = "the reset forces s_axis_tready and m_axis_tvalid low at the pins at on
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_core_reset_to_fabric.stage1_n", "u_core_reset_to_fabric.stage2_n", "u_core_reset_to_tck.stage1_n", "u_core_reset_to_tck.stage2_n", "core_rst", "u_core_reset_fabric_sync.stage1", "u_core_reset_tck_sync.stage1", "u_tap.bist_req"]
-reason = "asserted at once and released through a synchronizer in each domain that it reaches; the fabric and TCK domains then take it through a two-flop copy on their own clock, whose first stage sees the assertion at any instant; the TAP's request to the core takes the TCK synchronizer's output as its asynchronous clear, so it falls at once and is released on a TCK edge"
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_core_reset_to_fabric.stage1_n", "u_core_reset_to_fabric.stage2_n", "u_core_reset_to_tck.stage1_n", "u_core_reset_to_tck.stage2_n", "core_rst", "u_core_reset_fabric_sync.stage1", "u_core_reset_tck_sync.stage1"]
+reason = "asserted at once and released through a synchronizer in each domain that it reaches; the fabric and TCK domains then take it through a two-flop copy on their own clock, whose first stage sees the assertion at any instant"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_tap.bist_req"]
+reason = "the TAP's request to the core takes the output of the TCK reset synchronizer u_core_reset_to_tck as its asynchronous clear, so it falls at once and is released on a TCK edge; the core takes the request only through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -24,10 +24,14 @@ whole sign-off run (top-signoff-26) ended SIGNOFF FAIL with 26 checks
 passed. Slack fails on setup inside the top, which this layout misses
 (listed since), besides the listed port paths. Crossings failed because
 the configuration lacked an entry for the TAP's new asynchronous clear,
-and mutants failed at 25 of 30 because the analysis of bank 7's mutant ran
-out of time on the loaded machine. Both are answered in the configuration
-and judged again by top-signoff-27 (CM_RESULT). `ir` and the die-area goal
-are open on their rows.
+and mutants failed at 25 of 30 because the analysis of bank 7's mutant on
+the macro's idle pins ended without an answer. A run of both checks alone
+(top-signoff-27) failed again: crossings, because a reset entry takes
+each named register as a synchronizer stage, and mutants, at 25 of 30 with
+five times the tools' time. The crossing is now listed as `other` with its
+reason, which no run has judged yet. The mutation bar is met only where
+that analysis ends (26 of 30 in top-mutants-5), and is a listed miss.
+`ir` and the die-area goal are open on their rows.
 The views in views/ come from this layout. runs/runs.csv has every run.
 
 Since release 1.0 (52c8148, doc/release_notes.rst) the top's RTL has
